@@ -10,6 +10,8 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME
 
 # Hooks that ORFS does not track, with the first result that they shape
 FLOW_HOOKS = flow/synth.tcl:1_2_yosys.v \
+             flow/gate_flatten.tcl:1_2_yosys.v \
+             flow/gate_flatten_small.py:1_2_yosys.v \
              flow/scan_replace.tcl:2_1_floorplan.odb \
              flow/make_tracks.tcl:2_1_floorplan.odb \
              flow/fastroute.tcl:2_1_floorplan.odb \

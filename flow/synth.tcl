@@ -3,6 +3,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Unit reset holds
+# Each unit holds its clock gate open while reset is low through a flop of its own. The flops are equal, so
+# synthesis would merge them into one that drives gate enables across the die (route-2); keep marks them.
+yosys proc
+yosys flatten
+setattr -set keep 1 w:*reset_hold %ci1 w:* %d
+
 # Generic synthesis
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$extra_map
@@ -13,6 +20,15 @@ synth -top $::env(DESIGN_NAME) -run fine: {*}$extra_map
 chformal -remove
 delete t:\$print
 opt -purge
+
+# One level of clock gates
+# The RTL's unit gates are folded into the enables of the flops behind them (flow/gate_flatten.tcl), so
+# that clockgate below infers every gate from a root clock.
+splitnets
+source [file join [file dirname $::env(SYNTH_SCRIPT)] gate_flatten.tcl]
+yosys cd $::env(DESIGN_NAME)
+gate_flatten $::env(DESIGN_NAME) sg13g2_slgcp_1 {clk_core clk_ring} $::env(CLOCK_GATE_MIN_FLOPS) $::env(RESULTS_DIR)
+yosys cd ..
 
 # Clock gates on enable groups
 # Yosys can only tie the test enable, so each new gate's SCE is moved onto test_mode afterwards,
