@@ -12,7 +12,7 @@ POWER_WORKLOAD ?= $(CHECK_WORK)/power/workload.vcd
 
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
 
-.PHONY: checks check-scan check-xprop check-gating check-utilization check-clock check-idle-power
+.PHONY: checks check-scan check-xprop check-gating check-utilization check-clock power-activity check-idle-power
 
 checks: check-scan check-xprop check-gating check-utilization check-clock check-idle-power
 
@@ -32,6 +32,9 @@ check-utilization:
 check-clock:
 	CLOCK_DB=$(CHECK_RESULTS)/4_cts.odb CLOCK_SDC=$(CHECK_RESULTS)/4_cts.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
-check-idle-power:
+power-activity:
+	POWER_WORK=$(CHECK_WORK)/power scripts/power_activity $(CHECK_RESULTS)/6_final.odb
+
+check-idle-power: power-activity
 	POWER_DB=$(CHECK_RESULTS)/6_final.odb POWER_SDC=$(CHECK_RESULTS)/6_final.sdc POWER_IDLE=$(POWER_IDLE) \
 	  POWER_WORKLOAD=$(POWER_WORKLOAD) POWER_WORK=$(CHECK_WORK)/power $(CHECK_OPENROAD) scripts/idle_power.tcl

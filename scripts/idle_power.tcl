@@ -45,6 +45,15 @@ if { [info exists ::env(POWER_RUN)] } {
   } else {
     read_vcd -scope $::env(POWER_SCOPE) $activity
   }
+  # A file that names no pin of this netlist leaves the default activity in place, which is no measurement
+  sta::redirect_string_begin
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  puts $annotation
+  if { ![regexp {(?:vcd|saif)\s+([0-9]+)} $annotation -> annotated] || $annotated == 0 } {
+    puts "RUN NO ACTIVITY $activity"
+    exit 1
+  }
   report_power
 
   # Groups of four figures (internal, switching, leakage, total): all, sequential, combinational, clock,
