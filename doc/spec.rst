@@ -360,8 +360,14 @@ Clock tree and gating
 ``clk_core`` enters at the middle of the west edge. A trunk runs east through the context channel and branches
 north and south in the west strip and in the east region. Each unit has its own clock gates, placed at the unit and
 not at the root: link receive, link transmit, parser, scheduler, context store, buffers and stream interface.
-Synthesis adds fine gates on enable groups below them. The gates are ``sg13g2_slgcp_1`` through
-``ssp_clock_gate``, with the test enable on ``test_mode``.
+The gates are ``sg13g2_slgcp_1`` through ``ssp_clock_gate``, with the test enable on ``test_mode``.
+
+In the netlist no gate drives another. Synthesis folds each unit gate into the enables of the flops behind it and
+then infers one gate for each enable group from the root clock, so a fine gate's enable is the unit enable ANDed
+with the group's own. A flop whose combined enable would form a group of fewer than four flops, or would come
+from an input pin through logic, takes the unit enable alone and keeps the rest in its multiplexer, as it did
+behind the RTL gate. With a unit gate above the fine gates the tree builder delayed every other branch to
+match the deeper one (4.8 ns of insertion, 1.6 ns of skew).
 
 The insertion delay cap is 3.0 ns at the slow corner. The farthest flops sit about 3,200 um of Manhattan wire from
 the clock pin in the base outline and 3,000 um after the shrink. The wire RC of a 500 um segment is only a few

@@ -77,16 +77,16 @@ export SCAN_MAX_LENGTH = 800
 # Liberty's fanout limit of 8 also binds the tree, and port delays are read again once it is built.
 # CTS_ARGS replaces the stock flags, so clustering and buffer distance are repeated there. The tree's
 # nets get no non-default rule, which stopped timing repair after the tree (ODB-0445) on this kit.
-# On the first tree (trial1) a buffer every 100 um and full latency balancing gave 4.6 ns of mean
-# insertion, 2.4 ns of it in chains of delay buffers. Buffers every 300 um and half the balancing
-# buffers gave 3.9 ns with the same skew (1.1 ns) and 1 ns better slack before repair.
+# A buffer every 300 um served best on the first trees (route-1). With one level of clock gates, full
+# latency balancing gave 3.14 ns of insertion and 0.60 ns of skew, and half of it 3.16 and 0.69 ns;
+# buffers every 200 um gave 3.38 and 0.55 ns (route-3).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -apply_ndr none -delay_buffer_derate 0.5
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -apply_ndr none -delay_buffer_derate 1.0
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -96,11 +96,14 @@ export BLEAK_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-# Global routing keeps a few hundred overflowed edges beside the macro column (899 on route-2), which
-# detailed routing is left to resolve. Timing repair at global routing is skipped to keep the run inside a
-# working day; setup and hold are repaired after the tree and judged again after extraction.
+# Global routing keeps some overflowed edges beside the macro column (899 on route-2, 493 on route-3), which
+# detailed routing is left to resolve. Our own global routing step repairs slew and setup on the routes, so
+# the stock incremental repair is skipped.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl
+# Detailed routing stops after 20 rounds, so that a run that does not converge still gives a database
+export DETAILED_ROUTE_END_ITERATION = 20
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports

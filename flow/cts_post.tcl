@@ -6,6 +6,14 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Long nets on weak drivers
+# Liberty allows 2.5 ns of slew, and placement left single-size cells (a22oi_1 in the transmit CRC) driving
+# 0.1 pF at 1.4 ns of slew, 1.2 ns for one stage. Design repair at 40% of that limit buffers such nets
+# before setup repair starts.
+repair_design -slew_margin 60
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+
 # Setup first, then hold at both corners
 # The SRAMs' address and write inputs need up to 1.38 ns of hold at the slow corner, so hold repair must
 # not stop at the first setup loss it would cause on those short paths.

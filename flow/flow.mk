@@ -22,9 +22,11 @@ FLOW_HOOKS = flow/synth.tcl:1_2_yosys.v \
              flow/cts_pre.tcl:4_1_cts.odb \
              flow/cts_post.tcl:4_1_cts.odb \
              flow/global_route_pre.tcl:5_1_grt.odb \
-             flow/global_route.tcl:5_1_grt.odb
+             flow/global_route.tcl:5_1_grt.odb \
+             flow/detail_route_pre.tcl:5_2_route.odb \
+             flow/eco.tcl:5_route_eco.odb
 
-.PHONY: synth floorplan placed place place-ci place-report cts grt route final flow-stale
+.PHONY: synth floorplan placed place place-ci place-report cts grt route eco final flow-stale
 
 # A result older than its hook is removed, so make restarts from that stage
 flow-stale:
@@ -68,6 +70,13 @@ grt: cts
 route: grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing ECO on the routed database (flow/eco.tcl); the routed database before it is kept beside it
+eco: route
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
+	cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+
 # Final report and GDS
-final: route
+final: eco
 	$(ORFS) do-finish

@@ -1,7 +1,8 @@
 """Unit enables for the flops of small enable groups (see gate_flatten.tcl).
 
 outer: before folding, lists each gated flop's output net with the enable of its outermost gate.
-small: after folding, lists the flops whose enable group is smaller than the minimum, with that enable.
+small: after folding, lists the flops whose enable group is smaller than the minimum, or whose enable
+comes from an input pin through logic alone, with the unit enable that each takes instead.
 """
 import json
 import sys
@@ -48,6 +49,43 @@ def outer(design_file, top, gate, roots):
         print(output, enable)
 
 
+def pin_cones(module, enables):
+    """The enables whose combinational fan-in reaches an input port."""
+    inputs = set()
+    for port in module["ports"].values():
+        if port["direction"] == "input":
+            inputs.update(bit for bit in port["bits"] if not isinstance(bit, str))
+    driver = {}
+    for cell in module["cells"].values():
+        if is_flop(cell["type"]):
+            continue
+        directions = cell.get("port_directions", {})
+        outputs = [bit for name, bits in cell["connections"].items() if directions.get(name) == "output"
+                   for bit in bits]
+        inputs_of = [bit for name, bits in cell["connections"].items() if directions.get(name) == "input"
+                     for bit in bits if not isinstance(bit, str)]
+        for bit in outputs:
+            driver[bit] = inputs_of
+    reaches = {}
+
+    def reaches_input(bit):
+        stack = [bit]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in inputs:
+                return True
+            if current in seen:
+                continue
+            seen.add(current)
+            stack.extend(driver.get(current, []))
+        return False
+
+    for enable in enables:
+        reaches[enable] = reaches_input(enable)
+    return {enable for enable, found in reaches.items() if found}
+
+
 def small(design_file, top, outer_file, min_flops, roots):
     module, names = load(design_file, top)
     root_bits = {bit for bit, (label, _) in names.items() if label in roots}
@@ -65,16 +103,17 @@ def small(design_file, top, outer_file, min_flops, roots):
         if not is_flop(cell["type"]) or "E" not in conn or conn["C"][0] not in root_bits:
             continue
         groups.setdefault(conn["E"][0], []).append((name, conn["Q"][0]))
+    pin_driven = pin_cones(module, set(groups))
     moved = 0
     for enable, flops in groups.items():
-        if len(flops) >= min_flops:
+        if len(flops) >= min_flops and enable not in pin_driven:
             continue
         for name, output in flops:
             if output not in unit_enable or unit_enable[output][1] == enable:
                 continue
             print(name, unit_enable[output][0])
             moved += 1
-    print(f"small enable groups: {moved} flops move to their unit enable", file=sys.stderr)
+    print(f"small or pin-driven enable groups: {moved} flops move to their unit enable", file=sys.stderr)
 
 
 if sys.argv[1] == "outer":

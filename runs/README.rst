@@ -73,3 +73,11 @@ from place-3 on.
      - 899 edges
      - 626 router violations after 12 rounds, mostly Metal4 shorts; not finished
      - not recorded
+   * - `route-3 <route-3.rst>`_
+     - detailed routing
+     - -0.308 after the tree (functional mode), -3.435 on the global routes
+     - -7.17 after the tree, -782 on the global routes
+     - +0.024 after the tree, -2.449 on the global routes
+     - 493 edges
+     - see the record
+     - 2.465 mm2 at global routing (49.46%)

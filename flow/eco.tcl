@@ -1,0 +1,96 @@
+# Timing ECO on the routed database
+# Repairs slew, setup and hold on extracted parasitics, legalizes the changed cells among fixed ones and
+# routes again only the nets whose pins changed. Reads 5_route.odb and writes 5_route_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Constraints and parasitics
+set ::clock_tree_built 1
+read_sdc $::env(BLEAK_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
+read_spef $::env(RESULTS_DIR)/5_route_pre_eco.spef
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# Cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+
+# Repair
+# Incremental global routing starts ahead of the edits, so that it sees which nets change.
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 60
+repair_timing_helper -setup -repair_tns 100
+repair_timing_helper -hold -allow_setup_violations
+
+# Changed cells only are legalized: the rest stay where they were routed
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Nets that lost their routing: pins added, cells moved or resized
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 711 "ECO: [dict size $touched] nets touched, $destroyed routed nets to route again"
+
+# Routing of the touched nets, then fill
+global_route -end_incremental -allow_congestion
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Slack after the ECO
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+read_spef $::env(RESULTS_DIR)/5_route_eco.spef
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_route_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route_eco.sdc
