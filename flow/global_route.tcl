@@ -13,17 +13,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Repair on global-route parasitics
+# Slew repair on global-route parasitics
 # Routes that detour round the macro column load some placement buffers with 0.4 pF (route-3: 2.4 ns of
-# slew and -3.4 ns of setup at one buffer), which the estimate from placement never showed. Slew and
-# setup are repaired here on the routed lengths, and the moved cells routed again.
+# slew and -3.4 ns of setup at one buffer), which the estimate from placement never showed. Slew is
+# repaired here on the routed lengths, and the moved cells routed again. Setup repair here stalled at
+# -0.63 ns on 1,164 endpoints after 25 minutes (route-4), so setup is left to the ECO on the routed database.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 60
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-repair_timing_helper -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

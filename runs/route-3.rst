@@ -117,4 +117,22 @@ Our utilization script on the global-routing database gives 49.46% (cells 1.503 
 Detailed routing
 ----------------
 
-Detailed routing runs on this global routing with 7 threads.
+Detailed routing on this global routing with 7 threads:
+
+.. code-block:: text
+
+   round        0      1      2      3    4    5   ...  10   11 to 13
+   violations   40,324 17,236 15,479 655  224  209 ...  160  98 to 160
+
+   Viol/Layer      Metal4 Metal5
+   Metal Spacing        1      2
+   Short              157      0
+
+Every short after the tenth round lies inside the two port 0 transmit SRAMs, between a signal and the SRAM's
+own Metal4 supply pins. Global routing had sent those nets across the macros where it overflowed, and the
+macro abstract leaves gaps in its Metal4 blockage between the supply pins, so the detailed router followed
+the guides through them. The run was stopped after 13 rounds, since the count no longer fell. The flow now
+puts a Metal4 routing obstruction over every macro before detailed routing.
+
+A second detailed routing of the same global routing, with the obstructions and a cap of six rounds, is the
+fallback for this session's GDS; its figures are in the runs table.

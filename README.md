@@ -27,61 +27,59 @@ node brown), other cells (top-level registers, repair buffers) dark grey, SRAM m
 
 ## Status
 
-The RTL is complete at full size and passes its self-checking bench; the design is placed on its floorplan at
-140 MHz within the placement timing goal. It is **not signed off**: the first two passes to GDS (route-1, route-2)
-have not yet given a routed database, so GDS, the full sign-off run and the routed-database checks are still
-open. The figures below come from the runs and commits named in each row; runs are described in `runs/`, and
-CI is `make ci` on a clean checkout.
+The RTL is complete at full size and passes its self-checking bench, also as a synthesized netlist. RTL freeze
+is declared at commit 166f061: later RTL changes need a reason from a report, a review or a failing test. The
+design is **not signed off**. Route-3 gives the first routed database and GDS; the figures below come from the
+runs and commits named in each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs | every run ends in BENCH PASS | pass, all 12 | CI, 2143e22 |
-| frame cycles (workload) | at most 256 | 252 | CI, 2143e22 |
-| RRDY to header latency | at most 9 cycles | 6 | CI, 2143e22 |
-| line and branch coverage | at least 90% | 97.5%, 96.0% | CI, 2143e22 |
-| mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | CI, 2143e22 |
-| cells (planned 32,000) | nearest with 128 to 256 tags | 48,638 without synthesis buffers at 128 tags | synthesis, a4336d1 |
-| flops and scan chains | chains of at most 800 | 11,937 flops, 15 x 782 and 1 x 207 | place-5, 166f061 |
-| placed setup slack, slow corner | WNS at least -0.36 ns | WNS -0.075 ns, TNS -0.310 ns | place-5, 166f061 |
-| utilization | 50% (routed) | 45.1% placed, 49.97% after the tree and hold repair | place-5; route-2 |
-| flops behind clock gates | at least 90% | 91.7% (clk_core 92.6%, clk_ring 43.0%) | place-5, 166f061 |
-| early sign-off on the placed database | pass | SIGNOFF PARTIAL, all run checks pass | CI, 2143e22 |
-| clock insertion and skew, slow corner | at most 3.0 ns and 0.6 ns | 4.82 ns (mean 4.00) and 1.60 ns | route-2, 166f061 |
-| setup after the tree, functional mode | WNS at least -0.36 ns | WNS -1.35 ns, TNS -101 ns (estimated parasitics) | route-2, 166f061 |
-| hold after repair | no violation | +0.029 ns (SRAM inputs +0.035 ns slow, +0.031 ns fast) | route-2, 166f061 |
-| global routing | no overflow | 899 overflowed edges, left to detailed routing | route-2, 166f061 |
-| detailed routing, DRC, LVS, antennas, IR drop | clean | routing not finished: 626 router violations after 12 rounds, most of them Metal4 shorts; the rest not reached | route-2, 166f061 |
-| idle power ratio | at most 15% | not measured | none |
-| whole sign-off | SIGNOFF PASS | not run | none |
-
+| bench, 12 runs | every run ends in BENCH PASS | pass, all 12 | sign-off `bench`, e9a7511 |
+| frame cycles (workload) | at most 256 | 252 | sign-off `bench`, e9a7511 |
+| RRDY to header latency | at most 9 cycles | 6 | sign-off `bench`, e9a7511 |
+| line and branch coverage | at least 90% | pass | sign-off `coverage`, e9a7511 |
+| mutants, all and control | 85% and 70% | pass (survivors 5, 20 and 25) | sign-off `mutants`, e9a7511 |
+| bench on the synthesized netlist | every run passes | 12 of 12 | sign-off `gatesim`, a88fcb3 |
+| cells (planned 32,000) | at most 1.5 times | 102,106 with synthesis buffers, `size` passes | sign-off `size`, a88fcb3 |
+| flops and scan chains | chains of at most 800 | 11,950 flops, 15 x 782 and 1 x 207 | route-3, a88fcb3 |
+| flops behind clock gates | at least 90% | 91.7% (clk_core 92.5%, clk_ring 43.0%), 267 to 277 gates, none behind another | route-3, route-4 |
+| clock insertion and skew, slow corner | at most 3.0 ns and 0.6 ns | 3.16 ns (mean 2.79) and 0.69 ns | route-3, a88fcb3 |
+| setup after the tree, functional mode | no violation | WNS -0.308 ns, TNS -7.2 ns (estimated parasitics) | route-3, a88fcb3 |
+| setup on global routes, functional mode | no violation | WNS -1.356 ns, TNS -341 ns | route-4, e9a7511 |
+| hold after repair | no violation | +0.024 ns after the tree; -0.524 ns on route-4's global routes | route-3, route-4 |
+| global routing | no overflow | 493 edges (route-3), 102 edges (route-4) | route-3, route-4 |
+| utilization | 50% (routed) | 49.46% (route-3), 49.85% (route-4) at global routing | route-3, route-4 |
+| idle power ratio | at most 15% | 59.8% on route-3's tree (estimated parasitics) | route-3, 601c416 |
+ROUTE_ROWS
 ### Closed
 
 - Specification, interface and review documents; the two Murphi models and their findings as tests.
 - The whole RTL at full size (128 tags), with the review's fixes and the second review's six cases settled and
-  covered by bench runs.
-- The bench: 12 self-checking runs from the specification, passing from zero, all-ones and random power-up states.
+  covered by bench runs. RTL freeze at 166f061.
+- The bench: 12 self-checking runs from the specification, passing from zero, all-ones and random power-up states,
+  and on the synthesized netlist.
 - CI: `make ci` with the function checks, the flow through global placement, the early sign-off and the
   floorplan check.
-- Placement on the designed floorplan at 140 MHz with WNS -0.075 ns at the slow corner (place-5).
+- One level of clock gates: synthesis folds the RTL's unit gates into the flops' enables, so the tree is no
+  longer padded to match nested gates (insertion 4.82 to 3.16 ns, skew 1.60 to 0.69 ns).
 
 ### Open
 
-- Routing and GDS. Global routing of route-2 ends with 899 overflowed edges beside the macro column, where no
-  vertical layer crosses the SRAMs; detailed routing had 626 violations left after 12 rounds, most of them
-  Metal4 shorts, and was not finished for this commit.
-- The clock tree misses the plan's 3.0 ns insertion and 0.6 ns skew (route-2: 4.82 ns, 1.60 ns). 126 of the 283
-  clock gates sit behind another gate, and the tree delays every other branch to match; the fine gates need the
-  unit enables folded in and the root clock instead.
-- Setup after the tree misses in the functional mode (WNS -1.35 ns), mostly at clock-gate enables that the tree
-  clocks early, among them one merged reset-hold flop that drives gates across the die and the inferred gates
-  behind `axis_rx_tready` and `stsq_ready`. These want RTL changes, so RTL freeze is not declared.
-- The whole `signoff run`, the idle power ratio, and the scan shift simulation and clock tree script on a routed
-  database are still to come.
+- Timing. Setup misses in the functional mode, worst in the link transmitter's dword assembly (19 to 24 logic
+  levels into `entry_data` and `phyN_tx_data`) and at the ready inputs (`stsq_ready`, `axis_rx_tready`), which
+  select the next word for hundreds of registers in their own cycle (review finding W4). Both want RTL changes,
+  a pipeline stage in the transmitter and a registered ready. The timing ECO on the routed database
+  (`flow/eco.tcl`, `make eco`) is written but has not been run yet.
+- Routing. Global routing still sends a few nets across the port 0 transmit SRAMs at the crowded mouths of
+  their channel, and detailed routing leaves Metal4 shorts there, against the SRAMs' supply pins and the Metal4
+  obstructions. The channel holds about 270 port 0 link flops that the plan puts in the west strip.
+- The clock tree misses the plan's 3.0 ns insertion and 0.6 ns skew by 0.16 ns and 0.09 ns (route-3).
+- The idle power ratio is 59.8% against 15%: the always-running part of the clock tree is 72% of the idle
+  power (every clock buffer is `sg13g2_buf_16`), and the receive input registers load every word, valid or not.
 - The block is about 1.5 times its planned cell count even at the smallest tag count.
 - Weaknesses listed in the review table (open findings W1 to W5), and mutants that survive the bench (a link
   counter's saturation value, an inverted clock at one mask group's gate and the payload FIFO's empty check,
   each judged unobservable at the ports).
-
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls on a clean checkout). It runs the bench, coverage and mutants
