@@ -79,4 +79,4 @@ eco: route
 
 # Final report and GDS
 final: eco
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds

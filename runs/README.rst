@@ -74,10 +74,18 @@ from place-3 on.
      - 626 router violations after 12 rounds, mostly Metal4 shorts; not finished
      - not recorded
    * - `route-3 <route-3.rst>`_
-     - detailed routing
+     - final database and GDS, 358 router violations
      - -0.308 after the tree (functional mode), -3.435 on the global routes
      - -7.17 after the tree, -782 on the global routes
      - +0.024 after the tree, -2.449 on the global routes
      - 493 edges
-     - see the record
-     - 2.465 mm2 at global routing (49.46%)
+     - 358 router violations (354 Metal4 shorts over the port 0 transmit SRAMs)
+     - 2.471 mm2 routed (49.57%)
+   * - `route-4 <route-4.rst>`_
+     - global routing (detailed routing stopped for route-3's)
+     - -0.388 after the tree (functional mode), -1.356 on the global routes
+     - -69.5 after the tree, -341 on the global routes
+     - +0.028 after the tree, -0.524 on the global routes
+     - 102 edges
+     - not routed
+     - 2.485 mm2 at global routing (49.85%)

@@ -134,5 +134,20 @@ macro abstract leaves gaps in its Metal4 blockage between the supply pins, so th
 the guides through them. The run was stopped after 13 rounds, since the count no longer fell. The flow now
 puts a Metal4 routing obstruction over every macro before detailed routing.
 
-A second detailed routing of the same global routing, with the obstructions and a cap of six rounds, is the
-fallback for this session's GDS; its figures are in the runs table.
+A second detailed routing of the same global routing (8 threads, 2 h 8 min) had the obstructions and a cap of
+six rounds, after which the flow's antenna repair routed again three times:
+
+.. code-block:: text
+
+   round              0      1      2      3    4    5
+   violations         40,310 17,166 15,405 113  99   14,071
+   antenna rounds     1,702 ... 186;  ... 273;  ... 358, then no antenna violation
+
+   Viol/Layer      Metal2 Metal4 Metal5
+   Metal Spacing        4      0      0
+   Short                0    350      4
+
+All but four of the 358 violations lie over the two port 0 transmit SRAMs: each is a signal wire on Metal4
+that crosses the SRAM's supply pin and the new obstruction together. The obstructions do not stop the detailed
+router from following a guide across a macro, so the cause has to go in global routing: fewer nets that must
+leave that channel north or south, or a placement that keeps the port 0 link flops in the west strip.

@@ -70,4 +70,5 @@ Detailed routing
 ----------------
 
 Detailed routing with the Metal4 obstructions and a cap of ten rounds started on this global routing with 6
-threads, beside route-3's second detailed routing.
+threads, beside route-3's second detailed routing, and was stopped in its first round so that route-3 could
+reach a GDS within the session. This global routing is the starting point of the next detailed routing.

@@ -12,10 +12,10 @@ clock tree.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the placement of run place-5 (commit 166f061, flow of f7faf39), drawn by
+The picture shows the routed database of run route-3 (RTL 166f061, synthesis a88fcb3, flow e9a7511), drawn by
 `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 other port 1 units olive, scheduler blue, context store cyan, address table purple, buffer interface green, ring
-node brown), other cells (top-level registers, repair buffers) dark grey, SRAM macros light grey.
+node brown), other cells (top-level registers, repair and clock buffers) dark grey, SRAM macros light grey.
 
 ## Documents
 
@@ -48,9 +48,11 @@ runs and commits named in each row, runs are described in `runs/`, and CI is `ma
 | setup on global routes, functional mode | no violation | WNS -1.356 ns, TNS -341 ns | route-4, e9a7511 |
 | hold after repair | no violation | +0.024 ns after the tree; -0.524 ns on route-4's global routes | route-3, route-4 |
 | global routing | no overflow | 493 edges (route-3), 102 edges (route-4) | route-3, route-4 |
-| utilization | 50% (routed) | 49.46% (route-3), 49.85% (route-4) at global routing | route-3, route-4 |
+| utilization | 50% (routed) | 49.57% routed (route-3); 49.85% at global routing (route-4) | route-3, route-4 |
 | idle power ratio | at most 15% | 59.8% on route-3's tree (estimated parasitics) | route-3, 601c416 |
-ROUTE_ROWS
+| detailed routing | no violation | 358 router violations, all but four Metal4 shorts over the port 0 transmit SRAMs; antennas repaired | route-3, e9a7511 flow |
+| static IR drop (flow's own estimate) | at most 3% | 1.26% worst on VDD | route-3, e9a7511 flow |
+| whole sign-off | SIGNOFF PASS | not run on a routed database yet | none |
 ### Closed
 
 - Specification, interface and review documents; the two Murphi models and their findings as tests.
@@ -91,9 +93,9 @@ database and the floorplan check, and prints how many of its two parts passed.
 | `make ci` | the continuous-integration run: 16 to 20 minutes on a clean checkout (commits 64c2032, 2143e22) |
 | `make function` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make place` | the flow to detailed placement with setup repair (`build/flow`) |
-| `make cts grt route final` | the later flow stages, each from the one before |
+| `make cts grt route eco final` | the later flow stages, each from the one before; `eco` (timing repair on the routed database) has not been run yet |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks (hours, outside CI) |
-| `make checks` | the project's own checks on the built databases (scan shift, four-state, gated share, utilization, clock tree, idle power) |
+| `make checks` | the project's own checks on the built databases (scan shift, four-state, gated share, utilization, clock tree, idle power with its activity runs) |
 | `make model` | the two Murphi models (rumur), outside CI |
 
 `build/` holds every generated result and is never committed.
