@@ -151,3 +151,21 @@ All but four of the 358 violations lie over the two port 0 transmit SRAMs: each 
 that crosses the SRAM's supply pin and the new obstruction together. The obstructions do not stop the detailed
 router from following a guide across a macro, so the cause has to go in global routing: fewer nets that must
 leave that channel north or south, or a placement that keeps the port 0 link flops in the west strip.
+
+Final stage and sign-off checks
+-------------------------------
+
+The final stage wrote the database and the GDS (the stage now runs the stock GDS step too). Our scripts on the
+final database: utilization 49.57% (cells 1.508 mm2, macros 0.962 mm2, core 4.984 mm2) and 91.7% of the flops
+behind a gate. The flow's own drop analysis reports 1.26% worst on VDD. ``signoff run --only
+placement,macros,grid,routing,antenna`` on it:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 101 s
+   PASS  antenna      1 of 1 items passed, 188 s
+   PASS  grid         7 of 7 items passed, 262 s
+   PASS  macros       15 of 15 items passed, 278 s
+
+``routing`` was still running when this record was written. The whole sign-off, the timing ECO, the scan
+shift simulation and the idle power ratio on this database were not run in this session.

@@ -29,8 +29,9 @@ node brown), other cells (top-level registers, repair and clock buffers) dark gr
 
 The RTL is complete at full size and passes its self-checking bench, also as a synthesized netlist. RTL freeze
 is declared at commit 166f061: later RTL changes need a reason from a report, a review or a failing test. The
-design is **not signed off**. Route-3 gives the first routed database and GDS; the figures below come from the
-runs and commits named in each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout.
+design is **not signed off**. Route-3 gives the first routed database and GDS (with 358 router violations). The
+figures below come from the runs and commits named in each row, runs are described in `runs/`, and CI is
+`make ci` on a clean checkout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -52,6 +53,7 @@ runs and commits named in each row, runs are described in `runs/`, and CI is `ma
 | idle power ratio | at most 15% | 59.8% on route-3's tree (estimated parasitics) | route-3, 601c416 |
 | detailed routing | no violation | 358 router violations, all but four Metal4 shorts over the port 0 transmit SRAMs; antennas repaired | route-3, e9a7511 flow |
 | static IR drop (flow's own estimate) | at most 3% | 1.26% worst on VDD | route-3, e9a7511 flow |
+| sign-off layout checks on the routed database | pass | `placement`, `macros`, `grid` and `antenna` pass; `routing` was still running at hand-in | route-3, `signoff run --only` |
 | whole sign-off | SIGNOFF PASS | not run on a routed database yet | none |
 ### Closed
 
