@@ -167,5 +167,5 @@ placement,macros,grid,routing,antenna`` on it:
    PASS  grid         7 of 7 items passed, 262 s
    PASS  macros       15 of 15 items passed, 278 s
 
-``routing`` was still running when this record was written. The whole sign-off, the timing ECO, the scan
+``routing`` was stopped unfinished at the end of the session. The whole sign-off, the timing ECO, the scan
 shift simulation and the idle power ratio on this database were not run in this session.

@@ -53,7 +53,7 @@ figures below come from the runs and commits named in each row, runs are describ
 | idle power ratio | at most 15% | 59.8% on route-3's tree (estimated parasitics) | route-3, 601c416 |
 | detailed routing | no violation | 358 router violations, all but four Metal4 shorts over the port 0 transmit SRAMs; antennas repaired | route-3, e9a7511 flow |
 | static IR drop (flow's own estimate) | at most 3% | 1.26% worst on VDD | route-3, e9a7511 flow |
-| sign-off layout checks on the routed database | pass | `placement`, `macros`, `grid` and `antenna` pass; `routing` was still running at hand-in | route-3, `signoff run --only` |
+| sign-off layout checks on the routed database | pass | `placement`, `macros`, `grid` and `antenna` pass; `routing` was stopped unfinished at hand-in | route-3, `signoff run --only` |
 | whole sign-off | SIGNOFF PASS | not run on a routed database yet | none |
 ### Closed
 
