@@ -79,14 +79,16 @@ export SCAN_MAX_LENGTH = 800
 # nets get no non-default rule, which stopped timing repair after the tree (ODB-0445) on this kit.
 # A buffer every 300 um served best on the first trees (route-1). With one level of clock gates, full
 # latency balancing gave 3.14 ns of insertion and 0.60 ns of skew, and half of it 3.16 and 0.69 ns;
-# buffers every 200 um gave 3.38 and 0.55 ns (route-3).
+# buffers every 200 um gave 3.38 and 0.55 ns (route-3). Without buf_16 below the root, full balancing gave
+# 3.23 and 0.57 ns on route-3's placement, with smaller buffers in the branches, whose clock network is most
+# of the idle power.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -apply_ndr none -delay_buffer_derate 1.0
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none -delay_buffer_derate 1.0
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

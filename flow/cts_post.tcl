@@ -1,3 +1,6 @@
+# Clock buffers over Liberty's fanout limit are cloned first (flow/clock_fanout.tcl)
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_fanout.tcl]
+
 # Timing repair on the built tree
 # Port delays count from the mean arrival at the registers, which exists only now, so the SDC is read again.
 set ::clock_tree_built 1

@@ -37,9 +37,12 @@ repair_design -slew_margin 60
 repair_timing_helper -setup -repair_tns 100
 repair_timing_helper -hold -allow_setup_violations
 
-# Changed cells only are legalized: the rest stay where they were routed
+# Changed cells only are legalized: the rest stay where they were routed. A resized cell is left free too,
+# since it may now overlap a neighbour (with every earlier cell locked, legalization failed its own check).
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] } {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -78,9 +81,23 @@ utl::info FLW 711 "ECO: [dict size $touched] nets touched, $destroyed routed net
 
 # Routing of the touched nets, then fill
 global_route -end_incremental -allow_congestion
+# The stock step's router settings, then antenna repair as in the stock step
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+detailed_route {*}$route_args
+for { set round 1 } { $round <= 2 && [repair_antennas] } { incr round } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

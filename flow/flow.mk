@@ -21,6 +21,7 @@ FLOW_HOOKS = flow/synth.tcl:1_2_yosys.v \
              flow/rebuffer_chains.tcl:3_5_place_dp.odb \
              flow/cts_pre.tcl:4_1_cts.odb \
              flow/cts_post.tcl:4_1_cts.odb \
+             flow/clock_fanout.tcl:4_1_cts.odb \
              flow/global_route_pre.tcl:5_1_grt.odb \
              flow/global_route.tcl:5_1_grt.odb \
              flow/detail_route_pre.tcl:5_2_route.odb \

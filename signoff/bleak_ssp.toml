@@ -38,6 +38,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the ports exist in the RTL with scan_out tied low"
 
+# Ports that the netlist leaves unread or constant, each as the specification's interface defines it
+[[allow]]
+what = "unread_input"
+names = ["axis_tx_tkeep"]
+reason = "an answer on axis_tx carries exactly the requested bytes, a multiple of 4, so the block counts its dwords from its own payload request (interface, Buffer streams)"
+
+[[allow]]
+what = "unread_input"
+names = ["axis_tx_tuser[1]", "axis_tx_tuser[2]", "axis_tx_tuser[3]", "axis_tx_tuser[4]", "axis_tx_tuser[5]", "axis_tx_tuser[6]", "axis_tx_tuser[7]", "axis_tx_tuser[8]"]
+reason = "answers for one port come in the order of that port's requests, so the context of each answer is taken from the port's own request queue (interface, Buffer streams)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmdq_data[24]", "cmdq_data[25]", "cmdq_data[26]", "cmdq_data[27]", "cmdq_data[28]"]
+reason = "bits 28 to 24 of a command belong to no field of any opcode (interface, Command queue)"
+
+[[allow]]
+what = "constant_output"
+names = ["axis_rx_tuser[12]"]
+reason = "only frames with a good CRC are forwarded, so the error bit is 0 on axis_rx (interface, Buffer streams)"
+
+[[allow]]
+what = "constant_output"
+names = ["stsq_data[35]", "stsq_data[36]", "stsq_data[37]", "stsq_data[38]", "stsq_data[39]", "stsq_data[43]", "stsq_data[44]"]
+reason = "FRAME_FAILED causes are 1 to 4, so bits 39 to 35 are 0, and the frame types reported (DATA, XFER_RDY, RESPONSE) leave bits 44 and 43 at 0; no other event uses these bits (interface, Status queue)"
+
 # Port budgets outside the specification's
 # Test ports, clocks and resets have no budget in the specification. Scan ports take the PHY's, and in
 # shift mode, where both clocks run at 25 MHz, every port is held to the tightest functional budget.
@@ -83,12 +109,11 @@ to = ["u_ring.u_core_reset.stages[0]_reg", "u_ring.u_core_reset.stages[1]_reg"]
 modes = ["func"]
 reason = "the core reset is seen in the ring domain through the two-flop reset synchronizer u_ring.u_core_reset"
 
-# Shift mode passes each reset pin straight to its domain, so the reset synchronizers are bypassed there.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n", "u_reset_core.stages[1]_reg"]
-modes = ["shift"]
-reason = "test_mode bypasses every ssp_reset_sync while shifting; resets are held inactive during a scan load"
+# Shift mode passes each reset pin straight to its domain, so the reset synchronizers are bypassed there
+# (test_mode), and resets are held inactive during a scan load. Sign-off searches no crossing in a mode that
+# only shifts scan chains, and an entry for shift mode alone failed there on route-3 as matching no crossing
+# that the reset entries had not taken, so the bypass has no entry. The scan shift simulation runs with
+# test_mode high and fails when the bypass is taken out (tests/cases/scan_reset_without_bypass.tcl).
 
 # Ring node and core register file: a four-phase handshake with the data held while the request is up
 [[crossing]]
