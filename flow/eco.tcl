@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
 # Repairs slew, setup and hold on extracted parasitics, legalizes the changed cells among fixed ones and
-# routes again only the nets whose pins changed. Reads 5_route.odb and writes 5_route_eco.odb.
+# routes every signal net again from its updated guides. Reads 5_route.odb and writes 5_route_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -69,8 +69,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Every signal net is routed again from its guides. With only the touched nets' wires destroyed, the
+# detailed router stopped on route-3's ECO with DRT-1010 (a non-orthogonal wire) on nets whose stored
+# wires it read back wrongly (output ports among them), 14 minutes into its first round.
 set destroyed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire

@@ -65,18 +65,27 @@ cts: flow-stale
 	$(ORFS) cts
 
 # Global routing runs our own step (flow/global_route.tcl), then the stock detailed routing and fill
+# Each of these stages runs only when its result is missing or older than the one it starts from.
 grt: cts
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt
+	@if [ -f $(FLOW_RESULTS)/5_1_grt.odb ] && [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/4_cts.odb ]; then \
+	  echo "5_1_grt.odb is newer than 4_cts.odb: global routing kept"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt; \
+	fi
 
 route: grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) route
 
 # Timing ECO on the routed database (flow/eco.tcl); the routed database before it is kept beside it
 eco: route
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb
-	cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+	@if [ -f $(FLOW_RESULTS)/5_route_eco.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco.odb; then \
+	  echo "5_route.odb is the ECO's result: ECO kept"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
+	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
 
 # Final report and GDS
 final: eco
