@@ -5,8 +5,8 @@ Bleak-SSP design review
 The plan was reviewed before any design work, against the requirements alone. Every finding below comes with a case
 worked through the plan step by step, and the plan was fixed before the RTL was started. The architecture changes
 that followed went through the same review, and its cases are S1 to S6. The fixes are part of *Bleak-SSP
-specification* and *Bleak-SSP interface*. Findings W1 to W5 are weaknesses of the RTL as it stands. They are open,
-and each gives the reason it has no fix yet. Bench runs are named as run with ``+test=NAME``.
+specification* and *Bleak-SSP interface*. Findings W1 to W5 are weaknesses of the RTL. W4 is fixed, and the others
+are open, each with the reason it has no fix yet. Bench runs are named as run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -183,10 +183,15 @@ and each gives the reason it has no fix yet. Bench runs are named as run with ``
      - Ready inputs drive logic in front of the output registers
      - low
      - ``phyN_tx_ready``, ``axis_rx_tready`` and ``stsq_ready`` select between holding and loading their output
-       registers, against the rule that no input has logic in front of its first flop.
-     - Open as a documented exception in the interface conventions. Registering these inputs would need a skid entry
-       behind every output register. The paths are timed against the port budgets like any other input.
-     - sign-off port budgets
+       registers, against the rule that no input has logic in front of its first flop. ``axis_rx_tready`` and
+       ``stsq_ready`` also steered the second slice entry, the status FIFO's write and the source grants, and after
+       the clock tree they missed setup by up to 0.48 ns into about 400 flops.
+     - Fixed, with the hold select kept as the documented exception. Each ready input reaches only its output
+       register's hold select and the occupancy flops behind it. The ``axis_rx`` and status grants are decided as
+       if ready were low, and every granted beat is written into a skid entry (two behind ``axis_rx``, the FIFO's
+       seven behind ``stsq``), where it only counts when the output register could not take it. The PHY transmit
+       queue already had this form.
+     - dual_rx (fixed ready patterns), sign-off port budgets
    * - W5
      - Transmit CRC paths exceed the logic-depth budget
      - high

@@ -15,9 +15,10 @@ flop, so no path runs from an input pin to an output pin within a cycle.
 
 The ready inputs of the three outgoing interfaces are the exception. ``phyN_tx_ready``, ``axis_rx_tready`` and
 ``stsq_ready`` each drive the hold multiplexer in front of their own output registers, which keep the word or take
-the next one in the cycle the ready is seen. A registered ready would need a second entry behind every output
-register. These inputs therefore have one level of logic and a fanout of 70 to 90 flops behind the pin, and they
-are timed against the same input budgets as the others. In the same way ``axis_tx_tvalid`` and ``cmdq_valid``
+the next one in the cycle the ready is seen, and the few flops that count the words waiting behind them. Everything
+else behind an output register decides as if ready were low, and skid entries take the words that arrive
+meanwhile. These inputs therefore reach 70 to 91 flops through at most a few gates, and they are timed against the
+same input budgets as the others. In the same way ``axis_tx_tvalid`` and ``cmdq_valid``
 drive the enables of the clock gates in front of their own data registers.
 
 A dword is 32 bits. A 64-bit PHY word carries dword 0, the first in time, in bits [31:0] and dword 1 in [63:32]. We

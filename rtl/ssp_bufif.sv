@@ -2,9 +2,10 @@
 // Every pin input lands in a register that samples each cycle (data registers are clock gated by the
 // pin's own valid), and every pin output leaves from a flop. Ready outputs are registered, so each
 // input slice keeps enough room for the beats that can still arrive after it lowers ready. The ready
-// pins of axis_rx and stsq steer their output registers directly, because they decide whether the beat
-// on the pins was taken in that cycle. axis_rx merges whole receive-buffer frames (alternating between
-// the ports), single payload-request beats and the reset marker; axis_tx is dropped until the marker's
+// pins of axis_rx and stsq reach only their output registers' hold select and the occupancy flops
+// behind them. Grants are decided as if ready were low, so each output register has skid entries
+// that take every beat granted. axis_rx merges whole receive-buffer frames (alternating between the
+// ports), single payload-request beats and the reset marker; axis_tx is dropped until the marker's
 // echo and then routed by port.
 module ssp_bufif (
   input  logic             clk,
@@ -69,6 +70,7 @@ module ssp_bufif (
   localparam int BEAT_BITS = 86;
   localparam int CMD_DEPTH = 3;
   localparam int STS_DEPTH = 7;
+  localparam int SKID_DEPTH = 2;
   localparam logic [2:0] KIND_PAYLOAD = 3'd0;
   localparam logic [2:0] KIND_PAYLOAD_REQUEST = 3'd3;
   localparam logic [2:0] KIND_RESET_MARKER = 3'd4;
@@ -133,7 +135,7 @@ module ssp_bufif (
 
   // Unit clock enable
   logic       marker_pending;
-  logic [1:0] rx_valid;
+  logic       rx_valid;
   logic [CMD_DEPTH-1:0] cmd_valid;
 
   // The gate also runs while reset is held, so that flops behind it are reset even when reset
@@ -155,7 +157,7 @@ module ssp_bufif (
                      | (|bf_pl_valid)
                      | cmd_valid_q
                      | cmd_valid[0]
-                     | rx_valid[0]
+                     | rx_valid
                      | (|rb_valid)
                      | (|tb_req_valid)
                      | sc_sts_valid
@@ -285,7 +287,7 @@ module ssp_bufif (
   logic       rb_turn;
   logic       rb_turn_next;
   logic [1:0] tb_wait;
-  logic [1:0] rx_valid_next;
+  logic       rx_skid_room;
   logic       marker_pending_next;
   logic [1:0][7:0] request_context;
 
@@ -334,7 +336,7 @@ module ssp_bufif (
 
   always_comb begin
     grant_next = '0;
-    if (rx_valid_next[1]) begin
+    if (!rx_skid_room) begin
       grant_next = '0;
     end else if (marker_pending_next) begin
       grant_next[0] = 1'b1;
@@ -374,58 +376,80 @@ module ssp_bufif (
   end
 
   // axis_rx output slice
-  // Entry 0 drives the pins, entry 1 takes the beat that arrives while entry 0 waits. The control fields
-  // (tkeep, tlast, tuser) of both entries are reset, because a pop copies entry 1 into entry 0 even when
-  // entry 1 is empty.
-  logic [1:0][63:0] rx_data;
-  logic [1:0][21:0] rx_control;
-  logic [1:0] rx_shift_valid;
-  logic [1:0] rx_write;
-  logic       rx_pop;
+  // The output register drives the pins. Every granted beat is also written into the skid FIFO, and
+  // only counts there when the output register could not take it. The grant looks at the FIFO as it
+  // would be with tready low, so it needs two skid entries to grant a beat every cycle.
+  logic [63:0]                 rx_data;
+  logic [21:0]                 rx_control;
+  logic [SKID_DEPTH-1:0][85:0] rx_skid;
+  logic [1:0]                  rx_skid_count;
+  logic [1:0]                  rx_skid_count_stall;
+  logic [1:0]                  rx_skid_count_free;
+  logic                        rx_skid_read;
+  logic                        rx_skid_write;
+  logic                        rx_skid_any;
+  logic                        rx_skid_pop;
+  logic                        rx_skid_push;
+  logic                        rx_bypass;
+  logic                        rx_stall_push;
+  logic                        rx_load;
+  logic                        rx_out_free;
+  logic [85:0]                 rx_next;
 
-  assign rx_pop = rx_valid[0] & axis_rx_tready;
+  assign rx_skid_any = rx_skid_count != 2'd0;
+  assign rx_next = rx_skid_any ? rx_skid[rx_skid_read] : rx_in;
 
-  always_comb begin
-    rx_shift_valid[0] = rx_pop ? rx_valid[1] : rx_valid[0];
-    rx_shift_valid[1] = rx_pop ? 1'b0 : rx_valid[1];
-    rx_write[0] = rx_push & !rx_shift_valid[0];
-    rx_write[1] = rx_push & rx_shift_valid[0] & !rx_shift_valid[1];
-    rx_valid_next = rx_shift_valid | rx_write;
-  end
+  // Only these terms see the ready pin
+  assign rx_out_free = !rx_valid | axis_rx_tready;
+  assign rx_load = rx_out_free & (rx_skid_any | rx_push);
+  assign rx_skid_pop = rx_out_free & rx_skid_any;
+  assign rx_bypass = rx_out_free & !rx_skid_any;
+  assign rx_skid_push = rx_push & !rx_bypass;
+
+  // Counts for tready low and for the output register free, so that the pin only picks one
+  assign rx_stall_push = rx_push & (rx_valid | rx_skid_any);
+  assign rx_skid_count_stall = rx_skid_count + {1'b0, rx_stall_push};
+  assign rx_skid_count_free = rx_skid_any ? rx_skid_count - 2'd1 + {1'b0, rx_push} : 2'd0;
+  assign rx_skid_room = rx_skid_count_stall < 2'(SKID_DEPTH);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_valid <= 2'b00;
+      rx_valid <= 1'b0;
       rx_control <= '0;
+      rx_skid_count <= 2'd0;
+      rx_skid_read <= 1'b0;
+      rx_skid_write <= 1'b0;
     end else begin
-      rx_valid <= rx_valid_next;
-      if (rx_write[0]) begin
-        rx_control[0] <= rx_in[85:64];
-      end else if (rx_pop) begin
-        rx_control[0] <= rx_control[1];
+      if (rx_out_free) begin
+        rx_valid <= rx_skid_any | rx_push;
       end
-      if (rx_write[1]) begin
-        rx_control[1] <= rx_in[85:64];
+      if (rx_load) begin
+        rx_control <= rx_next[85:64];
+      end
+      rx_skid_count <= rx_out_free ? rx_skid_count_free : rx_skid_count_stall;
+      if (rx_skid_pop) begin
+        rx_skid_read <= !rx_skid_read;
+      end
+      if (rx_skid_push) begin
+        rx_skid_write <= !rx_skid_write;
       end
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (rx_write[0]) begin
-      rx_data[0] <= rx_in[63:0];
-    end else if (rx_pop) begin
-      rx_data[0] <= rx_data[1];
+    if (rx_load) begin
+      rx_data <= rx_next[63:0];
     end
-    if (rx_write[1]) begin
-      rx_data[1] <= rx_in[63:0];
+    if (rx_push) begin
+      rx_skid[rx_skid_write] <= rx_in;
     end
   end
 
-  assign axis_rx_tvalid = rx_valid[0];
-  assign axis_rx_tdata = rx_data[0];
-  assign axis_rx_tkeep = rx_control[0][7:0];
-  assign axis_rx_tlast = rx_control[0][8];
-  assign axis_rx_tuser = rx_control[0][21:9];
+  assign axis_rx_tvalid = rx_valid;
+  assign axis_rx_tdata = rx_data;
+  assign axis_rx_tkeep = rx_control[7:0];
+  assign axis_rx_tlast = rx_control[8];
+  assign axis_rx_tuser = rx_control[21:9];
 
   // Status source grant
   // Round robin over scheduler, address table, link 0 and link 1, one event per cycle.
@@ -491,21 +515,34 @@ module ssp_bufif (
   end
 
   // Status FIFO
-  // Seven buffered entries plus the output register give the eight-entry queue.
+  // Seven buffered entries plus the output register give the eight-entry queue. Every granted event is
+  // written at the write pointer, which only moves when the output register could not take the event.
   logic [STS_DEPTH-1:0][63:0] sts_entry;
   logic [2:0] sts_read;
   logic [2:0] sts_write;
+  logic       sts_any;
   logic       sts_out_free;
   logic       sts_buffer_pop;
   logic       sts_bypass;
   logic       sts_buffer_push;
+  logic       sts_stall_push;
+  logic [2:0] sts_count_stall;
+  logic [2:0] sts_count_free;
 
+  assign sts_any = sts_count != 3'd0;
+
+  // Only these terms see the ready pin
   assign sts_out_free = !stsq_valid | stsq_ready;
-  assign sts_buffer_pop = sts_out_free & (sts_count != 3'd0);
-  assign sts_bypass = sts_out_free & (sts_count == 3'd0) & sts_push;
+  assign sts_buffer_pop = sts_out_free & sts_any;
+  assign sts_bypass = sts_out_free & !sts_any;
   assign sts_buffer_push = sts_push & !sts_bypass;
-  assign sts_count_next = sts_count + {2'b00, sts_buffer_push} - {2'b00, sts_buffer_pop};
-  assign sts_room = sts_count_next != 3'(STS_DEPTH);
+
+  // Counts for stsq_ready low and for the output register free, so that the pin only picks one
+  assign sts_stall_push = sts_push & (stsq_valid | sts_any);
+  assign sts_count_stall = sts_count + {2'b00, sts_stall_push};
+  assign sts_count_free = sts_any ? sts_count - 3'd1 + {2'b00, sts_push} : 3'd0;
+  assign sts_count_next = sts_out_free ? sts_count_free : sts_count_stall;
+  assign sts_room = sts_count_stall != 3'(STS_DEPTH);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -515,7 +552,7 @@ module ssp_bufif (
       sts_write <= 3'd0;
     end else begin
       if (sts_out_free) begin
-        stsq_valid <= sts_buffer_pop | sts_bypass;
+        stsq_valid <= sts_any | sts_push;
       end
       sts_count <= sts_count_next;
       if (sts_buffer_pop) begin
@@ -528,12 +565,10 @@ module ssp_bufif (
   end
 
   always_ff @(posedge unit_clk) begin
-    if (sts_buffer_pop) begin
-      stsq_data <= sts_entry[sts_read];
-    end else if (sts_bypass) begin
-      stsq_data <= sts_in;
+    if (sts_out_free & (sts_any | sts_push)) begin
+      stsq_data <= sts_any ? sts_entry[sts_read] : sts_in;
     end
-    if (sts_buffer_push) begin
+    if (sts_push) begin
       sts_entry[sts_write] <= sts_in;
     end
   end
