@@ -50,7 +50,7 @@ are open, each with the reason it has no fix yet. Bench runs are named as run wi
      - At 6 Gb/s ``tx_ready`` is high in 15 of 28 cycles. Low in cycles 6 and 8, it puts the first header dword on the
        pins in cycle 10.
      - SOF and header 0 are built from the staged fields in the cycle after the release, with the constant first
-       scrambler key, and replace an idle pair not yet taken. The loop is 6 cycles for any ``tx_ready`` pattern.
+       scrambler key, and replace an idle pair not yet taken. The loop is 7 cycles for any ``tx_ready`` pattern.
      - latency (figure ``rrdy_latency``)
    * - R5
      - One transmit stream coupled the two ports
@@ -196,8 +196,9 @@ are open, each with the reason it has no fix yet. Bench runs are named as run wi
      - Transmit CRC paths exceed the logic-depth budget
      - high
      - In synthesis the links' transmit CRC paths are 23 to 30 logic levels deep, against a budget of 18 to 22.
-     - Open. The two-dword CRC, its input selection and the choice of the CRC dword into the output word share one
-       cycle. Whether repair after the clock tree closes these paths at the slow corner is not known yet.
+     - Open. The CRC dword now enters the output word a cycle after the CRC is computed, from the CRC register,
+       and the CRC inputs are gated by registers alone. The two-dword CRC and its input gating still share one
+       cycle, and the depth after synthesis has not been measured again.
      - sign-off setup timing
 
 Each reset is also tested alone, in mid-traffic and with an access in the first cycle after it ends, by the

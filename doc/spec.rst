@@ -162,12 +162,15 @@ cycle RRDY, or the balancing ACK, to the first header dword
 3     event registered at the scheduler (first crossing of the macro column)
 4     release, credit decrement and next pick registered
 5     release registered at the link (second crossing)
-6     SOF and header dword 0, already scrambled, in the output register and on ``phyN_tx_data``
+6     SOF and header dword 0, already scrambled, in the link's built word register
+7     SOF and header dword 0 in the output register and on ``phyN_tx_data``
 ===== ==================================================================================================
 
 SOF and header dword 0 replace an idle pair in the output register that the wrapper has not taken yet, so the
-count holds for any ``phyN_tx_ready`` pattern. Three cycles remain against the limit, and each crossing of the
-column gets a full cycle. The latency bench run reports the worst case as the figure ``rrdy_latency``.
+count holds for any ``phyN_tx_ready`` pattern. Two cycles remain against the limit, and each crossing of the
+column gets a full cycle. The built word register holds every word for one cycle, so that a frame's CRC dword is
+added from the CRC register instead of being computed in the same cycle as the word. The latency bench run reports
+the worst case as the figure ``rrdy_latency``.
 
 Throughput
 ----------

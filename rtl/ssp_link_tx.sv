@@ -1,11 +1,13 @@
 // Link transmit path: staging, frame generator, payload read stream and the PHY output register
 //
 // The generator builds one 64-bit word a cycle: SOF with header dword 0, the rest of the header, the inline
-// dwords, the slot payload, the CRC and EOF, or an address frame, or a word of primitives. Words go through a
-// two-entry fall-through queue to the output register, which holds a word until the wrapper takes it and
-// replaces an IDLE pair at once. The payload read stream starts on the scheduler's release pulse itself, one
-// cycle before the registered release starts the frame, so the first payload dword is in the FIFO when the
-// fourth word of the frame is built.
+// dwords, the slot payload, the CRC and EOF, or an address frame, or a word of primitives. A word is registered
+// with its data dwords already scrambled and its CRC dword left as the inverted key, and the CRC register,
+// updated in the same cycle, is added in the cycle after. From there words go through a one-entry
+// fall-through queue to the output register, which holds a word until the wrapper takes it and replaces an
+// IDLE pair at once. The payload read stream starts on the scheduler's release pulse itself, one cycle before
+// the registered release starts the frame, so the first payload dword is in the FIFO when the fourth word of
+// the frame is built.
 module ssp_link_tx (
   input  logic         clk,
   input  logic         rst_n,
@@ -227,12 +229,16 @@ module ssp_link_tx (
   logic        body_push;
   logic [31:0] plain0;
   logic [31:0] plain1;
-  logic        use0;
-  logic        use1;
+  logic [31:0] crc_data0;
+  logic [31:0] crc_data1;
+  logic        crc_two;
+  logic        crc_take;
   logic [31:0] crc_base;
   logic [31:0] crc_next;
   logic [63:0] gen_data;
   logic [1:0]  gen_prim;
+  logic [1:0]  gen_crc;
+  logic        gen_ready;
 
   assign start_pending = (release_q | start_hold) & ~gen_active;
   assign start_open = open_go & ~open_started & ~gen_active & ~start_pending;
@@ -242,59 +248,68 @@ module ssp_link_tx (
   assign word_prim = prim_valid & ~gen_active & ~start_pending & ~start_open & ~sc_release;
   assign gen_valid = word_start | word_header | word_body | word_prim;
 
-  // The CRC input is chosen by registers alone, to keep the start decision off the CRC path. A start word
-  // is the only word built while the generator is inactive, and a pending release takes it over an OPEN.
+  // Plain dwords of the word, chosen by registers alone. A start word is the only word built while the
+  // generator is inactive, and a pending release takes it over an OPEN.
   always_comb begin
     plain0 = 32'h0;
     plain1 = 32'h0;
-    use0 = 1'b0;
-    use1 = 1'b0;
     if (body_active_data) begin
       plain0 = queue_none_data ? fifo_head[63:32] : frame_queue[0];
       plain1 = lane1_queue ? frame_queue[1] : fifo_head[31:0];
-      use0 = lane0_queue | lane0_payload;
-      use1 = lane1_queue | lane1_payload;
     end else if (header_first) begin
       plain0 = {8'h00, our_hash};
       plain1 = {16'h0000, frame_flags, 8'h00};
-      use0 = 1'b1;
-      use1 = 1'b1;
     end else if (header_second) begin
-      plain0 = 32'h0;
       plain1 = {frame_itag, 8'h00, frame_ctx};
-      use0 = 1'b1;
-      use1 = 1'b1;
     end else begin
       plain1 = (release_q | start_hold) ? {stage_type, conn_hash} : OPEN_DWORD0;
-      use1 = 1'b1;
     end
   end
 
+  // CRC inputs
+  // The first dword that a word adds to the CRC always enters as data0, the start word's header dword
+  // included, so the CRC never chooses a lane. Each source is gated by registers alone and the sources are
+  // ORed, which keeps the select chain and the push decision off the XOR trees. Lane 1 is only used when
+  // lane 0 is.
+  assign crc_data0 = ({32{body_active_data & queue_none_data}} & fifo_head[63:32])
+                   | ({32{body_active_data & ~queue_none_data}} & frame_queue[0])
+                   | ({32{header_first}} & {8'h00, our_hash})
+                   | ({32{~gen_active & (release_q | start_hold)}} & {stage_type, conn_hash})
+                   | ({32{~gen_active & ~(release_q | start_hold)}} & OPEN_DWORD0);
+  assign crc_data1 = ({32{body_active_data & lane1_queue}} & frame_queue[1])
+                   | ({32{body_active_data & ~lane1_queue}} & fifo_head[31:0])
+                   | ({32{header_first}} & {16'h0000, frame_flags, 8'h00})
+                   | ({32{header_second}} & {frame_itag, 8'h00, frame_ctx});
+  assign crc_two = header_first | header_second | (body_active_data & (lane1_queue | lane1_payload));
+  assign crc_take = start_push | header_push | (body_push & (lane0_queue | lane0_payload));
   assign crc_base = gen_active ? crc : 32'hFFFF_FFFF;
 
   ssp_crc32 u_crc (
     .crc_in  (crc_base),
-    .data0   (plain0),
-    .data1   (plain1),
-    .use0    (use0),
-    .use1    (use1),
+    .data0   (crc_data0),
+    .data1   (crc_data1),
+    .use0    (1'b1),
+    .use1    (crc_two),
     .crc_out (crc_next)
   );
 
-  // The word is an IDLE pair whenever no word is offered, so the output register and the queue entry can
-  // take it without the push decision in their select. The generator state picks the branch, because a
-  // start word is built only while the generator is inactive and a header or body word only while active.
+  // The word is an IDLE pair whenever no word is offered, so the built word register can take it without the
+  // push decision in its select. The generator state picks the branch, because a start word is built only
+  // while the generator is inactive and a header or body word only while active. A CRC lane carries the
+  // inverted key, and the CRC register is added to it in the next cycle.
   always_comb begin
     gen_data = {PRIM_IDLE, PRIM_IDLE};
     gen_prim = 2'b11;
+    gen_crc = 2'b00;
     if (gen_active) begin
       if (word_header) begin
         gen_data = {plain1 ^ key1, plain0 ^ key0};
         gen_prim = 2'b00;
       end else if (body_ok) begin
         if (lane0_crc) begin
-          gen_data[31:0] = ~crc ^ key0;
+          gen_data[31:0] = ~key0;
           gen_prim[0] = 1'b0;
+          gen_crc[0] = 1'b1;
         end else if (lane0_end) begin
           gen_data[31:0] = frame_open ? PRIM_EOAF : PRIM_EOF;
           gen_prim[0] = 1'b1;
@@ -303,10 +318,10 @@ module ssp_link_tx (
           gen_prim[0] = 1'b0;
         end
 
-        // the CRC that follows the last data dword in lane 0 is the deepest input, so it takes the last select
         if (lane1_crc) begin
-          gen_data[63:32] = ~crc_next ^ key1;
+          gen_data[63:32] = ~key1;
           gen_prim[1] = 1'b0;
+          gen_crc[1] = 1'b1;
         end else if (lane1_end) begin
           gen_data[63:32] = frame_open ? PRIM_EOAF : PRIM_EOF;
           gen_prim[1] = 1'b1;
@@ -324,8 +339,14 @@ module ssp_link_tx (
   end
 
   // ------------------------------------------------------------------
-  // word queue and output register (free-running: this is the primitive path)
+  // built word, queue and output register (free-running: this is the primitive path)
 
+  logic [63:0] built_data;
+  logic [1:0]  built_prim;
+  logic [1:0]  built_crc;
+  logic        built_valid;
+  logic        built_move;
+  logic [63:0] built_full;
   logic [63:0] entry_data;
   logic [1:0]  entry_prim;
   logic        entry_valid;
@@ -344,18 +365,43 @@ module ssp_link_tx (
   logic        out_free;
 
   // The entry that the output register took at the last edge leaves now. One entry is enough for a word a
-  // cycle because a new word falls through to the output register whenever the entry is empty.
+  // cycle because a word falls through to the output register whenever the entry is empty.
   assign waiting = entry_valid & ~consumed;
   assign space = ~waiting;
-  assign gen_push = gen_valid & space;
-  assign start_push = word_start & space;
-  assign header_push = word_header & space;
-  assign body_push = word_body & space;
-  assign prim_push = word_prim & space;
-  assign head_valid = waiting | gen_push;
+  assign built_move = built_valid & space;
+  assign gen_ready = ~built_valid | space;
+  assign gen_push = gen_valid & gen_ready;
+  assign start_push = word_start & gen_ready;
+  assign header_push = word_header & gen_ready;
+  assign body_push = word_body & gen_ready;
+  assign prim_push = word_prim & gen_ready;
+  assign head_valid = waiting | built_move;
   assign waiting_data = entry_valid_data & ~consumed_data;
-  assign head_data = waiting_data ? entry_data : gen_data;
-  assign head_prim = waiting_data ? entry_prim : gen_prim;
+
+  // The CRC register holds the frame's CRC up to the built word, because it only moves when the generator
+  // pushes, and a push waits until the built word is empty or moves on in the same cycle.
+  assign built_full = built_data ^ {crc & {32{built_crc[1]}}, crc & {32{built_crc[0]}}};
+  assign head_data = waiting_data ? entry_data : built_full;
+  assign head_prim = waiting_data ? entry_prim : built_prim;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      built_valid <= 1'b0;
+      built_data <= {PRIM_IDLE, PRIM_IDLE};
+      built_prim <= 2'b11;
+      built_crc <= 2'b00;
+    end else if (!port_up) begin
+      built_valid <= 1'b0;
+      built_data <= {PRIM_IDLE, PRIM_IDLE};
+      built_prim <= 2'b11;
+      built_crc <= 2'b00;
+    end else if (gen_ready) begin
+      built_valid <= gen_valid;
+      built_data <= gen_data;
+      built_prim <= gen_prim;
+      built_crc <= gen_crc;
+    end
+  end
 
   // The 66-bit word select has its own copies of the entry flags, apart from the push decisions.
   (* keep *)
@@ -367,15 +413,15 @@ module ssp_link_tx (
       entry_valid <= 1'b0;
       entry_valid_data <= 1'b0;
     end else begin
-      entry_valid <= waiting | gen_push;
-      entry_valid_data <= waiting | gen_push;
+      entry_valid <= waiting | built_move;
+      entry_valid_data <= waiting | built_move;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (gen_push) begin
-      entry_data <= gen_data;
-      entry_prim <= gen_prim;
+    if (built_move) begin
+      entry_data <= built_full;
+      entry_prim <= built_prim;
     end
   end
 
@@ -582,8 +628,10 @@ module ssp_link_tx (
   end
 
   always_ff @(posedge tx_clk) begin
-    if (start_push | header_push | body_push) begin
+    if (crc_take) begin
       crc <= crc_next;
+    end
+    if (start_push | header_push | body_push) begin
       lfsr <= word_start ? FIRST_STATE : lfsr_next64;
     end
     if (start_push) begin
