@@ -452,6 +452,8 @@ module bleak_ssp_tb;
   logic expect_marker;
   int   marker_count;
   int   axis_rx_ready_percent = 100;
+  int   axis_rx_ready_on = 0;
+  int   axis_rx_ready_off = 0;
   logic rx_frame_active [2];
   int   rx_frame_kind [2];
   int   rx_frame_tag [2];
@@ -472,6 +474,8 @@ module bleak_ssp_tb;
 
   command_entry_t command_queue [$];
   int   stsq_ready_percent = 100;
+  int   stsq_ready_on = 0;
+  int   stsq_ready_off = 0;
   int   commands_accepted;
   int   first_cmdq_ready_cycle;
   int   first_cmdq_accept_cycle;
@@ -1632,7 +1636,8 @@ module bleak_ssp_tb;
     end else begin
       cmdq_valid <= 1'b0;
     end
-    stsq_ready <= (random_range(1, 100) <= stsq_ready_percent);
+    stsq_ready <= (stsq_ready_on > 0) ? ready_pattern(stsq_ready_on, stsq_ready_off)
+                                      : (random_range(1, 100) <= stsq_ready_percent);
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -1881,8 +1886,14 @@ module bleak_ssp_tb;
     end
   endfunction
 
+  // Fixed ready pattern: on cycles high, then off cycles low
+  function automatic logic ready_pattern(int on, int off);
+    return (cyc % (on + off)) < on;
+  endfunction
+
   function automatic void drive_streams();
-    axis_rx_tready <= (random_range(1, 100) <= axis_rx_ready_percent);
+    axis_rx_tready <= (axis_rx_ready_on > 0) ? ready_pattern(axis_rx_ready_on, axis_rx_ready_off)
+                                             : (random_range(1, 100) <= axis_rx_ready_percent);
     if (!axis_tx_tvalid || axis_tx_tready) present_tx_beat();
   endfunction
 
@@ -3155,6 +3166,30 @@ module bleak_ssp_tb;
     scenario_answer_delay_sweep();
     scenario_request_meets_answer(1, 8'h54, 8'h55, 8'h56);
     scenario_request_meets_answer(0, 8'h57, 8'h58, 8'h59);
+    scenario_ready_patterns();
+  endtask
+
+  // Both ports receive while tready and stsq_ready follow fixed patterns: toggling every cycle, high one
+  // cycle in three and high two cycles in three. The handshake monitor and the write checks see every beat
+  // and every WRITE_DONE arrive once and in order.
+  task automatic scenario_ready_patterns();
+    int high [3] = '{1, 1, 2};
+    int low [3] = '{1, 2, 1};
+    int c;
+    for (int i = 0; i < 3; i++) begin
+      c = 8'h70 + 2 * i;
+      axis_rx_ready_on = high[i];
+      axis_rx_ready_off = low[i];
+      stsq_ready_on = high[i];
+      stsq_ready_off = low[(i + 1) % 3];
+      post_write(c, 0, 0, 4096);
+      post_write(c + 1, 1, 1, 4096);
+      `WAIT_UNTIL(write_complete(c) && write_complete(c + 1) && ctx_state[c] == CTX_DONE && ctx_state[c + 1] == CTX_DONE,
+                  20000, $sformatf("both writes with ready high %0d in %0d cycles", high[i], high[i] + low[i]))
+    end
+    axis_rx_ready_on = 0;
+    stsq_ready_on = 0;
+    expect_protocol_error(1'b0, "ready patterns");
   endtask
 
   task automatic test_errors();
