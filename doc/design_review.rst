@@ -5,8 +5,8 @@ Bleak-SSP design review
 The plan was reviewed before any design work, against the requirements alone. Every finding below comes with a case
 worked through the plan step by step, and the plan was fixed before the RTL was started. The architecture changes
 that followed went through the same review, and its cases are S1 to S6. The fixes are part of *Bleak-SSP
-specification* and *Bleak-SSP interface*. Findings W1 to W5 are weaknesses of the RTL as it stands. They are open,
-and each gives the reason it has no fix yet. Bench runs are named as run with ``+test=NAME``.
+specification* and *Bleak-SSP interface*. Findings W1 to W5 are weaknesses of the RTL. W4 is fixed, and the others
+are open, each with the reason it has no fix yet. Bench runs are named as run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ and each gives the reason it has no fix yet. Bench runs are named as run with ``
      - At 6 Gb/s ``tx_ready`` is high in 15 of 28 cycles. Low in cycles 6 and 8, it puts the first header dword on the
        pins in cycle 10.
      - SOF and header 0 are built from the staged fields in the cycle after the release, with the constant first
-       scrambler key, and replace an idle pair not yet taken. The loop is 6 cycles for any ``tx_ready`` pattern.
+       scrambler key, and replace an idle pair not yet taken. The loop is 7 cycles for any ``tx_ready`` pattern.
      - latency (figure ``rrdy_latency``)
    * - R5
      - One transmit stream coupled the two ports
@@ -183,16 +183,22 @@ and each gives the reason it has no fix yet. Bench runs are named as run with ``
      - Ready inputs drive logic in front of the output registers
      - low
      - ``phyN_tx_ready``, ``axis_rx_tready`` and ``stsq_ready`` select between holding and loading their output
-       registers, against the rule that no input has logic in front of its first flop.
-     - Open as a documented exception in the interface conventions. Registering these inputs would need a skid entry
-       behind every output register. The paths are timed against the port budgets like any other input.
-     - sign-off port budgets
+       registers, against the rule that no input has logic in front of its first flop. ``axis_rx_tready`` and
+       ``stsq_ready`` also steered the second slice entry, the status FIFO's write and the source grants, and after
+       the clock tree they missed setup by up to 0.48 ns into about 400 flops.
+     - Fixed, with the hold select kept as the documented exception. Each ready input reaches only its output
+       register's hold select and the occupancy flops behind it. The ``axis_rx`` and status grants are decided as
+       if ready were low, and every granted beat is written into a skid entry (two behind ``axis_rx``, the FIFO's
+       seven behind ``stsq``), where it only counts when the output register could not take it. The PHY transmit
+       queue already had this form.
+     - dual_rx (fixed ready patterns), sign-off port budgets
    * - W5
      - Transmit CRC paths exceed the logic-depth budget
      - high
      - In synthesis the links' transmit CRC paths are 23 to 30 logic levels deep, against a budget of 18 to 22.
-     - Open. The two-dword CRC, its input selection and the choice of the CRC dword into the output word share one
-       cycle. Whether repair after the clock tree closes these paths at the slow corner is not known yet.
+     - Open. The CRC dword now enters the output word a cycle after the CRC is computed, from the CRC register,
+       and the CRC inputs are gated by registers alone. The two-dword CRC and its input gating still share one
+       cycle, and the depth after synthesis has not been measured again.
      - sign-off setup timing
 
 Each reset is also tested alone, in mid-traffic and with an access in the first cycle after it ends, by the
