@@ -74,7 +74,7 @@ from place-3 on.
      - 626 router violations after 12 rounds, mostly Metal4 shorts; not finished
      - not recorded
    * - `route-3 <route-3.rst>`_
-     - final database and GDS, 358 router violations
+     - final database and GDS, 358 router violations; whole sign-off run
      - -0.308 after the tree (functional mode), -3.435 on the global routes
      - -7.17 after the tree, -782 on the global routes
      - +0.024 after the tree, -2.449 on the global routes
@@ -89,3 +89,19 @@ from place-3 on.
      - 102 edges
      - not routed
      - 2.485 mm2 at global routing (49.85%)
+   * - `route-5 <route-5.rst>`_
+     - final database and GDS; sign-off without DRC: 23 checks pass, 4 fail
+     - -0.476 after the tree (functional mode), -1.648 on the global routes, -2.086 at sign-off
+     - -99.2 after the tree, -434 on the global routes, -421.5 at sign-off
+     - +0.025 after the tree, -0.491 on the global routes, -0.357 at sign-off (slow corner)
+     - 111 edges
+     - none, no antenna violation
+     - 2.464 mm2 routed (49.44%)
+   * - `route-6 <route-6.rst>`_
+     - global routing (new RTL)
+     - -0.579 after the tree (functional mode), -2.271 on the global routes (merged constraints)
+     - -8.1 after the tree
+     - -0.027 after the tree, -1.656 on the global routes
+     - 1,808 edges
+     - not routed
+     - not recorded

@@ -167,5 +167,66 @@ placement,macros,grid,routing,antenna`` on it:
    PASS  grid         7 of 7 items passed, 262 s
    PASS  macros       15 of 15 items passed, 278 s
 
-``routing`` was stopped unfinished at the end of the session. The whole sign-off, the timing ECO, the scan
-shift simulation and the idle power ratio on this database were not run in this session.
+``routing`` was stopped unfinished at the end of that session.
+
+Whole sign-off
+--------------
+
+The next session ran ``signoff run signoff/bleak_ssp.toml -D variant=base --record -j 10`` on this database
+(configuration at commit 9769572), every check in both modes at the slow, typical and fast corners:
+
+.. code-block:: text
+
+   PASS  lock design size bench coverage equiv placement antenna gatesim grid parasitics corners power
+         mutants macros exceptions constrained sdc ir
+   FAIL  structure    8 constant outputs and 21 unread inputs not listed
+   FAIL  crossings    the shift-mode entry for the reset bypass matches no crossing
+   FAIL  electrical   slew 137 pins (worst 6.53 ns, limit 2.51), capacitance 151 pins (SRAM B_DOUT 450 fF,
+                      limit 64), fanout 25 clock buffers at 16 or 32 (limit 8)
+   FAIL  slack        setup -4.514 ns (func, slow, 908 endpoints), hold -2.54 ns (slow, 231 endpoints),
+                      output setup -1.312 ns at scan_out[7], recovery -0.200 ns (shift, 31 endpoints)
+   FAIL  clocks       one port register's clock 2.96 ns after the mean (limit 0.5), clock slew 615 ps at the
+                      typical corner on 171 pins (limit 150)
+   FAIL  routing      104 Metal4 shorts with VDD over the port 0 transmit SRAMs, 1 Metal2 spacing, 15 shorts
+   FAIL  lvs          1 short: VDD, VSS and net _010899_ (the driver _089766_ at 579.8, 432.8 um)
+   FAIL  rtl          6 outputs, 2,635 registers and 2 SRAM inputs not proved equal to the RTL
+   ....  drc          not finished: two of the kit's rule decks were still running after five hours
+
+The run therefore has no verdict and wrote nothing to ``runs/signoff.csv``. The other decks of ``drc`` had
+finished, but the check reports only once all have.
+
+The worst setup and hold paths share one cause with the clock misses: the clock gate ``_178859_``
+(``sg13g2_slgcp_1``) drove 0.42 pF to its branch's first buffer 314 um away, at 2.7 ns of slew, so its 40
+registers were clocked 3 ns late. The SRAM outputs and the other slew misses sit on nets that detour round
+the crowded channel mouths, and no repair ran on the routed database. Structure and crossings were
+configuration gaps: the interface leaves the listed ports unread or constant, and sign-off searches no
+crossing in a mode that only shifts. Both are settled in the configuration since (commit 35ad8c8), as are the
+fanout and the far gate in the flow (route-5).
+
+The ``rtl`` misses come from registers that the check cannot pair, not from a change of function. A
+co-simulation of the RTL and the synthesized netlist under all 12 bench runs (161,022 core cycles) found no
+difference on any port, nor on any register that maps back to an RTL name, and random runs of 1M cycles on
+the scheduler port and link transmitter, synthesized with and without the clock-gate folding, agreed too.
+Synthesis merged equal registers (``tb_rd_odd_addr[7]`` into ``tb_rd_even_addr[7]``, so the odd SRAM's
+``B_ADDR[7]`` hangs on the even address bit, and ``axis_rx_tkeep[1..3]`` onto one flop), widened small
+memories (``frame_queue`` 2 x 32 to 1 x 64, ``u_mask.store`` 8 x 112 to 2 x 448) and re-encoded a state
+machine, and the registers downstream of those then show as different. Mapping memories to flops right after
+flattening, keeping every flop and leaving state machines alone in synthesis should let the check pair them;
+that is not tried yet.
+
+Our own checks on this database:
+
+.. code-block:: text
+
+   CHECK PASS scan shift: 16 chains, longest 783
+   CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
+   CHECK PASS gated share: clk_core 92.5%, clk_ring 43.0%, all 91.7% (limit 90.0%)
+   CHECK PASS utilization: 49.57% (cells 1508287 um2, macros 962322 um2, core 4984494 um2, limit 50%)
+   CHECK FAIL clock tree: clk_core insertion 3.156 ns (mean 2.786), skew 0.688 ns (limits 3.0 ns, 0.6 ns)
+   CHECK FAIL idle power: 59.8% (idle 31.386 mW, workload 52.453 mW, limit 15%)
+
+The timing ECO was tried on a copy of this database. Design repair fixed 720 slew, 56 fanout and 46
+capacitance misses, setup repair took the worst slack from -3.498 to -2.155 ns by resizing, and hold repair
+inserted 1,177 buffers. Legalization with every earlier cell locked then failed its own check, since resized
+cells overlapped their neighbours, and the next attempt stopped in detailed routing with DRT-1010 (a
+non-orthogonal wire read back from the stored routing). Both are changed in ``flow/eco.tcl`` since.
