@@ -144,7 +144,9 @@ routes and the flow's merged constraints:
    legalization           changed cells only, largest move 121 um, no failure
 
 Every signal net was then routed again from its guides (79,064 nets). Detailed routing converged in six rounds
-(38,866, 16,463, 14,888, 289, 2 and 0 violations, about 75 minutes) and found 107 antenna violations, whose
-repair rounds were still running when these records were written. The slack after the ECO's routing, its
-extraction and a sign-off run on it are not measured yet, so route-5's sign-off figures above are from before
-the ECO.
+(38,866, 16,463, 14,888, 289, 2 and 0 violations, about 75 minutes) and found 107 antenna violations. The
+first antenna round's detailed routing then stopped with DRT-0352 (input route guides are congested): the
+incremental global routing after the diode insertion left overflow that the router refuses, where the stock
+step's antenna rounds on the same design had passed. The ECO therefore wrote no database. Its slack after
+routing and a sign-off run on it are not measured, so route-5's sign-off figures above are from before the
+ECO.

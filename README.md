@@ -67,7 +67,7 @@ described in `runs/`, and CI is `make ci` on a clean checkout.
 | DRC | no violation | not finished: the deck ran for over five hours on the GDS | sign-off `drc` on route-3 |
 | final netlist against the RTL | proved equal | 6 outputs, 2,624 registers and 2 SRAM inputs not proved, from register pairing | sign-off `rtl` on route-5 |
 | idle power ratio | at most 15% | 52.7% (idle 27.8 mW, workload 52.9 mW) | `check-idle-power` on route-5 (route-3: 59.8%) |
-| timing ECO on the routed database | runs | repair on the copy's extracted routes: setup -1.580 to -0.863 ns, hold -0.367 to +0.030 ns (merged constraints); every net routed again to no violation, antenna rounds unfinished | route-5 copy, 35ad8c8 and later |
+| timing ECO on the routed database | runs | repair on the copy's extracted routes: setup -1.580 to -0.863 ns, hold -0.367 to +0.030 ns (merged constraints); every net routed again to no violation, then the antenna round stopped with DRT-0352 and no database was written | route-5 copy, 35ad8c8 and later |
 | whole sign-off | SIGNOFF PASS | route-3 (every check): 19 pass, 8 fail, `drc` unfinished; route-5: every check but `drc`, 4 fail | route-3, route-5 |
 
 The die outline that brings the routed block to 50% utilization is given in the route-5 record, section
