@@ -208,7 +208,11 @@ which answer requirements rather than findings.
 Surviving mutants
 =================
 
-The bench catches 27 of 30 drawn mutants and all 20 control mutants. The three survivors change nothing that the
+The bench catches 27 of 30 drawn mutants and all 20 control mutants. A stuck cancel term in the scheduler port
+(``read_cancel``) survived once the RTL after freeze shifted the link's timing: the ABORT sweep hit the single cycle
+in which a DATA frame is exposed by none of its offsets. The sweep now also aborts a WRITE behind a lead read, whose
+XFER_RDY is exposed for the whole context read, and an XFER_RDY of the aborted context fails the run. The three
+survivors change nothing that the
 ports can show, as far as we can tell from the RTL:
 
 * The saturation value of the receive link's frame length counter (``old_next``) is 0x1FE instead of 0x1FF. Every

@@ -1561,6 +1561,8 @@ module bleak_ssp_tb;
         ctx_state[c] = CTX_FREE;
         ctx_write_next[c] = 0;
         ctx_read_next[c] = 0;
+        // the rest of an aborted WRITE never arrives
+        ctx_write_end[c] = ctx_received[c];
       end
       EVENT_CMD_ERROR: begin
         if (ctx_cmd_error_expected[c] == 0) fail($sformatf("CMD_ERROR for context %02h", c));
@@ -2873,16 +2875,30 @@ module bleak_ssp_tb;
   // the second frame in flight. The RRDY that follows would carry a wrongly staged second frame out. The ABORT
   // takes longer to act than the RRDY, so the sweep starts with the ABORT posted ahead of the RRDY, which puts it
   // on the context read of that pick.
-  task automatic scenario_abort_sweep(int p, int first_context);
+  // With a lead context the aborted command is a WRITE instead, whose XFER_RDY is picked in the release of the lead
+  // read's only DATA frame. A DATA pick also drops out when the ABORT frees its slot, so it is exposed for one cycle
+  // only, whereas an XFER_RDY built from the context as read before the ABORT is exposed for the whole read.
+  task automatic scenario_abort_sweep(int p, int first_context, int lead = -1);
     int c;
+    int requests_before;
     for (int offset = -8; offset < 14; offset++) begin
       c = first_context + 8 + offset;
       `WAIT_UNTIL(conn_state[p] == CONN_CLOSED, 4000, "the port idle before the abort sweep")
       credit_mode[p] = CREDIT_HOLD;
       credit_initial[p] = 0;
-      post_read(c, p, p, 3072);
-      `WAIT_UNTIL(conn_state[p] == CONN_OPEN, 4000, "the connection of the abort sweep")
-      wait_loaded(c, 2);
+      if (lead < 0) begin
+        post_read(c, p, p, 3072);
+        `WAIT_UNTIL(conn_state[p] == CONN_OPEN, 4000, "the connection of the abort sweep")
+        wait_loaded(c, 2);
+      end else begin
+        requests_before = ctx_payload_requests[lead];
+        post_read(lead, p, p, 1024);
+        `WAIT_UNTIL(conn_state[p] == CONN_OPEN, 4000, "the connection of the abort sweep")
+        wait_loaded(lead, requests_before + 1);
+        post_write(c, p, p, 512);
+        `WAIT_UNTIL(ready_time.exists(ready_key(p, READY_XFER, c, 0)), 100, "the WRITE behind the lead read")
+        wait_cycles(20);
+      end
       wait_cycles(10);
       for (int t = min_int(offset, 0); t <= max_int(offset, 0); t++) begin
         if (t == 0) out_priority[p].push_back(primitive_out(PRIM_RRDY));
@@ -2893,10 +2909,14 @@ module bleak_ssp_tb;
       wait_cycles(30);
       out_priority[p].push_back(primitive_out(PRIM_RRDY));
       out_priority[p].push_back(primitive_out(PRIM_RRDY));
-      `WAIT_UNTIL(conn_state[p] == CONN_CLOSED, 4000, "the port idle after the swept abort")
+      `WAIT_UNTIL(conn_state[p] == CONN_CLOSED && (lead < 0 || ctx_state[lead] == CTX_DONE), 4000,
+                  "the port idle after the swept abort")
       if (ctx_sent[c] > 1024)
         fail($sformatf("abort_sweep: port %0d sent %0d bytes of context %02h, ABORT %0d cycles after the RRDY", p,
                        ctx_sent[c], c, offset));
+      if (lead >= 0 && ctx_xfer_seen[c] != 0)
+        fail($sformatf("abort_sweep: port %0d sent XFER_RDY of context %02h, ABORT %0d cycles after the RRDY", p, c,
+                       offset));
       credit_mode[p] = CREDIT_WINDOW;
       credit_withheld[p] = 0;
     end
@@ -3791,6 +3811,7 @@ module bleak_ssp_tb;
 
     scenario_abort_sweep(0, 8'h40);
     scenario_abort_sweep(1, 8'h56);
+    scenario_abort_sweep(0, 8'h40, 8'h6C);
     scenario_stall_at_open();
 
     // A read with the PHY taking a word in every cycle, so the payload FIFO runs at its fastest

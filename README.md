@@ -45,7 +45,7 @@ described in `runs/`, and CI is `make ci` on a clean checkout.
 | frame cycles (workload) | at most 256 | 252 (251 with the new RTL) | sign-off `bench`, 35ad8c8 (4114618) |
 | RRDY to header latency | at most 9 cycles | 6 (7 with the new RTL) | sign-off `bench`, 35ad8c8 (4114618) |
 | line and branch coverage | at least 90% | pass | sign-off `coverage` on route-5, 35ad8c8 |
-| mutants, all and control | 85% and 70% | pass (survivors 5, 20 and 25; with the new RTL 26 of 30) | sign-off `mutants`, 35ad8c8 (4114618) |
+| mutants, all and control | 85% and 70% | pass, 27 of 30 and 20 of 20 (survivors 5, 20 and 25) | sign-off `mutants` on RTL 4114618 with the bench of this commit |
 | bench on both netlists | every run passes | 24 of 24 | sign-off `gatesim` on route-5 |
 | cells (planned 32,000) | at most 1.5 times | `size` passes | sign-off `size` on route-5 |
 | flops and scan chains | chains of at most 800 | 11,950 flops, 15 x 782 and 1 x 207; new RTL 797 and 798 | route-5; route-6 |
@@ -116,8 +116,10 @@ The die outline that brings the routed block to 50% utilization is given in the 
 - The block is about 1.5 times its planned cell count even at the smallest tag count.
 - Weaknesses listed in the review table (open findings), and mutants that survive the bench (a link counter's
   saturation value, an inverted clock at one mask group's gate and the payload FIFO's empty check, each judged
-  unobservable at the ports). The new RTL adds a fourth survivor, a stuck cancel term in the scheduler port
-  (`ssp_sched_port.sv` line 562, code that did not change), which has no better test yet.
+  unobservable at the ports). The fourth, a stuck cancel term in the scheduler port that survived once the RTL
+  changed the link's timing, is caught by a longer ABORT sweep in `response_abort`. That sweep catches the
+  ABORT part of the cancel alone: whether a connection end or a mode change alone is visible at the ports was
+  not analysed, and a DATA frame's one-cycle exposure is still hit only by chance of the receive pattern.
 
 ## Running
 
