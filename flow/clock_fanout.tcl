@@ -157,6 +157,158 @@ proc ::clock_gates_beside_branch { limit_um } {
     $moved $farthest]
 }
 
+# Clock leaf buffers whose loads stand far apart
+# On route-5 the tree builder left 529 clock nets whose loads spread over more than 300 um (up to 1,210 um),
+# mostly leaf buffers of gated branches with a handful of registers in separate places. Their wires gave
+# 773 ps of clock slew at the typical corner against sign-off's 150 ps. The loads of such a leaf buffer (one
+# that drives no tree buffer) are grouped, the widest group cut at its widest gap each time, until every
+# group spreads over at most the given span or the driver above has no fanout left for another clone. Each
+# group gets a buffer of the same size at its centroid, on the original's input net, so the loads keep their
+# number of stages; a buffer left with one group moves to its loads' centroid if it stands farther away.
+proc ::clock_span_of { loads } {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  return [list [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }] \
+               [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+}
+
+# The widest group is cut at the widest gap along its wider side, so that a clump stays whole, until every
+# group spreads over at most the span or there are as many groups as allowed
+proc ::clock_span_groups { loads span most } {
+  set groups [list $loads]
+  while { [llength $groups] < $most } {
+    set widest -1
+    set index -1
+    set i 0
+    foreach group $groups {
+      lassign [::clock_span_of $group] span_x span_y
+      if { [llength $group] > 1 && $span_x + $span_y > $widest } {
+        set widest [expr { $span_x + $span_y }]
+        set index $i
+      }
+      incr i
+    }
+    if { $index < 0 || $widest <= $span } {
+      break
+    }
+    set group [lindex $groups $index]
+    lassign [::clock_span_of $group] span_x span_y
+    set side [expr { $span_x >= $span_y ? 1 : 2 }]
+    set sorted [lsort -integer -index $side $group]
+    set cut 1
+    set gap_best -1
+    for { set j 1 } { $j < [llength $sorted] } { incr j } {
+      set gap [expr { [lindex $sorted $j $side] - [lindex $sorted [expr { $j - 1 }] $side] }]
+      if { $gap > $gap_best } {
+        set gap_best $gap
+        set cut $j
+      }
+    }
+    set groups [lreplace $groups $index $index \
+      [lrange $sorted 0 [expr { $cut - 1 }]] [lrange $sorted $cut end]]
+  }
+  return $groups
+}
+
+proc ::clock_span_split { span_um limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set span [expr { round($span_um * $dbu) }]
+  set split 0
+  set clones 0
+  set kept 0
+  set moved 0
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if { [string match clkbuf* [$inst getName]] } {
+      lappend buffers $inst
+    }
+  }
+  foreach inst $buffers {
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if { $output eq "NULL" || $input eq "NULL" } {
+      continue
+    }
+    set out_net [$output getNet]
+    set in_net [$input getNet]
+    if { $out_net eq "NULL" || $in_net eq "NULL" } {
+      continue
+    }
+    set loads [::clock_fanout_loads $out_net]
+    if { [llength $loads] < 2 } {
+      continue
+    }
+    # Leaf nets only: a net that drives the tree's own buffers is the trunk or a branch of it
+    set leaf 1
+    foreach load $loads {
+      if { [string match clkbuf* [[[lindex $load 0] getInst] getName]] } {
+        set leaf 0
+      }
+    }
+    if { !$leaf } {
+      continue
+    }
+    set parent_fanout [llength [::clock_fanout_loads $in_net]]
+    set groups [::clock_span_groups $loads $span [expr { $limit - $parent_fanout + 1 }]]
+    if { [llength $groups] < 2 } {
+      # One group: the buffer moves to its loads' centroid if it stands farther away than the span
+      lassign [$inst getLocation] bx by
+      lassign [::clock_span_of [concat $loads [list [list {} $bx $by]]]] span_x span_y
+      if { $span_x + $span_y <= $span } {
+        continue
+      }
+      if { [llength [::clock_span_groups $loads $span 2]] > 1 } {
+        incr kept
+      }
+      incr moved
+    } else {
+      incr split
+    }
+    set master [$inst getMaster]
+    set number 0
+    foreach group $groups {
+      if { $number == 0 } {
+        set buffer $inst
+      } else {
+        set serial $number
+        while { [$block findInst "[$inst getName]_span$serial"] ne "NULL" ||
+                [$block findNet "[$out_net getName]_span$serial"] ne "NULL" } {
+          incr serial
+        }
+        set buffer [odb::dbInst_create $block $master "[$inst getName]_span$serial"]
+        set net [odb::dbNet_create $block "[$out_net getName]_span$serial"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $in_net
+        [$buffer findITerm X] connect $net
+        foreach load $group {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      # At the group's centroid, on the row and site grid; detailed placement legalizes it later
+      set sum_x [::tcl::mathop::+ 0.0 {*}[lmap load $group { lindex $load 1 }]]
+      set sum_y [::tcl::mathop::+ 0.0 {*}[lmap load $group { lindex $load 2 }]]
+      set gx [expr { $sum_x / [llength $group] }]
+      set gy [expr { $sum_y / [llength $group] }]
+      set site [expr { round(0.48 * $dbu) }]
+      set row [expr { round(3.78 * $dbu) }]
+      set x [expr { [$core xMin] + max(0, round(double($gx - [$core xMin]) / $site)) * $site }]
+      set y [expr { [$core yMin] + max(0, round(double($gy - [$core yMin]) / $row)) * $row }]
+      $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+      $buffer setPlacementStatus PLACED
+      incr number
+    }
+  }
+  utl::info FLW 733 [concat "Clock leaf buffers with loads over $span_um um apart: $split split by $clones clones," \
+    "$moved moved to their loads, $kept of them still spread (the driver above has no fanout to spare)"]
+  return $split
+}
+
 ::clock_gates_beside_branch 20
 ::clock_fanout_split 8
+::clock_span_split 250 8
 global_connect

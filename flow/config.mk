@@ -98,9 +98,10 @@ export BLEAK_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
-# Global routing keeps some overflowed edges beside the macro column (899 on route-2, 493 on route-3), which
-# detailed routing is left to resolve. Our own global routing step repairs slew and setup on the routes, so
-# the stock incremental repair is skipped.
+# Global routing kept overflowed edges beside the macro column up to route-6 (899 on route-2, 1,808 on
+# route-6), so congestion stays allowed; route-7, with the channels' middle blocked for cells, had none. Our
+# own global routing step repairs slew, setup, hold and antennas on the routes, so the stock incremental
+# repair is skipped.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_pre.tcl

@@ -12,8 +12,9 @@ report_worst_slack -min -digits 3
 # Long nets on weak drivers
 # Liberty allows 2.5 ns of slew, and placement left single-size cells (a22oi_1 in the transmit CRC) driving
 # 0.1 pF at 1.4 ns of slew, 1.2 ns for one stage. Design repair at 40% of that limit buffers such nets
-# before setup repair starts.
-repair_design -slew_margin 60
+# before setup repair starts, and capacitance is held to 60% of each limit (SRAM data outputs, 64 fF, were
+# up to 105.6 fF once extracted on route-5).
+repair_design -slew_margin 60 -cap_margin 40
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 

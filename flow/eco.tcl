@@ -33,8 +33,12 @@ remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin 60
+repair_design -slew_margin 60 -cap_margin 40
+# Setup in functional mode and hold with the test controls free, as in global routing
+set test_controls [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_controls
 repair_timing_helper -setup -repair_tns 100
+unset_case_analysis $test_controls
 repair_timing_helper -hold -allow_setup_violations
 
 # Changed cells only are legalized: the rest stay where they were routed. A resized cell is left free too,
@@ -100,7 +104,9 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 detailed_route {*}$route_args
-for { set round 1 } { $round <= 2 && [repair_antennas] } { incr round } {
+# The incremental global route inside antenna repair must accept the congestion that the ECO's own global
+# route accepted: without it the router refused the guides (DRT-0352) on route-5's ECO, after 75 minutes.
+for { set round 1 } { $round <= 2 && [repair_antennas -allow_congestion] } { incr round } {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log

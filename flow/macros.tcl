@@ -2,9 +2,16 @@
 # All eleven SRAMs stand in one column 300 um east of the core's west edge, from south to north: the address
 # table, then the pairs of port 0 transmit, port 0 receive, contexts, port 1 receive and port 1 transmit.
 # A macro has all its signal pins on its south edge, so the lower macro of a pair is mirrored (MX) and both
-# face their pins into a shared 120 um channel. Pairs stand 40 um apart, and those gaps are blocked for cells.
+# face their pins into a shared 150 um channel. Pairs stand 40 um apart, and those gaps are blocked for cells.
 # With 70 um channels and 30 um gaps (route-1), about 440 macro pins shared each channel's horizontal
 # tracks and global routing overflowed over the macros.
+# Channel cores
+# Metal4 is closed over the macros, so every net between a channel and logic north or south of the column
+# leaves through the channel's two mouths. On route-6 the 120 um channels held cells at 55 to 62% of their
+# area (the core's average is 50%), and global routing overflowed 1,808 edges in and over the port 1 receive
+# pair. Each channel is now 150 um tall and its middle 60 um are blocked for cells: a 45 um band of cells
+# stays beside each macro's pins, and the middle is left to the wires between the two macros and to the
+# mouths.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +23,8 @@ set site_width 0.48
 set row_height 3.78
 set column_x [expr { $core_x + 300.0 }]
 set column_width 784.0
-set channel 120.0
+set channel 150.0
+set channel_core 60.0
 set gap 40.0
 
 # Macros by unit
@@ -71,6 +79,7 @@ set x [snap_up $column_x $core_x $site_width]
 
 # Placement, south to north
 set gaps {}
+set cores {}
 foreach insts $groups {
   if { [llength $insts] == 1 } {
     set orients {R0}
@@ -83,7 +92,11 @@ foreach insts $groups {
     puts [format "Macro %-40s %-3s at (%.2f, %.2f)" [$inst getName] $orient $x $y]
     set y [expr { $y + [height_of $inst] }]
     if { $orient eq "MX" } {
+      set channel_bottom $y
       set y [snap_up [expr { $y + $channel }] $core_y $row_height]
+      set middle [expr { ($channel_bottom + $y) / 2 }]
+      set core_bottom [snap_up [expr { $middle - $channel_core / 2 }] $core_y $row_height]
+      lappend cores [list $core_bottom [expr { $core_bottom + round($channel_core / $row_height) * $row_height }]]
     }
   }
   if { $insts ne [lindex $groups end] } {
@@ -100,4 +113,13 @@ foreach span $gaps {
     [expr { round($x * $dbu) }] [expr { round($bottom * $dbu) }] \
     [expr { round(($x + $column_width) * $dbu) }] [expr { round($top * $dbu) }]
   puts [format "Blocked gap from y = %.2f to %.2f" $bottom $top]
+}
+
+# Channel core blockages
+foreach span $cores {
+  lassign $span bottom top
+  odb::dbBlockage_create $block \
+    [expr { round($x * $dbu) }] [expr { round($bottom * $dbu) }] \
+    [expr { round(($x + $column_width) * $dbu) }] [expr { round($top * $dbu) }]
+  puts [format "Blocked channel core from y = %.2f to %.2f" $bottom $top]
 }

@@ -150,3 +150,12 @@ incremental global routing after the diode insertion left overflow that the rout
 step's antenna rounds on the same design had passed. The ECO therefore wrote no database. Its slack after
 routing and a sign-off run on it are not measured, so route-5's sign-off figures above are from before the
 ECO.
+
+DRC
+---
+
+The kit's main rules ran on route-5's GDS once the sign-off configuration left out the extra rules, as sign-off
+does at a release for a block of over 10,000 cells (``signoff run signoff/bleak_ssp.toml --only drc -D
+variant=r5``, 36 minutes with the front end, back end and well decks side by side). No rule was broken: the
+only failing item was the pending row for drc, which then covered nothing. Density was not checked, and the
+extra rules were not run.
