@@ -38,6 +38,11 @@ repair_design -slew_margin 60 -cap_margin 40
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
 repair_timing_helper -setup -repair_tns 100
+# Setup in shift mode as well, where each reset synchronizer passes rst_core_n straight to its flops under the
+# 7 ns bound from the pin. That path exists only with test_mode high, and on route-5 it missed recovery by
+# 0.474 ns through a buf_1 and two buf_2 each driving 0.1 to 0.3 pF.
+set_case_analysis 1 $test_controls
+repair_timing_helper -setup -repair_tns 100
 unset_case_analysis $test_controls
 repair_timing_helper -hold -allow_setup_violations
 
@@ -73,12 +78,31 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Every signal net is routed again from its guides. With only the touched nets' wires destroyed, the
-# detailed router stopped on route-3's ECO with DRT-1010 (a non-orthogonal wire) on nets whose stored
-# wires it read back wrongly (output ports among them), 14 minutes into its first round.
+# With BLEAK_ECO_REROUTE=all every signal net is routed again from its guides, as on route-5's ECO (75
+# minutes). With only the touched nets' wires destroyed, the detailed router stopped on route-3's ECO with
+# DRT-1010 (a non-orthogonal wire) on nets whose stored wires it read back wrongly (output ports among
+# them), 14 minutes into its first round. BLEAK_ECO_REROUTE=touched routes the touched nets and the
+# macros' and ports' nets again; on route-7's copy its first round still ended with 773,704 violations.
+# The wires at the SRAMs' pins and at the block's ports, which stand off the routing grid, are read back as
+# non-orthogonal (75 times DRT-1010 on route-7's ECO), so those nets are always routed again.
+proc ::eco_macro_net { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+set reroute [expr { [env_var_exists_and_non_empty BLEAK_ECO_REROUTE] ? $::env(BLEAK_ECO_REROUTE) : "all" }]
 set destroyed 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
+    continue
+  }
+  if { $reroute eq "touched" && ![dict exists $touched [$net getName]] && ![::eco_macro_net $net] } {
     continue
   }
   set wire [$net getWire]

@@ -105,3 +105,11 @@ from place-3 on.
      - 1,808 edges
      - not routed
      - not recorded
+   * - `route-7 <route-7.rst>`_
+     - final database and GDS (new RTL); whole sign-off: 26 checks pass, 4 fail
+     - -0.516 after the tree, -0.475 on the global routes after repair (functional mode), -0.976 at sign-off
+     - -7.8 after the tree, -0.87 on the global routes, -16.9 at sign-off
+     - +0.014 on the global routes, -0.171 at sign-off (slow corner)
+     - none
+     - none, no antenna violation; sign-off drc passes
+     - 2.481 mm2 routed (49.77%)

@@ -1,0 +1,142 @@
+route-7: open channel middles, clock leaves by span, repair on the global routes
+================================================================================
+
+This run (flow variant ``r8``, RTL 4114618, flow bd670c1) starts from route-6's synthesis, whose netlist is the
+same, and changes the floorplan, the clock tree hooks and the global routing step in answer to route-6's
+overflow and route-5's sign-off misses.
+
+Synthesis for register pairing
+------------------------------
+
+Sign-off's ``rtl`` check cannot pair registers that synthesis merged, widened or re-encoded. A synthesis that
+maps memories of flops word by word after flattening, keeps every flop and leaves state machines alone (flow
+variant ``r7``, synthesis only) gave 12,256 flops against 12,170. The added 86 are equal registers that were
+merged before (``our_hash`` in port 1, ``scan_pointer``, the buffer interface's skid and command entries among
+them). The 15 core chains would then need 803 flops each, over the plan's 800, so this synthesis was not used
+and the ``rtl`` check stays open. The equal registers would have to go from the RTL first.
+
+Floorplan
+---------
+
+Each pair's channel is 150 um tall (120 before), and its middle 60 um are blocked for cells, which leaves a
+45 um band of cells beside each macro's pins. The column grew by 150 um and still fits the core with about
+95 um to spare at each end.
+
+.. code-block:: text
+
+   Blocked gap from y = 170.20 to 211.68
+   Blocked channel core from y = 396.90 to 457.38
+   Blocked channel core from y = 861.84 to 922.32
+   ...
+
+Clock tree
+----------
+
+Route-5's clock slew misses came from leaf buffers of gated branches whose few registers stood far apart.
+After the tree, ``flow/clock_fanout.tcl`` now groups the loads of each leaf buffer and gives every group that
+spreads over more than 250 um a clone at its centroid, on the same input net, as long as the driver above
+stays within a fanout of 8. A buffer left with one group moves to its loads.
+
+.. code-block:: text
+
+   [INFO FLW-0730] Clock buffers over a fanout of 8: 33, split by 39 clones
+   [INFO FLW-0733] Clock leaf buffers with loads over 250 um apart: 230 split by 269 clones, 175 moved to
+                   their loads, 56 of them still spread (the driver above has no fanout to spare)
+
+Clock pins over 150 ps at the typical corner, on placement parasitics after the tree (a script of our own
+outside the repository, not sign-off's check): 16 of 12,489, worst 0.413 ns, against 113 and 0.522 ns for
+route-6's tree.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Total          3714064        852219           22.95%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 7658805 um
+
+No edge overflowed (route-6: 1,808), and the wire length fell from 8.38 to 7.66 m. The step then repairs slew
+and capacitance (to 60% of each limit), setup in functional mode, hold with the test controls free, and
+antennas. A first attempt repaired setup with the flow's merged constraints: after 500 passes it was still at
+-0.839 ns on a scan-enable path into the ring node's output registers, which only shift mode times (at
+25 MHz), so it was stopped and the setup repair moved to functional mode.
+
+.. code-block:: text
+
+   after slew repair (merged)    worst slack max -0.972    tns max -308.9    worst slack min -0.347
+   setup repair (functional)     final WNS -0.454, 2 endpoints left
+   hold repair (merged)          worst slack min +0.014
+   antennas                      453, 168, 23 and 7 violations in four rounds, 272 diodes, then none
+
+Functional mode on the global routes, slow corner (a view of our own):
+
+.. code-block:: text
+
+   worst slack max -0.475
+   tns max -0.873
+   worst slack min 0.014
+     -0.475     1  u_sched.u_write.queue_issue[*]_reg/Q -> _178558_/GATE
+     -0.236     1  u_port0.rb_valid_reg/Q -> _178476_/GATE
+     -0.055     1  u_sched.g_port[*].u_port.ready[*]_reg/Q -> _178425_/GATE
+
+What is left are two clock-gate enables. The first gate is clocked at 1.97 ns and its enable is launched at
+3.14 ns, through about 20 levels of logic with an o21ai_1 at 0.89 ns of slew. The second path has a hold
+buffer (0.67 ns) and a buf_1 and an inv_1 each driving over 0.1 pF.
+
+Detailed routing
+----------------
+
+Detailed routing (10 threads) converged in five rounds, and the antenna rounds after it found 98 and then 5
+violations, which two rounds of diodes and routing cleared. The step took 95 minutes in all (route-5: 122).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 40139.
+   [INFO DRT-0199]   Number of violations = 17678.
+   [INFO DRT-0199]   Number of violations = 15623.
+   [INFO DRT-0199]   Number of violations = 353.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO GRT-0012] Found 98 antenna violations.
+   ...
+   [INFO ANT-0001] Found 0 pin violations.
+
+Sign-off
+--------
+
+The whole sign-off run on the final database (``signoff run signoff/bleak_ssp.toml -D variant=r8``, 6 jobs,
+about an hour) passes every check but four. ``drc`` ran the kit's main rules (the extra rules are left out, as
+at a release) and found nothing, and ``lvs`` matched. The misses, each under its pending row:
+
+.. code-block:: text
+
+   OPEN  electrical  capacitance/func/slow_1p08V_125C: 1 pins over; worst
+                     u_port1.u_txbuf.u_odd.u_macro/B_DOUT[20] 65.69 fF (at most 64)
+   OPEN  slack       setup/func/slow_1p08V_125C: -0.97649 ns, u_port0.rb_valid_reg/Q to rb_data[14]_reg/D;
+                     64 of 25191 endpoints miss, by 16.94 ns in all
+                     hold/func/slow_1p08V_125C: -0.17138 ns, rb_data[6]_reg/Q to rb_data[70]_reg/SCD; 26 miss
+                     hold/func/typ_1p20V_25C: -0.090595 ns; 33 miss
+                     hold/func/fast_1p32V_m40C: -0.075507 ns, at an SRAM data input; 101 miss
+                     recovery/shift/slow_1p08V_125C: -0.14037 ns, rst_core_n to cfg_sas_addr[42]_reg/RESET_B;
+                     70 of 3349 endpoints miss
+                     setup/shift/slow_1p08V_125C: -0.11304 ns, u_ring.request_address[2]_reg/Q to
+                     u_ring.ack_core_reg/D; 1 miss
+   OPEN  clocks      slew/func/typ_1p20V_25C: 380 ps (at most 150), u_bufif.tx_data_q[57]_reg/CLK;
+                     14 of 12170 pins over
+
+The worst functional path ends at a register clocked through one of the new leaf clones, whose input wire
+from its parent adds 0.50 ns: the clones that follow their loads lengthen the wires above them. Our own clock
+check reads the same on the tree: insertion 3.75 ns and skew 0.90 ns at the slow corner, against 3.53 and
+0.61 ns on route-5. The shift-mode recovery misses run through the reset's buffer tree, a path that exists
+only with ``test_mode`` high, so the setup repair at global routing, now done in functional mode, did not see
+it. The ECO repairs setup in shift mode as well.
+
+Own checks (``make -k checks CHECK_VARIANT=r8``):
+
+.. code-block:: text
+
+   CHECK PASS scan shift: 16 chains, longest 798
+   CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
+   CHECK PASS gated share: clk_core 92.7%, clk_ring 43.0%, all 91.8% (limit 90.0%)
+   CHECK PASS utilization: 49.77% (cells 1518662 um2, macros 962322 um2, core 4984494 um2, limit 50%)
+   CHECK FAIL clock tree: clk_core insertion 3.746 ns (mean 3.274), skew 0.896 ns
+   CHECK FAIL idle power: 53.5% (idle 27.527 mW, workload 51.413 mW, limit 15%)

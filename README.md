@@ -12,7 +12,7 @@ clock tree.
 
 ![Placed layout](runs/layout.png)
 
-The picture shows the routed database of run route-5 (RTL 166f061, synthesis e9a7511, flow 35ad8c8), drawn by
+The picture shows the routed database of run route-7 (RTL 4114618, flow bd670c1), drawn by
 `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 other port 1 units olive, scheduler blue, context store cyan, address table purple, buffer interface green, ring
 node brown), other cells (top-level registers, repair and clock buffers) dark grey, SRAM macros light grey.
@@ -28,50 +28,51 @@ node brown), other cells (top-level registers, repair and clock buffers) dark gr
 ## Status
 
 The RTL is complete at full size and passes its self-checking bench, also as a synthesized netlist. RTL freeze
-was first declared at commit 166f061, and every routed database below comes from that RTL. Two RTL changes
-followed with reasons from route-4's and route-5's timing reports: registered ready pins (review finding W4) and
-a later CRC dword in the link transmitter (commits 5ec99a6 and 9c5f79a). **RTL freeze is now declared at commit
-4114618**, and later RTL changes need a reason from a report, a review or a failing test. The new RTL has
-reached global routing only (route-6).
+was first declared at commit 166f061. Two RTL changes followed with reasons from route-4's and route-5's timing
+reports: registered ready pins (review finding W4) and a later CRC dword in the link transmitter (commits 5ec99a6
+and 9c5f79a). **RTL freeze is now declared at commit 4114618**, and later RTL changes need a reason from a report,
+a review or a failing test.
 
-The design is **not signed off**. Route-5 (variant `r5`) is the best database: routed with no router or antenna
-violation, and the sign-off command passes on it in every check but `electrical`, `slack`, `clocks` and `rtl`
-(`drc` was not run on it). The figures below come from the runs and commits named in each row, runs are
-described in `runs/`, and CI is `make ci` on a clean checkout.
+The design is **not signed off**. Route-7 (variant `r8`, RTL 4114618, flow bd670c1) is the best database: routed
+with no router or antenna violation, and the whole sign-off run on it passes every check but `electrical`,
+`slack`, `clocks` and `rtl`, with `drc` and `lvs` passing. A timing ECO on a copy of it was still running when
+these figures were written, so none of them comes from an ECO. The figures below come from the runs named in
+each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs | every run ends in BENCH PASS | pass, all 12 | sign-off `bench` on route-5, 35ad8c8 |
-| frame cycles (workload) | at most 256 | 252 (251 with the new RTL) | sign-off `bench`, 35ad8c8 (4114618) |
-| RRDY to header latency | at most 9 cycles | 6 (7 with the new RTL) | sign-off `bench`, 35ad8c8 (4114618) |
-| line and branch coverage | at least 90% | pass | sign-off `coverage` on route-5, 35ad8c8 |
-| mutants, all and control | 85% and 70% | pass, 27 of 30 and 20 of 20 (survivors 5, 20 and 25) | sign-off `mutants` on RTL 4114618 with the bench of this commit |
-| bench on both netlists | every run passes | 24 of 24 | sign-off `gatesim` on route-5 |
-| cells (planned 32,000) | at most 1.5 times | `size` passes | sign-off `size` on route-5 |
-| flops and scan chains | chains of at most 800 | 11,950 flops, 15 x 782 and 1 x 207; new RTL 797 and 798 | route-5; route-6 |
-| scan shift through every chain | no wrong bit | 16 chains, none wrong | `check-scan` on route-3 and route-5 |
-| control outputs after reset | never unknown | 13 known in all 400 cycles | `check-xprop` |
-| flops behind clock gates | at least 90% | 91.7% (clk_core 92.5%, clk_ring 43.0%) | `check-gating` on route-3 and route-5 |
-| clock insertion and skew, slow corner | at most 3.0 ns and 0.6 ns | 3.53 ns (mean 3.24) and 0.61 ns | `check-clock` on route-5 (route-3: 3.16 and 0.69) |
-| clock tree fanout | at most 8 | none over 8 (route-3: 25 buffers at 16 or 32) | route-5 |
-| global routing | no overflow | 111 edges at the port 0 transmit channel's mouths | route-5 (route-6: 1,808) |
-| detailed routing and antennas | no violation | none, after six rounds and three antenna rounds | route-5, sign-off `routing` and `antenna` pass |
-| utilization | 50% (routed) | 49.44% (cells 1.502 mm2, macros 0.962 mm2, core 4.984 mm2) | `check-utilization` on route-5 (route-3: 49.57%) |
-| setup, functional mode, slow corner | no violation | WNS -2.086 ns, 1,097 endpoints, 421.5 ns in all | sign-off `slack` on route-5 |
-| hold, every corner | no violation | -0.357 ns (slow), 216 to 436 endpoints | sign-off `slack` on route-5 |
-| recovery, shift mode | no violation | -0.474 ns, 36 endpoints | sign-off `slack` on route-5 |
-| clock slew at the typical corner | at most 150 ps | 773 ps, 147 register clock pins over | sign-off `clocks` on route-5 |
-| SRAM output load | at most 64 fF | 45 pins over, worst 105.6 fF; one SRAM input at 0.84 ns of slew | sign-off `electrical` on route-5 |
-| static IR drop | at most 3% | 0.23% on VDD, 0.19% on VSS | sign-off `ir` on route-5 |
-| LVS | match | match, 12 of 12 items | sign-off `lvs` on route-5 |
-| DRC | no violation | not finished: the deck ran for over five hours on the GDS | sign-off `drc` on route-3 |
+| bench, 12 runs | every run ends in BENCH PASS | pass, all 12 | sign-off `bench` on route-7 |
+| frame cycles (workload) | at most 256 | 251 | sign-off `bench`, RTL 4114618 |
+| RRDY to header latency | at most 9 cycles | 7 | sign-off `bench`, RTL 4114618 |
+| line and branch coverage | at least 90% | pass | sign-off `coverage` on route-7 |
+| mutants, all and control | 85% and 70% | pass, 27 of 30 and 20 of 20 (survivors 5, 20 and 25) | sign-off `mutants` on route-7, with the bench of 23103ba |
+| bench on both netlists | every run passes | 24 of 24 | sign-off `gatesim` on route-7 |
+| cells (planned 32,000) | at most 1.5 times | `size` passes | sign-off `size` on route-7 |
+| flops and scan chains | chains of at most 800 | 12,170 flops, 15 chains of 797 or 798 and 1 x 207 | route-7 |
+| scan shift through every chain | no wrong bit | 16 chains, none wrong (longest 798) | `check-scan` on route-7 |
+| control outputs after reset | never unknown | 13 known in all 400 cycles | `check-xprop` on route-7 |
+| flops behind clock gates | at least 90% | 91.8% (clk_core 92.7%, clk_ring 43.0%) | `check-gating` on route-7 |
+| clock insertion and skew, slow corner | at most 3.0 ns and 0.6 ns | 3.75 ns (mean 3.27) and 0.90 ns | `check-clock` on route-7 (route-5: 3.53 and 0.61) |
+| clock tree fanout | at most 8 | none over 8 | route-7, sign-off `electrical` fanout items pass |
+| global routing | no overflow | none (route-6: 1,808 edges, route-5: 111) | route-7 |
+| detailed routing and antennas | no violation | none, after five rounds and two antenna rounds | route-7, sign-off `routing` and `antenna` pass |
+| utilization | 50% (routed) | 49.77% (cells 1.519 mm2, macros 0.962 mm2, core 4.984 mm2) | `check-utilization` on route-7 (route-5: 49.44%) |
+| setup, functional mode, slow corner | no violation | WNS -0.976 ns, 64 endpoints, 16.9 ns in all (route-5: -2.086 ns, 1,097 endpoints) | sign-off `slack` on route-7 |
+| hold, every corner | no violation | -0.171 ns (slow), -0.091 ns (typical), -0.076 ns (fast); 26 to 101 endpoints | sign-off `slack` on route-7 |
+| recovery and setup, shift mode | no violation | recovery -0.140 ns (70 endpoints, from rst_core_n), setup -0.113 ns (1, ring handshake) | sign-off `slack` on route-7 |
+| clock slew at the typical corner | at most 150 ps | 380 ps, 14 register clock pins over (route-5: 773 ps, 147) | sign-off `clocks` on route-7 |
+| SRAM output load | at most 64 fF | one pin over, 65.7 fF (route-5: 45, up to 105.6 fF) | sign-off `electrical` on route-7 |
+| static IR drop | at most 3% | 0.20% on VDD, 0.16% on VSS | sign-off `ir` on route-7 |
+| LVS | match | match, 12 of 12 items | sign-off `lvs` on route-7 |
+| DRC | no violation | none with the kit's main rules (extra rules left out, as at a release) | sign-off `drc` on route-7 and route-5 |
 | final netlist against the RTL | proved equal | 6 outputs, 2,624 registers and 2 SRAM inputs not proved, from register pairing | sign-off `rtl` on route-5 |
-| idle power ratio | at most 15% | 52.7% (idle 27.8 mW, workload 52.9 mW) | `check-idle-power` on route-5 (route-3: 59.8%) |
-| timing ECO on the routed database | runs | repair on the copy's extracted routes: setup -1.580 to -0.863 ns, hold -0.367 to +0.030 ns (merged constraints); every net routed again to no violation, then the antenna round stopped with DRT-0352 and no database was written | route-5 copy, 35ad8c8 and later |
-| whole sign-off | SIGNOFF PASS | route-3 (every check): 19 pass, 8 fail, `drc` unfinished; route-5: every check but `drc`, 4 fail | route-3, route-5 |
+| idle power ratio | at most 15% | 53.5% (idle 27.5 mW, workload 51.4 mW) | `check-idle-power` on route-7 (route-5: 52.7%) |
+| timing ECO on the routed database | runs | on a copy of route-7, repair on extracted routes reached functional setup +0.007 ns and hold +0.030 ns; routing only the touched, macro and port nets again diverged (773,704 violations in the first round), and the run that routes every net was still running when these figures were written | route-7 copy (`r8e`), flow of this commit |
+| whole sign-off | SIGNOFF PASS | route-7: 26 pass, 4 fail (`electrical`, `slack`, `clocks`, `rtl`) | route-7 |
 
 The die outline that brings the routed block to 50% utilization is given in the route-5 record, section
-"Floorplan target".
+"Floorplan target". Route-7's cells are 0.017 mm2 larger than route-5's, which moves that outline's east edge
+about 3 um east; it has not been worked out again.
 
 ### Closed
 
@@ -84,8 +85,9 @@ The die outline that brings the routed block to 50% utilization is given in the 
   floorplan check.
 - One level of clock gates: synthesis folds the RTL's unit gates into the flops' enables, so the tree is no
   longer padded to match nested gates (insertion 4.82 to 3.16 ns, skew 1.60 to 0.69 ns).
-- Routing: with Metal4 closed over the macros from global routing on, route-5 routes with no router or antenna
-  violation, and sign-off's `routing`, `antenna`, `grid`, `placement` and `macros` pass on it.
+- Routing: with Metal4 closed over the macros and the middle of each macro channel kept free of cells, route-7
+  routes globally without overflow and in detail with no router or antenna violation, and sign-off's
+  `routing`, `antenna`, `grid`, `placement`, `macros`, `drc` and `lvs` pass on it.
 - Clock tree fanout: every tree buffer and gate drives at most 8 inputs, and no gate drives a long wire to its
   branch.
 - Sign-off configuration: the ports that the interface leaves unread or constant are listed with their reasons,
@@ -93,26 +95,24 @@ The die outline that brings the routed block to 50% utilization is given in the 
 
 ### Open
 
-- Timing. On route-5, setup misses by 2.09 ns in the functional mode, worst in the link transmitter's dword
-  assembly, and hold by 0.36 ns, worst at an SRAM address input. The RTL changes above take the functional TNS
-  after the tree from -99.2 to -8.1 ns (route-6), and the ECO's repair reached +0.030 ns of hold before it routed
-  again; neither has reached a routed database that sign-off has read.
-- Routability of the macro column. Nets from a channel to logic north or south of the column can only leave
-  through the channel's mouths, since Metal4 is closed over the SRAMs. Route-5 kept that to 111 edges, but
-  route-6's placement of the new RTL overflowed 1,808 edges in the port 1 receive channel. The channels need
-  more room, or fewer cells in them.
-- Clock slew. The last level of some gated branches drives registers up to 850 um apart (147 pins over 150 ps
-  at the typical corner), and the tree misses the plan's 3.0 ns insertion by 0.53 ns (route-5).
-- SRAM outputs. 45 SRAM data outputs drive more than their 64 fF limit; design repair on the routed database
-  buffers them, but only the ECO runs it there.
+- Timing. On route-7, functional setup misses by 0.98 ns on 64 endpoints (route-5: 2.09 ns on 1,097), hold by
+  0.17 ns at the slow corner, and in shift mode the reset's recovery by 0.14 ns. Two clock-gate enables stay
+  short by 0.24 to 0.48 ns on the global routes, since their gates are clocked about 1.2 ns before the flops
+  that launch the enables. The ECO on a copy of route-7 repaired setup and hold on its own extraction; it has
+  not reached a routed database that sign-off has read.
+- Clock slew and skew. The leaf buffers of gated branches now get clones beside their registers, which takes
+  the typical clock slew from 147 pins over 150 ps to 14 (worst 380 ps), but the moved leaves lengthen their
+  parents' wires: skew at the slow corner rose from 0.61 to 0.90 ns, and insertion is 3.75 ns against 3.0.
+- SRAM outputs. One SRAM data output drives 65.7 fF against its 64 fF limit (route-5: 45 outputs).
 - `rtl`. The check cannot pair registers that synthesis merged, widened or re-encoded. A co-simulation of the
   RTL and the synthesized netlist under the whole bench showed no difference (route-3 record, section "Whole
-  sign-off"). Mapping memories to flops after flattening, keeping every flop and leaving state machines alone in
-  synthesis should let it pair them; with the new RTL's scan chains at 798 of 800 flops, kept flops may not fit
-  in 15 chains.
+  sign-off"). A synthesis that maps memories to flops after flattening, keeps every flop and leaves state
+  machines alone gave 86 more flops (the equal registers), which would need 803 flops in each of the 15 core
+  chains against the limit of 800 (route-7 record). The equal registers would have to leave the RTL first.
 - The idle power ratio: the always-running part of the clock tree dominates the idle power, and the receive
   input registers load every word, valid or not.
-- DRC on route-5 was not run: the deck took over five hours on route-3's GDS.
+- DRC runs the kit's main rules only: sign-off leaves out the extra rules at a release of over 10,000 cells,
+  and with them the deck ran for over five hours on route-3's GDS without a verdict. Density is not checked.
 - The block is about 1.5 times its planned cell count even at the smallest tag count.
 - Weaknesses listed in the review table (open findings), and mutants that survive the bench (a link counter's
   saturation value, an inverted clock at one mask group's gate and the payload FIFO's empty check, each judged
