@@ -106,7 +106,7 @@ from place-3 on.
      - not routed
      - not recorded
    * - `route-7 <route-7.rst>`_
-     - final database and GDS (new RTL); whole sign-off: 26 checks pass, 4 fail
+     - final database and GDS (new RTL); whole sign-off: 25 checks pass, 4 open, record fails
      - -0.516 after the tree, -0.475 on the global routes after repair (functional mode), -0.976 at sign-off
      - -7.8 after the tree, -0.87 on the global routes, -16.9 at sign-off
      - +0.014 on the global routes, -0.171 at sign-off (slow corner)

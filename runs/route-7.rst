@@ -104,8 +104,10 @@ Sign-off
 --------
 
 The whole sign-off run on the final database (``signoff run signoff/bleak_ssp.toml -D variant=r8``, 6 jobs,
-about an hour) passes every check but four. ``drc`` ran the kit's main rules (the extra rules are left out, as
-at a release) and found nothing, and ``lvs`` matched. The misses, each under its pending row:
+88 minutes) ends in SIGNOFF FAIL with 25 checks passed. ``drc`` ran the kit's main rules (the extra rules are
+left out, as at a release) and found nothing, and ``lvs`` matched. ``record`` failed because runs/signoff.csv
+has no row for the run, which was not started with ``--record``. The four open checks, each under its pending
+row:
 
 .. code-block:: text
 
@@ -122,6 +124,10 @@ at a release) and found nothing, and ``lvs`` matched. The misses, each under its
                      u_ring.ack_core_reg/D; 1 miss
    OPEN  clocks      slew/func/typ_1p20V_25C: 380 ps (at most 150), u_bufif.tx_data_q[57]_reg/CLK;
                      14 of 12170 pins over
+   OPEN  rtl         outputs: 6 of 320 outputs differ from the RTL: axis_rx_tkeep[1], ...
+                     registers: 2544 of 12085 registers' next states differ from the RTL
+                     macros: 2 of 3178 macro inputs differ from the RTL
+                     note: 595 registers of the RTL have no partner
 
 The worst functional path ends at a register clocked through one of the new leaf clones, whose input wire
 from its parent adds 0.50 ns: the clones that follow their loads lengthen the wires above them. Our own clock

@@ -34,8 +34,9 @@ and 9c5f79a). **RTL freeze is now declared at commit 4114618**, and later RTL ch
 a review or a failing test.
 
 The design is **not signed off**. Route-7 (variant `r8`, RTL 4114618, flow bd670c1) is the best database: routed
-with no router or antenna violation, and the whole sign-off run on it passes every check but `electrical`,
-`slack`, `clocks` and `rtl`, with `drc` and `lvs` passing. A timing ECO on a copy of it was still running when
+with no router or antenna violation, and the whole sign-off run on it passes 25 checks, `drc` and `lvs` among
+them. `electrical`, `slack`, `clocks` and `rtl` stay open under their pending rows, and `record` fails because
+the run was not recorded in runs/signoff.csv. A timing ECO on a copy of it was still running when
 these figures were written, so none of them comes from an ECO. The figures below come from the runs named in
 each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout.
 
@@ -65,10 +66,10 @@ each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout
 | static IR drop | at most 3% | 0.20% on VDD, 0.16% on VSS | sign-off `ir` on route-7 |
 | LVS | match | match, 12 of 12 items | sign-off `lvs` on route-7 |
 | DRC | no violation | none with the kit's main rules (extra rules left out, as at a release) | sign-off `drc` on route-7 and route-5 |
-| final netlist against the RTL | proved equal | 6 outputs, 2,624 registers and 2 SRAM inputs not proved, from register pairing | sign-off `rtl` on route-5 |
+| final netlist against the RTL | proved equal | 6 outputs, 2,544 registers and 2 SRAM inputs not proved, from register pairing (595 RTL registers without a partner) | sign-off `rtl` on route-7 |
 | idle power ratio | at most 15% | 53.5% (idle 27.5 mW, workload 51.4 mW) | `check-idle-power` on route-7 (route-5: 52.7%) |
 | timing ECO on the routed database | runs | on a copy of route-7, repair on extracted routes reached functional setup +0.007 ns and hold +0.030 ns; routing only the touched, macro and port nets again diverged (773,704 violations in the first round), and the run that routes every net was still running when these figures were written | route-7 copy (`r8e`), flow of this commit |
-| whole sign-off | SIGNOFF PASS | route-7: 26 pass, 4 fail (`electrical`, `slack`, `clocks`, `rtl`) | route-7 |
+| whole sign-off | SIGNOFF PASS | route-7: SIGNOFF FAIL, 25 pass, 4 open under pending rows (`electrical`, `slack`, `clocks`, `rtl`), `record` fails (runs/signoff.csv has no row for the run) | route-7 |
 
 The die outline that brings the routed block to 50% utilization is given in the route-5 record, section
 "Floorplan target". Route-7's cells are 0.017 mm2 larger than route-5's, which moves that outline's east edge
