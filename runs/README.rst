@@ -113,3 +113,11 @@ from place-3 on.
      - none
      - none, no antenna violation; sign-off drc passes
      - 2.481 mm2 routed (49.77%)
+   * - `route-7 ECO <route-7.rst#timing-eco>`_
+     - ECO on a copy of route-7 (variant ``r8e``), final database; sign-off on slack, electrical, clocks, antenna
+     - -0.736 at sign-off
+     - -13.56 at sign-off
+     - every corner passes at sign-off
+     - none
+     - none, no antenna violation
+     - 2.487 mm2 routed (49.89%)

@@ -146,3 +146,47 @@ Own checks (``make -k checks CHECK_VARIANT=r8``):
    CHECK PASS utilization: 49.77% (cells 1518662 um2, macros 962322 um2, core 4984494 um2, limit 50%)
    CHECK FAIL clock tree: clk_core insertion 3.746 ns (mean 3.274), skew 0.896 ns
    CHECK FAIL idle power: 53.5% (idle 27.527 mW, workload 51.413 mW, limit 15%)
+
+Timing ECO
+----------
+
+The ECO ran on a copy of the routed database (variant ``r8e``, 12 threads), with parasitics extracted from the
+routes: design repair (326 slew, 26 fanout and 11 capacitance misses; 257 cells resized, 94 buffers), setup
+repair in functional mode (17 endpoints to none, worst +0.007 ns), setup repair in shift mode (none found) and
+hold repair (263 endpoints, 236 buffers, worst +0.030 ns), all on the ECO's own extraction.
+
+Routing only the touched nets again, with the macros' and ports' nets added after a first attempt stopped on
+75 DRT-1010 errors (non-orthogonal wires read back at SRAM pins and ports), diverged: its first round reached
+773,704 violations and was stopped. Routing every net again converged in five rounds (39,768, 16,840, 15,831,
+268, 2 and 0 violations), and the two antenna rounds, now with ``repair_antennas -allow_congestion``, found 69
+and 3 violations and left none, about 78 minutes in all. The script was edited (a comment) while it ran, and
+OpenROAD reads a script as it goes, so the run ended on a Tcl error after it had written its database and
+constraints; the final copy into ``5_route.odb`` that ``make eco`` does was made by hand, then the stock
+finish and GDS steps ran.
+
+Sign-off on the ECO's database, slack, electrical, clocks and antenna only (``--only
+slack,electrical,clocks,antenna --record``):
+
+.. code-block:: text
+
+   PASS  antenna
+   OPEN  electrical  7 of 19 items passed
+                     slew/func/slow_1p08V_125C: 6 pins over; worst u_port0.u_txbuf.u_odd.u_macro/A_DIN[8]
+                     1.656 ns (at most 0.5952)
+                     capacitance/func/slow_1p08V_125C: 3 pins over; worst wire42036/X 383 fF (at most 300)
+   OPEN  slack       36 of 39 items passed
+                     setup/func/slow_1p08V_125C: -0.73641 ns, u_port0.rb_valid_reg/Q to rb_data[19]_reg/D;
+                     71 of 25191 endpoints miss, by 13.56 ns in all
+                     recovery/shift/slow_1p08V_125C: -0.14025 ns, rst_core_n to cfg_sas_addr[61]_reg/RESET_B
+                     setup/shift/slow_1p08V_125C: -0.037788 ns, 1 miss
+
+Hold now passes at every corner, and setup improved by 0.24 ns. The ECO had repaired functional setup to
++0.007 ns and found no shift-mode setup miss on its extraction before routing again; after routing, sign-off
+reads -0.736 ns and the same shift-mode recovery miss. Its functional setup after routing was not read in the
+flow (the ECO reports slack only under the merged constraints), so how much of that gap is rerouting and how
+much is sign-off's extraction and derates was not measured. Design repair put buffers (``wire*``) on long rerouted wires that now drive 383 fF
+against 300, and two SRAM data inputs behind them reach 1.66 ns of slew. So the ECO traded route-7's one
+electrical miss for twelve items. A next round needs setup and slew margins taken from this comparison, not
+from the flow's view alone.
+
+Own checks on the ECO's database: utilization 49.89% (cells 1.524 mm2), gated share 91.8%, both pass.

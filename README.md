@@ -36,8 +36,9 @@ a review or a failing test.
 The design is **not signed off**. Route-7 (variant `r8`, RTL 4114618, flow bd670c1) is the best database: routed
 with no router or antenna violation, and the whole sign-off run on it passes 25 checks, `drc` and `lvs` among
 them. `electrical`, `slack`, `clocks` and `rtl` stay open under their pending rows, and `record` fails because
-the run was not recorded in runs/signoff.csv. A timing ECO on a copy of it was still running when
-these figures were written, so none of them comes from an ECO. The figures below come from the runs named in
+the run was not recorded in runs/signoff.csv. A timing ECO on a copy of it clears hold and gains 0.24 ns of
+setup but breaks the electrical limits on a few rerouted wires (row "timing ECO" below); the other figures come
+from route-7 without the ECO. The figures below come from the runs named in
 each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout.
 
 | target | limit | measured | run, commit |
@@ -68,7 +69,7 @@ each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout
 | DRC | no violation | none with the kit's main rules (extra rules left out, as at a release) | sign-off `drc` on route-7 and route-5 |
 | final netlist against the RTL | proved equal | 6 outputs, 2,544 registers and 2 SRAM inputs not proved, from register pairing (595 RTL registers without a partner) | sign-off `rtl` on route-7 |
 | idle power ratio | at most 15% | 53.5% (idle 27.5 mW, workload 51.4 mW) | `check-idle-power` on route-7 (route-5: 52.7%) |
-| timing ECO on the routed database | runs | on a copy of route-7, repair on extracted routes reached functional setup +0.007 ns and hold +0.030 ns; routing only the touched, macro and port nets again diverged (773,704 violations in the first round), and the run that routes every net was still running when these figures were written | route-7 copy (`r8e`), flow of this commit |
+| timing ECO on the routed database | runs | on a copy of route-7, every net routed again with no violation or antenna left; sign-off (slack, electrical, clocks, antenna): hold passes at every corner, setup -0.736 ns (71 endpoints), shift recovery -0.140 ns, and electrical fails 12 of 19 items (buffers on rerouted wires at 383 fF against 300, two SRAM inputs at 1.66 ns of slew) | route-7 copy (`r8e`), flow of this commit |
 | whole sign-off | SIGNOFF PASS | route-7: SIGNOFF FAIL, 25 pass, 4 open under pending rows (`electrical`, `slack`, `clocks`, `rtl`), `record` fails (runs/signoff.csv has no row for the run) | route-7 |
 
 The die outline that brings the routed block to 50% utilization is given in the route-5 record, section
@@ -99,8 +100,9 @@ about 3 um east; it has not been worked out again.
 - Timing. On route-7, functional setup misses by 0.98 ns on 64 endpoints (route-5: 2.09 ns on 1,097), hold by
   0.17 ns at the slow corner, and in shift mode the reset's recovery by 0.14 ns. Two clock-gate enables stay
   short by 0.24 to 0.48 ns on the global routes, since their gates are clocked about 1.2 ns before the flops
-  that launch the enables. The ECO on a copy of route-7 repaired setup and hold on its own extraction; it has
-  not reached a routed database that sign-off has read.
+  that launch the enables. The ECO on a copy of route-7 clears hold at every corner and takes setup to
+  -0.736 ns at sign-off, but its design repair left buffers on rerouted wires over their capacitance limit;
+  its next round needs margins taken from sign-off's figures.
 - Clock slew and skew. The leaf buffers of gated branches now get clones beside their registers, which takes
   the typical clock slew from 147 pins over 150 ps to 14 (worst 380 ps), but the moved leaves lengthen their
   parents' wires: skew at the slow corner rose from 0.61 to 0.90 ns, and insertion is 3.75 ns against 3.0.
