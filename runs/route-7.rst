@@ -179,6 +179,9 @@ slack,electrical,clocks,antenna --record``):
                      71 of 25191 endpoints miss, by 13.56 ns in all
                      recovery/shift/slow_1p08V_125C: -0.14025 ns, rst_core_n to cfg_sas_addr[61]_reg/RESET_B
                      setup/shift/slow_1p08V_125C: -0.037788 ns, 1 miss
+   OPEN  clocks      slew/func/typ_1p20V_25C: 372.46 ps (at most 150), u_bufif.tx_data_q[41]_reg/CLK;
+                     14 of 12170 pins over
+   N/A   record      3 figures were written to runs/signoff.csv, not compared
 
 Hold now passes at every corner, and setup improved by 0.24 ns. The ECO had repaired functional setup to
 +0.007 ns and found no shift-mode setup miss on its extraction before routing again; after routing, sign-off

@@ -69,7 +69,7 @@ each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout
 | DRC | no violation | none with the kit's main rules (extra rules left out, as at a release) | sign-off `drc` on route-7 and route-5 |
 | final netlist against the RTL | proved equal | 6 outputs, 2,544 registers and 2 SRAM inputs not proved, from register pairing (595 RTL registers without a partner) | sign-off `rtl` on route-7 |
 | idle power ratio | at most 15% | 53.5% (idle 27.5 mW, workload 51.4 mW) | `check-idle-power` on route-7 (route-5: 52.7%) |
-| timing ECO on the routed database | runs | on a copy of route-7, every net routed again with no violation or antenna left; sign-off (slack, electrical, clocks, antenna): hold passes at every corner, setup -0.736 ns (71 endpoints), shift recovery -0.140 ns, and electrical fails 12 of 19 items (buffers on rerouted wires at 383 fF against 300, two SRAM inputs at 1.66 ns of slew) | route-7 copy (`r8e`), flow of this commit |
+| timing ECO on the routed database | runs | on a copy of route-7, every net routed again with no violation or antenna left; sign-off (slack, electrical, clocks, antenna): hold passes at every corner, setup -0.736 ns (71 endpoints), shift recovery -0.140 ns, electrical fails 12 of 19 items (buffers on rerouted wires at 383 fF against 300, two SRAM inputs at 1.66 ns of slew), clock slew as on route-7 (372 ps, 14 pins); its figures are recorded in runs/signoff.csv | route-7 copy (`r8e`), flow of this commit |
 | whole sign-off | SIGNOFF PASS | route-7: SIGNOFF FAIL, 25 pass, 4 open under pending rows (`electrical`, `slack`, `clocks`, `rtl`), `record` fails (runs/signoff.csv has no row for the run) | route-7 |
 
 The die outline that brings the routed block to 50% utilization is given in the route-5 record, section
