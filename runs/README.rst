@@ -2,7 +2,8 @@ Implementation runs
 ===================
 
 Each run of the block's flow has a record of its own here, named after the stage it reached and a
-running number. Times are at the slow corner, and hold at the fast corner. Area is the standard cells
+running number. Times are at the slow corner, and hold at the fast corner. The file signoff.csv here is written by
+``signoff run --record`` and holds the figures of the recorded runs. Area is the standard cells
 and macros, with utilization over the core: 1,690 x 2,200 um for place-1 and place-2, 1,960 x 2,550 um
 from place-3 on.
 
