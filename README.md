@@ -38,8 +38,8 @@ with no router or antenna violation, and the whole sign-off run on it passes 25 
 them. `electrical`, `slack`, `clocks` and `rtl` stay open under their pending rows, and `record` fails because
 the run was not recorded in runs/signoff.csv. A timing ECO on a copy of it clears hold and gains 0.24 ns of
 setup but breaks the electrical limits on a few rerouted wires (row "timing ECO" below); the other figures come
-from route-7 without the ECO. The figures below come from the runs named in
-each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout.
+from route-7 without the ECO. The figures below come from the runs named in each row, runs are described in
+`runs/`, and CI is `make ci` on a clean checkout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
