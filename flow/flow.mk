@@ -25,9 +25,10 @@ FLOW_HOOKS = flow/synth.tcl:1_2_yosys.v \
              flow/global_route_pre.tcl:5_1_grt.odb \
              flow/global_route.tcl:5_1_grt.odb \
              flow/detail_route_pre.tcl:5_2_route.odb \
-             flow/eco.tcl:5_route_eco.odb
+             flow/eco.tcl:5_route_eco.odb \
+             flow/eco_signoff.tcl:5_route_eco2.odb
 
-.PHONY: synth floorplan placed place place-ci place-report cts grt route eco final flow-stale
+.PHONY: synth floorplan placed place place-ci place-report cts grt route eco eco2 final flow-stale
 
 # A result older than its hook is removed, so make restarts from that stage
 flow-stale:
@@ -80,6 +81,8 @@ route: grt
 eco: route
 	@if [ -f $(FLOW_RESULTS)/5_route_eco.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco.odb; then \
 	  echo "5_route.odb is the ECO's result: ECO kept"; \
+	elif [ -f $(FLOW_RESULTS)/5_route_eco2.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco2.odb; then \
+	  echo "5_route.odb is the second ECO's result: first ECO kept"; \
 	else \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
 	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
@@ -87,6 +90,21 @@ eco: route
 	  cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
 	fi
 
+# Second timing ECO on sign-off's parasitics of the first ECO's result (flow/eco_signoff.tcl)
+ECO_PARASITICS = $(abspath build/so_$(FLOW_VARIANT)_eco1)
+eco2: eco
+	@if [ -f $(FLOW_RESULTS)/5_route_eco2.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco2.odb; then \
+	  echo "5_route.odb is the second ECO's result: ECO kept"; \
+	else \
+	  $(ORFS) do-finish && \
+	  signoff run signoff/bleak_ssp.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS) && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_signoff.tcl) RUN_LOG_NAME_STEM=5_5_eco_signoff \
+	    BLEAK_ECO_PARASITICS=$(ECO_PARASITICS)/parasitics BLEAK_ECO_OUT=5_route_eco2 && \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco1.odb && \
+	  cp $(FLOW_RESULTS)/5_route_eco2.odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_route_eco2.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	fi
+
 # Final report and GDS
-final: eco
+final: eco2
 	$(ORFS) do-finish do-gds

@@ -1,0 +1,308 @@
+# Timing ECO on sign-off's parasitics
+# A second round after flow/eco.tcl. The first round repaired on the flow's own extraction, which read setup
+# 0.6 ns better than sign-off's (route-7: -0.354 against -0.976 ns on the same database), and its buffers were
+# timed with no wire at all (EST-0027), so that sign-off found them driving 0.38 pF and SRAM inputs at 1.66 ns
+# of slew. This round reads sign-off's own parasitics for each corner (BLEAK_ECO_PARASITICS, the parasitics
+# folder of a sign-off run of the same database) and repairs mostly by sizing, which keeps every net and so
+# keeps its extracted wire. Buffers are added only at clock pins and for hold. Reads 5_route.odb and writes
+# BLEAK_ECO_OUT (5_route_eco by default) as .odb and .sdc.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# Margins, each from sign-off's figures of route-7's first ECO round
+# Setup: cells that are resized move their neighbours, and every net is routed again.
+set setup_margin [expr { [env_var_exists_and_non_empty BLEAK_ECO_SETUP_MARGIN] ? $::env(BLEAK_ECO_SETUP_MARGIN) : 0.15 }]
+# Hold: the first round left 0.3 ps at the fast corner; the typical corner is not loaded here.
+set hold_margin [expr { [env_var_exists_and_non_empty BLEAK_ECO_HOLD_MARGIN] ? $::env(BLEAK_ECO_HOLD_MARGIN) : 0.05 }]
+# Slew and capacitance: 80% of the limits (0.476 ns is the SRAM inputs' limit at the typical corner, below
+# their 0.595 ns at the slow one; 300 fF is the smallest buffer's).
+set slew_target 0.45
+set cap_target 0.24
+# Clock pins: sign-off's limit is 150 ps at the typical corner; at the slow corner the same wires read about
+# 1.3 times that.
+set clock_slew_target 0.17
+
+# Constraints and sign-off's parasitics
+set ::clock_tree_built 1
+read_sdc $::env(BLEAK_SDC)
+set_propagated_clock [all_clocks]
+set spef_dir $::env(BLEAK_ECO_PARASITICS)
+read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
+read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+set_dont_use $::env(DONT_USE_CELLS)
+set test_controls [get_ports {scan_en test_mode}]
+
+proc ::eco_figures { label } {
+  foreach { mode value } { func 0 shift 1 } {
+    set_case_analysis $value $::test_controls
+    utl::info FLW 741 [format "%s, %s mode: worst setup %.3f ns, tns %.3f ns, worst hold %.3f ns" $label $mode \
+      [expr { 1e9 * [sta::worst_slack_cmd max] }] [expr { 1e9 * [sta::total_negative_slack_cmd max] }] \
+      [expr { 1e9 * [sta::worst_slack_cmd min] }]]
+  }
+  unset_case_analysis $::test_controls
+}
+::eco_figures "Before the ECO"
+
+# Cells before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# The next larger cell of the same function, or "" where there is none
+proc ::eco_larger { master_name } {
+  if { ![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> base size] } {
+    return ""
+  }
+  if { [string match "sg13g2_dlygate*" $master_name] || [string match "sg13g2_*gcp*" $master_name] } {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    set name [get_name $cell]
+    if { ![regexp "^${base}_(\[0-9\]+)\$" $name -> other] || $other <= $size } {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set barred 1
+      }
+    }
+    if { $barred } {
+      continue
+    }
+    if { $best eq "" || $other < $best_size } {
+      set best $name
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc ::eco_upsize { inst } {
+  set master [$inst getMaster]
+  set larger [::eco_larger [$master getName]]
+  if { $larger eq "" } {
+    return 0
+  }
+  replace_cell [$inst getName] $larger
+  return 1
+}
+
+# Pins that a report lists as violations
+proc ::eco_violators { report_args } {
+  sta::redirect_string_begin
+  report_check_types {*}$report_args -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc ::eco_driver_inst { pin_name } {
+  set pin [get_pins -quiet $pin_name]
+  if { $pin eq "" } {
+    return "NULL"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    return "NULL"
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [sta::sta_to_db_inst [$driver instance]]
+  }
+  return "NULL"
+}
+
+# Slew and capacitance, by sizing the driver of each net over its target: every pin over its own limit, SRAM
+# inputs over the slew target and nets over the capacitance target (a design-wide limit, below the smaller
+# cells' own). A design-wide slew target would take in thousands of ordinary pins, whose limit is 2.5 ns.
+set_max_capacitance $cap_target [current_design]
+proc ::eco_electrical_pins { slew_target } {
+  set pins [::eco_violators {-max_slew -max_capacitance}]
+  foreach inst [get_cells -quiet -hierarchical *] {
+    if { ![string match "RM_IHPSG13_*" [get_property $inst ref_name]] } {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction==input"] {
+      if { [get_property $pin slew_max] > $slew_target } {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+set resized_electrical 0
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set pins [::eco_electrical_pins $slew_target]
+  set done {}
+  set count 0
+  foreach pin $pins {
+    set inst [::eco_driver_inst $pin]
+    if { $inst eq "NULL" || [dict exists $done [$inst getName]] } {
+      continue
+    }
+    dict set done [$inst getName] 1
+    incr count [::eco_upsize $inst]
+  }
+  utl::info FLW 742 "Electrical pass $pass: [llength $pins] pins over a target, $count drivers sized up"
+  incr resized_electrical $count
+  if { $count == 0 } {
+    break
+  }
+}
+
+# Register clock pins over the target at the slow corner: the driver is sized up, and a pin still over gets
+# a buffer of its own beside it, fed from the same net.
+proc ::eco_clock_pins_over { target } {
+  set over {}
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    if { ![string match "sg13g2_*df*" [get_property [$pin instance] ref_name]] } {
+      continue
+    }
+    if { [get_property $pin slew_max] > $target } {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+set over [::eco_clock_pins_over $clock_slew_target]
+utl::info FLW 743 "Register clock pins over [format %.3f $clock_slew_target] ns at the slow corner: [llength $over]"
+set done {}
+foreach pin $over {
+  set inst [::eco_driver_inst [get_full_name $pin]]
+  if { $inst ne "NULL" && ![dict exists $done [$inst getName]] } {
+    dict set done [$inst getName] 1
+    ::eco_upsize $inst
+  }
+}
+set clock_buffers 0
+foreach pin [::eco_clock_pins_over $clock_slew_target] {
+  set name [get_full_name $pin]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr { double([$box xMin]) / $dbu }]
+  set y [expr { double([$box yMin]) / $dbu }]
+  incr clock_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $name] -location [list $x $y] \
+    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+}
+set still [llength [::eco_clock_pins_over $clock_slew_target]]
+utl::info FLW 744 "Clock pins: $clock_buffers buffers added at their registers, $still pins still over"
+
+# Setup in functional mode, then in shift mode (the merged constraints with the test controls high, whose
+# reset paths carry sign-off's 7 ns bound), by sizing and pin swaps only
+foreach value { 0 1 } {
+  set_case_analysis $value $test_controls
+  repair_timing -setup -sequence "sizeup,swap" -setup_margin $setup_margin -repair_tns 100 -verbose
+}
+# What sizing leaves in functional mode (on route-7's copy, one clock-gate enable at -0.22 ns) may take
+# buffers and clones. Their new nets have no extracted wire here, so the margin is kept.
+set_case_analysis 0 $test_controls
+repair_timing -setup -sequence "sizeup,swap,buffer,clone,split" -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_case_analysis $test_controls
+
+# Slew and capacitance again, after the sizing
+for { set pass 1 } { $pass <= 3 } { incr pass } {
+  set count 0
+  set done {}
+  foreach pin [::eco_electrical_pins $slew_target] {
+    set inst [::eco_driver_inst $pin]
+    if { $inst ne "NULL" && ![dict exists $done [$inst getName]] } {
+      dict set done [$inst getName] 1
+      incr count [::eco_upsize $inst]
+    }
+  }
+  utl::info FLW 745 "Electrical pass $pass after setup: $count drivers sized up"
+  if { $count == 0 } {
+    break
+  }
+}
+
+# Hold with the test controls free, as in global routing
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+::eco_figures "After the repair, on sign-off's parasitics (changed nets without wire)"
+set_case_analysis 1 $test_controls
+report_checks -path_delay max -from [get_ports rst_core_n] -format end -group_path_count 3
+unset_case_analysis $test_controls
+report_check_types -max_slew -max_capacitance -violators
+if { [env_var_exists_and_non_empty BLEAK_ECO_DRY_RUN] } {
+  utl::info FLW 748 "Dry run: nothing written"
+  exit
+}
+
+# Changed cells only are legalized: the rest stay where they were routed. A resized cell is left free too.
+remove_fillers
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] &&
+       [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+set changed 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    incr added
+  } elseif { [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    incr changed
+  }
+}
+utl::info FLW 746 "ECO on sign-off's parasitics: $resized_electrical sized for slew or capacitance, $changed cells changed or moved in all, $added added"
+
+# Every signal net is routed again from its guides, as in flow/eco.tcl (BLEAK_ECO_REROUTE=all)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 747 "ECO: $destroyed routed nets to route again"
+global_route -end_incremental -allow_congestion
+set_thread_count $::env(NUM_CORES)
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+detailed_route {*}$route_args
+for { set round 1 } { $round <= 3 && [repair_antennas -allow_congestion] } { incr round } {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+set out [expr { [env_var_exists_and_non_empty BLEAK_ECO_OUT] ? $::env(BLEAK_ECO_OUT) : "5_route_eco" }]
+orfs_write_db $::env(RESULTS_DIR)/$out.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$out.sdc
