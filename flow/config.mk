@@ -81,10 +81,13 @@ export SCAN_MAX_LENGTH = 800
 # latency balancing gave 3.14 ns of insertion and 0.60 ns of skew, and half of it 3.16 and 0.69 ns;
 # buffers every 200 um gave 3.38 and 0.55 ns (route-3). Without buf_16 below the root, full balancing gave
 # 3.23 and 0.57 ns on route-3's placement, with smaller buffers in the branches, whose clock network is most
-# of the idle power.
+# of the idle power. With gates over spread loads split (flow/cts_pre.tcl), a buffer every 450 um gave
+# 0.17 ns less insertion than every 300 um on route-7's placement, and every 600 um 0.12 ns more than 450 um.
+# The builder's delay buffers take the root buffer's size, and -delay_buffer_derate no longer changes their
+# number (0.5 gave route-7's tree unchanged).
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 300
+export CTS_BUF_DISTANCE = 450
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \

@@ -122,3 +122,11 @@ from place-3 on.
      - none
      - none, no antenna violation
      - 2.487 mm2 routed (49.89%)
+   * - `cts-1 <cts-1.rst>`_
+     - clock tree only, on route-7's placement (a study of the tree builder's latency balancing)
+     - -0.328 after the tree (functional mode)
+     - -6.58 after the tree
+     - not repaired
+     - not routed
+     - not routed
+     - clock buffers 0.169 mm2 (route-7: 0.159 mm2)
