@@ -193,3 +193,56 @@ electrical miss for twelve items. A next round needs setup and slew margins take
 from the flow's view alone.
 
 Own checks on the ECO's database: utilization 49.89% (cells 1.524 mm2), gated share 91.8%, both pass.
+
+Second timing ECO
+-----------------
+
+The first round's gap came from the parasitics. On route-7's own routed database the flow's extraction read
+functional setup at -0.354 ns where sign-off read -0.976 ns: sign-off extracts with the kit's pattern rules,
+its own via resistances and the capacitance scaled by 1.12 at the slow corner (0.88 at the fast one), and the
+first round's new buffers were timed with no wire at all (EST-0027). The second round
+(``flow/eco_signoff.tcl``, on a copy named ``r8f``) reads sign-off's parasitics of the first round's database
+for each corner, which reproduced sign-off's -0.736 ns exactly, and repairs mostly by sizing, which keeps every
+net and so its extracted wire:
+
+.. code-block:: text
+
+   Before the ECO, func mode: worst setup -0.736 ns, tns -13.555 ns, worst hold 0.000 ns
+   Electrical pass 1: 439 pins over a target, 344 drivers sized up      (4 passes, 791 in all)
+   Register clock pins over 0.170 ns at the slow corner: 27
+   Clock pins: 12 buffers added at their registers, 0 pins still over
+   setup (functional, sizing and pin swaps, margin 0.15): 126 endpoints, final -0.231 ns, 3 left
+   setup (shift): final -0.221 ns, 2 left
+   hold (margin 0.05): 171 endpoints, 164 buffers, final +0.050 ns
+   After the repair: worst setup -0.221 ns (one clock-gate enable), worst hold +0.050 ns
+
+The targets are SRAM inputs at 0.45 ns of slew (the typical corner's limit is 0.476 ns), nets at 0.24 pF and
+register clock pins at 0.17 ns at the slow corner. Every net was routed again (five rounds to no violation,
+then three antenna rounds), about two hours at 10 threads on a loaded machine.
+
+Sign-off, whole run with ``--record`` (``signoff run signoff/bleak_ssp.toml -D variant=r8f --record``):
+
+.. code-block:: text
+
+   FAIL  parasitics  176 of 78711 loaded nets have no or partial parasitics (unrouted or open?):
+                     eco_clknet_742298, net42386, ...
+   FAIL  electrical  19 of 20 items passed; the one failure: nothing fails under the pending row
+   OPEN  slack       setup/func/slow_1p08V_125C: -0.37868 ns, u_sched.u_write.queue_issue[2]_reg/Q to
+                     _178558_/GATE; 5 of 25191 endpoints miss, by 0.515 ns in all
+                     recovery/shift/slow_1p08V_125C: -0.035706 ns, rst_core_n to
+                     u_ring.u_regfile.counter[5]_reg/RESET_B; 14 of 3349 endpoints miss
+   FAIL  clocks      16 of 17 items passed; the one failure: nothing fails under the pending row
+   FAIL  routing     opens: 176 of 78988 signal nets open: net42444 (hold42467/X on Metal1 ... does not
+                     reach hold40838/A), ...
+   FAIL  lvs         11 of 12 items passed; opens: 176 opens (the same nets)
+   OPEN  rtl         as on route-7: 6 outputs, 2,544 registers and 2 SRAM inputs not proved
+   PASS  drc         main rules (extra rules left out, density not checked)
+   SIGNOFF FAIL bleak_ssp-r8f: 22 passed; failed: routing, lvs, parasitics, clocks, electrical;
+                open: rtl, slack
+
+Electrical and clock slew now pass at every corner, hold passes, and setup is down to five endpoints. But
+176 nets that the ECO made (hold buffers and the clock-pin buffers) were never routed. The script started its
+incremental global route after the edits, so the new nets got no guides, and the detailed router routes only
+nets with guides. The electrical and timing figures of those nets rest on missing parasitics. The script now
+destroys every wire and runs a whole global route before detailed routing. The whole run took 50 minutes
+at 10 jobs, and its figures are the row ``bleak_ssp-r8f`` of runs/signoff.csv.

@@ -2,3 +2,23 @@ name,figure,value
 bleak_ssp-r8e,hold_slack_ns,0.000268
 bleak_ssp-r8e,period_ns,7.142
 bleak_ssp-r8e,setup_slack_ns,-0.736406
+bleak_ssp-r8f,bench_cycles,4719
+bleak_ssp-r8f,bench_frame_cycles,251
+bleak_ssp-r8f,bench_idle_end_ns,36828
+bleak_ssp-r8f,bench_idle_start_ns,8263
+bleak_ssp-r8f,bench_rrdy_latency,7
+bleak_ssp-r8f,bench_window_end_ns,31336
+bleak_ssp-r8f,bench_window_start_ns,8263
+bleak_ssp-r8f,cell_area_um2,1.53881e+06
+bleak_ssp-r8f,core_area_um2,4.98449e+06
+bleak_ssp-r8f,die_area_um2,5.0432e+06
+bleak_ssp-r8f,excepted_endpoints,9118
+bleak_ssp-r8f,exceptions,10
+bleak_ssp-r8f,hold_slack_ns,0.024608
+bleak_ssp-r8f,max_delays_ns,7
+bleak_ssp-r8f,period_ns,7.142
+bleak_ssp-r8f,power_mw,66.2143
+bleak_ssp-r8f,setup_slack_ns,-0.37868
+bleak_ssp-r8f,synth_cells,102064
+bleak_ssp-r8f,timed_endpoints,57734
+bleak_ssp-r8f,wire_length_um,6.28346e+06
