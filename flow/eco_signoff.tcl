@@ -4,8 +4,8 @@
 # timed with no wire at all (EST-0027), so that sign-off found them driving 0.38 pF and SRAM inputs at 1.66 ns
 # of slew. This round reads sign-off's own parasitics for each corner (BLEAK_ECO_PARASITICS, the parasitics
 # folder of a sign-off run of the same database) and repairs mostly by sizing, which keeps every net and so
-# keeps its extracted wire. Buffers are added only at clock pins and for hold. Reads 5_route.odb and writes
-# BLEAK_ECO_OUT (5_route_eco by default) as .odb and .sdc.
+# keeps its extracted wire. Buffers are added at clock pins, ahead of clock gates and for hold. Reads
+# 5_route.odb and writes BLEAK_ECO_OUT (5_route_eco by default) as .odb and .sdc.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -210,6 +210,61 @@ set_case_analysis 0 $test_controls
 repair_timing -setup -sequence "sizeup,swap,buffer,clone,split" -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis $test_controls
 
+# Registers clocked through a net, across clock buffers and inverters
+proc ::eco_gated_registers { net } {
+  set registers {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set inst [$pin instance]
+    set master [get_property $inst ref_name]
+    if { [string match "sg13g2_*df*" $master] } {
+      lappend registers [get_full_name $inst]
+    } elseif { [string match "sg13g2_buf_*" $master] || [string match "sg13g2_inv_*" $master] } {
+      foreach out [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+        lappend registers {*}[::eco_gated_registers [get_nets -of_objects $out]]
+      }
+    }
+  }
+  return $registers
+}
+# Room that the gated registers' own launch paths must keep
+set gate_delay_room 0.6
+
+# Clock-gate enables
+# A gate sits above its registers in the tree, so its clock pin is reached up to 1.3 ns before the flops
+# that launch its enable. A gate whose enable still misses setup after sizing gets a delay cell ahead of
+# its clock pin, so that the gate and its registers are clocked later, where the paths from those
+# registers leave room for it. Hold into them is repaired below.
+set_case_analysis 0 $test_controls
+set gate_delays 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name==sg13g2_slgcp_1"] {
+  set name [get_full_name $gate]
+  set gate_slack [get_property [get_pins $name/GATE] slack_max]
+  if { $gate_slack >= 0.0 } {
+    continue
+  }
+  set out_slack 1e9
+  foreach register [::eco_gated_registers [get_nets -of_objects [get_pins $name/GCLK]]] {
+    set q [get_pins -quiet $register/Q]
+    if { $q ne "" } {
+      set out_slack [expr { min($out_slack, [get_property $q slack_max]) }]
+    }
+  }
+  if { $out_slack < $gate_delay_room } {
+    utl::info FLW 749 "Clock gate $name: its registers launch with [format %.3f $out_slack] ns of slack, no delay added"
+    continue
+  }
+  set box [[sta::sta_to_db_inst $gate] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  incr gate_delays
+  # About 0.3 ns at the slow corner, or 0.6 ns where the enable misses by more than a quarter
+  set delay_cell [expr { $gate_slack < -0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd2_1" }]
+  insert_buffer -buffer_cell $delay_cell -load_pins [list $name/CLK] \
+    -location [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }]] \
+    -buffer_name eco_gatedelay_$gate_delays -net_name eco_gateclk_$gate_delays
+}
+utl::info FLW 750 "Clock gates with a delay ahead of their clock pin: $gate_delays"
+unset_case_analysis $test_controls
+
 # Slew and capacitance again, after the sizing
 for { set pass 1 } { $pass <= 3 } { incr pass } {
   set count 0
@@ -268,9 +323,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 746 "ECO on sign-off's parasitics: $resized_electrical sized for slew or capacitance, $changed cells changed or moved in all, $added added"
 
-# Every signal net is routed again from its guides, as in flow/eco.tcl (BLEAK_ECO_REROUTE=all)
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
+# Every signal net is routed again, from a new global route of the whole block. An incremental global
+# route started here, after the edits, gave no guides to the nets that the edits had made, and 176 of them
+# were left unrouted on route-7's second ECO copy.
 set destroyed 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
@@ -283,7 +338,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 747 "ECO: $destroyed routed nets to route again"
-global_route -end_incremental -allow_congestion
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set_thread_count $::env(NUM_CORES)
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
