@@ -10,13 +10,21 @@ yosys proc
 yosys flatten
 setattr -set keep 1 w:*reset_hold %ci1 w:* %d
 
+# Memories of flops
+# Arrays of flops are mapped word by word before generic synthesis, so that every word keeps the RTL's
+# name and index. Left to synth, a memory takes the register behind its read port into the port and is
+# widened into fewer, longer words, and the flops that come out have names that the RTL does not know.
+memory_collect
+memory_map
+
 # Generic synthesis
+# State machines keep the RTL's encoding.
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$extra_map
+synth -flatten -nofsm -run :fine {*}$extra_map
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
-synth -top $::env(DESIGN_NAME) -run fine: {*}$extra_map
+synth -top $::env(DESIGN_NAME) -nofsm -run fine: {*}$extra_map
 chformal -remove
 delete t:\$print
 opt -purge

@@ -197,6 +197,13 @@ module bleak_ssp #(
 
   // Ports
 
+  // Hash of the own address, which both ports compare and send
+  logic [23:0]       our_hash;
+
+  always_ff @(posedge clk_core) begin
+    our_hash <= cfg_sas_addr[23:0] ^ cfg_sas_addr[47:24] ^ {8'h00, cfg_sas_addr[63:48]};
+  end
+
   ssp_port #(
     .PORT (1'b0)
   ) u_port0 (
@@ -213,6 +220,7 @@ module bleak_ssp #(
     .phy_tx_prim       (phy0_tx_prim),
     .cfg_port_enable   (cfg_port_enable[0]),
     .cfg_sas_addr      (cfg_sas_addr),
+    .cfg_our_hash      (our_hash),
     .cfg_ack_timeout   (cfg_ack_timeout),
     .cfg_open_timeout  (cfg_open_timeout),
     .lk_link_up        (lk_link_up[0]),
@@ -312,6 +320,7 @@ module bleak_ssp #(
     .phy_tx_prim       (phy1_tx_prim),
     .cfg_port_enable   (cfg_port_enable[1]),
     .cfg_sas_addr      (cfg_sas_addr),
+    .cfg_our_hash      (our_hash),
     .cfg_ack_timeout   (cfg_ack_timeout),
     .cfg_open_timeout  (cfg_open_timeout),
     .lk_link_up        (lk_link_up[1]),

@@ -67,7 +67,8 @@ module ssp_addr_table (
 
   // reads in flight: scan masks, port reads, register read
   logic [1:0]  stage_scan [3];
-  logic [1:0]  stage_port_read [3];
+  // the third stage of a port read is at_read_done
+  logic [1:0]  stage_port_read [2];
   logic        stage_rf_read [3];
   logic [5:0]  stage_index [3];
   logic [63:0] read_word;
@@ -79,6 +80,9 @@ module ssp_addr_table (
   logic        learn_now;
   logic        learn_port;
   logic [5:0]  free_index;
+  logic        at_sts_loaded;
+  logic        at_sts_port;
+  logic [5:0]  at_sts_index;
   logic        free_any;
   logic [1:0]  in_flight_scan;
   logic        slot_write;
@@ -204,7 +208,7 @@ module ssp_addr_table (
 
   assign active_any = (|lookup_active) | (|read_pending) | rf_pending | ram_enable
                     | (|stage_scan[0]) | (|stage_scan[1]) | (|stage_scan[2])
-                    | (|stage_port_read[0]) | (|stage_port_read[1]) | (|stage_port_read[2])
+                    | (|stage_port_read[0]) | (|stage_port_read[1])
                     | stage_rf_read[0] | stage_rf_read[1] | stage_rf_read[2]
                     | (|lk_at_lookup) | (|lk_at_read) | rf_at_cmd
                     | (|at_lookup_done) | (|at_read_done) | at_rf_done | at_sts_valid;
@@ -216,18 +220,22 @@ module ssp_addr_table (
     .gated_clk(gated_clk)
   );
 
+  // status event: only the port and the entry vary, and the type bits are set from the first event on
+  assign at_sts_data = {1'b0, {3{at_sts_loaded}}, 8'd0, at_sts_port, at_sts_index, 45'd0};
+
   // ------------------------------------------------------------------
   // macro
+
+  // the first pipeline stage holds the macro's address
+  assign ram_address = stage_index[0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
-      ram_address <= '0;
     end else begin
       ram_enable <= slot_used;
       ram_write <= slot_write;
-      ram_address <= slot_address;
     end
   end
 
@@ -301,13 +309,16 @@ module ssp_addr_table (
       at_read_done <= '0;
       at_rf_done <= 1'b0;
       at_sts_valid <= 1'b0;
-      at_sts_data <= '0;
+      at_sts_loaded <= 1'b0;
+      at_sts_port <= 1'b0;
+      at_sts_index <= '0;
       for (int k = 0; k < 3; k++) begin
         stage_scan[k] <= '0;
-        stage_port_read[k] <= '0;
         stage_rf_read[k] <= 1'b0;
         stage_index[k] <= '0;
       end
+      stage_port_read[0] <= '0;
+      stage_port_read[1] <= '0;
     end else begin
       at_lookup_done <= '0;
       at_read_done <= '0;
@@ -316,11 +327,11 @@ module ssp_addr_table (
       // pipeline
       stage_scan[0] <= slot_scan;
       stage_port_read[0] <= slot_port_read;
+      stage_port_read[1] <= stage_port_read[0];
       stage_rf_read[0] <= slot_rf_read;
       stage_index[0] <= slot_address;
       for (int k = 1; k < 3; k++) begin
         stage_scan[k] <= stage_scan[k-1];
-        stage_port_read[k] <= stage_port_read[k-1];
         stage_rf_read[k] <= stage_rf_read[k-1];
         stage_index[k] <= stage_index[k-1];
       end
@@ -363,7 +374,9 @@ module ssp_addr_table (
 
       if (learn_now) begin
         at_sts_valid <= 1'b1;
-        at_sts_data <= {4'h7, 8'd0, learn_port, free_index, 45'd0};
+        at_sts_loaded <= 1'b1;
+        at_sts_port <= learn_port;
+        at_sts_index <= free_index;
       end else if (at_sts_valid & bf_at_sts_ready) begin
         at_sts_valid <= 1'b0;
       end

@@ -379,9 +379,11 @@ module ssp_bufif (
   // The output register drives the pins. Every granted beat is also written into the skid FIFO, and
   // only counts there when the output register could not take it. The grant looks at the FIFO as it
   // would be with tready low, so it needs two skid entries to grant a beat every cycle.
+  // Keep bytes come in groups of four (a whole or a half beat), so the slice stores one flag for each half.
   logic [63:0]                 rx_data;
-  logic [21:0]                 rx_control;
-  logic [SKID_DEPTH-1:0][85:0] rx_skid;
+  logic [15:0]                 rx_control;
+  logic [SKID_DEPTH-1:0][79:0] rx_skid;
+  logic [79:0]                 rx_packed;
   logic [1:0]                  rx_skid_count;
   logic [1:0]                  rx_skid_count_stall;
   logic [1:0]                  rx_skid_count_free;
@@ -394,10 +396,11 @@ module ssp_bufif (
   logic                        rx_stall_push;
   logic                        rx_load;
   logic                        rx_out_free;
-  logic [85:0]                 rx_next;
+  logic [79:0]                 rx_next;
 
+  assign rx_packed = {rx_in[85:72], rx_in[68], rx_in[64], rx_in[63:0]};
   assign rx_skid_any = rx_skid_count != 2'd0;
-  assign rx_next = rx_skid_any ? rx_skid[rx_skid_read] : rx_in;
+  assign rx_next = rx_skid_any ? rx_skid[rx_skid_read] : rx_packed;
 
   // Only these terms see the ready pin
   assign rx_out_free = !rx_valid | axis_rx_tready;
@@ -424,7 +427,7 @@ module ssp_bufif (
         rx_valid <= rx_skid_any | rx_push;
       end
       if (rx_load) begin
-        rx_control <= rx_next[85:64];
+        rx_control <= rx_next[79:64];
       end
       rx_skid_count <= rx_out_free ? rx_skid_count_free : rx_skid_count_stall;
       if (rx_skid_pop) begin
@@ -441,15 +444,15 @@ module ssp_bufif (
       rx_data <= rx_next[63:0];
     end
     if (rx_push) begin
-      rx_skid[rx_skid_write] <= rx_in;
+      rx_skid[rx_skid_write] <= rx_packed;
     end
   end
 
   assign axis_rx_tvalid = rx_valid;
   assign axis_rx_tdata = rx_data;
-  assign axis_rx_tkeep = rx_control[7:0];
-  assign axis_rx_tlast = rx_control[8];
-  assign axis_rx_tuser = rx_control[21:9];
+  assign axis_rx_tkeep = {{4{rx_control[1]}}, {4{rx_control[0]}}};
+  assign axis_rx_tlast = rx_control[2];
+  assign axis_rx_tuser = rx_control[15:3];
 
   // Status source grant
   // Round robin over scheduler, address table, link 0 and link 1, one event per cycle.

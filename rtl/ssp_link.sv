@@ -28,6 +28,7 @@ module ssp_link #(
   // configuration
   input  logic         cfg_port_enable,
   input  logic [63:0]  cfg_sas_addr,
+  input  logic [23:0]  cfg_our_hash,
   input  logic [31:0]  cfg_ack_timeout,
   input  logic [31:0]  cfg_open_timeout,
 
@@ -379,9 +380,8 @@ module ssp_link #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    our_hash <= hash(cfg_sas_addr);
-  end
+  // The hash of the own address is registered once for both ports, at the top level.
+  assign our_hash = cfg_our_hash;
 
   assign lk_our_hash = our_hash;
 
@@ -1054,12 +1054,17 @@ module ssp_link #(
   // ------------------------------------------------------------------
   // LINK_CHANGE status
 
+  // The event's state bit is the posted state, and the type and port bits are set once the first event is
+  // posted, so only that is registered.
   logic posted_up;
+  logic posted_any;
+
+  assign lk_sts_data = {posted_any, 3'b000, 8'h00, PORT & posted_any, 50'd0, posted_up};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_sts_valid <= 1'b0;
-      lk_sts_data <= 64'd0;
+      posted_any <= 1'b0;
       posted_up <= 1'b0;
     end else if (lk_sts_valid) begin
       if (bf_lk_sts_ready) begin
@@ -1067,7 +1072,7 @@ module ssp_link #(
       end
     end else if (lk_link_up != posted_up) begin
       lk_sts_valid <= 1'b1;
-      lk_sts_data <= {4'h8, 8'h00, PORT, 50'd0, lk_link_up};
+      posted_any <= 1'b1;
       posted_up <= lk_link_up;
     end
   end
@@ -1080,18 +1085,18 @@ module ssp_link #(
 
   assign break_wait = (state == ST_BREAK) | (state == ST_BREAK_WAIT);
 
+  assign lk_cnt_nak_rx = lk_nak;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_cnt_tx_frame <= 1'b0;
       lk_cnt_rx_frame <= 1'b0;
       lk_cnt_crc_error <= 1'b0;
-      lk_cnt_nak_rx <= 1'b0;
       lk_protocol_error <= 1'b0;
     end else begin
       lk_cnt_tx_frame <= frame_sent;
       lk_cnt_rx_frame <= lk_rx_end & rx_end_good;
       lk_cnt_crc_error <= rx_end & ~rx_end_good & ~rx_end_discard;
-      lk_cnt_nak_rx <= an_report & an_head;
       lk_protocol_error <= (ssp_refused_now & ~break_wait) | (open_in & connected) | an_overflow | pr_protocol_error;
     end
   end

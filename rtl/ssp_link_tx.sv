@@ -85,9 +85,12 @@ module ssp_link_tx (
   logic         stage_slot;
   logic [8:0]   stage_len;
 
+  // The scheduler stages types 01, 05 and 07 only, with 0, 3 and 6 inline dwords, so the type follows
+  // from the inline count.
+  assign stage_type = {5'd0, stage_inline_n[1], stage_inline_n[2], 1'b1};
+
   always_ff @(posedge clk) begin
     if (sc_stage_load) begin
-      stage_type <= sc_stage_type;
       stage_itag <= sc_stage_itag;
       stage_ctx <= sc_stage_ctx;
       stage_first <= sc_stage_first;
@@ -661,6 +664,7 @@ module ssp_link_tx (
   // payload read stream and FIFO
 
   logic [6:0]  read_word;
+  logic [6:1]  tb_rd_odd_word;
   logic [7:0]  read_left;
   logic        read_slot;
   logic        read_first;
@@ -680,6 +684,8 @@ module ssp_link_tx (
   assign occupancy_full = (occupancy == 3'd4);
   assign read_issue = read_first | (read_active & (occupancy_low | (occupancy_full & fifo_pop)));
   assign fifo_ready = (fifo_count != 3'd0);
+  // the macros' read enable is the first read stage
+  assign tb_rd_en = read_stage[0];
   assign fifo_head = fifo_entry[0];
 
   always_ff @(posedge tx_clk or negedge rst_n) begin
@@ -687,14 +693,11 @@ module ssp_link_tx (
       read_active <= 1'b0;
       read_stage <= 3'b000;
       fifo_count <= 3'd0;
-      tb_rd_en <= 1'b0;
     end else if (!port_up) begin
       read_active <= 1'b0;
       read_stage <= 3'b000;
       fifo_count <= 3'd0;
-      tb_rd_en <= 1'b0;
     end else begin
-      tb_rd_en <= read_issue;
       read_stage <= {read_stage[1:0], read_issue};
       if (read_first) begin
         read_active <= (stage_len[8:1] != 8'd0);
@@ -705,18 +708,21 @@ module ssp_link_tx (
     end
   end
 
+  // Both halves of a beat come from one slot, and the odd word's low bit is that of the next word.
+  assign tb_rd_odd_addr = {tb_rd_even_addr[7], tb_rd_odd_word, read_word[0]};
+
   always_ff @(posedge tx_clk) begin
     if (read_first) begin
       read_slot <= stage_slot;
       read_word <= 7'd1;
       read_left <= stage_len[8:1];
       tb_rd_even_addr <= {stage_slot, 7'd0};
-      tb_rd_odd_addr <= {stage_slot, 7'h7F};
+      tb_rd_odd_word <= 6'h3F;
     end else if (read_issue) begin
       read_word <= read_word + 7'd1;
       read_left <= read_left - 8'd1;
       tb_rd_even_addr <= {read_slot, read_word};
-      tb_rd_odd_addr <= {read_slot, read_word - 7'd1};
+      tb_rd_odd_word <= read_word[6:1] - {5'd0, ~read_word[0]};
     end
   end
 

@@ -19,6 +19,7 @@ module ssp_port #(
   // configuration
   input  logic         cfg_port_enable,
   input  logic [63:0]  cfg_sas_addr,
+  input  logic [23:0]  cfg_our_hash,
   input  logic [31:0]  cfg_ack_timeout,
   input  logic [31:0]  cfg_open_timeout,
 
@@ -158,6 +159,7 @@ module ssp_port #(
     .phy_tx_prim        (phy_tx_prim),
     .cfg_port_enable    (cfg_port_enable),
     .cfg_sas_addr       (cfg_sas_addr),
+    .cfg_our_hash       (cfg_our_hash),
     .cfg_ack_timeout    (cfg_ack_timeout),
     .cfg_open_timeout   (cfg_open_timeout),
     .lk_link_up         (lk_link_up),

@@ -267,6 +267,9 @@ module ssp_regfile (
   assign irq_event = {|lk_protocol_error, |(lk_link_up ^ link_up_last), |lk_cnt_crc_error};
   assign irq_clear = (write_strobe & (word == 12'h004)) ? ring_write_data[3:1] : 3'b000;
 
+  // The scheduler holds an equal copy of link_up_last. Keep stops synthesis from merging the two, so that
+  // the netlist keeps every flop of the RTL under its own name.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_sticky <= 3'b000;

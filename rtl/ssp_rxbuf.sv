@@ -279,6 +279,13 @@ module ssp_rxbuf #(
     end
   end
 
+  // Beats carry whole dwords, so the low half of keep is always set, and the port number is fixed.
+  logic        rb_keep_high;
+  logic [11:0] rb_user_tag;
+
+  assign rb_keep = {{4{rb_keep_high}}, 4'hF};
+  assign rb_user = {rb_user_tag, PORT};
+
   always_ff @(posedge drain_clk) begin
     if (drain_start) begin
       drain_slot <= older;
@@ -307,14 +314,14 @@ module ssp_rxbuf #(
     flight_beat[2] <= flight_beat[1];
     if (out_space & descriptor_due & draining) begin
       rb_data <= {drain_itag, drain_tag[5:0], PORT, 41'd0};
-      rb_keep <= 8'hFF;
+      rb_keep_high <= 1'b1;
       rb_last <= 1'b0;
-      rb_user <= {1'b0, drain_kind, drain_tag, PORT};
+      rb_user_tag <= {1'b0, drain_kind, drain_tag};
     end else if (capture_take) begin
       rb_data <= capture;
-      rb_keep <= (last_beat & odd_length) ? 8'h0F : 8'hFF;
+      rb_keep_high <= ~(last_beat & odd_length);
       rb_last <= last_beat;
-      rb_user <= {1'b0, drain_kind, drain_tag, PORT};
+      rb_user_tag <= {1'b0, drain_kind, drain_tag};
     end
   end
 

@@ -166,6 +166,7 @@ module ssp_sched #(
   logic [5:0]               init_value;
   logic                     init_port;
   logic [7:0]               engine_ctx;
+  logic [7:0]               engine_ctx_last;
   logic                     owner_pending;
   logic                     owner_full;
   logic [1:0][NUM_TAGS-1:0] conn_mask;
@@ -302,6 +303,7 @@ module ssp_sched #(
       .stage_read_valid(stage_read_valid[p]),
       .context_data({read_data[95:70], read_data[63:0]}),
       .eng_ctx(engine_ctx),
+      .eng_ctx_last(engine_ctx_last),
       .vector_pending(vector_pending[p]),
       .eng_ready_set(eng_ready_set[p]),
       .eng_ready_clear(eng_ready_clear[p]),
@@ -903,6 +905,15 @@ module ssp_sched #(
       op_port_report <= start_port;
       engine_ctx <= start_ctx;
       engine_address <= start_ctx;
+    end
+  end
+
+  // Both ports compare the engine's context of the cycle before, so it is registered once here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_ctx_last <= '0;
+    end else begin
+      engine_ctx_last <= engine_ctx;
     end
   end
 

@@ -79,6 +79,7 @@ module ssp_sched_port #(
 
   // engine commands
   input  logic [7:0]                eng_ctx,
+  input  logic [7:0]                eng_ctx_last,
   output logic                      vector_pending,
   input  logic                      eng_ready_set,
   input  logic                      eng_ready_clear,
@@ -268,7 +269,6 @@ module ssp_sched_port #(
   logic                pick_forced;
   logic [7:0]          hazard_ctx_a;
   logic                hazard_a;
-  logic [7:0]          hazard_ctx_b;
   logic                hazard_b;
   logic [2:0]          stage_age;
   logic [1:0]          staged_kind;
@@ -314,8 +314,8 @@ module ssp_sched_port #(
   logic                scan_active;
   logic [3:0]          scan_group;
   logic [4:0]          scan_step;
-  logic [7:0]          scan_pointer;
   logic                result_valid;
+  // the last result is also where the next scan starts
   logic [7:0]          result_ctx;
   logic                skip_valid;
   logic                scan_stay;
@@ -558,7 +558,7 @@ module ssp_sched_port #(
     end
   end
 
-  assign hazard_hit = (hazard_a & (hazard_ctx_a == pick_ctx)) | (hazard_b & (hazard_ctx_b == pick_ctx));
+  assign hazard_hit = (hazard_a & (hazard_ctx_a == pick_ctx)) | (hazard_b & (eng_ctx_last == pick_ctx));
   assign read_cancel = kill_staged | mode_change | conn_end_q | ~link_up_q;
 
   // A frame staged without a connection waits for its OPEN. It stays when the connection
@@ -592,7 +592,6 @@ module ssp_sched_port #(
       hazard_a <= 1'b0;
       hazard_ctx_a <= '0;
       hazard_b <= 1'b0;
-      hazard_ctx_b <= '0;
       stage_age <= '0;
       frame_pointer <= '0;
       sc_stage_load <= 1'b0;
@@ -613,7 +612,6 @@ module ssp_sched_port #(
       hazard_a <= ready_write & ~ready_value;
       hazard_ctx_a <= ready_index;
       hazard_b <= eng_kill;
-      hazard_ctx_b <= eng_ctx;
 
       if (stage_age != 3'd5) begin
         stage_age <= stage_age + 3'd1;
@@ -731,32 +729,44 @@ module ssp_sched_port #(
     second_borrow <= 1'b0;
     second_high <= '0;
     second_high_borrow <= '0;
-    sc_stage_inline_n <= 3'd0;
     sc_stage_len <= '0;
     case (build_kind)
       KIND_DATA: begin
-        sc_stage_type <= 8'h01;
         stage_first <= slot_offset[build_slot];
         sc_stage_len <= slot_bytes[build_slot][10:2];
         staged_has_slot <= 1'b1;
         staged_last <= slot_last[build_slot];
       end
       KIND_XFER_RDY: begin
-        sc_stage_type <= 8'h05;
         stage_first <= ctx_next;
         inline_second_low <= xfer_low[15:0];
         second_borrow <= xfer_low[16];
         second_high <= xfer_high;
         second_high_borrow <= xfer_high_borrow;
-        sc_stage_inline_n <= 3'd3;
       end
       default: begin
-        sc_stage_type <= 8'h07;
         stage_first <= {22'd0, ctx_datapres, ctx_status};
         inline_second_low <= {6'd0, ctx_rlen};
-        sc_stage_inline_n <= 3'd6;
         sc_stage_len <= {1'b0, ctx_rlen[9:2]};
         staged_has_slot <= (ctx_rlen != 10'd0);
+      end
+    endcase
+  end
+
+  // frame type and inline dword count of the staged kind
+  always_comb begin
+    case (staged_kind)
+      KIND_DATA: begin
+        sc_stage_type = 8'h01;
+        sc_stage_inline_n = 3'd0;
+      end
+      KIND_XFER_RDY: begin
+        sc_stage_type = 8'h05;
+        sc_stage_inline_n = 3'd3;
+      end
+      default: begin
+        sc_stage_type = 8'h07;
+        sc_stage_inline_n = 3'd6;
       end
     endcase
   end
@@ -1304,9 +1314,9 @@ module ssp_sched_port #(
     end
     for (int i = 0; i < 16; i++) begin
       if (scan_step == 5'd0) begin
-        scan_mask[i] = (4'(i) > scan_pointer[3:0]) | (scan_stay & (4'(i) == scan_pointer[3:0]));
+        scan_mask[i] = (4'(i) > result_ctx[3:0]) | (scan_stay & (4'(i) == result_ctx[3:0]));
       end else if (scan_step == 5'(GROUPS)) begin
-        scan_mask[i] = (4'(i) <= scan_pointer[3:0]);
+        scan_mask[i] = (4'(i) <= result_ctx[3:0]);
       end else begin
         scan_mask[i] = 1'b1;
       end
@@ -1338,7 +1348,6 @@ module ssp_sched_port #(
       scan_active <= 1'b0;
       scan_group <= '0;
       scan_step <= '0;
-      scan_pointer <= '0;
       result_valid <= 1'b0;
       result_ctx <= '0;
       scan_stay <= 1'b0;
@@ -1348,14 +1357,13 @@ module ssp_sched_port #(
     end else begin
       if (scan_start) begin
         scan_active <= 1'b1;
-        scan_group <= scan_pointer[7:4];
+        scan_group <= result_ctx[7:4];
         scan_step <= '0;
       end else if (scan_active) begin
         if (scan_hit & ~((eng_need_clear | eng_kill) & (eng_ctx == scan_found_ctx))) begin
           scan_active <= 1'b0;
           result_valid <= 1'b1;
           result_ctx <= scan_found_ctx;
-          scan_pointer <= scan_found_ctx;
         end else if (scan_step == 5'(GROUPS)) begin
           scan_active <= 1'b0;
         end else begin

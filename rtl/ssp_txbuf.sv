@@ -133,6 +133,12 @@ module ssp_txbuf #(
     end
   end
 
+  // payload request word, with the port number fixed
+  logic [1:0]  tb_req_what;
+  logic [55:0] tb_req_low;
+
+  assign tb_req_data = {5'd0, tb_req_what, PORT, tb_req_low};
+
   always_ff @(posedge clk) begin
     if (sc_pl_req) begin
       request_ctx[sc_pl_slot] <= sc_pl_ctx;
@@ -141,8 +147,8 @@ module ssp_txbuf #(
       request_what[sc_pl_slot] <= sc_pl_what;
     end
     if (send_now) begin
-      tb_req_data <= {5'd0, request_what[send_slot], PORT, request_ctx[send_slot], 5'd0,
-                      request_bytes[send_slot], request_offset[send_slot]};
+      tb_req_what <= request_what[send_slot];
+      tb_req_low <= {request_ctx[send_slot], 5'd0, request_bytes[send_slot], request_offset[send_slot]};
     end
     if (answer_end) begin
       tb_loaded_slot <= answer_slot;
