@@ -122,6 +122,14 @@ from place-3 on.
      - none
      - none, no antenna violation
      - 2.487 mm2 routed (49.89%)
+   * - `route-7 second ECO <route-7.rst#second-timing-eco>`_
+     - second ECO on sign-off's parasitics (variant ``r8f``), final database; whole sign-off recorded: 22 pass, 176 new nets unrouted
+     - -0.379 at sign-off (5 endpoints)
+     - -0.515 at sign-off
+     - every corner passes at sign-off
+     - none
+     - none by the router, but 176 nets open (routing and lvs fail)
+     - not measured
    * - `cts-1 <cts-1.rst>`_
      - clock tree only, on route-7's placement (a study of the tree builder's latency balancing)
      - -0.328 after the tree (functional mode)
@@ -130,3 +138,11 @@ from place-3 on.
      - not routed
      - not routed
      - clock buffers 0.169 mm2 (route-7: 0.159 mm2)
+   * - `synth-1 <synth-1.rst>`_
+     - synthesis and first global placement of the register-pairing RTL; ``rtl`` check on the placement (a diagnostic)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 2.385 mm2 after synthesis

@@ -28,18 +28,22 @@ node brown), other cells (top-level registers, repair and clock buffers) dark gr
 ## Status
 
 The RTL is complete at full size and passes its self-checking bench, also as a synthesized netlist. RTL freeze
-was first declared at commit 166f061. Two RTL changes followed with reasons from route-4's and route-5's timing
-reports: registered ready pins (review finding W4) and a later CRC dword in the link transmitter (commits 5ec99a6
-and 9c5f79a). **RTL freeze is now declared at commit 4114618**, and later RTL changes need a reason from a report,
-a review or a failing test.
+was first declared at commit 166f061. Three RTL changes followed, each with its reason from a report: registered
+ready pins (review finding W4) and a later CRC dword in the link transmitter (route-4's and route-5's timing,
+commits 5ec99a6 and 9c5f79a), and registers that were provably equal to others held once, so that sign-off's
+`rtl` check can pair the netlist with the RTL (route-7's `rtl` report, commit d6b367f, merged as b97ae59).
+**RTL freeze is now declared at commit b97ae59**, and later RTL changes need a reason from a report, a review or
+a failing test.
 
-The design is **not signed off**. Route-7 (variant `r8`, RTL 4114618, flow bd670c1) is the best database: routed
-with no router or antenna violation, and the whole sign-off run on it passes 25 checks, `drc` and `lvs` among
-them. `electrical`, `slack`, `clocks` and `rtl` stay open under their pending rows, and `record` fails because
-the run was not recorded in runs/signoff.csv. A timing ECO on a copy of it clears hold and gains 0.24 ns of
-setup but breaks the electrical limits on a few rerouted wires (row "timing ECO" below); the other figures come
-from route-7 without the ECO. The figures below come from the runs named in each row, runs are described in
-`runs/`, and CI is `make ci` on a clean checkout.
+The design is **not signed off**. Route-7 (variant `r8`, RTL 4114618, flow bd670c1) is the last routed run from
+the flow's start; its whole sign-off run passes 25 checks, `drc` and `lvs` among them. Two timing ECO rounds on
+copies of it followed. The second one (variant `r8f`, flow 789b6cf) repairs on sign-off's own parasitics, and its
+whole sign-off run, recorded in runs/signoff.csv, passes `electrical` and `clocks` at every corner and leaves
+setup at -0.379 ns on 5 endpoints, but 176 nets that it added were left unrouted, so `routing`, `lvs` and
+`parasitics` fail there. A third round with that fixed (variant `r8g`, flow 7bbc338) is in the row "third ECO"
+below. The register-pairing RTL and the new clock tree (run cts-1) have not been routed yet. The figures below
+come from the runs named in each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout
+(passed on b97ae59).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -50,31 +54,34 @@ from route-7 without the ECO. The figures below come from the runs named in each
 | mutants, all and control | 85% and 70% | pass, 27 of 30 and 20 of 20 (survivors 5, 20 and 25) | sign-off `mutants` on route-7, with the bench of 23103ba |
 | bench on both netlists | every run passes | 24 of 24 | sign-off `gatesim` on route-7 |
 | cells (planned 32,000) | at most 1.5 times | `size` passes | sign-off `size` on route-7 |
-| flops and scan chains | chains of at most 800 | 12,170 flops, 15 chains of 797 or 798 and 1 x 207 | route-7 |
+| flops and scan chains | chains of at most 800 | 12,170 flops, 15 chains of 797 or 798 and 1 x 207; register-pairing RTL 12,124 flops, longest core chain 795 | route-7; synth-1 (b97ae59) |
 | scan shift through every chain | no wrong bit | 16 chains, none wrong (longest 798) | `check-scan` on route-7 |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | `check-xprop` on route-7 |
 | flops behind clock gates | at least 90% | 91.8% (clk_core 92.7%, clk_ring 43.0%) | `check-gating` on route-7 |
-| clock insertion and skew, slow corner | at most 3.0 ns and 0.6 ns | 3.75 ns (mean 3.27) and 0.90 ns | `check-clock` on route-7 (route-5: 3.53 and 0.61) |
+| clock insertion and skew, slow corner | at most 3.0 ns and 0.6 ns | 3.75 ns (mean 3.27) and 0.90 ns; the new tree, at the tree stage only: 2.966 ns (mean 2.753) and 0.505 ns | `check-clock` on route-7 (route-5: 3.53 and 0.61); cts-1 (flow 4c88136) on route-7's placement, not routed |
 | clock tree fanout | at most 8 | none over 8 | route-7, sign-off `electrical` fanout items pass |
 | global routing | no overflow | none (route-6: 1,808 edges, route-5: 111) | route-7 |
 | detailed routing and antennas | no violation | none, after five rounds and two antenna rounds | route-7, sign-off `routing` and `antenna` pass |
-| utilization | 50% (routed) | 49.77% (cells 1.519 mm2, macros 0.962 mm2, core 4.984 mm2) | `check-utilization` on route-7 (route-5: 49.44%) |
-| setup, functional mode, slow corner | no violation | WNS -0.976 ns, 64 endpoints, 16.9 ns in all (route-5: -2.086 ns, 1,097 endpoints) | sign-off `slack` on route-7 |
-| hold, every corner | no violation | -0.171 ns (slow), -0.091 ns (typical), -0.076 ns (fast); 26 to 101 endpoints | sign-off `slack` on route-7 |
-| recovery and setup, shift mode | no violation | recovery -0.140 ns (70 endpoints, from rst_core_n), setup -0.113 ns (1, ring handshake) | sign-off `slack` on route-7 |
-| clock slew at the typical corner | at most 150 ps | 380 ps, 14 register clock pins over (route-5: 773 ps, 147) | sign-off `clocks` on route-7 |
-| SRAM output load | at most 64 fF | one pin over, 65.7 fF (route-5: 45, up to 105.6 fF) | sign-off `electrical` on route-7 |
+| utilization | 50% (routed) | 49.77% (cells 1.519 mm2, macros 0.962 mm2, core 4.984 mm2); second ECO 50.18% (cells 1.539 mm2), over | `check-utilization` on route-7 (route-5: 49.44%) and on its second ECO copy |
+| setup, functional mode, slow corner | no violation | WNS -0.976 ns, 64 endpoints, 16.9 ns in all (route-5: -2.086 ns, 1,097 endpoints); second ECO -0.379 ns, 5 endpoints, 0.515 ns in all (a clock-gate enable) | sign-off `slack` on route-7 and on its second ECO copy |
+| hold, every corner | no violation | -0.171 ns (slow), -0.091 ns (typical), -0.076 ns (fast); 26 to 101 endpoints; both ECO copies pass | sign-off `slack` on route-7 and its ECO copies |
+| recovery and setup, shift mode | no violation | recovery -0.140 ns (70 endpoints, from rst_core_n), setup -0.113 ns (1, ring handshake); second ECO: recovery -0.036 ns (14), setup passes | sign-off `slack` on route-7 and on its second ECO copy |
+| clock slew at the typical corner | at most 150 ps | 380 ps, 14 register clock pins over (route-5: 773 ps, 147); second ECO passes | sign-off `clocks` on route-7 and on its second ECO copy |
+| slew, capacitance and fanout limits | none over | route-7: one SRAM output at 65.7 fF against 64 (route-5: 45, up to 105.6 fF); second ECO: none over at any corner | sign-off `electrical` on route-7 and on its second ECO copy |
 | static IR drop | at most 3% | 0.20% on VDD, 0.16% on VSS | sign-off `ir` on route-7 |
 | LVS | match | match, 12 of 12 items | sign-off `lvs` on route-7 |
 | DRC | no violation | none with the kit's main rules (extra rules left out, as at a release) | sign-off `drc` on route-7 and route-5 |
-| final netlist against the RTL | proved equal | 6 outputs, 2,544 registers and 2 SRAM inputs not proved, from register pairing (595 RTL registers without a partner) | sign-off `rtl` on route-7 |
+| final netlist against the RTL | proved equal | route-7: 6 outputs, 2,544 registers and 2 SRAM inputs not proved, from register pairing (595 RTL registers without a partner); register-pairing RTL: every point proved on its first placement (a diagnostic, not a final netlist) | sign-off `rtl` on route-7; synth-1 (b97ae59) |
 | idle power ratio | at most 15% | 53.5% (idle 27.5 mW, workload 51.4 mW) | `check-idle-power` on route-7 (route-5: 52.7%) |
 | timing ECO on the routed database | runs | on a copy of route-7, every net routed again with no violation or antenna left; sign-off (slack, electrical, clocks, antenna): hold passes at every corner, setup -0.736 ns (71 endpoints), shift recovery -0.140 ns, electrical fails 12 of 19 items (buffers on rerouted wires at 383 fF against 300, two SRAM inputs at 1.66 ns of slew), clock slew as on route-7 (372 ps, 14 pins); its figures are recorded in runs/signoff.csv | route-7 copy (`r8e`), flow of this commit |
-| whole sign-off | SIGNOFF PASS | route-7: SIGNOFF FAIL, 25 pass, 4 open under pending rows (`electrical`, `slack`, `clocks`, `rtl`), `record` fails (runs/signoff.csv has no row for the run) | route-7 |
+| second timing ECO, on sign-off's parasitics | runs | on a copy of the first ECO's database: electrical and clock slew pass at every corner, hold passes, setup -0.379 ns (5 endpoints), shift recovery -0.036 ns; 176 nets that it added were left unrouted (routing, lvs and parasitics fail); whole run recorded in runs/signoff.csv | route-7 copy (`r8f`), flow 789b6cf |
+| third timing ECO | runs | not finished at this commit: sized on the second copy's sign-off parasitics with a 0.3 ns setup margin, one clock gate delayed (repair read setup +0.041 ns, hold +0.050 ns before routing), every net routed again after a whole global route | route-7 copy (`r8g`), flow 7bbc338 |
+| whole sign-off | SIGNOFF PASS | route-7: SIGNOFF FAIL, 25 pass, 4 open under pending rows (`electrical`, `slack`, `clocks`, `rtl`), `record` fails (runs/signoff.csv has no row for the run); second ECO: SIGNOFF FAIL, 22 pass, fail `routing`, `lvs`, `parasitics` (176 unrouted nets) and `electrical`, `clocks` (nothing fails under their pending rows), open `slack`, `rtl`, recorded | route-7 and its second ECO copy (`r8f`) |
 
-The die outline that brings the routed block to 50% utilization is given in the route-5 record, section
-"Floorplan target". Route-7's cells are 0.017 mm2 larger than route-5's, which moves that outline's east edge
-about 3 um east; it has not been worked out again.
+The die outline that brings the routed block to 50% utilization, from the cell area of route-7's second ECO copy
+(cells 1.539 mm2 and macros 0.962 mm2, 50.18% of the present core of 1,959.36 x 2,543.94 um), keeps the core's
+height and widens it by 7.2 um to 1,966.56 um (4,097 sites): core from (5.28, 7.56) to (1,971.84, 2,551.5) um in a
+die of 1,977.2 x 2,560 um, for 49.995%. The register-pairing netlist and the new clock tree will move it again.
 
 ### Closed
 
@@ -92,26 +99,28 @@ about 3 um east; it has not been worked out again.
   `routing`, `antenna`, `grid`, `placement`, `macros`, `drc` and `lvs` pass on it.
 - Clock tree fanout: every tree buffer and gate drives at most 8 inputs, and no gate drives a long wire to its
   branch.
+- Electrical limits and clock slew: the second ECO round, which sizes drivers on sign-off's own parasitics,
+  passes `electrical` and `clocks` at every corner on route-7's copy (route-7: one SRAM output over, 14 clock
+  pins over 150 ps).
 - Sign-off configuration: the ports that the interface leaves unread or constant are listed with their reasons,
   so `structure` and `crossings` pass.
 
 ### Open
 
-- Timing. On route-7, functional setup misses by 0.98 ns on 64 endpoints (route-5: 2.09 ns on 1,097), hold by
-  0.17 ns at the slow corner, and in shift mode the reset's recovery by 0.14 ns. Two clock-gate enables stay
-  short by 0.24 to 0.48 ns on the global routes, since their gates are clocked about 1.2 ns before the flops
-  that launch the enables. The ECO on a copy of route-7 clears hold at every corner and takes setup to
-  -0.736 ns at sign-off, but its design repair left buffers on rerouted wires over their capacitance limit;
-  its next round needs margins taken from sign-off's figures.
-- Clock slew and skew. The leaf buffers of gated branches now get clones beside their registers, which takes
-  the typical clock slew from 147 pins over 150 ps to 14 (worst 380 ps), but the moved leaves lengthen their
-  parents' wires: skew at the slow corner rose from 0.61 to 0.90 ns, and insertion is 3.75 ns against 3.0.
-- SRAM outputs. One SRAM data output drives 65.7 fF against its 64 fF limit (route-5: 45 outputs).
-- `rtl`. The check cannot pair registers that synthesis merged, widened or re-encoded. A co-simulation of the
-  RTL and the synthesized netlist under the whole bench showed no difference (route-3 record, section "Whole
-  sign-off"). A synthesis that maps memories to flops after flattening, keeps every flop and leaves state
-  machines alone gave 86 more flops (the equal registers), which would need 803 flops in each of the 15 core
-  chains against the limit of 800 (route-7 record). The equal registers would have to leave the RTL first.
+- Timing. Route-7's second ECO copy leaves functional setup at -0.379 ns on 5 endpoints, the worst a clock-gate
+  enable whose gate is clocked about 1.3 ns before the flops that launch it, and the reset's recovery in shift
+  mode at -0.036 ns. The ECO's repair read -0.221 and +0.15 ns before routing every net again, so routing again
+  costs up to 0.2 ns; the next round keeps a wider setup margin and delays the clock pin of such a gate (row
+  "third ECO").
+- Unrouted ECO nets. The second ECO round left the 176 nets that it added unrouted; its script now routes the
+  whole block globally again before detailed routing (third ECO round).
+- Clock insertion and skew. Route-7's tree has 3.75 ns of insertion and 0.90 ns of skew against 3.0 and 0.6. The
+  new tree (run cts-1: gates over spread loads split, SRAMs clocked early, span moves limited) meets both at the
+  tree stage with 34 ps of insertion to spare, but has not been routed.
+- `rtl`. Route-7 and its ECO copies keep the old netlist, whose merged, widened and re-encoded registers the check
+  cannot pair. The register-pairing RTL and synthesis (run synth-1) pair every point on their first placement,
+  and wait for a routed run.
+- Utilization. The ECO's sizing took route-7's copy to 50.18% of the core, over the 50% target.
 - The idle power ratio: the always-running part of the clock tree dominates the idle power, and the receive
   input registers load every word, valid or not.
 - DRC runs the kit's main rules only: sign-off leaves out the extra rules at a release of over 10,000 cells,
@@ -135,7 +144,7 @@ database and the floorplan check, and prints how many of its two parts passed.
 | `make ci` | the continuous-integration run: 16 to 20 minutes on a clean checkout (commits 64c2032, 2143e22) |
 | `make function` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make place` | the flow to detailed placement with setup repair (`build/flow`) |
-| `make cts grt route eco final` | the later flow stages, each from the one before and each kept while its result is newer than its input; `eco` is timing repair on the routed database |
+| `make cts grt route eco eco2 final` | the later flow stages, each from the one before and each kept while its result is newer than its input; `eco` is timing repair on the routed database, and `eco2` a second round on the parasitics of sign-off's `parasitics` check |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks (hours, outside CI) |
 | `make checks` | the project's own checks on the built databases (scan shift, four-state, gated share, utilization, clock tree, idle power with its activity runs) |
 | `make model` | the two Murphi models (rumur), outside CI |
