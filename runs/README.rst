@@ -130,6 +130,14 @@ from place-3 on.
      - none
      - none by the router, but 176 nets open (routing and lvs fail)
      - not measured
+   * - `route-7 third ECO <route-7.rst#third-timing-eco>`_
+     - third ECO (variant ``r8g``), final database; sign-off on parasitics, slack, electrical, clocks, routing, antenna
+     - -0.122 at sign-off (2 endpoints)
+     - -0.165 at sign-off
+     - -0.002 (fast corner, 1 endpoint)
+     - none
+     - none, no antenna violation; every net routed
+     - not measured
    * - `cts-1 <cts-1.rst>`_
      - clock tree only, on route-7's placement (a study of the tree builder's latency balancing)
      - -0.328 after the tree (functional mode)

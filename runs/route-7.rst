@@ -246,3 +246,42 @@ incremental global route after the edits, so the new nets got no guides, and the
 nets with guides. The electrical and timing figures of those nets rest on missing parasitics. The script now
 destroys every wire and runs a whole global route before detailed routing. The whole run took 50 minutes
 at 10 jobs, and its figures are the row ``bleak_ssp-r8f`` of runs/signoff.csv.
+
+Third timing ECO
+----------------
+
+The third round (variant ``r8g``, flow 7bbc338) starts from the second copy's database and its sign-off
+parasitics, with a setup margin of 0.3 ns, and delays the clock pin of the one gate whose enable still missed
+(``_178558_``, whose 111 registers launch with 2.1 ns to spare). Every wire was destroyed and the block routed
+globally again, so the nets that the second round had left unrouted got guides too.
+
+.. code-block:: text
+
+   Before the ECO, func mode: worst setup -0.379 ns, tns -0.515 ns, worst hold 0.025 ns
+   Electrical: 59 drivers sized up; register clock pins over 0.170 ns: 0
+   setup (functional, sizing, margin 0.3): final -0.273 ns; (shift) final -0.228 ns; 6 left at _178558_/GATE
+   Clock gates with a delay ahead of their clock pin: 1
+   hold (margin 0.05): 30 endpoints, 30 buffers
+   After the repair: worst setup +0.041 ns, worst hold +0.050 ns
+   Detailed routing: 40,618, 17,674, 16,088, 244, 4 and 0 violations; antenna rounds: 264, 17, 0
+
+Sign-off on parasitics, slack, electrical, clocks, routing and antenna (``--record``, 18 minutes):
+
+.. code-block:: text
+
+   PASS  antenna
+   PASS  parasitics  3 of 3 items passed
+   PASS  routing     6 of 6 items passed
+   FAIL  clocks      16 of 17 items passed; the one failure: nothing fails under the pending row
+   OPEN  electrical  slew/func/slow_1p08V_125C: u_addr.u_ram.u_macro/A_DIN[46] 0.5982 ns (at most 0.5952)
+   OPEN  slack       setup/func/slow_1p08V_125C: -0.12162 ns, u_sched.u_write.queue_issue[2]_reg/Q to
+                     _178558_/GATE; 2 of 25193 endpoints miss, by 0.1654 ns in all
+                     hold/func/fast_1p32V_m40C: -0.002225 ns, pr_wd_offset[6]_reg/Q to
+                     u_port0.u_rxbuf.drain_kind[0]_reg/SCD; 1 miss
+                     output_hold/func/fast_1p32V_m40C: -0.002791 ns, stsq_data[26]_reg/Q to stsq_data[26]
+
+Every net is routed, shift-mode recovery and setup now pass, and so do clock slew and the other electrical
+items but one SRAM input, 3 ps over. The delayed gate's enable gained 0.26 ns, and is still 0.12 ns short:
+routing every net again cost it 0.16 ns against the repair's view. Two hold endpoints at the fast corner miss
+by 3 ps. LVS, DRC and the rest of sign-off were not run on this copy. Its figures are the row
+``bleak_ssp-r8g`` of runs/signoff.csv.

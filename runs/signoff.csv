@@ -22,3 +22,7 @@ bleak_ssp-r8f,setup_slack_ns,-0.37868
 bleak_ssp-r8f,synth_cells,102064
 bleak_ssp-r8f,timed_endpoints,57734
 bleak_ssp-r8f,wire_length_um,6.28346e+06
+bleak_ssp-r8g,hold_slack_ns,-0.002793
+bleak_ssp-r8g,period_ns,7.142
+bleak_ssp-r8g,setup_slack_ns,-0.121617
+bleak_ssp-r8g,wire_length_um,6.28845e+06

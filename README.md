@@ -40,8 +40,9 @@ the flow's start; its whole sign-off run passes 25 checks, `drc` and `lvs` among
 copies of it followed. The second one (variant `r8f`, flow 789b6cf) repairs on sign-off's own parasitics, and its
 whole sign-off run, recorded in runs/signoff.csv, passes `electrical` and `clocks` at every corner and leaves
 setup at -0.379 ns on 5 endpoints, but 176 nets that it added were left unrouted, so `routing`, `lvs` and
-`parasitics` fail there. A third round with that fixed (variant `r8g`, flow 7bbc338) is in the row "third ECO"
-below. The register-pairing RTL and the new clock tree (run cts-1) have not been routed yet. The figures below
+`parasitics` fail there. A third round with that fixed (variant `r8g`, flow 7bbc338) routes every net and, on the checks run on it,
+misses setup by 0.122 ns at one clock-gate enable, hold by 3 ps at two fast-corner endpoints and one SRAM
+input's slew limit by 3 ps (row "third timing ECO" below). The register-pairing RTL and the new clock tree (run cts-1) have not been routed yet. The figures below
 come from the runs named in each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout
 (passed on b97ae59).
 
@@ -62,7 +63,7 @@ come from the runs named in each row, runs are described in `runs/`, and CI is `
 | clock tree fanout | at most 8 | none over 8 | route-7, sign-off `electrical` fanout items pass |
 | global routing | no overflow | none (route-6: 1,808 edges, route-5: 111) | route-7 |
 | detailed routing and antennas | no violation | none, after five rounds and two antenna rounds | route-7, sign-off `routing` and `antenna` pass |
-| utilization | 50% (routed) | 49.77% (cells 1.519 mm2, macros 0.962 mm2, core 4.984 mm2); second ECO 50.18% (cells 1.539 mm2), over | `check-utilization` on route-7 (route-5: 49.44%) and on its second ECO copy |
+| utilization | 50% (routed) | 49.77% (cells 1.519 mm2, macros 0.962 mm2, core 4.984 mm2); second ECO 50.18% (cells 1.539 mm2), third ECO 50.27% (cells 1.544 mm2), over | `check-utilization` on route-7 (route-5: 49.44%) and on its ECO copies |
 | setup, functional mode, slow corner | no violation | WNS -0.976 ns, 64 endpoints, 16.9 ns in all (route-5: -2.086 ns, 1,097 endpoints); second ECO -0.379 ns, 5 endpoints, 0.515 ns in all (a clock-gate enable) | sign-off `slack` on route-7 and on its second ECO copy |
 | hold, every corner | no violation | -0.171 ns (slow), -0.091 ns (typical), -0.076 ns (fast); 26 to 101 endpoints; both ECO copies pass | sign-off `slack` on route-7 and its ECO copies |
 | recovery and setup, shift mode | no violation | recovery -0.140 ns (70 endpoints, from rst_core_n), setup -0.113 ns (1, ring handshake); second ECO: recovery -0.036 ns (14), setup passes | sign-off `slack` on route-7 and on its second ECO copy |
@@ -75,7 +76,7 @@ come from the runs named in each row, runs are described in `runs/`, and CI is `
 | idle power ratio | at most 15% | 53.5% (idle 27.5 mW, workload 51.4 mW) | `check-idle-power` on route-7 (route-5: 52.7%) |
 | timing ECO on the routed database | runs | on a copy of route-7, every net routed again with no violation or antenna left; sign-off (slack, electrical, clocks, antenna): hold passes at every corner, setup -0.736 ns (71 endpoints), shift recovery -0.140 ns, electrical fails 12 of 19 items (buffers on rerouted wires at 383 fF against 300, two SRAM inputs at 1.66 ns of slew), clock slew as on route-7 (372 ps, 14 pins); its figures are recorded in runs/signoff.csv | route-7 copy (`r8e`), flow of this commit |
 | second timing ECO, on sign-off's parasitics | runs | on a copy of the first ECO's database: electrical and clock slew pass at every corner, hold passes, setup -0.379 ns (5 endpoints), shift recovery -0.036 ns; 176 nets that it added were left unrouted (routing, lvs and parasitics fail); whole run recorded in runs/signoff.csv | route-7 copy (`r8f`), flow 789b6cf |
-| third timing ECO | runs | not finished at this commit: sized on the second copy's sign-off parasitics with a 0.3 ns setup margin, one clock gate delayed (repair read setup +0.041 ns, hold +0.050 ns before routing), every net routed again after a whole global route | route-7 copy (`r8g`), flow 7bbc338 |
+| third timing ECO | runs | on the second copy's database and sign-off parasitics, with one clock gate delayed and every net routed again after a whole global route: every net routed, antenna, routing, parasitics and clocks pass; setup -0.122 ns (2 endpoints, the delayed gate's enable), hold -0.002 ns and output hold -0.003 ns at the fast corner (1 each), one SRAM input at 0.598 ns of slew against 0.595; lvs, drc and the rest not run | route-7 copy (`r8g`), flow 7bbc338 |
 | whole sign-off | SIGNOFF PASS | route-7: SIGNOFF FAIL, 25 pass, 4 open under pending rows (`electrical`, `slack`, `clocks`, `rtl`), `record` fails (runs/signoff.csv has no row for the run); second ECO: SIGNOFF FAIL, 22 pass, fail `routing`, `lvs`, `parasitics` (176 unrouted nets) and `electrical`, `clocks` (nothing fails under their pending rows), open `slack`, `rtl`, recorded | route-7 and its second ECO copy (`r8f`) |
 
 The die outline that brings the routed block to 50% utilization, from the cell area of route-7's second ECO copy
@@ -100,27 +101,25 @@ die of 1,977.2 x 2,560 um, for 49.995%. The register-pairing netlist and the new
 - Clock tree fanout: every tree buffer and gate drives at most 8 inputs, and no gate drives a long wire to its
   branch.
 - Electrical limits and clock slew: the second ECO round, which sizes drivers on sign-off's own parasitics,
-  passes `electrical` and `clocks` at every corner on route-7's copy (route-7: one SRAM output over, 14 clock
-  pins over 150 ps).
+  passes `electrical` and `clocks` at every corner on route-7's second copy (route-7: one SRAM output over, 14
+  clock pins over 150 ps); the third copy passes `clocks` and all but one SRAM input's slew.
 - Sign-off configuration: the ports that the interface leaves unread or constant are listed with their reasons,
   so `structure` and `crossings` pass.
 
 ### Open
 
-- Timing. Route-7's second ECO copy leaves functional setup at -0.379 ns on 5 endpoints, the worst a clock-gate
-  enable whose gate is clocked about 1.3 ns before the flops that launch it, and the reset's recovery in shift
-  mode at -0.036 ns. The ECO's repair read -0.221 and +0.15 ns before routing every net again, so routing again
-  costs up to 0.2 ns; the next round keeps a wider setup margin and delays the clock pin of such a gate (row
-  "third ECO").
-- Unrouted ECO nets. The second ECO round left the 176 nets that it added unrouted; its script now routes the
-  whole block globally again before detailed routing (third ECO round).
+- Timing. Route-7's third ECO copy leaves functional setup at -0.122 ns on 2 endpoints, a clock-gate enable whose
+  gate is clocked about 1.3 ns before the flops that launch it (a delay cell ahead of the gate's clock pin took
+  it from -0.379 ns), and hold at -0.002 ns and output hold at -0.003 ns at the fast corner. Each round's repair
+  read 0.15 to 0.26 ns better than sign-off after every net was routed again.
+- Electrical. One SRAM data input of the third ECO copy has 0.598 ns of slew against 0.595 ns at the slow corner.
 - Clock insertion and skew. Route-7's tree has 3.75 ns of insertion and 0.90 ns of skew against 3.0 and 0.6. The
   new tree (run cts-1: gates over spread loads split, SRAMs clocked early, span moves limited) meets both at the
   tree stage with 34 ps of insertion to spare, but has not been routed.
 - `rtl`. Route-7 and its ECO copies keep the old netlist, whose merged, widened and re-encoded registers the check
   cannot pair. The register-pairing RTL and synthesis (run synth-1) pair every point on their first placement,
   and wait for a routed run.
-- Utilization. The ECO's sizing took route-7's copy to 50.18% of the core, over the 50% target.
+- Utilization. The ECOs' sizing took route-7's copies to 50.18% and 50.27% of the core, over the 50% target.
 - The idle power ratio: the always-running part of the clock tree dominates the idle power, and the receive
   input registers load every word, valid or not.
 - DRC runs the kit's main rules only: sign-off leaves out the extra rules at a release of over 10,000 cells,
