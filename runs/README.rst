@@ -154,3 +154,11 @@ from place-3 on.
      - not routed
      - not routed
      - 2.385 mm2 after synthesis
+   * - `route-8 <route-8.rst>`_
+     - global routing (register-pairing RTL b97ae59, new clock tree); detailed routing under way
+     - 0.000 on the global routes after repair (functional mode)
+     - not read
+     - -0.035 on the global routes (merged constraints)
+     - none
+     - not routed yet
+     - not measured
