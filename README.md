@@ -42,7 +42,8 @@ whole sign-off run, recorded in runs/signoff.csv, passes `electrical` and `clock
 setup at -0.379 ns on 5 endpoints, but 176 nets that it added were left unrouted, so `routing`, `lvs` and
 `parasitics` fail there. A third round with that fixed (variant `r8g`, flow 7bbc338) routes every net and, on the checks run on it,
 misses setup by 0.122 ns at one clock-gate enable, hold by 3 ps at two fast-corner endpoints and one SRAM
-input's slew limit by 3 ps (row "third timing ECO" below). The register-pairing RTL and the new clock tree (run cts-1) have not been routed yet. The figures below
+input's slew limit by 3 ps (row "third timing ECO" below). Route-8, the first run of the register-pairing RTL with the new clock tree (run cts-1), routes globally without
+overflow and meets functional setup there; its detailed routing was under way at this commit. The figures below
 come from the runs named in each row, runs are described in `runs/`, and CI is `make ci` on a clean checkout
 (passed on b97ae59).
 
