@@ -15,10 +15,11 @@ set block [ord::get_db_block]
 set setup_margin [expr { [env_var_exists_and_non_empty BLEAK_ECO_SETUP_MARGIN] ? $::env(BLEAK_ECO_SETUP_MARGIN) : 0.15 }]
 # Hold: the first round left 0.3 ps at the fast corner; the typical corner is not loaded here.
 set hold_margin [expr { [env_var_exists_and_non_empty BLEAK_ECO_HOLD_MARGIN] ? $::env(BLEAK_ECO_HOLD_MARGIN) : 0.05 }]
-# Slew and capacitance: 80% of the limits (0.476 ns is the SRAM inputs' limit at the typical corner, below
-# their 0.595 ns at the slow one; 300 fF is the smallest buffer's).
+# Slew: 80% of the limit (0.476 ns is the SRAM inputs' limit at the typical corner, below their 0.595 ns at
+# the slow one). Capacitance is judged against each driver's own limit: a design-wide target of 240 fF
+# (80% of the smallest buffer's limit) listed long nets that no size of their driver can bring under it,
+# and route-8's first round sized 400 drivers up three times over for them.
 set slew_target 0.45
-set cap_target 0.24
 # Clock pins: sign-off's limit is 150 ps at the typical corner; at the slow corner the same wires read about
 # 1.3 times that.
 set clock_slew_target 0.17
@@ -43,6 +44,13 @@ proc ::eco_figures { label } {
   unset_case_analysis $::test_controls
 }
 ::eco_figures "Before the ECO"
+
+# Incremental global routing from here on: every net that the edits below make or touch is marked, and only
+# those are routed again. Every other net keeps its wire, and so the extracted parasitics that this round
+# repairs on. Fill cells leave first, so that changed cells have room.
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 
 # Cells before the repair
 set before {}
@@ -121,10 +129,9 @@ proc ::eco_driver_inst { pin_name } {
   return "NULL"
 }
 
-# Slew and capacitance, by sizing the driver of each net over its target: every pin over its own limit, SRAM
-# inputs over the slew target and nets over the capacitance target (a design-wide limit, below the smaller
-# cells' own). A design-wide slew target would take in thousands of ordinary pins, whose limit is 2.5 ns.
-set_max_capacitance $cap_target [current_design]
+# Slew and capacitance, by sizing the driver of each net over its target: every pin over its own limit and
+# SRAM inputs over the slew target. A design-wide slew target would take in thousands of ordinary pins,
+# whose limit is 2.5 ns.
 proc ::eco_electrical_pins { slew_target } {
   set pins [::eco_violators {-max_slew -max_capacitance}]
   foreach inst [get_cells -quiet -hierarchical *] {
@@ -197,6 +204,148 @@ foreach pin [::eco_clock_pins_over $clock_slew_target] {
 }
 set still [llength [::eco_clock_pins_over $clock_slew_target]]
 utl::info FLW 744 "Clock pins: $clock_buffers buffers added at their registers, $still pins still over"
+
+# Late clock branches
+# The tree builder balances each branch with delay buffers (delaybuf_*) against its own estimate of the
+# branch's latency. Route-8's latest registers (3.05 ns at the slow corner after global routing, against
+# the 3.0 ns insertion limit) sat below a clock gate under six such buffers, so the gate's branch had been
+# estimated short. While a register's clock pin stands over the target, the lowest delay buffer above it
+# is removed whose subtree, less that buffer's own delay, still comes no earlier than the earliest
+# register of the clock, so that skew does not grow. Its loads move to its input net.
+set insertion_target [expr { [env_var_exists_and_non_empty BLEAK_ECO_INSERTION_TARGET] ?
+  $::env(BLEAK_ECO_INSERTION_TARGET) : 2.95 }]
+proc ::eco_clock_flop_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+         [string match sg13g2_dlygate* $master] } {
+      set out [$inst getFirstOutput]
+      if { $out ne "NULL" && [$out getNet] ne "NULL" } {
+        lappend pins {*}[::eco_clock_flop_pins [$out getNet]]
+      }
+    } elseif { $master eq "sg13g2_slgcp_1" } {
+      set out [[$inst findITerm GCLK] getNet]
+      if { $out ne "NULL" } {
+        lappend pins {*}[::eco_clock_flop_pins $out]
+      }
+    } elseif { ![$inst isBlock] } {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+proc ::eco_arrival { pin_name } {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+proc ::eco_clock_late { target rounds } {
+  set block [ord::get_db_block]
+  set removed 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set earliest [dict create]
+    set late {}
+    set latest 0.0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if { [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        continue
+      }
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock] } {
+        dict set earliest $clock $arrival
+      }
+      set latest [expr { max($latest, $arrival) }]
+      if { $arrival > $target } {
+        lappend late [list $pin $clock]
+      }
+    }
+    utl::info FLW 751 [format "Late clock round %d: %d register clock pins over %.3f ns, latest %.3f ns" \
+      $round [llength $late] $target $latest]
+    set chosen [dict create]
+    set judged [dict create]
+    foreach entry $late {
+      lassign $entry pin clock
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while { $net ne "NULL" } {
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" } {
+          break
+        }
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if { [string match delaybuf* $name] } {
+          if { [dict exists $chosen $name] } {
+            break
+          }
+          if { ![dict exists $judged $name] } {
+            set delay [expr { [::eco_arrival $name/X] - [::eco_arrival $name/A] }]
+            set low 1e9
+            foreach below [::eco_clock_flop_pins [$driver getNet]] {
+              set low [expr { min($low, [::eco_arrival $below]) }]
+            }
+            dict set judged $name [expr { $low - $delay >= [dict get $earliest $clock] }]
+          }
+          if { [dict get $judged $name] } {
+            dict set chosen $name $inst
+            break
+          }
+        }
+        if { $master eq "sg13g2_slgcp_1" } {
+          set net [[$inst findITerm CLK] getNet]
+        } elseif { [string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                   [string match sg13g2_dlygate* $master] } {
+          set net [[$inst findITerm A] getNet]
+        } else {
+          break
+        }
+      }
+    }
+    if { [dict size $chosen] == 0 } {
+      break
+    }
+    # A chosen buffer below another chosen one is kept for the next round, once the upper one is gone
+    dict for { name inst } $chosen {
+      set net [[$inst findITerm A] getNet]
+      set nested 0
+      while { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+        set upper [[$net getFirstOutput] getInst]
+        if { [dict exists $chosen [$upper getName]] } {
+          set nested 1
+          break
+        }
+        set input [$upper findITerm A]
+        if { $input eq "NULL" } {
+          set input [$upper findITerm CLK]
+        }
+        if { $input eq "NULL" || [[$upper getMaster] isBlock] || [string match *df* [[$upper getMaster] getName]] } {
+          break
+        }
+        set net [$input getNet]
+      }
+      if { $nested } {
+        continue
+      }
+      set in [[$inst findITerm A] getNet]
+      set out [[$inst findITerm X] getNet]
+      foreach iterm [$out getITerms] {
+        if { [$iterm getInst] ne $inst } {
+          $iterm disconnect
+          $iterm connect $in
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  utl::info FLW 752 "Late clock branches: $removed delay buffers removed"
+}
+::eco_clock_late $insertion_target 4
 
 # Setup in functional mode, then in shift mode (the merged constraints with the test controls high, whose
 # reset paths carry sign-off's 7 ns bound), by sizing and pin swaps only
@@ -295,7 +444,6 @@ if { [env_var_exists_and_non_empty BLEAK_ECO_DRY_RUN] } {
 }
 
 # Changed cells only are legalized: the rest stay where they were routed. A resized cell is left free too.
-remove_fillers
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] &&
@@ -311,35 +459,39 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
+# Nets of every added, resized or moved cell lose their wire and are routed again; the rest keep theirs.
+# (Route-7's second and third ECO copies routed every net again, and sign-off then read setup 0.15 to
+# 0.26 ns worse than this repair had.)
 set changed 0
 set added 0
+set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
     incr added
   } elseif { [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     incr changed
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
   }
 }
 utl::info FLW 746 "ECO on sign-off's parasitics: $resized_electrical sized for slew or capacitance, $changed cells changed or moved in all, $added added"
-
-# Every signal net is routed again, from a new global route of the whole block. An incremental global
-# route started here, after the edits, gave no guides to the nets that the edits had made, and 176 of them
-# were left unrouted on route-7's second ECO copy.
 set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
+dict for { name net } $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-utl::info FLW 747 "ECO: $destroyed routed nets to route again"
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 747 "ECO: [dict size $touched] nets touched, $destroyed of them had a wire and are routed again"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set_thread_count $::env(NUM_CORES)
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -352,7 +504,10 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 detailed_route {*}$route_args
-for { set round 1 } { $round <= 3 && [repair_antennas -allow_congestion] } { incr round } {
+# Antennas: repaired only where the check finds a net over the rule (repair_antennas reports a repair even
+# when it finds none, which cost a whole detailed-routing pass)
+for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log

@@ -25,12 +25,12 @@ FLOW_HOOKS = flow/synth.tcl:1_2_yosys.v \
              flow/global_route_pre.tcl:5_1_grt.odb \
              flow/global_route.tcl:5_1_grt.odb \
              flow/detail_route_pre.tcl:5_2_route.odb \
-             flow/eco.tcl:5_route_eco.odb \
-             flow/eco_signoff.tcl:5_route_eco2.odb
+             flow/eco_signoff.tcl:5_route_eco1.odb
 
-.PHONY: synth floorplan placed place place-ci place-report cts grt route eco eco2 final flow-stale
+.PHONY: synth floorplan placed place place-ci place-report cts grt route eco eco1 eco2 final flow-stale
 
-# A result older than its hook is removed, so make restarts from that stage
+# A result older than its hook is removed, so make restarts from that stage. The ECO rounds write over
+# 5_route.odb, so a stale first round also puts back the routed database from before it.
 flow-stale:
 	@for pair in $(FLOW_HOOKS); do \
 	  result=$(FLOW_RESULTS)/$${pair#*:}; \
@@ -38,6 +38,12 @@ flow-stale:
 	    echo "$${pair%%:*} changed: rebuilding from $${pair#*:}"; rm -f "$$result"; \
 	  fi; \
 	done
+	@if [ ! -f $(FLOW_RESULTS)/5_route_eco1.odb ] && [ -f $(FLOW_RESULTS)/5_route_pre_eco1.odb ]; then \
+	  echo "ECO rounds dropped: 5_route.odb put back from before them"; \
+	  cp $(FLOW_RESULTS)/5_route_pre_eco1.odb $(FLOW_RESULTS)/5_route.odb; \
+	  cp $(FLOW_RESULTS)/5_route_pre_eco1.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	  rm -f $(FLOW_RESULTS)/5_route_pre_eco1.* $(FLOW_RESULTS)/5_route_eco2.* $(FLOW_RESULTS)/5_route_pre_eco2.*; \
+	fi
 
 synth: flow-stale
 	$(ORFS) synth
@@ -77,34 +83,33 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# Timing ECO on the routed database (flow/eco.tcl); the routed database before it is kept beside it
-eco: route
-	@if [ -f $(FLOW_RESULTS)/5_route_eco.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco.odb; then \
-	  echo "5_route.odb is the ECO's result: ECO kept"; \
-	elif [ -f $(FLOW_RESULTS)/5_route_eco2.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco2.odb; then \
-	  echo "5_route.odb is the second ECO's result: first ECO kept"; \
-	else \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco.odb && \
-	  cp $(FLOW_RESULTS)/5_route_eco.odb $(FLOW_RESULTS)/5_route.odb && \
-	  cp $(FLOW_RESULTS)/5_route_eco.sdc $(FLOW_RESULTS)/5_route.sdc; \
-	fi
-
-# Second timing ECO on sign-off's parasitics of the first ECO's result (flow/eco_signoff.tcl)
-ECO_PARASITICS = $(abspath build/so_$(FLOW_VARIANT)_eco1)
-eco2: eco
-	@if [ -f $(FLOW_RESULTS)/5_route_eco2.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco2.odb; then \
-	  echo "5_route.odb is the second ECO's result: ECO kept"; \
+# Timing ECO rounds on the routed database (flow/eco_signoff.tcl), each on the parasitics that sign-off's
+# own parasitics check extracts from the round before. A round writes over 5_route.odb and keeps the
+# database from before it as 5_route_pre_ecoN.odb; it is kept while 5_route.odb is its result or a later
+# round's. ECO_MARGIN_N sets a round's setup margin.
+ECO_MARGIN_1 ?= 0.15
+ECO_MARGIN_2 ?= 0.15
+define eco_round
+eco$(1): $(2)
+	@if [ -f $(FLOW_RESULTS)/5_route_eco$(1).odb ] && { cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco$(1).odb || \
+	     { [ -f $(FLOW_RESULTS)/5_route_eco2.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco2.odb; }; }; then \
+	  echo "5_route.odb is the result of ECO round $(1) or a later one: round $(1) kept"; \
 	else \
 	  $(ORFS) do-finish && \
-	  signoff run signoff/bleak_ssp.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(ECO_PARASITICS) && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_signoff.tcl) RUN_LOG_NAME_STEM=5_5_eco_signoff \
-	    BLEAK_ECO_PARASITICS=$(ECO_PARASITICS)/parasitics BLEAK_ECO_OUT=5_route_eco2 && \
-	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco1.odb && \
-	  cp $(FLOW_RESULTS)/5_route_eco2.odb $(FLOW_RESULTS)/5_route.odb && \
-	  cp $(FLOW_RESULTS)/5_route_eco2.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	  signoff run signoff/bleak_ssp.toml -D variant=$(FLOW_VARIANT) --only parasitics --out $(abspath build/so_$(FLOW_VARIANT)_eco$(1)) && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_signoff.tcl) RUN_LOG_NAME_STEM=5_5_eco$(1) \
+	    BLEAK_ECO_PARASITICS=$(abspath build/so_$(FLOW_VARIANT)_eco$(1))/parasitics BLEAK_ECO_OUT=5_route_eco$(1) \
+	    BLEAK_ECO_SETUP_MARGIN=$(ECO_MARGIN_$(1)) && \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_pre_eco$(1).odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_route_pre_eco$(1).sdc && \
+	  cp $(FLOW_RESULTS)/5_route_eco$(1).odb $(FLOW_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_route_eco$(1).sdc $(FLOW_RESULTS)/5_route.sdc; \
 	fi
+endef
+$(eval $(call eco_round,1,route))
+$(eval $(call eco_round,2,eco1))
+eco: eco2
 
 # Final report and GDS
-final: eco2
+final: eco
 	$(ORFS) do-finish do-gds

@@ -29,8 +29,11 @@ check-utilization:
 	UTILIZATION_DB=$(CHECK_RESULTS)/6_final.odb UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
 
+# The routed tree, on the slow corner's parasitics from the sign-off run (make signoff runs it first)
+CHECK_SPEF_SLOW ?= build/signoff/bleak_ssp/parasitics/slow_1p08V_125C.spef
 check-clock:
-	CLOCK_DB=$(CHECK_RESULTS)/4_cts.odb CLOCK_SDC=$(CHECK_RESULTS)/4_cts.sdc $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	CLOCK_DB=$(CHECK_RESULTS)/6_final.odb CLOCK_SDC=$(CHECK_RESULTS)/6_final.sdc CLOCK_SPEF=$(CHECK_SPEF_SLOW) \
+	  $(CHECK_OPENROAD) scripts/clock_tree.tcl
 
 power-activity:
 	POWER_WORK=$(CHECK_WORK)/power scripts/power_activity $(CHECK_RESULTS)/6_final.odb

@@ -144,7 +144,7 @@ database and the floorplan check, and prints how many of its two parts passed.
 | `make ci` | the continuous-integration run: 16 to 20 minutes on a clean checkout (commits 64c2032, 2143e22) |
 | `make function` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make place` | the flow to detailed placement with setup repair (`build/flow`) |
-| `make cts grt route eco eco2 final` | the later flow stages, each from the one before and each kept while its result is newer than its input; `eco` is timing repair on the routed database, and `eco2` a second round on the parasitics of sign-off's `parasitics` check |
+| `make cts grt route eco1 eco2 final` | the later flow stages, each from the one before and each kept while its result is newer than its input; `eco1` and `eco2` are rounds of timing repair on the routed database, each on the parasitics of sign-off's `parasitics` check of the round before, rerouting only the nets that they touch (`make eco` runs both) |
 | `make signoff` | the flow to GDS, the whole sign-off and the project's own checks (hours, outside CI) |
 | `make checks` | the project's own checks on the built databases (scan shift, four-state, gated share, utilization, clock tree, idle power with its activity runs) |
 | `make model` | the two Murphi models (rumur), outside CI |
