@@ -28,6 +28,9 @@ set clock_slew_target 0.17
 set ::clock_tree_built 1
 read_sdc $::env(BLEAK_SDC)
 set_propagated_clock [all_clocks]
+# Route-8's first round wrote its former design-wide capacitance target into the constraints that it saved;
+# a large design-wide value leaves each driver's own limit binding again.
+set_max_capacitance 1000 [current_design]
 set spef_dir $::env(BLEAK_ECO_PARASITICS)
 read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
 read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
@@ -212,8 +215,10 @@ utl::info FLW 744 "Clock pins: $clock_buffers buffers added at their registers, 
 # estimated short. While a register's clock pin stands over the target, the lowest delay buffer above it
 # is removed whose subtree, less that buffer's own delay, still comes no earlier than the earliest
 # register of the clock, so that skew does not grow. Its loads move to its input net.
+# The target leaves 80 ps for rerouting: route-8's first round took its latest register to 2.949 ns, and
+# sign-off's parasitics of the rerouted database read 3.002 ns.
 set insertion_target [expr { [env_var_exists_and_non_empty BLEAK_ECO_INSERTION_TARGET] ?
-  $::env(BLEAK_ECO_INSERTION_TARGET) : 2.95 }]
+  $::env(BLEAK_ECO_INSERTION_TARGET) : 2.92 }]
 proc ::eco_clock_flop_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -346,6 +351,96 @@ proc ::eco_clock_late { target rounds } {
   utl::info FLW 752 "Late clock branches: $removed delay buffers removed"
 }
 ::eco_clock_late $insertion_target 4
+
+# Early clock branches
+# Route-8's first round ended with clk_core's skew at 0.731 ns on the routed tree (limit 0.6 ns): 379
+# registers below a few clock gates, whose branch had no delay buffer and a long-wire buffer instead, were
+# clocked under 2.40 ns against a latest register near 3.0 ns. A gate whose registers' earliest arrival
+# lies more than the window ahead of the clock's latest register gets a buffer ahead of its clock pin,
+# beside the gate, as long as its own latest register stays under the insertion target; one buffer a gate
+# a round, with the arrivals timed again between rounds. A buffer that would take the branch over the
+# target is taken out again.
+set skew_window [expr { [env_var_exists_and_non_empty BLEAK_ECO_SKEW_WINDOW] ?
+  $::env(BLEAK_ECO_SKEW_WINDOW) : 0.5 }]
+proc ::eco_clock_early { window target rounds } {
+  set block [ord::get_db_block]
+  set added 0
+  set serial 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set latest [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      if { [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        continue
+      }
+      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![dict exists $latest $clock] || $arrival > [dict get $latest $clock] } {
+        dict set latest $clock $arrival
+      }
+    }
+    set early 0
+    foreach gate [$block getInsts] {
+      if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [[$gate findITerm GCLK] getNet] eq "NULL" } {
+        continue
+      }
+      set pins [::eco_clock_flop_pins [[$gate findITerm GCLK] getNet]]
+      if { [llength $pins] == 0 } {
+        continue
+      }
+      set low 1e9
+      set high -1e9
+      foreach pin $pins {
+        set arrival [::eco_arrival $pin]
+        set low [expr { min($low, $arrival) }]
+        set high [expr { max($high, $arrival) }]
+      }
+      set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+      set need [expr { [dict get $latest $clock] - $window - $low }]
+      if { $need <= 0.02 } {
+        continue
+      }
+      # About 0.12 ns for a buffer and 0.3 ns for the shorter delay cell at the slow corner
+      set master [expr { $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4" }]
+      set clock_pin [$gate findITerm CLK]
+      set above [$clock_pin getNet]
+      while { [$block findInst "eco_clkearly_$serial"] ne "NULL" || [$block findNet "eco_clkearlynet_$serial"] ne "NULL" } {
+        incr serial
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_clkearly_$serial"]
+      set net [odb::dbNet_create $block "eco_clkearlynet_$serial"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $above
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm X] connect $net
+      lassign [$gate getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set over 0
+      foreach pin $pins {
+        if { [::eco_arrival $pin] > $target } {
+          set over 1
+          break
+        }
+      }
+      if { $over } {
+        $clock_pin disconnect
+        $clock_pin connect $above
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        continue
+      }
+      incr added
+      incr early
+    }
+    utl::info FLW 755 "Early clock round $round: $early gates given a buffer ahead of their clock pin"
+    if { $early == 0 } {
+      break
+    }
+  }
+  utl::info FLW 756 "Early clock branches: $added buffers added"
+}
+::eco_clock_early $skew_window $insertion_target 3
 
 # Setup in functional mode, then in shift mode (the merged constraints with the test controls high, whose
 # reset paths carry sign-off's 7 ns bound), by sizing and pin swaps only
