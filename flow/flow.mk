@@ -88,7 +88,7 @@ route: grt
 # database from before it as 5_route_pre_ecoN.odb; it is kept while 5_route.odb is its result or a later
 # round's. ECO_MARGIN_N sets a round's setup margin.
 ECO_MARGIN_1 ?= 0.15
-ECO_MARGIN_2 ?= 0.15
+ECO_MARGIN_2 ?= 0.3
 define eco_round
 eco$(1): $(2)
 	@if [ -f $(FLOW_RESULTS)/5_route_eco$(1).odb ] && { cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco$(1).odb || \
