@@ -155,10 +155,10 @@ from place-3 on.
      - not routed
      - 2.385 mm2 after synthesis
    * - `route-8 <route-8.rst>`_
-     - global routing (register-pairing RTL b97ae59, new clock tree); detailed routing under way
-     - 0.000 on the global routes after repair (functional mode)
-     - not read
-     - -0.035 on the global routes (merged constraints)
+     - detailed routing and one ECO round (variant ``r9``, register-pairing RTL b97ae59, new clock tree); sign-off on parasitics, slack, electrical, clocks, routing, antenna; stopped in the second ECO round, databases lost
+     - -0.879 at sign-off before the ECO, -0.257 after the first round (6 endpoints)
+     - -19.0 before the ECO, -0.829 after the first round
+     - -0.050 before the ECO (merged constraints), every corner passes after the first round
      - none
-     - not routed yet
-     - not measured
+     - none, no antenna violation
+     - 2.494 mm2 after the first round (50.03%)

@@ -108,7 +108,14 @@ few clock gates, whose branch has a long-wire buffer (wire38947) and no delay bu
 ahead of each gate whose registers lie more than 0.5 ns ahead of the latest register (on this database's
 parasitics, before rerouting: skew 0.596 ns, insertion 2.919 ns).
 
-Not yet run
------------
+Second ECO round and end of the run
+-----------------------------------
 
-Detailed routing, the ECO rounds, GDS and sign-off. The clock check misses insertion by 53 ps.
+The second round (flow f2d8fc1, setup margin 0.3 ns) ran on the parasitics of run so_r9e1. Its own log read,
+before any edit: setup -0.257 ns, hold +0.013 ns; 193 register clock pins over the insertion target of 2.92 ns,
+the latest at 2.899 ns after three delay buffers were removed; 20 buffers ahead of early clock gates; 42 hold
+buffers; after the repair, setup +0.300 ns and hold +0.050 ns on the round's own estimate (changed nets without
+wire); 109 cells changed and 64 added, 380 nets touched and 316 of them routed again. The machine stopped during
+its last antenna round, and the variant's databases (kept outside the repository) were lost with it, so the round
+has no result, no GDS was written and no sign-off ran on it. The next run, route-9, repeats the flow from
+synthesis as the base variant.
