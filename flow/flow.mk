@@ -27,7 +27,7 @@ FLOW_HOOKS = flow/synth.tcl:1_2_yosys.v \
              flow/detail_route_pre.tcl:5_2_route.odb \
              flow/eco_signoff.tcl:5_route_eco1.odb
 
-.PHONY: synth floorplan placed place place-ci place-report cts grt route eco eco1 eco2 final flow-stale
+.PHONY: synth floorplan placed place place-ci place-report cts grt route eco eco1 eco2 eco3 final flow-stale
 
 # A result older than its hook is removed, so make restarts from that stage. The ECO rounds write over
 # 5_route.odb, so a stale first round also puts back the routed database from before it.
@@ -42,7 +42,7 @@ flow-stale:
 	  echo "ECO rounds dropped: 5_route.odb put back from before them"; \
 	  cp $(FLOW_RESULTS)/5_route_pre_eco1.odb $(FLOW_RESULTS)/5_route.odb; \
 	  cp $(FLOW_RESULTS)/5_route_pre_eco1.sdc $(FLOW_RESULTS)/5_route.sdc; \
-	  rm -f $(FLOW_RESULTS)/5_route_pre_eco1.* $(FLOW_RESULTS)/5_route_eco2.* $(FLOW_RESULTS)/5_route_pre_eco2.*; \
+	  rm -f $(FLOW_RESULTS)/5_route_pre_eco1.* $(FLOW_RESULTS)/5_route_eco[23].* $(FLOW_RESULTS)/5_route_pre_eco[23].*; \
 	fi
 
 synth: flow-stale
@@ -89,10 +89,13 @@ route: grt
 # round's. ECO_MARGIN_N sets a round's setup margin.
 ECO_MARGIN_1 ?= 0.15
 ECO_MARGIN_2 ?= 0.3
+ECO_MARGIN_3 ?= 0.1
 define eco_round
 eco$(1): $(2)
-	@if [ -f $(FLOW_RESULTS)/5_route_eco$(1).odb ] && { cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco$(1).odb || \
-	     { [ -f $(FLOW_RESULTS)/5_route_eco2.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco2.odb; }; }; then \
+	@kept=0; for round in $(filter-out $(wordlist 1,$(1),0 1 2 3),1 2 3); do \
+	  if [ -f $(FLOW_RESULTS)/5_route_eco$$$$round.odb ] && cmp -s $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_eco$$$$round.odb; then kept=1; fi; \
+	done; \
+	if [ -f $(FLOW_RESULTS)/5_route_eco$(1).odb ] && [ $$$$kept = 1 ]; then \
 	  echo "5_route.odb is the result of ECO round $(1) or a later one: round $(1) kept"; \
 	else \
 	  $(ORFS) do-finish && \
@@ -108,7 +111,8 @@ eco$(1): $(2)
 endef
 $(eval $(call eco_round,1,route))
 $(eval $(call eco_round,2,eco1))
-eco: eco2
+$(eval $(call eco_round,3,eco2))
+eco: eco3
 
 # Final report and GDS
 final: eco

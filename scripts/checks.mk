@@ -30,7 +30,7 @@ check-utilization:
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
 
 # The routed tree, on the slow corner's parasitics from the sign-off run (make signoff runs it first)
-CHECK_SPEF_SLOW ?= build/signoff/bleak_ssp/parasitics/slow_1p08V_125C.spef
+CHECK_SPEF_SLOW ?= build/signoff/bleak_ssp-$(CHECK_VARIANT)/parasitics/slow_1p08V_125C.spef
 check-clock:
 	CLOCK_DB=$(CHECK_RESULTS)/6_final.odb CLOCK_SDC=$(CHECK_RESULTS)/6_final.sdc CLOCK_SPEF=$(CHECK_SPEF_SLOW) \
 	  $(CHECK_OPENROAD) scripts/clock_tree.tcl
