@@ -162,3 +162,19 @@ from place-3 on.
      - none
      - none, no antenna violation
      - 2.494 mm2 after the first round (50.03%)
+   * - `route-9 <route-9.rst>`_
+     - base variant from synthesis to GDS with two ECO rounds; whole sign-off recorded (``bleak_ssp-base``): 28 checks pass, ``slack`` open
+     - 0.000 on the global routes after repair, -0.879 at sign-off before the ECO rounds, +0.160 after them
+     - -19.0 before the ECO rounds, 0 after them
+     - -0.058 at sign-off (fast corner, 2 endpoints)
+     - none
+     - none, no antenna violation; sign-off drc passes
+     - 2.484 mm2 routed (49.84%)
+   * - `route-9 third ECO <route-9.rst#third-eco-round-variant-e3>`_
+     - third ECO round on a copy of the base variant (``e3``), final database and GDS; whole sign-off recorded (``bleak_ssp-e3``): SIGNOFF PASS, 29 checks
+     - +0.130 at sign-off
+     - 0
+     - +0.046 at sign-off (fast corner)
+     - none
+     - none, no antenna violation
+     - 2.485 mm2 routed (49.86%)

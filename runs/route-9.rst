@@ -82,8 +82,11 @@ its 20 figures are the row ``bleak_ssp-base`` of runs/signoff.csv):
      fail hold/shift/typ_1p20V_25C: -0.02754 ns (at least 0), u_port0.u_link.u_tx.fifo_entry[1][16]_reg/Q to at_read_addr[17]_reg/SCD; 1 of 25276 endpoints miss, by 0.02754 ns in all
      fail hold/shift/fast_1p32V_m40C: -0.057678 ns (at least 0), u_port0.u_link.u_tx.fifo_entry[1][16]_reg/Q to at_read_addr[17]_reg/SCD; 2 of 25276 endpoints miss, by 0.1044 ns in all
 
-Own checks on round 2
----------------------
+Own checks
+----------
+
+The scan shift reads the placed database (3_place.odb) and the four-state run the RTL; the others read round
+2's final database, and the clock check sign-off's slow-corner parasitics of it.
 
 .. code-block:: text
 
@@ -102,7 +105,10 @@ apply, so its latest register (3.126 ns) lies above the round's own 3.065 ns. Th
 about 0.12 ns each ahead of the register tree, and their leaf buffer is fed through a 0.21 ns wire from a
 level-6 buffer that drives four loads at 0.25 ns of slew. No delay buffer on their path can go without taking
 the branch's earliest register below the clock's earliest, so the late step removed none in round 2 and
-none in round 3. The early step, in turn, delays clock gates whose registers lie more than 0.5 ns ahead of
+none in round 3. The earliest registers (about 2.47 ns without derating) are ungated ones on that same
+register tree, such as the scheduler ports' slot state and the buffer interface's command data: the register
+tree alone spans about 0.6 ns, and the early step, which delays clock gates only, does not reach them. The
+early step, in turn, delays clock gates whose registers lie more than 0.5 ns ahead of
 the latest; it pushes skew down only while the latest stays put, and each round's new buffers sit on nets
 timed without wire until the next round reads them.
 
@@ -116,3 +122,75 @@ Idle power rose from 53.5% (route-7) to 60.5%: idle by 6.6 mW and workload by 5.
 broken down by net here; the larger tree of run cts-1 (gates over spread loads split into 355 clones) and the
 early-clock buffers sit on the part of the tree that runs in the idle state too, which would raise idle
 power more than workload power.
+
+Third ECO round (variant e3)
+----------------------------
+
+The whole sign-off above was still reading the base variant's files, so the third round (the flow's ``eco3``,
+margin 0.1 ns, added at this point) ran on a copy of them as variant ``e3``, on the parasitics of that sign-off
+run, and then through ``do-finish do-gds``:
+
+.. code-block:: text
+
+   before: setup +0.160 ns, hold -0.058 ns
+   late clock: 25 register clock pins over 2.92 ns, latest 3.094 ns; no delay buffer removed
+   early clock: 53 buffers; hold: 6 hold buffers; no cell sized
+   100 nets touched, 41 routed again; no antenna violation
+
+Sign-off on its parasitics and slack (``--only parasitics,slack``, run so_e3) passes every slack item: worst
+setup 0.130 ns (functional, slow corner), worst hold 0.046 ns (fast corner), shift setup 0.358 ns. The
+pending row for ``slack`` was removed. Own checks on this database:
+
+.. code-block:: text
+
+   CHECK PASS utilization: 49.86% (cells 1523027 um2, macros 962322 um2, core 4984494 um2, limit 50%)
+   CHECK PASS gated share: clk_core 93.0%, clk_ring 43.0%, all 92.1% (limit 90.0%)
+   clk_core   11917 flops  insertion max 3.126 ns  mean 2.714 ns  min 2.358 ns  skew 0.768 ns
+   clk_ring     207 flops  insertion max 1.120 ns  mean 0.903 ns  min 0.731 ns  skew 0.389 ns
+   CHECK FAIL clock tree: ... over: clk_core insertion, clk_core skew
+   CHECK FAIL idle power: 60.7% (idle 34.457 mW, workload 56.754 mW, limit 15%)
+
+The 53 early-clock buffers moved the mean (2.700 to 2.714 ns) but neither the earliest nor the latest
+register.
+
+Whole sign-off of the third round
+---------------------------------
+
+``signoff run signoff/bleak_ssp.toml -D variant=e3 --record -j 12`` (36 minutes; row ``bleak_ssp-e3`` of
+runs/signoff.csv), after the pending row for ``slack`` was removed (the row for the whole run was removed after it):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      12 of 12 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  power        4 of 4 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS bleak_ssp-e3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's figures: setup 0.130 ns, hold 0.046 ns, cell area 1.523 mm2, wire 6.425 m, power 70.8 mW. The
+project's own clock tree and idle power checks still fail (above), and stay as pending rows.

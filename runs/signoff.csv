@@ -19,6 +19,26 @@ bleak_ssp-base,setup_slack_ns,0.159952
 bleak_ssp-base,synth_cells,102934
 bleak_ssp-base,timed_endpoints,58174
 bleak_ssp-base,wire_length_um,6.42376e+06
+bleak_ssp-e3,bench_cycles,4719
+bleak_ssp-e3,bench_frame_cycles,251
+bleak_ssp-e3,bench_idle_end_ns,36828
+bleak_ssp-e3,bench_idle_start_ns,8263
+bleak_ssp-e3,bench_rrdy_latency,7
+bleak_ssp-e3,bench_window_end_ns,31336
+bleak_ssp-e3,bench_window_start_ns,8263
+bleak_ssp-e3,cell_area_um2,1.52303e+06
+bleak_ssp-e3,core_area_um2,4.98449e+06
+bleak_ssp-e3,die_area_um2,5.0432e+06
+bleak_ssp-e3,excepted_endpoints,9072
+bleak_ssp-e3,exceptions,10
+bleak_ssp-e3,hold_slack_ns,0.046487
+bleak_ssp-e3,max_delays_ns,7
+bleak_ssp-e3,period_ns,7.142
+bleak_ssp-e3,power_mw,70.765
+bleak_ssp-e3,setup_slack_ns,0.130172
+bleak_ssp-e3,synth_cells,102934
+bleak_ssp-e3,timed_endpoints,58174
+bleak_ssp-e3,wire_length_um,6.42478e+06
 bleak_ssp-r8e,hold_slack_ns,0.000268
 bleak_ssp-r8e,period_ns,7.142
 bleak_ssp-r8e,setup_slack_ns,-0.736406
