@@ -45,11 +45,11 @@ against 15%); both stand as pending rows under keys of our own.
 Route-9 builds the base variant from synthesis to GDS with the flow of c4f39aa (`make final`, then two ECO
 rounds), and its whole sign-off run, recorded as `bleak_ssp-base`, ends SIGNOFF OPEN: 28 checks pass and
 `slack` stays open on hold alone (-0.058 ns at the fast corner, 2 endpoints). The third round is the flow's
-`eco3` (margin 0.1 ns, flow of this commit); it ran on a copy of the base variant's results as variant `e3`,
-since the base run's sign-off was still reading them, and on that run's parasitics, which are what `make eco3`
-extracts for the same database. It added 6 hold buffers and 53 clock buffers and sized nothing. The figures
+`eco3` (margin 0.1 ns, added in c47037e); it ran by hand on a copy of the base variant's results as variant
+`e3`, since the base run's sign-off was still reading them, and on that run's parasitics, the same `parasitics`
+check of the same database that `make eco3` runs (not rerun through make here). It added 6 hold buffers and 53 clock buffers and sized nothing. The figures
 below come from the runs named in each row, runs are described in `runs/`, and CI is `make ci` on a clean
-checkout (passed on 25f9c5d).
+checkout (passed on 2302ffd, 28 minutes).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
