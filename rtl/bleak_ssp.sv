@@ -95,6 +95,7 @@ module bleak_ssp #(
   logic              clk_regs;
 
   logic [1:0]        pt_wake;
+  logic [1:0]        pt_wake_outside;
   logic [1:0]        sc_port_busy;
   logic              sc_busy;
   logic [1:0]        at_port_busy;
@@ -105,8 +106,13 @@ module bleak_ssp #(
   logic              rf_table_busy;
   logic              ring_request_core;
 
+  // The engine takes from each port only the terms that come from outside the port's group. The port's own
+  // busy terms are high only while its enable is, and port_on stands for them here, so the engine's enable
+  // is the same as with the whole of port_wake, without the path from the port's flops across the die into
+  // the engine's enable (the worst setup path of route-10, 16 levels).
   assign port_wake = pt_wake | sc_port_busy | at_port_busy | bf_port_busy;
-  assign engine_wake = (|port_wake) | (|port_on) | sc_busy | at_busy | bf_busy | rf_table_busy;
+  assign engine_wake = (|pt_wake_outside) | (|sc_port_busy) | (|at_port_busy) | (|bf_port_busy) | (|port_on)
+                     | sc_busy | at_busy | bf_busy | rf_table_busy;
   assign regs_wake = engine_wake | engine_on | ring_request_core | rf_busy;
 
   ssp_group_enable u_enable_port0 (
@@ -303,6 +309,7 @@ module bleak_ssp #(
     .rst_n             (rst_core_sync_n),
     .test_mode         (test_mode),
     .wake              (pt_wake[0]),
+    .wake_outside      (pt_wake_outside[0]),
     .phy_link_up       (phy0_link_up),
     .phy_rx_valid      (phy0_rx_valid),
     .phy_rx_data       (phy0_rx_data),
@@ -405,6 +412,7 @@ module bleak_ssp #(
     .rst_n             (rst_core_sync_n),
     .test_mode         (test_mode),
     .wake              (pt_wake[1]),
+    .wake_outside      (pt_wake_outside[1]),
     .phy_link_up       (phy1_link_up),
     .phy_rx_valid      (phy1_rx_valid),
     .phy_rx_data       (phy1_rx_data),

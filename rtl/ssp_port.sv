@@ -8,6 +8,7 @@ module ssp_port #(
   input  logic         rst_n,
   input  logic         test_mode,
   output logic         wake,
+  output logic         wake_outside,
 
   // PHY
   input  logic         phy_link_up,
@@ -204,6 +205,10 @@ module ssp_port #(
   assign request_wake = sc_stage_load | sc_release | sc_cancel | sc_open_req | sc_done | sc_pl_req | sc_slot_free
                       | sc_wd_ack | at_lookup_done | at_read_done | bf_pl_valid;
   assign wake = front_wake | request_wake | link_busy | parser_busy | rxbuf_busy | txbuf_busy;
+  // The terms that come from outside the group's clock: the front end and the engine. The busy terms of the
+  // group's own flops can be high only in a cycle in which the group's enable is high, since those flops
+  // change only on an edge the enable let through, and the group stops only after a cycle with wake low.
+  assign wake_outside = front_wake | request_wake;
 
   ssp_link #(
     .PORT (PORT)
