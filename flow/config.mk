@@ -25,6 +25,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(m)_typ_
 # Corners
 # Synthesis maps against the slow corner, and the flow repairs setup at slow and hold at fast together.
 export CORNERS = slow fast
+# The standard cells' Liberty is the kit's, the revision that sign-off and the project's checks read; the
+# platform's own copy is an older revision whose delays and pin capacitances differ.
+STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export HOLD_SLACK_MARGIN = 0.03
 export SETUP_SLACK_MARGIN = 0.0
@@ -77,6 +83,8 @@ export SCAN_CHAINS = 20
 export SCAN_MAX_LENGTH = 800
 
 # Clock tree
+# The leaf buffers, which drive eight registers at most, are sg13g2_buf_8: left to choose, the builder made
+# all 3,623 of route-10's buffers below the fine gates sg13g2_buf_16, 0.16 mm2 in all.
 # The pre-tree step builds the pin buffers, trunk, coarse gates, heads and region trees itself and adds
 # the fine gates' nets to CTS_ARGS as -clk_nets, so the tree builder only makes the two levels below each
 # fine gate. Liberty's fanout limit of 8 binds those too. No -repair_clock_nets, which would buffer the
@@ -87,7 +95,7 @@ export CTS_BUF_DISTANCE = 450
 export CTS_ARGS = -sink_clustering_enable \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_8 -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

@@ -600,9 +600,10 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt
 detailed_route {*}$route_args
 # Antennas: repaired only where the check finds a net over the rule (repair_antennas reports a repair even
-# when it finds none, which cost a whole detailed-routing pass)
-for { set round 1 } { $round <= 3 && [check_antennas] > 0 } { incr round } {
-  repair_antennas -allow_congestion
+# when it finds none, which cost a whole detailed-routing pass). Route-10's second round left five input
+# nets over the rule after three repairs at no margin (209 to 246 against 200): the repair aims 30% under it.
+for { set round 1 } { $round <= 4 && [check_antennas] > 0 } { incr round } {
+  repair_antennas -ratio_margin 30 -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_route_eco_antennas.log

@@ -57,7 +57,8 @@ if { ![env_var_equals BLEAK_GRT_SKIP_TIMING 1] } {
 # Antennas on the global routes
 # Each antenna round after detailed routing reruns the router's first passes: on route-5 three rounds took an
 # hour. Diodes are placed on the global routes first, so that fewer rounds are left after detailed routing.
-repair_antennas -iterations 3 -allow_congestion
+# A margin of 30% leaves room for the detours of detailed routing.
+repair_antennas -iterations 3 -ratio_margin 30 -allow_congestion
 check_placement
 
 write_guides $::env(RESULTS_DIR)/route.guide
