@@ -349,7 +349,9 @@ Surviving mutants
 =================
 
 The RTL with two levels of clock gating draws 30 mutants over all modules and 20 in control logic. The bench
-catches 27 of the 30 and 19 of the 20, against bars of 26 and 14. The draw reaches the new wake logic in three
+catches 27 of the 30 and 19 of the 20, against bars of 26 and 14. With the engine wake narrowed to the port
+terms from outside the port groups (commit 8ff5530), the same draw leaves 26 of 30 and 19 of 20 caught
+(``signoff run --only lock,design,bench,mutants`` on that commit); the new survivor is 24 below. The draw reaches the new wake logic in three
 places. The idle run catches a constant bit in the hold counter of ``u_enable_port0`` (``quiet + 1``) and the
 port 0 wake held high. The third, the coarse gate of port 0 held open, survives (see below). No mutant fell in
 the busy terms of the scheduler or in the ready registers of ``ssp_bufif``.
@@ -358,7 +360,7 @@ The errors run now also sends DATA frames longer than 256 payload dwords (scenar
 first has one dword too many, the second 512 payload dwords, which runs the receive link's dword count past 511.
 Both must be NAKed and dropped, after which the initiator sends each frame again at its own length and the write
 completes. With the saturation value set to 0x0FF, the count wraps to 262 and the second frame is ACKed, which
-the run reports. The four survivors are listed below.
+the run reports. The five survivors are listed below.
 
 ===== ================================================ ===============================================================
 draw  mutant                                           result
@@ -366,6 +368,7 @@ draw  mutant                                           result
 5     ``old_next`` in the receive link saturates at    no difference at the ports found, proof undecided
       0x1FE instead of 0x1FF
 10    enable of ``u_gate_port0`` held at 1             power only, not proved
+24    ``|bf_port_busy`` dropped from the engine wake   same function, proved (below)
 29    transmit generator ignores the payload FIFO's    no difference at the ports found, proof undecided
       empty flag in ``body_ok``
 93    payload scan of port 0 takes every tag of its    changes the timing of a payload request, which the
@@ -383,6 +386,13 @@ its clock would not change, so nothing at the ports can differ, and only the clo
 grows. The tool's own proof did not finish on the whole block. Our script cannot judge this mutant: it compares
 the clock enables of the SRAMs, which differ here by design although a macro with its memory enable low does
 nothing.
+
+Buffer interface's port terms in the engine wake (24). The engine wake holds both the OR of the buffer
+interface's ``port_busy`` and its ``busy``, and every term of ``port_busy`` is also a term of ``busy``, so the
+mutant leaves the engine wake unchanged. ``scripts/mutant_proof/implies.sh ssp_bufif port_busy busy`` proves with
+Yosys's SAT solver that ``port_busy`` is zero whenever ``busy`` is, with every register of the unit free, so in
+every state (``CHECK PASS implies``). Run the other way round (``busy port_busy``), the same script finds a
+counterexample and fails, as it must.
 
 Payload FIFO empty flag (29). The first payload read starts on the release, and its data reaches the FIFO in the
 cycle in which the first payload word is built. After that one read a cycle keeps the FIFO ahead of the

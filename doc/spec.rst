@@ -445,7 +445,9 @@ port i       the port's own ``wake`` (front end saw an address frame start, a pr
              being staged, payload request coming or out, slot being filled or returned, frame not yet acknowledged,
              OPEN asked for, connection open, a write-data check waiting), a lookup or read of the address table
              for port i, and a beat in the buffer interface for or from port i
-engine       both port wakes, both port enables, the scheduler's busy (engine operation, pending tag, timer, context
+engine       the terms of both port wakes that come from outside the port groups (front end, engine
+             commands and answers), both port enables, the port terms of the scheduler, address table and buffer
+             interface, the scheduler's busy (engine operation, pending tag, timer, context
              store access, status entry waiting), the address table's busy, the buffer interface's busy (the
              ``cmdq_valid`` and ``axis_tx_tvalid`` input registers, queued commands, any stream or queue output
              valid and not yet taken, the reset marker), and an address table command from the register file (a level from
@@ -453,6 +455,12 @@ engine       both port wakes, both port enables, the scheduler's busy (engine op
 registers    the engine wake, the engine enable, the ring request after its synchronizer, and the register file's
              own busy (settling after reset, an access or table command in progress)
 ============ ==========================================================================================================
+
+A port group's own busy terms (link, parser, receive and transmit buffers) can be high only in a cycle in which
+the port's enable is high. Those flops change only on an edge that the enable let through, and the last edge
+before a stop follows a cycle in which the whole wake was low, so it leaves the group idle. The port enable therefore stands for them in the engine wake, which
+keeps the path from a port's flops across the die out of the engine enable (route-10 missed setup there by
+0.215 ns, through 16 levels).
 
 Because the engine wake holds the port enables and the register wake holds the engine enable, the groups nest:
 the registers run whenever the engine does, and the engine whenever either port does. A pulse from a port
