@@ -83,8 +83,9 @@ export SCAN_CHAINS = 20
 export SCAN_MAX_LENGTH = 800
 
 # Clock tree
-# The leaf buffers, which drive eight registers at most, are sg13g2_buf_8: left to choose, the builder made
-# all 3,623 of route-10's buffers below the fine gates sg13g2_buf_16, 0.16 mm2 in all.
+# The builder puts its root buffer at every level below a fine gate on nets this small, so the root buffer
+# is sg13g2_buf_8: with sg13g2_buf_16 all 3,623 of route-10's buffers there were 16x, 0.16 mm2 in all and
+# 1.6 points of utilization, for loads of eight registers or eight buffers at most.
 # The pre-tree step builds the pin buffers, trunk, coarse gates, heads and region trees itself and adds
 # the fine gates' nets to CTS_ARGS as -clk_nets, so the tree builder only makes the two levels below each
 # fine gate. Liberty's fanout limit of 8 binds those too. No -repair_clock_nets, which would buffer the
@@ -94,8 +95,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 450
 export CTS_ARGS = -sink_clustering_enable \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_8 -apply_ndr none
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
