@@ -210,3 +210,11 @@ from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
      - none (25.19% used)
      - none in detailed routing; 5 antenna nets after round 2
      - 2.532 mm2 after round 2 (50.93%)
+   * - `cts-trial-3 <cts-trial-3.rst>`_
+     - clock tree only, on route-10's placement with the kit's Liberty and the builder's root buffer sg13g2_buf_8 (all 3,623 buffers below the fine gates were 16x); tree-stage check passes: 2.691 ns, skew 0.441 ns
+     - -0.677 after the tree
+     - -115.0 after the tree
+     - +0.030 after the tree
+     - not routed
+     - not routed
+     - cells 1.478 mm2 at the tree stage, 80,428 um2 less than with sg13g2_buf_16
