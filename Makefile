@@ -2,9 +2,14 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-CONFIG = signoff/bleak_ssp.toml
 FLOW_VARIANT ?= base
+CONFIG = $(FLOW_SIGNOFF)
 PLACED_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The shrunk outline is sized for 56%.
+ifeq ($(FLOW_VARIANT),shrink)
+UTILIZATION_TARGET ?= 56
+endif
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -30,8 +35,10 @@ early: placed
 	signoff run $(CONFIG) -j $(FLOW_CORES) -D variant=$(FLOW_VARIANT) --early $(PLACED_DB)
 
 # Floorplan and scan targets on the first placement
+# The shrink's settings hold only what differs from the base's, so its check reads both files in turn.
+FLOORPLAN_SETTINGS = $(if $(filter shrink,$(FLOW_VARIANT)),<(cat flow/config.mk $(FLOW_SETTINGS)),$(FLOW_SETTINGS))
 check-floorplan: placed
-	FLOORPLAN_DB=$(PLACED_DB) FLOW_SETTINGS=flow/config.mk openroad -exit -no_init -threads $(FLOW_CORES) \
+	FLOORPLAN_DB=$(PLACED_DB) FLOW_SETTINGS=$(FLOORPLAN_SETTINGS) openroad -exit -no_init -threads $(FLOW_CORES) \
 	  scripts/check_floorplan.tcl
 
 ci:

@@ -880,17 +880,85 @@ Outline change
 --------------
 
 After the base outline signs off, the east neighbor takes a full-height strip off the east edge, wide enough to
-bring utilization to 56%. The strip is taken in whole sites of 0.48 um from the signed-off base's measured cell
-and macro area, keeping the core height of 2,543.94 um, and ``scripts/shrink_outline.tcl`` derives it. From the
-first full pass (run route-9, cells 1.523 mm2 and macros 0.962 mm2) the core becomes 2.485 / 0.56 / 2,543.94 um
-= 1,744.8 um wide (3,635 sites), so the strip is 209.28 um and the east region drops from 870 to about 660 um.
-The figure is derived again from the base that signs off. The macros, the west strip and every west, north and
-south pin stay where they are, and the east pins keep their order and spacing on the new edge. The shrunk core
-is 1.46 times taller than wide, and the east fifth of its north and south edges begins near x = 1,404 um.
+bring utilization to 56%. The netlist is frozen: the shrink starts from the base's synthesis result and is
+placed, given its clock tree, repaired at both corners and routed again with the base's scripts, on a narrower
+outline. ``make <stage> FLOW_VARIANT=shrink`` runs it with the settings in ``flow/config_shrink.mk``, which
+change only the outline and add the spare cells, so the base is still built exactly as before.
 
-By area the east region still places at about 48%. The real loss is north-south routing space next to the queues
-and the scheduler, which the base relies on. The shrink is run as an ECO on the frozen synthesized netlist: the
-block is re-placed, repaired and rerouted with the same limits.
+The strip is taken in whole sites of 0.48 um from the base's measured cell and macro area, keeping the core
+height of 2,543.94 um, and ``scripts/shrink_outline.tcl`` (``make shrink-outline``) derives it from a routed
+base database. The newest routed base is route-10's second ECO round, which gives:
+
+============================================ ===================== ==========================================
+item                                         figure                derivation
+============================================ ===================== ==========================================
+standard cells, routed                       1.569 mm2             route-10, second ECO round
+macros                                       0.962 mm2             as in the base outline
+cells and macros                             2.532 mm2
+core at 56%                                  4.521 mm2             2.532 / 0.56
+core width                                   1,777.44 um           4.521 mm2 / 2,543.94 um, rounded up to
+                                                                   3,703 sites
+strip                                        176.64 um             1,954.08 - 1,777.44
+core                                         (5.28, 7.56) to       55.99% utilization
+                                             (1,782.72, 2,551.5)
+die                                          1,788.08 x 2,560 um   4,577,485 um2, the shrink's die-area goal
+============================================ ===================== ==========================================
+
+The plan's figure of about 210 um came from route-9's smaller cell area (1.523 mm2), before the two-level clock
+tree and the ECO buffers of route-10. The strip is derived again from the base that signs off, and the settings,
+the die-area goal and the feed points follow it. The shrunk core is 1.43 times taller than wide, the east
+region beside the macro column narrows from 870 to 693 um, and the east fifth of the north and south edges
+begins at x = 1,430 um.
+
+The macros, the west strip and every west, north and south pin keep their exact places and layers, because
+``flow/pins.tcl`` places those pins at fixed coordinates that do not follow the die width. The east pins are
+placed on the die's east edge at fixed heights, so they keep their order and spacing and move 176.64 um west
+with the edge. North and south pins end at x = 1,093 um, well west of the east fifth. ``make check-pins``
+compares a shrunk database with the base pin by pin.
+
+Placement
+~~~~~~~~~
+
+The strip removes the room in the east region that the base placed and routed with. The units keep their
+places: the scheduler and the context store at the height of the context channel, the parsers beside the
+receive channels, the stream interface in the north band, the ring node in the south band and the queues along
+the new east edge, which the east pins pull 176.64 um west. No unit is fenced, so global placement finds the
+same arrangement in less room. Route-10's detailed placement put 0.759 mm2 of cells into the east region's
+2.213 mm2 of free rows (34.3%). Over the 1.764 mm2 that remain after the strip, the same cells place at 43.0%,
+still below the placement density of 0.55, while the west strip (32.4%) and the column (48.4%) do not change.
+The loss that matters is north-south routing next to the queues and the scheduler, because the column blocks
+Metal1 to Metal4 and the east region is the only north-south path east of it. The plan is judged at placement
+and global routing, before detailed routing, on the density by region, the congestion map and the worst paths.
+
+Spare cells
+~~~~~~~~~~~
+
+The shrink carries spare cells for later metal-only changes, and they are the only cells that it adds besides
+the tree and the repairs. ``flow/spare_cells.tcl`` places a group on every point of a 250 um lattice over the
+core where a row has room outside the macros and the blocked gaps and channel cores, after global placement and
+before the placement repair. Each group holds the cells that a small logic fix needs, with every input tied to
+the group's own ``sg13g2_tielo`` and no output connected:
+
+========================= ====== ================================================
+cell                      count  use
+========================= ====== ================================================
+``sg13g2_inv_2``          2      inversion, polarity fix
+``sg13g2_buf_4``          1      a long or heavily loaded net
+``sg13g2_nand2_2``        2      AND and OR terms with an inverter
+``sg13g2_nor2_2``         2
+``sg13g2_mux2_2``         1      a select or a hold path
+``sg13g2_sdfrbpq_1``      1      one more register stage
+``sg13g2_tielo``          1      ties the inputs
+========================= ====== ================================================
+
+The shrunk floorplan has room for 46 groups, 460 cells and about 7,500 um2, which is 0.17% of the core. Two
+NAND and two NOR gates let a fix build a two-level term at one group, and the lattice keeps cells outside
+the column within about 180 um of a group, so a fix rewires short nets and keeps its timing. The spare flops stay outside the scan
+chains, because the chains are stitched before the spares exist, and their clock pins are tied low, so the tree
+builder never sees them. The cells and their tie nets are dont_touch, so repair, ``remove_buffers`` and the
+clock tree keep them, and the detailed placement only legalizes them near their lattice points. Their names
+begin with ``spare_``. Because the spare flops carry no clock, our clock and gated-share checks must leave
+them out.
 
 Sign-off configuration
 ======================

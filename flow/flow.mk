@@ -5,7 +5,8 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bleak_ssp/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/bleak_ssp/$(FLOW_VARIANT)
 FLOW_CORES ?= 8
-FLOW_SETTINGS = flow/config.mk
+FLOW_SETTINGS = flow/config$(if $(filter shrink,$(FLOW_VARIANT)),_shrink).mk
+FLOW_SIGNOFF = signoff/bleak_ssp$(if $(filter shrink,$(FLOW_VARIANT)),_shrink).toml
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SETTINGS)) WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
@@ -77,13 +78,43 @@ final.settings = Reports
 FLOW_UNKEYED_SETTINGS = Floorplan_check
 FLOW_UNKEYED_FILES = flow/ci_check.tcl flow/place_report.tcl flow/power_sources.tcl
 
+# Outline change
+# The shrink starts from the base's synthesis result, which its first stage copies, so its key follows
+# the base's synthesis key. Its own settings (flow/config_shrink.mk) hold only what differs from the
+# base's, and each stage's key also takes the base's sections that the stage reads, by name.
+ifeq ($(FLOW_VARIANT),shrink)
+FLOW_BASE_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/bleak_ssp/base
+synth.after = $(FLOW_BASE_RESULTS)/1_synth.odb.inputs.sha256
+base_synth_files := $(filter flow/%,$(synth.inputs))
+FLOW_UNKEYED_FILES += $(base_synth_files)
+synth.inputs =
+synth.settings = Design
+synth.base = Design SRAM_macros Corners
+floorplan.base = Floorplan
+placed.settings =
+placed.base = Placement Scan_chains
+place.inputs += flow/spare_cells.tcl
+place.settings = Spare_cells
+cts.settings =
+cts.base = Clock_tree
+grt.settings =
+grt.base = Routing
+final.settings =
+final.base = Reports
+else
+FLOW_UNKEYED_FILES += flow/spare_cells.tcl
+endif
+
 # Stage helpers
 stages_from = $(if $(2),$(if $(filter $(1),$(firstword $(2))),$(2),$(call stages_from,$(1),$(wordlist 2,99,$(2)))))
 stage_before = $(lastword $(filter-out $(call stages_from,$(1),$(FLOW_STAGES)),$(FLOW_STAGES)))
 key_file = $(FLOW_RESULTS)/$($(1).result).inputs.sha256
 stage_key = scripts/stage_key $(FLOW_SETTINGS) \
-  $(if $(call stage_before,$(1)),-p $(call key_file,$(call stage_before,$(1)))) \
-  $(foreach section,$($(1).settings),-s $(section)) $(foreach value,$($(1).values),-v $(value)) $($(1).inputs)
+  $(if $(call stage_before,$(1)),-p $(call key_file,$(call stage_before,$(1))),$(if $($(1).after),-p $($(1).after))) \
+  $(foreach section,$($(1).settings),-s $(section)) $(foreach value,$($(1).values),-v $(value)) \
+  $(if $($(1).base),-v base=$(call base_key,$($(1).base))) $($(1).inputs)
+base_key = $(or $(shell scripts/stage_key flow/config.mk $(foreach section,$(1),-s $(section))), \
+  $(error flow: no key of the sections $(1) of flow/config.mk))
 stage_outputs = $(foreach stage,$(call stages_from,$(1),$(FLOW_STAGES)),$(addprefix $(FLOW_RESULTS)/,$($(stage).outputs)))
 
 # A stage removes its own results and every later stage's, and takes its key before it starts. It is done
@@ -133,10 +164,17 @@ $(FLOW_STAGES): flow-stale
 
 eco: eco3
 
+ifeq ($(FLOW_VARIANT),shrink)
+$(call key_file,synth):
+	$(call stage_start,synth)
+	cp $(addprefix $(FLOW_BASE_RESULTS)/,1_synth.odb 1_synth.sdc 1_2_yosys.v 1_2_yosys.sdc mem.json) $(FLOW_RESULTS)
+	$(call stage_done,synth)
+else
 $(call key_file,synth):
 	$(call stage_start,synth)
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(call stage_done,synth)
+endif
 
 $(call key_file,floorplan): | $(call key_file,synth)
 	$(call stage_start,floorplan)
@@ -182,7 +220,7 @@ $$(call key_file,eco$(1)): | $$(call key_file,$(2))
 	cp $$(FLOW_RESULTS)/$(3).odb $$(FLOW_RESULTS)/5_route.odb
 	cp $$(FLOW_RESULTS)/$(4).sdc $$(FLOW_RESULTS)/5_route.sdc
 	$$(ORFS) do-finish
-	signoff run signoff/bleak_ssp.toml -j $$(FLOW_CORES) -D variant=$$(FLOW_VARIANT) --only parasitics \
+	signoff run $$(FLOW_SIGNOFF) -j $$(FLOW_CORES) -D variant=$$(FLOW_VARIANT) --only parasitics \
 	  --out $$(abspath build/so_$$(FLOW_VARIANT)_eco$(1))
 	$$(ORFS) run RUN_SCRIPT=$$(abspath flow/eco_signoff.tcl) RUN_LOG_NAME_STEM=5_5_eco$(1) \
 	  BLEAK_ECO_PARASITICS=$$(abspath build/so_$$(FLOW_VARIANT)_eco$(1))/parasitics BLEAK_ECO_OUT=5_route_eco$(1) \

@@ -218,3 +218,11 @@ from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
      - not routed
      - not routed
      - cells 1.478 mm2 at the tree stage, 80,428 um2 less than with sg13g2_buf_16
+   * - `shrink-trial-1 <shrink-trial-1.rst>`_
+     - variant ``shrink`` (56% outline from route-10's area, core 1,777.44 um wide, 460 spare cells) from the base's synthesis result through the tree and global routing; tree-stage clock 2.771 ns, skew 0.658 ns (over), measured without the spare flops
+     - +0.027 after placement, -0.323 after the tree, -0.796 on the global routes
+     - -10.7 after the tree, -162.5 on the global routes
+     - +0.006 after the tree, +0.023 on the global routes
+     - none (29.96% used)
+     - not routed
+     - 2.488 mm2 at global routing (55.02% of the shrunk core)

@@ -9,6 +9,8 @@ HANDOFF_WORK ?= build/handoff_work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_OPENROAD = openroad -exit -no_init -threads 3
 
+HANDOFF_CONFIG = signoff/bleak_ssp$(if $(filter shrink,$(HANDOFF_VARIANT)),_shrink).toml
+
 SHRINK_BASE ?= build/flow/results/ihp-sg13g2/bleak_ssp/base
 SHRINK_RESULTS ?= build/flow/results/ihp-sg13g2/bleak_ssp/shrink
 
@@ -24,7 +26,7 @@ handoff:
 	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  test -f $(HANDOFF_PARASITICS)/$$corner.spef || { echo "HANDOFF FAIL: no $(HANDOFF_PARASITICS)/$$corner.spef" \
-	    "(signoff run signoff/bleak_ssp.toml -D variant=$(HANDOFF_VARIANT) --only parasitics)"; exit 1; }; \
+	    "(signoff run $(HANDOFF_CONFIG) -D variant=$(HANDOFF_VARIANT) --only parasitics)"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -75,7 +77,9 @@ check-pins:
 	  $(HANDOFF_OPENROAD) scripts/pin_check.tcl
 
 # The views in a top-level outline with the neighbour's strip east of the block, at slow and at fast
-INTEGRATION_STRIP ?= 210.0
+# The strip is the difference between the base's and the shrink's die widths in the flow settings.
+die_east = $(word 3,$(shell sed -n 's/^export DIE_AREA = //p' $(1)))
+INTEGRATION_STRIP ?= $(shell awk 'BEGIN { printf "%.2f", $(call die_east,flow/config.mk) - $(call die_east,flow/config_shrink.mk) }')
 integration-trial:
 	status=0; \
 	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
