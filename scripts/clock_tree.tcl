@@ -78,8 +78,16 @@ if { [catch {
   set arrivals {}
   set macros {}
   set latest_pin {}
+  set spares 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set clocks [get_property $pin clocks]
+
+    # Spare flops for metal-only changes have their clock tied low
+    if { [llength $clocks] == 0 && [string match spare_* [get_full_name $pin]] &&
+         [llength [get_cells -of_objects [get_nets -of_objects $pin] -filter "ref_name == sg13g2_tielo"]] > 0 } {
+      incr spares
+      continue
+    }
     if { [llength $clocks] != 1 } {
       error "[get_full_name $pin] has [llength $clocks] clocks"
     }
@@ -191,6 +199,9 @@ proc level_table { port } {
 }
 
 puts "Stage $check_stage: slow corner, parasitics $parasitics, late arrivals with the SDC's derating"
+if { $spares > 0 } {
+  puts "$spares spare flops with the clock tied low, not counted"
+}
 set summary {}
 set failed {}
 dict for {clock values} $arrivals {

@@ -48,6 +48,20 @@ proc trace { net } {
   return $result
 }
 
+proc spare_tied { pin } {
+  set net [$pin getNet]
+  if { $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo" } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spares 0
 if { [catch {
   read_db $::env(GATING_DB)
   set block [ord::get_db_block]
@@ -59,6 +73,12 @@ if { [catch {
       continue
     }
     set pin [$inst findITerm CLK]
+
+    # Spare flops for metal-only changes have their clock tied low and are counted apart
+    if { [string match spare_* [$inst getName]] && $pin ne "NULL" && [::spare_tied $pin] } {
+      incr spares
+      continue
+    }
     set root "unclocked"
     set gated 0
     if { $pin ne "NULL" && [$pin getNet] ne "NULL" } {
@@ -91,6 +111,10 @@ dict for {clock total} $totals {
   if { $clock ni {clk_core clk_ring} } {
     lappend failed $clock
   }
+}
+
+if { $spares > 0 } {
+  puts "$spares spare flops with the clock tied low, not counted"
 }
 
 # The specification's share holds over all flops, so each clock's share is printed but not judged alone
