@@ -15,7 +15,10 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SETTINGS)) WORK_HO
 # stage before, its own input files, its own sections of the flow settings and its own values
 # (scripts/stage_key). flow-stale removes the first stage whose key is missing or differs, with every
 # stage after it, and make then runs each stage that has no key file. File dates play no part.
-FLOW_STAGES = synth floorplan placed place cts grt route eco1 eco2 eco3 final
+# ECO_ROUNDS (1 to 3) sets how many timing ECO rounds run before the final stage.
+ECO_ROUNDS ?= 3
+ECO_LAST = eco$(ECO_ROUNDS)
+FLOW_STAGES = synth floorplan placed place cts grt route $(wordlist 1,$(ECO_ROUNDS),eco1 eco2 eco3) final
 FLOW_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 
 synth.result = 1_synth.odb
@@ -162,7 +165,7 @@ flow-stale:
 $(FLOW_STAGES): flow-stale
 	@+$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(call key_file,$@)
 
-eco: eco3
+eco: $(ECO_LAST)
 
 ifeq ($(FLOW_VARIANT),shrink)
 $(call key_file,synth):
@@ -234,10 +237,10 @@ $(eval $(call eco_round,2,eco1,5_route_eco1,5_route_eco1))
 $(eval $(call eco_round,3,eco2,5_route_eco2,5_route_eco2))
 
 # Final report and GDS of the last round
-$(call key_file,final): | $(call key_file,eco3)
+$(call key_file,final): | $(call key_file,$(ECO_LAST))
 	$(call stage_start,final)
-	cp $(FLOW_RESULTS)/5_route_eco3.odb $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_route_eco3.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).sdc $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	$(call stage_done,final)
 
