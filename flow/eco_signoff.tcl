@@ -538,12 +538,16 @@ if { [env_var_exists_and_non_empty BLEAK_ECO_DRY_RUN] } {
   exit
 }
 
-# Changed cells only are legalized: the rest stay where they were routed. A resized cell is left free too.
+# Changed cells only are legalized: the rest stay where they were routed. A resized cell is left free too,
+# also a tree cell that the tree step fixed: in route-11's first round, tree buffers sized up for clock slew
+# stayed FIRM, and the placement check then found 18 overlaps and stopped the round.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] &&
        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
     $inst setPlacementStatus LOCKED
+  } elseif { [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
   }
 }
 detailed_placement
