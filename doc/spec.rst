@@ -675,7 +675,7 @@ second column of figures comes from route-9's routed database on sign-off's slow
      - 0.23
      - 0.22
    * - two levels below the fine gate, and the leaf wire
-     - 2 (sg13g2_buf_16 root, leaf)
+     - 2 sg13g2_buf_8 (subtree root, leaf)
      - 0.37
      - 0.185 and 0.135
    * - total

@@ -226,3 +226,11 @@ from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
      - none (29.96% used)
      - not routed
      - 2.488 mm2 at global routing (55.02% of the shrunk core)
+   * - `route-11 <route-11.rst>`_
+     - RTL of 8ff5530 (engine wake narrowed), kit Liberty, sg13g2_buf_8 tree leaves, by ``make signoff`` in a clean clone; one ECO round (``ECO_ROUNDS=1``) after the first attempt stopped at a placement check; SIGNOFF FAIL on hold, SRAM pins' capacitance and slew, and typical-corner clock slew; setup passes
+     - -0.128 after the tree, -0.792 before the ECO round, +0.031 after it (sign-off)
+     - -7.1 after the tree, -36.3 before the ECO round, 0 after it
+     - +0.010 after the tree, -0.093 before the ECO round, -0.083 after it (sign-off, fast)
+     - none (25.10% used)
+     - none in detailed routing or after the ECO round
+     - 2.497 mm2 after the ECO round (50.23%)

@@ -1,24 +1,24 @@
 name,figure,value
-bleak_ssp-base,bench_cycles,4719
+bleak_ssp-base,bench_cycles,4775
 bleak_ssp-base,bench_frame_cycles,251
-bleak_ssp-base,bench_idle_end_ns,36828
-bleak_ssp-base,bench_idle_start_ns,8263
+bleak_ssp-base,bench_idle_end_ns,37171
+bleak_ssp-base,bench_idle_start_ns,8603
 bleak_ssp-base,bench_rrdy_latency,7
-bleak_ssp-base,bench_window_end_ns,31336
-bleak_ssp-base,bench_window_start_ns,8263
-bleak_ssp-base,cell_area_um2,1.52216e+06
-bleak_ssp-base,core_area_um2,4.98449e+06
-bleak_ssp-base,die_area_um2,5.0432e+06
-bleak_ssp-base,excepted_endpoints,9072
+bleak_ssp-base,bench_window_end_ns,31735
+bleak_ssp-base,bench_window_start_ns,8603
+bleak_ssp-base,cell_area_um2,1.53474e+06
+bleak_ssp-base,core_area_um2,4.97106e+06
+bleak_ssp-base,die_area_um2,5.02968e+06
+bleak_ssp-base,excepted_endpoints,9206
 bleak_ssp-base,exceptions,10
-bleak_ssp-base,hold_slack_ns,-0.057689
+bleak_ssp-base,hold_slack_ns,-0.083065
 bleak_ssp-base,max_delays_ns,7
 bleak_ssp-base,period_ns,7.142
-bleak_ssp-base,power_mw,70.4288
-bleak_ssp-base,setup_slack_ns,0.159952
-bleak_ssp-base,synth_cells,102934
-bleak_ssp-base,timed_endpoints,58174
-bleak_ssp-base,wire_length_um,6.42376e+06
+bleak_ssp-base,power_mw,75.7328
+bleak_ssp-base,setup_slack_ns,0.030719
+bleak_ssp-base,synth_cells,104988
+bleak_ssp-base,timed_endpoints,58642
+bleak_ssp-base,wire_length_um,6.85246e+06
 bleak_ssp-e3,bench_cycles,4719
 bleak_ssp-e3,bench_frame_cycles,251
 bleak_ssp-e3,bench_idle_end_ns,36828
