@@ -150,3 +150,16 @@ On the final database, with the clock check on this sign-off's slow parasitics:
    CHECK PASS utilization: 50.23% (cells 1534739 um2, macros 962322 um2, core 4971062 um2, target 50% +- 0.5)
    CHECK PASS gated share: clk_core 99.6%, clk_ring 43.0%, all 98.6% (limit 90.0%)
    CHECK PASS: floorplan and scan
+   CHECK PASS scan shift: 20 chains, longest 629
+   CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
+   CHECK PASS idle power: 10.5% (idle 6.743 mW, workload 63.920 mW, limit 15%)
+
+``make signoff`` ended with status 2, because its steps after the flow run with ``make -k`` and the sign-off
+and the clock check failed; every step ran.
+
+Not checked
+-----------
+
+ECO rounds 2 and 3 did not run. The effect of the early-clock step on this tree (1,346 delay cells) was not
+undone, and no clock step judged the typical corner. The buffer at the detoured gate was tried only on the
+routed database outside the flow. Density rules and the kit's extra DRC rules were not run.
