@@ -92,7 +92,7 @@ the step working from a wrong reference: one slow stage set the latest register,
 not the rest of the tree.
 
 Each round took about 40 minutes (finish, parasitics, repair, incremental routing and its antenna rounds),
-and detailed routing 87 minutes. To leave time for the sign-off and the checks in this session, the make was
+and detailed routing 87 minutes. To leave time for the sign-off and the checks, the make was
 stopped after round 1 and started again as ``make signoff ECO_ROUNDS=1 FLOW_CORES=14``, which took the final
 stage from round 1's database with its own key. Rounds 2 and 3 did not run.
 

@@ -40,7 +40,7 @@ each port only the wake terms from outside the port's group, since the port's en
 Run route-11 builds that RTL on the 50% outline (die 1,964.72 x 2,560 um) with the kit's standard-cell
 Liberty at every stage and clock buffers of sg13g2_buf_8 below the fine gates (cts-trial-3), through
 `make signoff` in a clean clone with an empty `build/` (`runs/route-11.rst`). Its first ECO round stopped at a
-placement check, was fixed (b0091e7) and ran again in the same clone, and to fit the session the final stage
+placement check, was fixed (b0091e7) and ran again in the same clone, and to leave time for the sign-off the final stage
 followed that single round (`make signoff ECO_ROUNDS=1 FLOW_CORES=14`); the default is three rounds.
 
 The sign-off of route-11 reads **SIGNOFF FAIL**: 24 checks pass, `clocks`, `electrical` and `slack` miss, and
