@@ -149,20 +149,74 @@ proc ::eco_electrical_pins { slew_target } {
   }
   return [lsort -unique $pins]
 }
-set resized_electrical 0
-for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set pins [::eco_electrical_pins $slew_target]
+# Where an SRAM pin stays over its limit and its driver cannot be sized up (the SRAM itself, or the
+# largest buffer), a buffer beside the pin takes the load: route-11's first round left
+# u_port1.u_txbuf.u_odd B_DOUT[24] at 87.2 fF against the SRAM's 64 fF and u_port0.u_txbuf.u_odd A_CLK at
+# 0.656 ns against 0.595 ns. At an SRAM output the buffer drives the whole net; at an SRAM input, that pin
+# alone. It stands just outside the macro's edge that holds the pin, and the legalization below moves it
+# to a free site.
+proc ::eco_pin_site { iterm } {
+  set inst [$iterm getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [$iterm getBBox]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu }]
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    set low [expr { double([$box yMin]) / $dbu }]
+    set high [expr { double([$box yMax]) / $dbu }]
+    set y [expr { $y - $low < $high - $y ? $low - 4.0 : $high + 1.0 }]
+  }
+  return [list $x $y]
+}
+proc ::eco_electrical_repair { pins } {
+  set block [ord::get_db_block]
   set done {}
   set count 0
   foreach pin $pins {
     set inst [::eco_driver_inst $pin]
-    if { $inst eq "NULL" || [dict exists $done [$inst getName]] } {
+    if { $inst eq "NULL" } {
       continue
     }
-    dict set done [$inst getName] 1
-    incr count [::eco_upsize $inst]
+    # An SRAM drives many pins, each judged on its own
+    set key [expr { [[$inst getMaster] isBlock] ? $pin : [$inst getName] }]
+    if { [dict exists $done $key] } {
+      continue
+    }
+    dict set done $key 1
+    if { [::eco_upsize $inst] } {
+      incr count
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set serial [incr ::eco_pin_buffers]
+    while { [$block findInst "eco_pinbuf_$serial"] ne "NULL" || [$block findNet "eco_pinnet_$serial"] ne "NULL" } {
+      set serial [incr ::eco_pin_buffers]
+    }
+    set clock [expr { [$net getSigType] eq "CLOCK" }]
+    set cell [expr { $clock ? "sg13g2_buf_8" : "sg13g2_buf_4" }]
+    if { [$iterm isOutputSignal] } {
+      insert_buffer -buffer_cell $cell -net [$net getName] -location [::eco_pin_site $iterm] \
+        -buffer_name eco_pinbuf_$serial -net_name eco_pinnet_$serial
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [::eco_pin_site $iterm] \
+        -buffer_name eco_pinbuf_$serial -net_name eco_pinnet_$serial
+    }
+    utl::info FLW 759 "Pin $pin: [$inst getName] cannot be sized up, buffer eco_pinbuf_$serial beside the pin"
+    incr count
   }
-  utl::info FLW 742 "Electrical pass $pass: [llength $pins] pins over a target, $count drivers sized up"
+  return $count
+}
+set ::eco_pin_buffers 0
+set resized_electrical 0
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set pins [::eco_electrical_pins $slew_target]
+  set count [::eco_electrical_repair $pins]
+  utl::info FLW 742 "Electrical pass $pass: [llength $pins] pins over a target, $count drivers sized up or buffered"
   incr resized_electrical $count
   if { $count == 0 } {
     break
@@ -208,6 +262,58 @@ foreach pin [::eco_clock_pins_over $clock_slew_target] {
 set still [llength [::eco_clock_pins_over $clock_slew_target]]
 utl::info FLW 744 "Clock pins: $clock_buffers buffers added at their registers, $still pins still over"
 
+# Slow clock-gate stages
+# Route-11's routed tree (3.713 ns, skew 1.643 ns before its first round) had one fine gate 150 um from the
+# root buffer of its subtree with a macro between: the gate's output net was routed round the macro
+# (0.144 pF) and the gate's stage, from its clock pin to the last pin of that net, took 0.938 ns, where the
+# tree stage's estimate had a straight wire. A gate whose stage takes longer than the limit gets a strong
+# buffer beside it that drives the whole net, so the weak gate drives only a short stub. The gates are
+# collected first and changed after, since an insertion times the rest again.
+set gate_stage_limit [expr { [env_var_exists_and_non_empty BLEAK_ECO_GATE_STAGE_LIMIT] ?
+  $::env(BLEAK_ECO_GATE_STAGE_LIMIT) : 0.45 }]
+proc ::eco_arrival { pin_name } {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+proc ::eco_clock_slow_gates { limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow {}
+  foreach gate [$block getInsts] {
+    if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" } {
+      continue
+    }
+    set out [[$gate findITerm GCLK] getNet]
+    if { $out eq "NULL" } {
+      continue
+    }
+    set start [::eco_arrival "[$gate getName]/CLK"]
+    set end -1e9
+    foreach iterm [$out getITerms] {
+      if { [$iterm isInputSignal] } {
+        set end [expr { max($end, [::eco_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]) }]
+      }
+    }
+    if { $end - $start > $limit } {
+      lappend slow [list $gate $out [expr { $end - $start }]]
+    }
+  }
+  set serial 0
+  foreach entry $slow {
+    lassign $entry gate out stage
+    while { [$block findInst "eco_gatebuf_$serial"] ne "NULL" || [$block findNet "eco_gatenet_$serial"] ne "NULL" } {
+      incr serial
+    }
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$out getName] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_gatebuf_$serial -net_name eco_gatenet_$serial
+    utl::info FLW 757 [format "Clock gate %s: stage %.3f ns, buffer eco_gatebuf_%d beside it" \
+      [$gate getName] $stage $serial]
+  }
+  utl::info FLW 758 "Slow clock-gate stages over [format %.3f $limit] ns: [llength $slow] gates buffered"
+}
+::eco_clock_slow_gates $gate_stage_limit
+
 # Late clock branches
 # The tree builder balances each branch with delay buffers (delaybuf_*) against its own estimate of the
 # branch's latency. Route-8's latest registers (3.05 ns at the slow corner after global routing, against
@@ -243,9 +349,6 @@ proc ::eco_clock_flop_pins { net } {
     }
   }
   return $pins
-}
-proc ::eco_arrival { pin_name } {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
 }
 proc ::eco_clock_late { target rounds } {
   set block [ord::get_db_block]
@@ -359,7 +462,9 @@ proc ::eco_clock_late { target rounds } {
 # lies more than the window ahead of the clock's latest register gets a buffer ahead of its clock pin,
 # beside the gate, as long as its own latest register stays under the insertion target; one buffer a gate
 # a round, with the arrivals timed again between rounds. A buffer that would take the branch over the
-# target is taken out again.
+# target is taken out again. The reference is the latest register or the insertion target, whichever is
+# earlier: route-11's first round aimed at a latest register of 3.713 ns behind one slow gate and put
+# 1,346 buffers into the rest of the tree, which then missed hold behind three of them.
 set skew_window [expr { [env_var_exists_and_non_empty BLEAK_ECO_SKEW_WINDOW] ?
   $::env(BLEAK_ECO_SKEW_WINDOW) : 0.5 }]
 proc ::eco_clock_early { window target rounds } {
@@ -395,7 +500,7 @@ proc ::eco_clock_early { window target rounds } {
         set high [expr { max($high, $arrival) }]
       }
       set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
-      set need [expr { [dict get $latest $clock] - $window - $low }]
+      set need [expr { min([dict get $latest $clock], $target) - $window - $low }]
       if { $need <= 0.02 } {
         continue
       }
@@ -511,16 +616,8 @@ unset_case_analysis $test_controls
 
 # Slew and capacitance again, after the sizing
 for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set count 0
-  set done {}
-  foreach pin [::eco_electrical_pins $slew_target] {
-    set inst [::eco_driver_inst $pin]
-    if { $inst ne "NULL" && ![dict exists $done [$inst getName]] } {
-      dict set done [$inst getName] 1
-      incr count [::eco_upsize $inst]
-    }
-  }
-  utl::info FLW 745 "Electrical pass $pass after setup: $count drivers sized up"
+  set count [::eco_electrical_repair [::eco_electrical_pins $slew_target]]
+  utl::info FLW 745 "Electrical pass $pass after setup: $count drivers sized up or buffered"
   if { $count == 0 } {
     break
   }
@@ -528,6 +625,40 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 
 # Hold with the test controls free, as in global routing
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+# Endpoints that the hold repair leaves under 20 ps (RSZ-0064 can leave a few in each round) get a delay
+# cell at the pin itself, where their setup slack leaves room for it (about 0.35 ns at the slow corner).
+# They are collected first and changed after.
+proc ::eco_hold_leftovers { setup_room } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set left {}
+  foreach pin [all_registers -data_pins] {
+    if { [get_property $pin slack_min] < 0.02 } {
+      lappend left [list $pin [get_property $pin slack_min] [get_property $pin slack_max]]
+    }
+  }
+  set added 0
+  foreach entry $left {
+    lassign $entry pin hold setup
+    set name [get_full_name $pin]
+    if { $setup < $setup_room } {
+      utl::info FLW 761 [format "Hold at %s: %.3f ns left, setup slack %.3f ns leaves no room" $name $hold $setup]
+      continue
+    }
+    set serial [incr ::eco_hold_cells]
+    while { [$block findInst "eco_holddly_$serial"] ne "NULL" || [$block findNet "eco_holdnet_$serial"] ne "NULL" } {
+      set serial [incr ::eco_hold_cells]
+    }
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $pin] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_holddly_$serial -net_name eco_holdnet_$serial
+    incr added
+  }
+  utl::info FLW 762 "Hold left after the repair at [llength $left] endpoints: $added delay cells at the pins"
+}
+set ::eco_hold_cells 0
+::eco_hold_leftovers 0.6
 ::eco_figures "After the repair, on sign-off's parasitics (changed nets without wire)"
 set_case_analysis 1 $test_controls
 report_checks -path_delay max -from [get_ports rst_core_n] -format end -group_path_count 3
