@@ -794,34 +794,39 @@ Macro column
 All eleven macros stand in one column of 784 um (the width of the address macro), between a west strip of 300 um
 and an east region of 1,954 - 300 - 784 = 870 um. The macros are aligned to the column's west edge, 300 um from
 the core's west edge. Every macro has its pins on its south edge. The two macros of a pair face their pins into a
-shared channel of 120 um, the lower one mirrored, and the channel holds the buffer controller and the read-data
-registers. Pairs stand with 40 um between them, blocked for cells. The script finds each unit's macros by instance
-path and puts the even half of a buffer and the high half of the contexts below, mirrored.
+shared channel of 150 um, the lower one mirrored, and the channel holds the buffer controller and the read-data
+registers. The middle 60 um of each channel is blocked for cells, which leaves a band of about 45 um of cells
+beside each macro's pins and keeps the middle for the wires between the two macros and for the channel's mouths.
+Pairs stand with 40 um between them, blocked for cells. The script finds each unit's macros by instance path and
+puts the even half of a buffer and the high half of the contexts below, mirrored.
 
 The first layout had 70 um channels and 30 um gaps. About 440 macro pins share a channel, and global routing of
-that layout overflowed on 6,736 edges, most of them over the macros (run route-1), so the channels were widened.
+that layout overflowed on 6,736 edges, most of them over the macros (run route-1), so the channels were widened
+to 120 um. On route-6 those channels held cells at 55 to 62% of their area, and global routing overflowed 1,808
+edges in and over the port 1 receive pair, so the channels grew to 150 um with their blocked middle.
 
-==================== =========== ======= ======================================
-from south to north  height (um) y (um)  note
-==================== =========== ======= ======================================
-south band           176.2       0       ring node, address table control
-address table        64.36       176.2   pins face south into the band
-gap                  40          240.5
-port 0 transmit pair 393.94      280.5   two macros and a 120 um channel
-gap                  40          674.5
-port 0 receive pair  393.94      714.5
-gap                  40          1,108.4
-context pair         357.56      1,148.4 channel at 1,267 to 1,387, clock trunk
-gap                  40          1,506.0
-port 1 receive pair  393.94      1,546.0
-gap                  40          1,939.9
-port 1 transmit pair 393.94      1,979.9
-north band           176.2       2,373.8 stream interface
-==================== =========== ======= ======================================
+The table gives the column as placed on the 50% outline (route-11 and later runs).
 
-The column is 64.36 + 4 x 393.94 + 357.56 + 5 x 40 = 2,198 um tall, which leaves 176 um at each end. The script
-starts the column on a row and rounds every channel and gap up to whole rows of 3.78 um, so the placed macros sit
-up to 17 um higher than listed and the north band is about 160 um.
+==================== =========== ======== ======================================
+from south to north  height (um) y (um)   note
+==================== =========== ======== ======================================
+south band           98.3        7.6      ring node, address table control
+address table        64.36       105.84   pins face south into the band
+gap                  41.5        170.2
+port 0 transmit pair 424.25      211.68   two macros and a 150 um channel
+gap                  40.7        635.9
+port 0 receive pair  424.25      676.62
+gap                  40.7        1,100.9
+context pair         390.94      1,141.56 channel at 1,260 to 1,414, clock trunk
+gap                  43.8        1,532.5
+port 1 receive pair  424.25      1,576.26
+gap                  40.7        2,000.5
+port 1 transmit pair 424.25      2,041.2
+north band           86.1        2,465.45 stream interface
+==================== =========== ======== ======================================
+
+The script starts the column on a row and rounds every channel and gap up to whole rows of 3.78 um, so the
+heights above are slightly larger than the nominal 150 um and 40 um.
 
 Regions
 -------
