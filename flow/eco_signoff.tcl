@@ -309,6 +309,7 @@ proc ::eco_clock_slow_gates { limit } {
       -buffer_name eco_gatebuf_$serial -net_name eco_gatenet_$serial
     utl::info FLW 757 [format "Clock gate %s: stage %.3f ns, buffer eco_gatebuf_%d beside it" \
       [$gate getName] $stage $serial]
+    incr serial
   }
   utl::info FLW 758 "Slow clock-gate stages over [format %.3f $limit] ns: [llength $slow] gates buffered"
 }
