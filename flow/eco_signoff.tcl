@@ -190,9 +190,10 @@ proc ::eco_electrical_repair { pins } {
     }
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     set net [$iterm getNet]
-    if { $net eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] } {
+    if { $net eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [dict exists $::eco_pins_buffered $pin] } {
       continue
     }
+    dict set ::eco_pins_buffered $pin 1
     set serial [incr ::eco_pin_buffers]
     while { [$block findInst "eco_pinbuf_$serial"] ne "NULL" || [$block findNet "eco_pinnet_$serial"] ne "NULL" } {
       set serial [incr ::eco_pin_buffers]
@@ -211,7 +212,10 @@ proc ::eco_electrical_repair { pins } {
   }
   return $count
 }
+# A pin is buffered once a round. The old net keeps its extracted wire until it is routed again, so the pin
+# still reads over its limit, and route-12's first round chained three buffers on B_DOUT[24].
 set ::eco_pin_buffers 0
+set ::eco_pins_buffered [dict create]
 set resized_electrical 0
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   set pins [::eco_electrical_pins $slew_target]
