@@ -234,3 +234,11 @@ from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
      - none (25.10% used)
      - none in detailed routing or after the ECO round
      - 2.497 mm2 after the ECO round (50.23%)
+   * - `route-12 <route-12.rst>`_
+     - same RTL and flow up to routing as route-11; ECO script of a446965 (slow gates buffered, early-clock step bounded, SRAM pin buffers, hold delay cells), ``make signoff ECO_ROUNDS=2`` in a clean clone of f266fdd; SIGNOFF FAIL on 4 hold endpoints and one SRAM pin at 64.08 fF (and a stale pending row); setup and typical clock slew pass
+     - -0.792 before the ECO rounds, -0.113 before round 2, +0.257 after it (sign-off)
+     - -36.3 before the ECO rounds, 0 after them
+     - -0.093 before the ECO rounds, -0.0785 after them (sign-off, fast)
+     - none (25.10% used)
+     - none after the ECO rounds (sign-off drc and routing pass)
+     - 2.479 mm2 after the ECO rounds (49.87%)

@@ -12,7 +12,7 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run route-11's final database (RTL of 8ff5530, flow of b0091e7, on the 50% outline), drawn
+The picture shows run route-12's final database (RTL of 8ff5530, flow of f266fdd, on the 50% outline), drawn
 by `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units
 pink, the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table
 purple, buffer interface green, ring node brown), other cells (top-level registers, repair and clock buffers)
@@ -37,29 +37,28 @@ declared at commit c6259bc. One change followed, with its reason from route-10's
 each port only the wake terms from outside the port's group, since the port's enable covers the rest (commit
 8ff5530, same function; bench, coverage, four-state and mutants run again).
 
-Run route-11 builds that RTL on the 50% outline (die 1,964.72 x 2,560 um) with the kit's standard-cell
-Liberty at every stage and clock buffers of sg13g2_buf_8 below the fine gates (cts-trial-3), through
-`make signoff` in a clean clone with an empty `build/` (`runs/route-11.rst`). Its first ECO round stopped at a
-placement check, was fixed (b0091e7) and ran again in the same clone, and to leave time for the sign-off the final stage
-followed that single round (`make signoff ECO_ROUNDS=1 FLOW_CORES=14`); the default is three rounds.
+Run route-12 builds that RTL on the 50% outline (die 1,964.72 x 2,560 um) through `make route` and then
+`make signoff ECO_ROUNDS=2 FLOW_CORES=14` in a clean clone of f266fdd with an empty `build/`
+(`runs/route-12.rst`). Up to routing it gives route-11's figures; its ECO rounds buffer the two slow clock
+gates, bound the early-clock step by the insertion target (278 buffers in place of route-11's 1,346), buffer
+SRAM pins that stay over their limits and put a delay cell at each hold endpoint that the repair leaves. The
+third round was left out for time; the default is three.
 
-The sign-off of route-11 reads **SIGNOFF FAIL**: 24 checks pass, `clocks`, `electrical` and `slack` miss, and
-`antenna` and `record` failed only on stale pending rows. Setup passes at every corner and mode. The misses are
-of the kinds that the later ECO rounds are there to repair, and those rounds did not run: hold on six scan-data
-endpoints (-0.083 ns at the fast corner), three SRAM pins over their Liberty limits and 20 register clock pins
-over the typical corner's clock slew. The
-block therefore has **no signed-off database on the corrected outline yet**; the last SIGNOFF PASS is route-9's
-third ECO round on the first outline (`bleak_ssp-e3` in runs/signoff.csv), which misses the idle ratio and the
-clock targets.
+The sign-off of route-12 reads **SIGNOFF FAIL**: 25 checks pass, `slack` and `electrical` are open and
+`clocks` failed only on its stale pending row (removed). Setup passes at every corner and mode (+0.257 ns),
+and the typical corner's clock slew now passes. The misses are hold on four SRAM write-data endpoints
+(-0.0785 ns at the fast corner) and one SRAM output at 64.08 fF against its 64 fF. The block therefore has
+**no signed-off database on the corrected outline yet**; the last SIGNOFF PASS is route-9's third ECO round
+on the first outline (`bleak_ssp-e3` in runs/signoff.csv), which misses the idle ratio and the clock targets.
 
-The idle ratio passes (11.2% on route-11's tree, 10.5% on its final database), as does utilization (50.23% routed, from 50.93% on route-10,
-after the smaller leaf buffers). The clock tree misses: at the tree stage by 5 ps of skew (0.505 ns, a few
-registers), and on the routed database because one fine gate's output net, detoured round a macro, took
-0.94 ns (insertion 3.713 ns and skew 1.643 ns before the ECO round; 3.696 ns and 1.429 ns after it).
+Utilization passes (49.87% routed), as do the scan shift, four-state and gated-share checks on route-12. The
+idle ratio passed on route-11 (11.2% on the tree, 10.5% on its final database); on route-12 its check had
+not finished when this was written. The routed clock tree still misses (3.286 ns and 1.002 ns, from route-11's
+3.696 ns and 1.429 ns).
 
 The shrunk variant (the east strip taken off for the neighbour) has its flow, spare cells and sign-off
 configuration, and a trial through global routing (`runs/shrink-trial-1.rst`). It has not been routed or
-signed off, and its strip is to be derived again from route-11's area.
+signed off, and its strip is to be derived again from the base's routed area.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -75,16 +74,16 @@ signed off, and its strip is to be derived again from route-11's area.
 | idle power ratio | at most 15% | 11.2% on the tree's database (idle 6.484 mW, workload 57.909 mW); 10.5% on the final database (idle 6.743 mW, workload 63.920 mW) | `check-idle-power` on route-11 |
 | flops behind clock gates | at least 90% | 98.6% (clk_core 99.6%, clk_ring 43.0%) on the tree and the final database | `check-gating` on route-11 |
 | clock insertion and skew, tree stage | at most 2.8 ns and 0.5 ns (estimated, derated) | 2.643 ns and **0.505 ns, over** by 5 ps | `check-clock CHECK_STAGE=4_cts` on route-11 |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.696 ns (mean 2.851) and 1.429 ns, over**, after one ECO round; 3.713 ns and 1.643 ns before it (one fine gate's detoured net) | `check-clock` on route-11 |
-| utilization | 50% +- 0.5 (routed) | 50.23% (cells 1.535 mm2, macros 0.962 mm2, core 4.971 mm2) | `check-utilization` on route-11 |
-| die area | at most 5,030,000 um2 | 5,029,683 um2 (1,964.72 x 2,560 um) | sign-off `goals` on route-11 |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.286 ns (mean 2.530) and 1.002 ns, over**, after two ECO rounds; 3.713 ns and 1.643 ns before them | `check-clock` on route-12 |
+| utilization | 50% +- 0.5 (routed) | 49.87% (cells 1.517 mm2, macros 0.962 mm2, core 4.971 mm2) | `check-utilization` on route-12 |
+| die area | at most 5,030,000 um2 | 5,029,683 um2 (1,964.72 x 2,560 um) | sign-off `goals` on route-12 |
 | global routing | no overflow | none (25.10% of the edges' capacity used) | route-11 |
-| detailed routing and antennas | no violation | none after detailed routing and after the ECO round | route-11, sign-off `routing` and `antenna` |
-| setup, every corner and mode | no violation | pass | sign-off `slack` on route-11 |
-| hold, every corner and mode | no violation | **-0.083 ns** (func and shift, fast; 6 endpoints, scan-data paths) | sign-off `slack` on route-11 |
-| electrical (slew, capacitance) | Liberty's limits | **3 SRAM pins over** (B_DOUT at 87.2 fF against 64, one A_CLK at 0.656 ns against 0.595) | sign-off `electrical` on route-11 |
-| clock slew at registers | at most 150 ps (typical) | **204 ps**, 20 of 12,152 pins | sign-off `clocks` on route-11 |
-| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (24 checks pass; `clocks`, `electrical` and `slack` miss, and `antenna` and `record` fail only on stale pending rows), recorded | route-11 (b0091e7, `make signoff ECO_ROUNDS=1`) |
+| detailed routing and antennas | no violation | none after detailed routing and after the ECO rounds | route-12, sign-off `routing` and `antenna` |
+| setup, every corner and mode | no violation | pass (+0.257 ns) | sign-off `slack` on route-12 |
+| hold, every corner and mode | no violation | **-0.0785 ns** (func and shift, fast; 4 endpoints, SRAM write data) | sign-off `slack` on route-12 |
+| electrical (slew, capacitance) | Liberty's limits | **1 SRAM pin over** (B_DOUT[23] at 64.08 fF against 64) | sign-off `electrical` on route-12 |
+| clock slew at registers | at most 150 ps (typical) | pass | sign-off `clocks` on route-12 |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (25 checks pass; `electrical` and `slack` miss, and `clocks` fails only on a stale pending row), recorded | route-12 (f266fdd, `make signoff ECO_ROUNDS=2`) |
 | earlier whole sign-off (first outline, one gate level) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded as `bleak_ssp-e3`; idle ratio 60.7% and clock 3.126 / 0.768 ns over | route-9 (c4f39aa) |
 
 ### Closed
@@ -104,22 +103,20 @@ signed off, and its strip is to be derived again from route-11's area.
 
 ### Open
 
-- No signed-off database on the corrected outline. Route-11 ran one ECO round, and its sign-off misses hold on
-  six scan-data endpoints, three SRAM pins' capacitance and slew and 20 clock pins' slew at the typical corner;
-  the next run is `make signoff` with the default three rounds, which needs about 5 hours.
-- Clock insertion and skew. The tree stage missed its skew by 5 ps; the routed tree has one fine gate whose
-  output net detours round a macro (0.94 ns), and the ECO's early-clock step, which aims at the latest register,
-  then delayed most of the tree and caused the hold misses above. Route-9, route-10 and route-11 have each
-  missed the routed limits, so the target stays listed with its best figure (route-10: 3.040 ns and 0.673 ns).
-  A step that buffers such a gate's output was tried on route-11's database outside the flow and is not in it.
-- The ECO's electrical step sizes drivers up and cannot size a macro output; SRAM outputs with long routes
-  need a buffer beside the pin.
+- No signed-off database on the corrected outline. Route-12 ran two ECO rounds, and its sign-off misses hold
+  on four SRAM write-data endpoints (-0.0785 ns, fast) and one SRAM output at 64.08 fF; the next run is
+  `make signoff` with the default three rounds and commits 637bfb6 and 2129d8c (an SRAM pin buffered once a
+  round), about 5 hours.
+- Clock insertion and skew. The tree stage missed its skew by 5 ps; on the routed tree the ECO rounds now
+  buffer the two slow fine gates, but the latest registers stay near 3.06 ns and no delay buffer above them
+  can go. Route-9 to route-12 have each missed the routed limits, so the target stays listed with its best
+  figure (route-10: 3.040 ns and 0.673 ns; route-12: 3.286 ns and 1.002 ns).
 - Mutants 5, 10 and 29 survive with no difference found at the ports, and their equivalence runs are undecided;
   control mutant 93 changes only the timing of a payload request, which the interface leaves open.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked.
 - The outline change: its flow, spare cells and sign-off configuration exist and its trial reached global
   routing (shrink-trial-1), but it is not routed or signed off, its strip (176.64 um from route-10's area) is to
-  be derived again (201.12 um from route-11's, less the shrink's own extra area), and the hand-off views of the
+  be derived again from route-12's area (route-11's gave 201.12 um), and the hand-off views of the
   shrunk block, `doc/integration.rst` and release 1.0 wait for a signed-off base.
 
 ## Running
