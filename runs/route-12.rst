@@ -90,4 +90,4 @@ The hold misses are on SRAM write-data inputs, whose hold at the fast corner the
 +0.050 ns on its own view with the new nets timed without wire; the rerouting took them back under. The
 clock tree still misses the routed limits: the two slow gates are gone, but the latest registers stay at
 about 3.06 ns and the late-clock step found no delay buffer above them that it could take out. The idle
-power check ran after the others and is not in this record.
+power check ran after the others: 10.9% (idle 6.570 mW, workload 60.186 mW, limit 15%), a pass.

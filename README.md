@@ -51,10 +51,9 @@ and the typical corner's clock slew now passes. The misses are hold on four SRAM
 **no signed-off database on the corrected outline yet**; the last SIGNOFF PASS is route-9's third ECO round
 on the first outline (`bleak_ssp-e3` in runs/signoff.csv), which misses the idle ratio and the clock targets.
 
-Utilization passes (49.87% routed), as do the scan shift, four-state and gated-share checks on route-12. The
-idle ratio passed on route-11 (11.2% on the tree, 10.5% on its final database); on route-12 its check had
-not finished when this was written. The routed clock tree still misses (3.286 ns and 1.002 ns, from route-11's
-3.696 ns and 1.429 ns).
+Utilization passes (49.87% routed), as do the idle ratio (10.9%), the scan shift, four-state and gated-share
+checks on route-12's final database. The routed clock tree still misses (3.286 ns and 1.002 ns, from
+route-11's 3.696 ns and 1.429 ns).
 
 The shrunk variant (the east strip taken off for the neighbour) has its flow, spare cells and sign-off
 configuration, and a trial through global routing (`runs/shrink-trial-1.rst`). It has not been routed or
@@ -71,7 +70,7 @@ signed off, and its strip is to be derived again from the base's routed area.
 | control outputs after reset | never unknown | 13 known in all 400 cycles after release | `check-xprop`, RTL 8ff5530 |
 | flops and scan chains | chains of at most 800 | 12,152 flops, 19 core chains of 628 or 629 and the ring node's | route-11 |
 | scan shift through every chain | no wrong bit | 20 chains, none wrong (longest 629) | `check-scan` on route-11 |
-| idle power ratio | at most 15% | 11.2% on the tree's database (idle 6.484 mW, workload 57.909 mW); 10.5% on the final database (idle 6.743 mW, workload 63.920 mW) | `check-idle-power` on route-11 |
+| idle power ratio | at most 15% | 11.2% on the tree's database (idle 6.484 mW, workload 57.909 mW, route-11); 10.9% on the final database (idle 6.570 mW, workload 60.186 mW) | `check-idle-power` on route-11 (tree) and route-12 (final) |
 | flops behind clock gates | at least 90% | 98.6% (clk_core 99.6%, clk_ring 43.0%) on the tree and the final database | `check-gating` on route-11 |
 | clock insertion and skew, tree stage | at most 2.8 ns and 0.5 ns (estimated, derated) | 2.643 ns and **0.505 ns, over** by 5 ps | `check-clock CHECK_STAGE=4_cts` on route-11 |
 | clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.286 ns (mean 2.530) and 1.002 ns, over**, after two ECO rounds; 3.713 ns and 1.643 ns before them | `check-clock` on route-12 |
@@ -99,7 +98,7 @@ signed off, and its strip is to be derived again from the base's routed area.
 - The flow repairs with the kit's Liberty, the revision that sign-off reads; stage keys by content, pinned
   threads, ECO rounds by make (`ECO_ROUNDS`), a lock against two flow targets on one variant; antenna repair
   aimed under the rule (route-11 has no antenna net).
-- CI: `.ci/run` passed on a clean clone of 10b2624 with an empty HOME ("2 passed, 0 failed").
+- CI: `.ci/run` passed on a clean clone of 3d973fc with an empty HOME ("2 passed, 0 failed").
 
 ### Open
 
@@ -112,11 +111,19 @@ signed off, and its strip is to be derived again from the base's routed area.
   can go. Route-9 to route-12 have each missed the routed limits, so the target stays listed with its best
   figure (route-10: 3.040 ns and 0.673 ns; route-12: 3.286 ns and 1.002 ns).
 - Mutants 5, 10 and 29 survive with no difference found at the ports, and their equivalence runs are undecided;
-  control mutant 93 changes only the timing of a payload request, which the interface leaves open.
+  control mutant 93 changes only the timing of a payload request, which the interface leaves open. A further
+  attempt on 29 (a miter on `ssp_link_tx` with its registers shared, under an assumed release rule) found a
+  counterexample at frame 7 that was not analysed, and none of it landed. Two weaknesses came out of it:
+  `scripts/mutant_proof/prove.sh` ticks every flop each step, so on `ssp_port` the port group's clock runs in
+  every cycle of its miter; and the transmit link reads the staged frame's fields when the frame starts, which
+  can come later than the release while a primitive holds the output, so a stage reloaded in that window might
+  give a frame the next frame's fields. That case is unconfirmed and has no test yet; a run under transmit
+  back-pressure around a release would show it.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked.
 - The outline change: its flow, spare cells and sign-off configuration exist and its trial reached global
   routing (shrink-trial-1), but it is not routed or signed off, its strip (176.64 um from route-10's area) is to
-  be derived again from route-12's area (route-11's gave 201.12 um), and the hand-off views of the
+  be set from route-12's area (`make shrink-outline` on it gives 213.60 um, a core 1,740.48 um wide, before
+  the shrink's own spare and repair cells), and the hand-off views of the
   shrunk block, `doc/integration.rst` and release 1.0 wait for a signed-off base.
 
 ## Running
