@@ -848,7 +848,7 @@ west strip                  0.765            0.39               about 51%, each 
 column outside the macros   0.92             0.32               about 35% (bands, channels, beside the
                                                                 narrower macros)
 east region, base           2.233            0.81               about 36%
-east region, shrunk         1.697            0.81               about 48%
+east region, shrunk         1.732            0.81               about 47%
 =========================== ================ ================== ===========================================
 
 The link and the scheduler exchange about 160 wires per port (the staged frame's fields, load, release and cancel
@@ -892,32 +892,36 @@ change only the outline and add the spare cells, so the base is still built exac
 
 The strip is taken in whole sites of 0.48 um from the base's measured cell and macro area, keeping the core
 height of 2,543.94 um, and ``scripts/shrink_outline.tcl`` (``make shrink-outline``) derives it from a routed
-base database. The newest routed base is route-10's second ECO round, which gives:
+base database. The shrink also carries cells of its own that the base does not have: the spare cells, and
+the extra repair that a narrower outline needs. Shrink-trial-1 measured 24,063 um2 of them at global routing
+(7,512 um2 of spares), which is about half a point of the shrunk core, so the derivation adds that figure to
+the base's area. The newest routed base is route-12's final database, which gives:
 
 ============================================ ===================== ==========================================
 item                                         figure                derivation
 ============================================ ===================== ==========================================
-standard cells, routed                       1.569 mm2             route-10, second ECO round
+standard cells, routed                       1.517 mm2             route-12, final database
 macros                                       0.962 mm2             as in the base outline
-cells and macros                             2.532 mm2
-core at 56%                                  4.521 mm2             2.532 / 0.56
-core width                                   1,777.44 um           4.521 mm2 / 2,543.94 um, rounded up to
-                                                                   3,703 sites
-strip                                        176.64 um             1,954.08 - 1,777.44
-core                                         (5.28, 7.56) to       55.99% utilization
-                                             (1,782.72, 2,551.5)
-die                                          1,788.08 x 2,560 um   4,577,485 um2, the shrink's die-area goal
+shrink's own cells                           0.024 mm2             shrink-trial-1 at global routing
+cells and macros                             2.503 mm2
+core at 56%                                  4.470 mm2             2.503 / 0.56
+core width                                   1,757.28 um           4.470 mm2 / 2,543.94 um, rounded up to
+                                                                   3,661 sites
+strip                                        196.80 um             1,954.08 - 1,757.28
+core                                         (5.28, 7.56) to       55.46% with the base's cells, 56.00% with
+                                             (1,762.56, 2,551.5)   the shrink's own
+die                                          1,767.92 x 2,560 um   4,525,875 um2, the shrink's die-area goal
 ============================================ ===================== ==========================================
 
-The plan's figure of about 210 um came from route-9's smaller cell area (1.523 mm2), before the two-level clock
-tree and the ECO buffers of route-10. The strip is derived again from the base that signs off, and the settings,
-the die-area goal and the feed points follow it. The shrunk core is 1.43 times taller than wide, the east
-region beside the macro column narrows from 870 to 693 um, and the east fifth of the north and south edges
-begins at x = 1,430 um.
+The plan's figure of about 210 um came from route-9's smaller cell area (1.523 mm2) without the shrink's own
+cells, and route-12's area alone would give 213.60 um. The strip is derived again from the base that signs
+off, and the settings, the die-area goal and the feed points follow it. The shrunk core is 1.45 times taller
+than wide, the east region beside the macro column narrows from 870 to 673 um, and the east fifth of the
+north and south edges begins at x = 1,414 um.
 
 The macros, the west strip and every west, north and south pin keep their exact places and layers, because
 ``flow/pins.tcl`` places those pins at fixed coordinates that do not follow the die width. The east pins are
-placed on the die's east edge at fixed heights, so they keep their order and spacing and move 176.64 um west
+placed on the die's east edge at fixed heights, so they keep their order and spacing and move 196.80 um west
 with the edge. North and south pins end at x = 1,093 um, well west of the east fifth. ``make check-pins``
 compares a shrunk database with the base pin by pin.
 
@@ -927,9 +931,9 @@ Placement
 The strip removes the room in the east region that the base placed and routed with. The units keep their
 places: the scheduler and the context store at the height of the context channel, the parsers beside the
 receive channels, the stream interface in the north band, the ring node in the south band and the queues along
-the new east edge, which the east pins pull 176.64 um west. No unit is fenced, so global placement finds the
+the new east edge, which the east pins pull 196.80 um west. No unit is fenced, so global placement finds the
 same arrangement in less room. Route-10's detailed placement put 0.759 mm2 of cells into the east region's
-2.213 mm2 of free rows (34.3%). Over the 1.764 mm2 that remain after the strip, the same cells place at 43.0%,
+2.213 mm2 of free rows (34.3%). Over the 1.712 mm2 that remain after the 196.80 um strip, the same cells place at 44.3%,
 still below the placement density of 0.55, while the west strip (32.4%) and the column (48.4%) do not change.
 The loss that matters is north-south routing next to the queues and the scheduler, because the column blocks
 Metal1 to Metal4 and the east region is the only north-south path east of it. The plan is judged at placement

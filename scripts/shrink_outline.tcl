@@ -1,5 +1,6 @@
 # Outline of the shrunk block: the full-height strip off the east edge that brings utilization to the target
-#   SHRINK_DB=<base 6_final.odb> [SHRINK_UTILIZATION=56] openroad -exit -no_init scripts/shrink_outline.tcl
+#   SHRINK_DB=<base 6_final.odb> [SHRINK_UTILIZATION=56] [SHRINK_ADDED_AREA=um2] \
+#     openroad -exit -no_init scripts/shrink_outline.tcl
 proc finish { verdict message } {
   puts "SHRINK $verdict outline: $message"
   exit [expr { $verdict eq "PASS" ? 0 : 1 }]
@@ -9,6 +10,7 @@ if { ![info exists ::env(SHRINK_DB)] || ![file exists $::env(SHRINK_DB)] } {
   finish FAIL "SHRINK_DB is not set or names no file"
 }
 set target [expr { [info exists ::env(SHRINK_UTILIZATION)] ? $::env(SHRINK_UTILIZATION) : 56.0 }]
+set added [expr { [info exists ::env(SHRINK_ADDED_AREA)] ? $::env(SHRINK_ADDED_AREA) : 0.0 }]
 
 read_db $::env(SHRINK_DB)
 set block [ord::get_db_block]
@@ -48,8 +50,9 @@ puts [format "cells %.0f um2, macros %.0f um2, utilization %.2f%%" $cells $macro
   [expr { 100.0 * $used / ($core_width * $core_height) }]]
 
 # New core width
+# The shrink's own cells (spares, and the extra repair of a narrower outline) come on top of the base's.
 # Rounded up to whole sites, so utilization lands just under the target.
-set width [expr { $used / ($target / 100.0) / $core_height }]
+set width [expr { ($used + $added) / ($target / 100.0) / $core_height }]
 set width [expr { ceil($width / $site_width - 1e-9) * $site_width }]
 set core_east [expr { [um [$core xMin]] + $width }]
 set die_east [expr { $core_east + [um [$die xMax]] - [um [$core xMax]] }]
@@ -65,8 +68,9 @@ set die_width [expr { $die_east - [um [$die xMin]] }]
 puts [format "shrunk: die %.2f x %.2f um (%.0f um2), core (%.2f, %.2f)-(%.2f, %.2f), %.2f x %.2f um" \
   $die_width [um [$die dy]] [expr { $die_width * [um [$die dy]] }] [um [$core xMin]] [um [$core yMin]] \
   $core_east [um [$core yMax]] $width $core_height]
-puts [format "strip %.2f um off the east edge, utilization %.2f%%, east region %.2f um wide beside the macros" \
-  $strip [expr { 100.0 * $used / ($width * $core_height) }] [expr { $core_east - [um $macro_east] }]]
+puts [format "strip %.2f um off the east edge, utilization %.2f%% with the base's cells, %.2f%% with %.0f um2 added, east region %.2f um wide beside the macros" \
+  $strip [expr { 100.0 * $used / ($width * $core_height) }] [expr { 100.0 * ($used + $added) / ($width * $core_height) }] \
+  $added [expr { $core_east - [um $macro_east] }]]
 puts [format "east fifth of the north and south edges from x = %.2f um" \
   [expr { [um [$die xMin]] + 0.8 * $die_width }]]
 puts [format "DIE_AREA = %.2f %.2f %.2f %.2f" [um [$die xMin]] [um [$die yMin]] $die_east [um [$die yMax]]]

@@ -31,11 +31,12 @@ start = "build/flow/results/ihp-sg13g2/bleak_ssp/base/1_2_yosys.v"
 keep = ["ports"]
 
 # Outline
-# Die 1,788.08 x 2,560 um, core (5.28, 7.56) to (1,782.72, 2,551.5) um, for 56% with route-10's routed
-# cell area. The figure is derived again from the base that signs off (make shrink-outline).
+# Die 1,767.92 x 2,560 um, core (5.28, 7.56) to (1,762.56, 2,551.5) um, for 56% with route-12's routed
+# cell area and the shrink's own spares and repair. The figure is derived again from the base that signs off
+# (make shrink-outline).
 [[goal]]
 figure = "die_area_um2"
-max = 4577485
+max = 4525876
 
 # Modes
 [[mode]]
