@@ -23,6 +23,10 @@ set slew_target 0.45
 # Clock pins: sign-off's limit is 150 ps at the typical corner; at the slow corner the same wires read about
 # 1.3 times that.
 set clock_slew_target 0.17
+# SRAM outputs: 95% of their 64 fF limit at the slow corner. Rerouting after the last round moves a net's
+# capacitance by a few percent, and route-12 ended with B_DOUT[23] at 64.08 fF.
+set sram_output_target [expr { [env_var_exists_and_non_empty BLEAK_ECO_SRAM_OUTPUT_CAP] ?
+  $::env(BLEAK_ECO_SRAM_OUTPUT_CAP) : 0.0608 }]
 
 # Constraints and sign-off's parasitics
 set ::clock_tree_built 1
@@ -135,8 +139,18 @@ proc ::eco_driver_inst { pin_name } {
 # Slew and capacitance, by sizing the driver of each net over its target: every pin over its own limit and
 # SRAM inputs over the slew target. A design-wide slew target would take in thousands of ordinary pins,
 # whose limit is 2.5 ns.
-proc ::eco_electrical_pins { slew_target } {
+proc ::eco_net_capacitance { net } {
+  sta::redirect_string_begin
+  report_net -corner slow -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if { ![regexp {Total capacitance:\s+(\S+)} $text -> capacitance] } {
+    utl::error FLW 763 "No capacitance reported for net [get_full_name $net]"
+  }
+  return $capacitance
+}
+proc ::eco_electrical_pins { slew_target output_target } {
   set pins [::eco_violators {-max_slew -max_capacitance}]
+  set near 0
   foreach inst [get_cells -quiet -hierarchical *] {
     if { ![string match "RM_IHPSG13_*" [get_property $inst ref_name]] } {
       continue
@@ -146,7 +160,15 @@ proc ::eco_electrical_pins { slew_target } {
         lappend pins [get_full_name $pin]
       }
     }
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" && [::eco_net_capacitance $net] > $output_target } {
+        lappend pins [get_full_name $pin]
+        incr near
+      }
+    }
   }
+  utl::info FLW 764 "SRAM outputs over [format %.4f $output_target] pF at the slow corner: $near"
   return [lsort -unique $pins]
 }
 # Where an SRAM pin stays over its limit and its driver cannot be sized up (the SRAM itself, or the
@@ -218,7 +240,7 @@ set ::eco_pin_buffers 0
 set ::eco_pins_buffered [dict create]
 set resized_electrical 0
 for { set pass 1 } { $pass <= 4 } { incr pass } {
-  set pins [::eco_electrical_pins $slew_target]
+  set pins [::eco_electrical_pins $slew_target $sram_output_target]
   set count [::eco_electrical_repair $pins]
   utl::info FLW 742 "Electrical pass $pass: [llength $pins] pins over a target, $count drivers sized up or buffered"
   incr resized_electrical $count
@@ -621,7 +643,7 @@ unset_case_analysis $test_controls
 
 # Slew and capacitance again, after the sizing
 for { set pass 1 } { $pass <= 3 } { incr pass } {
-  set count [::eco_electrical_repair [::eco_electrical_pins $slew_target]]
+  set count [::eco_electrical_repair [::eco_electrical_pins $slew_target $sram_output_target]]
   utl::info FLW 745 "Electrical pass $pass after setup: $count drivers sized up or buffered"
   if { $count == 0 } {
     break
