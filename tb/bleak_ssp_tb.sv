@@ -216,6 +216,14 @@ module bleak_ssp_tb;
   localparam int CREDIT_HOLD = 1;
   localparam int CREDIT_BLOCK = 2;
 
+  // What a release hold is timed from, and what bound a release
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_RRDY = 1;
+  localparam int HOLD_ACK = 2;
+  localparam int HOLD_EOF = 3;
+  localparam int HOLD_SWEEP = 88;
+  localparam int HOLD_POOL = 8;
+
   // Expected answer to the model's own OPEN
   localparam int EXPECT_ACCEPT = 0;
   localparam int EXPECT_REJECT = 1;
@@ -259,6 +267,29 @@ module bleak_ssp_tb;
   int   tx_gap_count [2];
   int   tx_gap_from [2];
   int   tx_gap_until [2];
+  // Release hold sweep, tx_ready low for 1 to 8 cycles from 0 to 10 cycles after a release or an EOF
+  int   hold_kind [2];
+  int   hold_trial [2];
+  logic hold_rrdy_pending [2];
+  logic hold_rrdy_arm [2];
+  int   hold_wait_since [2];
+  int   hold_from_log [2][$];
+  int   hold_until_log [2][$];
+  int   hold_total;
+  logic eof_predicted [2];
+  int   header_cycle [2];
+  int   last_eof_appear [2];
+  int   hold_last_conn [2];
+  int   hold_last_release [2];
+  logic hold_last_held [2];
+  int   hold_last_kind [2];
+  int   hold_release_count [4];
+  int   hold_window_count [4];
+  int   hold_sof_delay_worst;
+  logic feeding [2];
+  int   feed_mix [2];
+  int   feed_count [2];
+  int   feed_state [256];
   // The initiator sends BREAK this many cycles after the EOF of its next DATA frame (-1: never)
   int   break_after_eof [2];
   int   conn_closed_cycle [2];
@@ -417,6 +448,7 @@ module bleak_ssp_tb;
   int ctx_cmd_error_expected [256];
   int ctx_payload_requests [256];
   logic auto_response;
+  logic response_after_data [256];
   int dut_index [INITIATORS];
   int new_initiator_expected [$];
   int new_initiator_seen [INITIATORS];
@@ -829,8 +861,15 @@ module bleak_ssp_tb;
         8'h20: begin
           if (conn_state[p] == CONN_OPEN) rrdy_pin[p].push_back(t);
           if (conn_state[p] == CONN_OPEN && tx_gap_at_rrdy[p]) start_tx_gap(p, t);
+          if (hold_rrdy_pending[p]) begin
+            hold_rrdy_pending[p] = 1'b0;
+            if (hold_rrdy_arm[p] && conn_state[p] == CONN_OPEN) arm_hold(p, t + 4);
+          end
         end
-        8'h21: account_acknowledge(p, 1'b0, t);
+        8'h21: begin
+          account_acknowledge(p, 1'b0, t);
+          if (hold_kind[p] == HOLD_ACK) hold_at_ack(p, t);
+        end
         8'h22: account_acknowledge(p, 1'b1, t);
         8'h40: if (conn_state[p] == CONN_OPEN && conn_open_cycle[p] == NEVER) conn_open_cycle[p] = t;
         8'h31: begin
@@ -1172,37 +1211,127 @@ module bleak_ssp_tb;
     end
   endfunction
 
-  function automatic void measure_latency(int p, int k, logic interlocked, int frame_type, int c, int offset, int t_sof);
+  function automatic longint frame_ready_key(int p, int frame_type, int c, int offset);
+    case (frame_type)
+      FRAME_DATA: return ready_key(p, READY_DATA, c, offset);
+      FRAME_XFER_RDY: return ready_key(p, READY_XFER, c, 0);
+      default: return (ctx_response_length[c] > 0) ? ready_key(p, READY_RESPONSE_DATA, c, 0) : ready_key(p, READY_RESPONSE, c, 0);
+    endcase
+  endfunction
+
+  // Pin cycle of the RRDY or balancing ACK that released frame k, or -1 when something else may have held it
+  function automatic int release_trigger(int p, int k, logic interlocked, int frame_type, int c, int offset);
     int trigger;
-    int ready_at;
     longint key;
-    int latency;
-    if (rrdy_pin[p].size() <= k) return;
+    if (rrdy_pin[p].size() <= k) return -1;
     trigger = rrdy_pin[p][k];
     if (interlocked && k > 0) begin
-      if (ack_pin[p].size() < k) return;
+      if (ack_pin[p].size() < k) return -1;
       trigger = max_int(trigger, ack_pin[p][k - 1]);
     end
     if (k >= 8) begin
-      if (ack_pin[p].size() < k - 7) return;
+      if (ack_pin[p].size() < k - 7) return -1;
       trigger = max_int(trigger, ack_pin[p][k - 8]);
     end
-    if (trigger < conn_open_cycle[p] + 16) return;
-    if (k > 0 && (trigger < frame_eof_log[p][k - 1] + 2 || trigger < frame_sof_log[p][k - 1] + 16)) return;
-    case (frame_type)
-      FRAME_DATA: key = ready_key(p, READY_DATA, c, offset);
-      FRAME_XFER_RDY: key = ready_key(p, READY_XFER, c, 0);
-      default: key = (ctx_response_length[c] > 0) ? ready_key(p, READY_RESPONSE_DATA, c, 0) : ready_key(p, READY_RESPONSE, c, 0);
-    endcase
-    if (!ready_time.exists(key)) return;
-    ready_at = ready_time[key];
-    if (trigger < ready_at + 40) return;
+    if (trigger < conn_open_cycle[p] + 16) return -1;
+    if (k > 0 && (trigger < frame_eof_log[p][k - 1] + 2 || trigger < frame_sof_log[p][k - 1] + 16)) return -1;
+    key = frame_ready_key(p, frame_type, c, offset);
+    if (!ready_time.exists(key)) return -1;
+    if (trigger < ready_time[key] + 40) return -1;
+    return trigger;
+  endfunction
+
+  function automatic void measure_latency(int p, int k, logic interlocked, int frame_type, int c, int offset, int t_sof);
+    int trigger;
+    int latency;
+    trigger = release_trigger(p, k, interlocked, frame_type, c, offset);
+    if (trigger < 0) return;
     latency = t_sof - trigger;
     latency_count++;
     if (latency > latency_worst) latency_worst = latency;
     if (latency > 9)
       fail($sformatf("port %0d: frame type %02h context %02h released %0d cycles after its RRDY/ACK (limit 9)",
                      p, frame_type, c, latency));
+  endfunction
+
+  // Release hold sweep
+
+  function automatic void arm_hold(int p, int base);
+    if (hold_trial[p] >= HOLD_SWEEP) return;
+    tx_gap_from[p] = base + hold_trial[p] % 11;
+    tx_gap_until[p] = tx_gap_from[p] + 1 + (hold_trial[p] / 11) % 8;
+    hold_from_log[p].push_back(tx_gap_from[p]);
+    hold_until_log[p].push_back(tx_gap_until[p]);
+    if (hold_from_log[p].size() > 16) begin
+      void'(hold_from_log[p].pop_front());
+      void'(hold_until_log[p].pop_front());
+    end
+    hold_trial[p]++;
+    hold_total++;
+  endfunction
+
+  // The ACK that balances the last frame sent releases a frame that waits on the interlock
+  function automatic void hold_at_ack(int p, int t);
+    if (conn_state[p] != CONN_OPEN || dut_in_frame[p] || cyc < tx_gap_until[p]) return;
+    if (ack_pin[p].size() != frame_type_log[p].size()) return;
+    arm_hold(p, t + 4);
+  endfunction
+
+  // A DATA frame's EOF is taken at a cycle the bench can tell ahead, since no primitive may sit inside a frame.
+  // The hold is placed from 3 cycles before it to 7 after.
+  function automatic void hold_at_eof(int p, int t);
+    int c;
+    int total;
+    int left;
+    int eof_cycle;
+    if (eof_predicted[p] || dut_words[p].size() < 6 || dut_words[p][0][31:24] != FRAME_DATA) return;
+    if (cyc < tx_gap_until[p] + 1 || hold_trial[p] >= HOLD_SWEEP) return;
+    c = dut_current_context[p];
+    total = 7 + min_int(1024, ctx_read_base[c] + ctx_length[c] - ctx_sent[c]) / 4;
+    left = (total + 1) / 2 - dut_words[p].size() / 2;
+    if (left < 6 || left > 14) return;
+    eof_cycle = t;
+    while (left > 0) begin
+      eof_cycle++;
+      if (tx_always_ready[p] || transmit_pattern(p, eof_cycle)) left--;
+    end
+    eof_predicted[p] = 1'b1;
+    arm_hold(p, eof_cycle - 3);
+  endfunction
+
+  function automatic logic held_between(int p, int first, int last);
+    foreach (hold_from_log[p][i]) if (hold_from_log[p][i] <= last && hold_until_log[p][i] > first) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A release counts when a hold fell between it and the last header dword and the frame that follows on the
+  // wire was ready by the release, so that staging was loaded again while the held frame had not left.
+  function automatic void note_release_hold(int p, int k, logic interlocked, int frame_type, int c, int offset, int t_sof);
+    int trigger;
+    int release_cycle;
+    int kind;
+    longint key;
+    if (hold_last_conn[p] == conn_number[p] && hold_last_held[p]) begin
+      key = frame_ready_key(p, frame_type, c, offset);
+      if (ready_time.exists(key) && ready_time[key] < hold_last_release[p]) hold_window_count[hold_last_kind[p]]++;
+    end
+    trigger = release_trigger(p, k, interlocked, frame_type, c, offset);
+    release_cycle = -1;
+    kind = HOLD_NONE;
+    if (trigger >= 0) begin
+      release_cycle = trigger + 4;
+      kind = (interlocked && k > 0 && ack_pin[p][k - 1] > rrdy_pin[p][k]) ? HOLD_ACK : HOLD_RRDY;
+      if (t_sof - release_cycle > hold_sof_delay_worst) hold_sof_delay_worst = t_sof - release_cycle;
+    end else if (frame_type == FRAME_DATA && !interlocked && k > 0 && frame_type_log[p][k - 1] == FRAME_DATA
+                 && t_sof - frame_eof_log[p][k - 1] <= 20) begin
+      release_cycle = last_eof_appear[p];
+      kind = HOLD_EOF;
+    end
+    hold_last_conn[p] = conn_number[p];
+    hold_last_release[p] = release_cycle;
+    hold_last_kind[p] = kind;
+    hold_last_held[p] = release_cycle >= 0 && held_between(p, release_cycle, header_cycle[p]);
+    if (hold_last_held[p]) hold_release_count[kind]++;
   endfunction
 
   function automatic void schedule_response(int p, logic nak, int t);
@@ -1291,6 +1420,7 @@ module bleak_ssp_tb;
     if (k >= 8 && (ack_pin[p].size() < k - 7 || ack_pin[p][k - 8] >= t_sof))
       fail($sformatf("port %0d: ninth unacknowledged frame released", p));
     measure_latency(p, k, interlocked, frame_type, c, offset, t_sof);
+    note_release_hold(p, k, interlocked, frame_type, c, offset, t_sof);
 
     // Contents
     if (ctx_initiator[c] != b || ctx_port[c] != p)
@@ -1414,6 +1544,7 @@ module bleak_ssp_tb;
           dut_scrambler[p] = 16'hFFFF;
           dut_words[p].delete();
           dut_sof_cycle[p] = appear;
+          eof_predicted[p] = 1'b0;
         end
         PRIM_EOF, PRIM_EOAF: begin
           if (!dut_in_frame[p] || dut_address_frame[p] != (data == PRIM_EOAF))
@@ -1421,6 +1552,7 @@ module bleak_ssp_tb;
           else begin
             dut_in_frame[p] = 1'b0;
             finish_dut_frame(p, t);
+            if (data == PRIM_EOF) last_eof_appear[p] = appear;
           end
         end
         PRIM_IDLE: if (dut_in_frame[p]) fail($sformatf("port %0d: IDLE inside a frame", p));
@@ -1439,7 +1571,9 @@ module bleak_ssp_tb;
         if (!dut_address_frame[p] && dut_words[p].size() == 6) begin
           dut_current_context[p] = dut_words[p][4][7:0];
           dut_current_offset[p] = dut_words[p][5];
+          header_cycle[p] = t;
         end
+        if (!dut_address_frame[p] && hold_kind[p] == HOLD_EOF) hold_at_eof(p, t);
       end
     end
   endfunction
@@ -1578,7 +1712,9 @@ module bleak_ssp_tb;
                          ctx_model_written[c], ctx_length[c]));
         ctx_state[c] = CTX_DONE;
         ctx_done_count[c]++;
-        if (auto_response) post_response_now(c);
+        // WRITE_DONE may come before the last WRITE_DATA beat, so firmware answers once the data is in
+        if (auto_response && ctx_received[c] == ctx_write_end[c]) post_response_now(c);
+        else if (auto_response) response_after_data[c] = 1'b1;
       end
       EVENT_RESPONSE_DONE: begin
         if (ctx_state[c] != CTX_RESPONSE || ctx_port[c] != p || ctx_response_acked[c] == 0)
@@ -1715,6 +1851,10 @@ module bleak_ssp_tb;
     rx_frame_tag[p] = c;
     if (last && (ctx_received[c] - ctx_write_base[c]) % 1024 != 0 && ctx_received[c] != ctx_write_end[c])
       fail($sformatf("axis_rx: write frame of context %02h ends at offset %0d", c, ctx_received[c]));
+    if (response_after_data[c] && ctx_received[c] == ctx_write_end[c]) begin
+      response_after_data[c] = 1'b0;
+      post_response_now(c);
+    end
   endfunction
 
   function automatic void receive_command(int p, int kind, int tag, logic [63:0] data, logic [7:0] keep, logic last);
@@ -2267,6 +2407,7 @@ module bleak_ssp_tb;
       ctx_payload_requests[c] = 0;
       ctx_response_length[c] = 0;
       ctx_model_eof_cycle[c] = 0;
+      response_after_data[c] = 1'b0;
     end
     for (int p = 0; p < 2; p++) begin
       model_reset(p);
@@ -2295,6 +2436,21 @@ module bleak_ssp_tb;
       tx_gap_count[p] = 0;
       tx_gap_from[p] = 0;
       tx_gap_until[p] = 0;
+      hold_kind[p] = HOLD_NONE;
+      hold_trial[p] = 0;
+      hold_rrdy_pending[p] = 1'b0;
+      hold_rrdy_arm[p] = 1'b0;
+      hold_wait_since[p] = 0;
+      hold_from_log[p].delete();
+      hold_until_log[p].delete();
+      eof_predicted[p] = 1'b0;
+      header_cycle[p] = 0;
+      last_eof_appear[p] = 0;
+      hold_last_conn[p] = -1;
+      hold_last_held[p] = 1'b0;
+      feeding[p] = 1'b0;
+      feed_mix[p] = 0;
+      feed_count[p] = 0;
       break_after_eof[p] = -1;
       conn_closed_cycle[p] = 0;
       dut_ack_total[p] = 0;
@@ -2345,6 +2501,13 @@ module bleak_ssp_tb;
       dut_index[b] = -1;
       new_initiator_seen[b] = 0;
     end
+    for (int c = 0; c < 256; c++) feed_state[c] = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      hold_release_count[kind] = 0;
+      hold_window_count[kind] = 0;
+    end
+    hold_total = 0;
+    hold_sof_delay_worst = -1;
     auto_response = 1'b0;
     junk_beat_pending = 1'b0;
     expect_marker = 1'b1;
@@ -3844,6 +4007,202 @@ module bleak_ssp_tb;
     end
   endtask
 
+  // Release hold: frames of the context pool of each port, with tx_ready held low around every release
+
+  function automatic int pool_context(int p, int i);
+    return 8'h08 + 8'h40 * p + i;
+  endfunction
+
+  // Frames of the port whose content was in the block before cycle limit
+  function automatic int hold_ready_frames(int p, int limit);
+    int c;
+    int n;
+    longint key;
+    n = 0;
+    for (int i = 0; i < HOLD_POOL; i++) begin
+      c = pool_context(p, i);
+      case (ctx_state[c])
+        CTX_READ: begin
+          for (int o = ctx_sent[c]; o < min_int(ctx_sent[c] + 2048, ctx_read_base[c] + ctx_length[c]); o += 1024) begin
+            key = ready_key(p, READY_DATA, c, o);
+            if (ctx_fail_offset[c] < 0 && ready_time.exists(key) && ready_time[key] < limit) n++;
+          end
+        end
+        CTX_WRITE: begin
+          key = ready_key(p, READY_XFER, c, 0);
+          if (ctx_xfer_seen[c] == 0 && ready_time.exists(key) && ready_time[key] < limit) n++;
+        end
+        CTX_RESPONSE: begin
+          key = frame_ready_key(p, FRAME_RESPONSE, c, 0);
+          if (ctx_response_sent[c] == 0 && ready_time.exists(key) && ready_time[key] < limit) n++;
+        end
+        default: ;
+      endcase
+    end
+    return n;
+  endfunction
+
+  task automatic post_mix(int c, int p, int n);
+    // Two contexts stream long reads through both slots, the others send frames that need no slot
+    if (feed_mix[p] == 2) begin
+      if (c - pool_context(p, 0) < 2) post_read(c, p, p, (n % 2) ? 4096 : 3072);
+      else if (n % 3 == 0) post_write(c, p, p, 16);
+      else post_response(c, p, p, 0, 0, 0);
+    end else if (feed_mix[p] == 0) begin
+      case (n % 8)
+        0: post_read(c, p, p, 2048);
+        1: post_response(c, p, p, 0, 0, 0);
+        2: post_read(c, p, p, 4);
+        3: post_response(c, p, p, 8'h02, 2, 24);
+        4: post_read(c, p, p, 1028);
+        5: post_response(c, p, p, 0, 1, 8);
+        6: post_read(c, p, p, 3072);
+        default: post_read(c, p, p, 260);
+      endcase
+    end else begin
+      case (n % 8)
+        0: post_read(c, p, p, 4096);
+        1: post_write(c, p, p, 16);
+        2: post_response(c, p, p, 0, 0, 0);
+        3: post_read(c, p, p, 2048);
+        4: post_write(c, p, p, 1024);
+        5: post_response(c, p, p, 8'h02, 2, 24);
+        6: post_read(c, p, p, 3072);
+        default: post_write(c, p, p, 4);
+      endcase
+    end
+  endtask
+
+  // Every free context of the pool gets its next command. READ and WRITE end in a RESPONSE (auto_response).
+  task automatic feed_port(int p);
+    int c;
+    for (int i = 0; i < HOLD_POOL; i++) begin
+      c = pool_context(p, i);
+      if (feed_state[c] == 1 && ctx_state[c] != CTX_FREE) feed_state[c] = 2;
+      if (feed_state[c] == 2 && ctx_state[c] == CTX_FREE) feed_state[c] = 0;
+      if (feeding[p] && feed_state[c] == 0 && ctx_state[c] == CTX_FREE) begin
+        for (int kind = READY_DATA; kind <= READY_RESPONSE; kind++) forget_ready(p, kind, c);
+        post_mix(c, p, feed_count[p]);
+        feed_count[p]++;
+        feed_state[c] = 1;
+      end
+    end
+  endtask
+
+  // One RRDY at a time, once the port is quiet and two frames are ready, so that the RRDY alone releases the
+  // staged frame 4 cycles after it is on the pins and the next pick loads staging right behind it. Every other
+  // RRDY is sent right after an ALIGN.
+  function automatic void hold_credit_step(int p);
+    int quiet;
+    if (hold_rrdy_pending[p] || hold_trial[p] >= HOLD_SWEEP) return;
+    if (conn_state[p] != CONN_OPEN || dut_in_frame[p] || out_priority[p].size() > 0 || ack_schedule[p].size() > 0) return;
+    if (ack_pin[p].size() != frame_type_log[p].size()) return;
+    quiet = max_int(conn_open_cycle[p] + 20, tx_gap_until[p] + 4);
+    if (frame_eof_log[p].size() > 0) quiet = max_int(quiet, frame_eof_log[p][$] + 30);
+    if (ack_pin[p].size() > 0) quiet = max_int(quiet, ack_pin[p][$] + 30);
+    if (cyc < quiet) return;
+    if (hold_ready_frames(p, cyc - 40) < ((cyc - hold_wait_since[p] > 400) ? 1 : 2)) return;
+    if (hold_trial[p] % 2) out_priority[p].push_back(primitive_out(PRIM_ALIGN));
+    out_priority[p].push_back(primitive_out(PRIM_RRDY));
+    hold_rrdy_pending[p] = 1'b1;
+    hold_rrdy_arm[p] = 1'b1;
+    hold_wait_since[p] = cyc;
+  endfunction
+
+  task automatic hold_pass(int kind, logic always_ready);
+    int deadline;
+    for (int p = 0; p < 2; p++) begin
+      tx_always_ready[p] = always_ready;
+      hold_kind[p] = kind;
+      hold_trial[p] = 0;
+      hold_wait_since[p] = cyc;
+    end
+    deadline = cyc + 60000;
+    while (hold_trial[0] < HOLD_SWEEP || hold_trial[1] < HOLD_SWEEP) begin
+      for (int p = 0; p < 2; p++) begin
+        feed_port(p);
+        if (kind == HOLD_RRDY) hold_credit_step(p);
+      end
+      @(tick_done);
+      if (cyc > deadline) begin
+        fail($sformatf("release_hold: pass %0d reached %0d and %0d of %0d holds", kind, hold_trial[0], hold_trial[1],
+                       HOLD_SWEEP));
+        break;
+      end
+    end
+    deadline = max_int(tx_gap_until[0], tx_gap_until[1]) + 300;
+    while (cyc < deadline) begin
+      for (int p = 0; p < 2; p++) feed_port(p);
+      @(tick_done);
+    end
+    for (int p = 0; p < 2; p++) hold_kind[p] = HOLD_NONE;
+  endtask
+
+  task automatic test_release_hold();
+    int deadline;
+    logic busy;
+    int windows;
+    watchdog_limit = 400000;
+    auto_response = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      credit_mode[p] = CREDIT_HOLD;
+      credit_initial[p] = 8;
+      ack_delay_min[p] = 2;
+      ack_delay_max[p] = 6;
+      feeding[p] = 1'b1;
+    end
+
+    // Credit-bound releases, at full rate and at 6 Gb/s
+    hold_pass(HOLD_RRDY, 1'b1);
+    hold_pass(HOLD_RRDY, 1'b0);
+
+    // Interlock-bound releases, with credit to spare
+    for (int p = 0; p < 2; p++) begin
+      credit_mode[p] = CREDIT_WINDOW;
+      if (conn_state[p] == CONN_OPEN) for (int i = 0; i < credit_initial[p]; i++) out_priority[p].push_back(primitive_out(PRIM_RRDY));
+      ack_delay_min[p] = 8;
+      ack_delay_max[p] = 16;
+    end
+    hold_pass(HOLD_ACK, 1'b1);
+    hold_pass(HOLD_ACK, 1'b0);
+
+    // Streams of one tag with WRITE data coming in, so that ACK and RRDY also take the transmit lanes
+    for (int p = 0; p < 2; p++) begin
+      ack_delay_min[p] = 2;
+      ack_delay_max[p] = 5;
+      feed_mix[p] = 1;
+    end
+    hold_pass(HOLD_EOF, 1'b0);
+    for (int p = 0; p < 2; p++) feed_mix[p] = 2;
+    hold_pass(HOLD_EOF, 1'b0);
+
+    // Drain
+    for (int p = 0; p < 2; p++) feeding[p] = 1'b0;
+    deadline = cyc + 40000;
+    do begin
+      busy = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        feed_port(p);
+        for (int i = 0; i < HOLD_POOL; i++) if (feed_state[pool_context(p, i)] != 0) busy = 1'b1;
+      end
+      @(tick_done);
+      if (cyc > deadline) begin
+        fail("release_hold: the pool contexts did not all end");
+        busy = 1'b0;
+      end
+    end while (busy);
+
+    windows = hold_window_count[HOLD_RRDY] + hold_window_count[HOLD_ACK] + hold_window_count[HOLD_EOF];
+    $display("release_hold: %0d holds; held releases after RRDY %0d, ACK %0d, EOF %0d; with the next frame ready at the release %0d, %0d, %0d; SOF at most %0d cycles after a known release",
+             hold_total, hold_release_count[HOLD_RRDY], hold_release_count[HOLD_ACK], hold_release_count[HOLD_EOF],
+             hold_window_count[HOLD_RRDY], hold_window_count[HOLD_ACK], hold_window_count[HOLD_EOF], hold_sof_delay_worst);
+    $display("FIGURE release_hold_windows %0d", windows);
+    if (hold_window_count[HOLD_RRDY] < 40 || hold_window_count[HOLD_ACK] < 40 || hold_window_count[HOLD_EOF] < 10)
+      fail("release_hold: too few releases fell inside a hold with the next frame ready");
+    check_frame_counters("release_hold");
+    expect_protocol_error(1'b0, "release_hold");
+  endtask
+
   task automatic test_connection();
     int opens_before;
     int conn_before;
@@ -4656,7 +5015,12 @@ module bleak_ssp_tb;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
-      "latency": test_latency();
+      // The latency run follows the release sweep, since the sign-off bench takes twelve runs at most
+      "latency": begin
+        test_release_hold();
+        `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && conn_state[1] == CONN_CLOSED, 6000, "both ports idle after the sweep")
+        test_latency();
+      end
       "connection": test_connection();
       "credit_hold": test_credit_hold();
       "dual_rx": test_dual_rx();
@@ -4672,6 +5036,7 @@ module bleak_ssp_tb;
       "ring_reset": test_ring_reset();
       "response_abort": test_response_abort();
       "wake": test_wake();
+      "release_hold": test_release_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && conn_state[1] == CONN_CLOSED, 6000, "the connections to close")
