@@ -242,3 +242,19 @@ from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
      - none (25.10% used)
      - none after the ECO rounds (sign-off drc and routing pass)
      - 2.479 mm2 after the ECO rounds (49.87%)
+   * - `route-13 <route-13.rst>`_
+     - same RTL and flow up to routing as route-12; ECO script of 9916992 (an SRAM pin buffered once a round, SRAM outputs over 95% of their limit buffered), ``make signoff`` with three ECO rounds in a clean clone of b85aba1; SIGNOFF PASS after the two stale pending rows were removed (``make signoff`` itself failed on them); routed clock 3.284 ns, skew 0.999 ns (over)
+     - -0.792 before the ECO rounds, +0.034 before round 3, +0.213 after it (sign-off)
+     - -36.3 before the ECO rounds, 0 after them
+     - -0.093 before the ECO rounds, -0.078 before round 3, +0.063 after it (sign-off, fast)
+     - none (25.10% used)
+     - none (sign-off drc and routing pass)
+     - 2.480 mm2 after the ECO rounds (49.88%)
+   * - `shrink-trial-2 <shrink-trial-2.rst>`_
+     - variant ``shrink`` (56% outline from route-12's area and the shrink's own cells, core 1,757.28 um wide) from route-13's synthesis result through the tree and global routing; tree-stage clock 2.754 ns, skew 0.495 ns (pass)
+     - -0.462 after the tree, -0.859 on the global routes
+     - -137.7 after the tree, -200.9 on the global routes
+     - +0.030 after the tree, -0.045 on the global routes (one endpoint)
+     - none (30.89% used)
+     - not routed
+     - 2.485 mm2 at global routing (55.60% of the shrunk core)

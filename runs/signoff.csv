@@ -6,19 +6,19 @@ bleak_ssp-base,bench_idle_start_ns,8603
 bleak_ssp-base,bench_rrdy_latency,7
 bleak_ssp-base,bench_window_end_ns,31735
 bleak_ssp-base,bench_window_start_ns,8603
-bleak_ssp-base,cell_area_um2,1.5169e+06
+bleak_ssp-base,cell_area_um2,1.5174e+06
 bleak_ssp-base,core_area_um2,4.97106e+06
 bleak_ssp-base,die_area_um2,5.02968e+06
 bleak_ssp-base,excepted_endpoints,9202
 bleak_ssp-base,exceptions,10
-bleak_ssp-base,hold_slack_ns,-0.07851
+bleak_ssp-base,hold_slack_ns,0.063242
 bleak_ssp-base,max_delays_ns,7
 bleak_ssp-base,period_ns,7.142
-bleak_ssp-base,power_mw,72.0239
-bleak_ssp-base,setup_slack_ns,0.256597
+bleak_ssp-base,power_mw,72.0268
+bleak_ssp-base,setup_slack_ns,0.213062
 bleak_ssp-base,synth_cells,104988
 bleak_ssp-base,timed_endpoints,58640
-bleak_ssp-base,wire_length_um,6.83554e+06
+bleak_ssp-base,wire_length_um,6.83635e+06
 bleak_ssp-e3,bench_cycles,4719
 bleak_ssp-e3,bench_frame_cycles,251
 bleak_ssp-e3,bench_idle_end_ns,36828
