@@ -93,6 +93,28 @@ The clock tree still misses the routed limits. The latest registers reach 3.28 n
 the late-clock step finds no delay buffer above them. Five attempts (route-9 to route-13) have missed the
 routed limits, so the target stays listed with its best figure (route-10: 3.040 ns and 0.673 ns).
 
+Hand-off views of the base
+--------------------------
+
+The hand-off scripts were tried on this database before the shrunk block exists, with ``make handoff
+HANDOFF_VARIANT=base`` (sign-off's parasitics of this run) and ``make integration-trial`` on the views, both in
+folders of their own. The views now read the kit's Liberty (b85aba1). Every step passed:
+
+.. code-block:: text
+
+   HANDOFF PASS views: bleak_ssp.lef, bleak_ssp.v and bleak_ssp.pg.v
+   HANDOFF PASS sdc func read back: worst setup 0.015 ns, hold 0.127 ns
+   HANDOFF PASS sdc shift read back: worst setup 0.309 ns, hold 0.127 ns
+   HANDOFF PASS liberty: bleak_ssp_slow_1p08V_125C.lib, bleak_ssp_typ_1p20V_25C.lib, bleak_ssp_fast_1p32V_m40C.lib
+   CHECK PASS integration slow_1p08V_125C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+   phy 0.859/0.262, axis 0.646/0.492, cmdq 1.161/0.402, stsq 0.669/0.285, ring 20.417/0.253 ns
+   CHECK PASS integration fast_1p32V_m40C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+   phy 2.811/0.049, axis 2.214/0.153, cmdq 2.567/0.109, stsq 2.267/0.087, ring 21.308/0.065 ns
+
+The read-back times the delivered netlist with the slow parasitics alone and without the flow's own
+constraints file, so its setup figure is not sign-off's. The integration trial placed the base-width block,
+with the strip of the present shrink settings (196.80 um) beside it.
+
 Not checked or not met
 ----------------------
 
