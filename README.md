@@ -12,7 +12,7 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run route-12's final database (RTL of 8ff5530, flow of f266fdd, on the 50% outline), drawn
+The picture shows run route-13's final database (RTL of 8ff5530, flow of b85aba1, on the 50% outline), drawn
 by `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units
 pink, the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table
 purple, buffer interface green, ring node brown), other cells (top-level registers, repair and clock buffers)
@@ -23,6 +23,7 @@ dark grey, SRAM macros light grey.
 - `doc/spec.rst`: *Bleak-SSP specification*, the structure, pipelines, clocks, resets, modes and the floorplan.
 - `doc/interface.rst`: *Bleak-SSP interface*, every port and register.
 - `doc/design_review.rst`: the review table, with open findings.
+- `doc/integration.rst`: *Bleak-SSP integration notes*, for the chip team that takes the shrunk block.
 - `model/README.rst`: the two protocol models and what they found.
 - `runs/README.rst`: the table of implementation runs, with a record of each.
 
@@ -37,52 +38,49 @@ declared at commit c6259bc. One change followed, with its reason from route-10's
 each port only the wake terms from outside the port's group, since the port's enable covers the rest (commit
 8ff5530, same function; bench, coverage, four-state and mutants run again).
 
-Run route-12 builds that RTL on the 50% outline (die 1,964.72 x 2,560 um) through `make route` and then
-`make signoff ECO_ROUNDS=2 FLOW_CORES=14` in a clean clone of f266fdd with an empty `build/`
-(`runs/route-12.rst`). Up to routing it gives route-11's figures; its ECO rounds buffer the two slow clock
-gates, bound the early-clock step by the insertion target (278 buffers in place of route-11's 1,346), buffer
-SRAM pins that stay over their limits and put a delay cell at each hold endpoint that the repair leaves. The
-third round was left out for time; the default is three.
+Run route-13 builds that RTL on the 50% outline (die 1,964.72 x 2,560 um) with `make signoff FLOW_CORES=14`
+in a clean clone of b85aba1 with an empty `build/` (`runs/route-13.rst`): synthesis to GDS with three ECO rounds
+on sign-off's parasitics, then the sign-off and our checks. Every sign-off check passes on its own, hold at
++0.063 ns and setup at +0.213 ns. `make signoff` itself ended in SIGNOFF FAIL, because two pending rows for
+route-12's misses no longer applied; with those rows removed, the sign-off of the same database reads
+**SIGNOFF PASS** (28 checks, recorded in runs/signoff.csv). Our checks pass except the routed clock tree
+(3.284 ns and 0.999 ns against 3.0 ns and 0.6 ns), which five attempts have missed and which stays listed.
 
-The sign-off of route-12 reads **SIGNOFF FAIL**: 25 checks pass, `slack` and `electrical` are open and
-`clocks` failed only on its stale pending row (removed). Setup passes at every corner and mode (+0.257 ns),
-and the typical corner's clock slew now passes. The misses are hold on four SRAM write-data endpoints
-(-0.0785 ns at the fast corner) and one SRAM output at 64.08 fF against its 64 fF. The block therefore has
-**no signed-off database on the corrected outline yet**; the last SIGNOFF PASS is route-9's third ECO round
-on the first outline (`bleak_ssp-e3` in runs/signoff.csv), which misses the idle ratio and the clock targets.
+After route-13 started, a new bench run (the release sweep, below) found a fault in the transmit link of
+that RTL: a frame held behind `phyN_tx_ready` around its release can go out with the next staged frame's
+fields, and SOF can come 10 cycles after its RRDY where our own RRDY waits in the output register. The run is in
+the bench at the head of main and fails there, so the head's RTL is **not signed off**, and route-13's
+database is the signed-off build of the RTL before that test. The RTL fix and a new run on it are open.
 
-Utilization passes (49.87% routed), as do the idle ratio (10.9%), the scan shift, four-state and gated-share
-checks on route-12's final database. The routed clock tree still misses (3.286 ns and 1.002 ns, from
-route-11's 3.696 ns and 1.429 ns).
-
-The shrunk variant (the east strip taken off for the neighbour) has its flow, spare cells and sign-off
-configuration, and a trial through global routing (`runs/shrink-trial-1.rst`). It has not been routed or
-signed off, and its strip is to be derived again from the base's routed area.
+The shrunk variant has its outline from route-12's area and its own cells (strip 196.80 um, die 1,767.92 x
+2,560 um), and a trial through global routing on it (`runs/shrink-trial-2.rst`): no overflow, tree-stage clock
+within its limits, 55.60% at global routing. It has not been routed or signed off.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench | every run ends in BENCH PASS | pass, 16 of 16 items | sign-off `bench` on route-11, RTL 8ff5530 |
+| bench | every run ends in BENCH PASS | pass, 16 of 16 items, on the bench before the release sweep; **the latency run fails** with the sweep (d425565) | sign-off `bench` on route-13, RTL 8ff5530; sweep run by Verilator at d425565 |
 | frame cycles (workload) | at most 256 | 251 | sign-off `bench`, RTL 8ff5530 |
-| RRDY to header latency | at most 9 cycles | 7, also with `tx_ready` low for 4 to 7 cycles around a release | sign-off `bench`, RTL 8ff5530 |
+| RRDY to header latency | at most 9 cycles | 7 with `tx_ready` low for 4 to 7 cycles around a release; **10 and more** in the release sweep (holds of 1 to 8 cycles at every start), where our own RRDY waits in the output register or a frame goes out with the next frame's fields | sign-off `bench` on route-13; sweep at d425565, RTL 8ff5530 |
 | wake latency, `cmdq` and `axis_tx` | at most 4 cycles (interface: 2) | 2 | sign-off `bench`, RTL 8ff5530 |
-| line and branch coverage | at least 90% | pass (3 of 3 items) | sign-off `coverage` on route-11, RTL 8ff5530 |
+| line and branch coverage | at least 90% | pass (3 of 3 items) | sign-off `coverage` on route-13, RTL 8ff5530 |
 | mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20); survivors 5, 10, 24 (proved the same function), 29; control 93 | sign-off `mutants`, RTL 8ff5530 |
 | control outputs after reset | never unknown | 13 known in all 400 cycles after release | `check-xprop`, RTL 8ff5530 |
 | flops and scan chains | chains of at most 800 | 12,152 flops, 19 core chains of 628 or 629 and the ring node's | route-11 |
-| scan shift through every chain | no wrong bit | 20 chains, none wrong (longest 629) | `check-scan` on route-11 |
-| idle power ratio | at most 15% | 11.2% on the tree's database (idle 6.484 mW, workload 57.909 mW, route-11); 10.9% on the final database (idle 6.570 mW, workload 60.186 mW) | `check-idle-power` on route-11 (tree) and route-12 (final) |
-| flops behind clock gates | at least 90% | 98.6% (clk_core 99.6%, clk_ring 43.0%) on the tree and the final database | `check-gating` on route-11 |
-| clock insertion and skew, tree stage | at most 2.8 ns and 0.5 ns (estimated, derated) | 2.643 ns and **0.505 ns, over** by 5 ps | `check-clock CHECK_STAGE=4_cts` on route-11 |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.286 ns (mean 2.530) and 1.002 ns, over**, after two ECO rounds; 3.713 ns and 1.643 ns before them | `check-clock` on route-12 |
-| utilization | 50% +- 0.5 (routed) | 49.87% (cells 1.517 mm2, macros 0.962 mm2, core 4.971 mm2) | `check-utilization` on route-12 |
-| die area | at most 5,030,000 um2 | 5,029,683 um2 (1,964.72 x 2,560 um) | sign-off `goals` on route-12 |
+| scan shift through every chain | no wrong bit | 20 chains, none wrong (longest 629) | `check-scan` on route-13 |
+| idle power ratio | at most 15% | 11.2% on the tree's database (idle 6.484 mW, workload 57.909 mW, route-11); 10.9% on the final database (idle 6.570 mW, workload 60.190 mW) | `check-idle-power` on route-11 (tree) and route-13 (final) |
+| flops behind clock gates | at least 90% | 98.6% (clk_core 99.6%, clk_ring 43.0%) on the tree and the final database | `check-gating` on route-13 |
+| clock insertion and skew, tree stage | at most 2.8 ns and 0.5 ns (estimated, derated) | 2.643 ns and **0.505 ns, over** by 5 ps | `check-clock CHECK_STAGE=4_cts` on route-11 and route-13 |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.284 ns (mean 2.530) and 0.999 ns, over**, after three ECO rounds; best attempt route-10 at 3.040 ns and 0.673 ns | `check-clock` on route-13 |
+| utilization | 50% +- 0.5 (routed) | 49.88% (cells 1.517 mm2, macros 0.962 mm2, core 4.971 mm2) | `check-utilization` on route-13 |
+| die area | at most 5,030,000 um2 | 5,029,683 um2 (1,964.72 x 2,560 um) | sign-off `goals` on route-13 |
 | global routing | no overflow | none (25.10% of the edges' capacity used) | route-11 |
-| detailed routing and antennas | no violation | none after detailed routing and after the ECO rounds | route-12, sign-off `routing` and `antenna` |
-| setup, every corner and mode | no violation | pass (+0.257 ns) | sign-off `slack` on route-12 |
-| hold, every corner and mode | no violation | **-0.0785 ns** (func and shift, fast; 4 endpoints, SRAM write data) | sign-off `slack` on route-12 |
-| electrical (slew, capacitance) | Liberty's limits | **1 SRAM pin over** (B_DOUT[23] at 64.08 fF against 64) | sign-off `electrical` on route-12 |
-| clock slew at registers | at most 150 ps (typical) | pass | sign-off `clocks` on route-12 |
-| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (25 checks pass; `electrical` and `slack` miss, and `clocks` fails only on a stale pending row), recorded | route-12 (f266fdd, `make signoff ECO_ROUNDS=2`) |
+| detailed routing and antennas | no violation | none after detailed routing and after the ECO rounds | route-13, sign-off `routing` and `antenna` |
+| setup, every corner and mode | no violation | pass (+0.213 ns func, +0.380 ns shift, slow) | sign-off `slack` on route-13 |
+| hold, every corner and mode | no violation | pass (+0.063 ns, fast) | sign-off `slack` on route-13 |
+| electrical (slew, capacitance) | Liberty's limits | pass | sign-off `electrical` on route-13 |
+| clock slew at registers | at most 150 ps (typical) | pass (121 ps) | sign-off `clocks` on route-13 |
+| static IR drop | at most 3% per rail | 0.268% (3.2 mV) | sign-off `ir` on route-13 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded, after the two stale pending rows of route-12 were removed (`make signoff` itself: SIGNOFF FAIL on those rows only); not for the head's RTL, whose latency run fails | route-13 (b85aba1, RTL 8ff5530, `make signoff`) |
 | earlier whole sign-off (first outline, one gate level) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded as `bleak_ssp-e3`; idle ratio 60.7% and clock 3.126 / 0.768 ns over | route-9 (c4f39aa) |
 
 ### Closed
@@ -98,33 +96,37 @@ signed off, and its strip is to be derived again from the base's routed area.
 - The flow repairs with the kit's Liberty, the revision that sign-off reads; stage keys by content, pinned
   threads, ECO rounds by make (`ECO_ROUNDS`), a lock against two flow targets on one variant; antenna repair
   aimed under the rule (route-11 has no antenna net).
+- A clean `make signoff` on the 50% outline whose sign-off passes every check (route-13, once its stale pending
+  rows were gone), with three ECO rounds that close hold at SRAM inputs and SRAM output loads.
+- The hand-off scripts with the kit's Liberty, tried on route-13's database with the integration trial.
 - CI: `.ci/run` passed on a clean clone of 3d973fc with an empty HOME ("2 passed, 0 failed").
 
 ### Open
 
-- No signed-off database on the corrected outline. Route-12 ran two ECO rounds, and its sign-off misses hold
-  on four SRAM write-data endpoints (-0.0785 ns, fast) and one SRAM output at 64.08 fF; the next run is
-  `make signoff` with the default three rounds and commits 637bfb6 and 2129d8c (an SRAM pin buffered once a
-  round), about 5 hours.
-- Clock insertion and skew. The tree stage missed its skew by 5 ps; on the routed tree the ECO rounds now
-  buffer the two slow fine gates, but the latest registers stay near 3.06 ns and no delay buffer above them
-  can go. Route-9 to route-12 have each missed the routed limits, so the target stays listed with its best
-  figure (route-10: 3.040 ns and 0.673 ns; route-12: 3.286 ns and 1.002 ns).
+- The transmit link fault. The release sweep (`tests/cases/release_hold_restage.txt`, run first in the latency
+  run) fails on the RTL: the link builds a frame from its staging register when the frame starts rather than
+  at the release, as the specification says, so a frame held behind `phyN_tx_ready` can go out with the next
+  staged frame's fields (a DATA frame lost, a RESPONSE or XFER_RDY sent twice, an interlock breach); and SOF
+  comes 10 cycles after its RRDY where the link's own RRDY waits in the output register through a hold of 7 or
+  8 cycles, against the specification's claim that the count holds for any `phyN_tx_ready` pattern. `bench`,
+  `gatesim` and `mutants` are pending on it. The fix, and a new `make signoff` on the fixed RTL, are next.
+- Clock insertion and skew. The tree stage misses its skew by 5 ps; on the routed tree the ECO rounds buffer the
+  two slow fine gates, but the latest registers reach 3.28 ns and no delay buffer above them can go. Route-9
+  to route-13 have each missed the routed limits, so the target stays listed with its best figure (route-10:
+  3.040 ns and 0.673 ns; route-13: 3.284 ns and 0.999 ns).
+- `make signoff` from a clean checkout fails where a pending row outlives its miss, as route-13's did; the
+  rows go out of the pending list before the next run.
 - Mutants 5, 10 and 29 survive with no difference found at the ports, and their equivalence runs are undecided;
-  control mutant 93 changes only the timing of a payload request, which the interface leaves open. A further
-  attempt on 29 (a miter on `ssp_link_tx` with its registers shared, under an assumed release rule) found a
-  counterexample at frame 7 that was not analysed, and none of it landed. Two weaknesses came out of it:
-  `scripts/mutant_proof/prove.sh` ticks every flop each step, so on `ssp_port` the port group's clock runs in
-  every cycle of its miter; and the transmit link reads the staged frame's fields when the frame starts, which
-  can come later than the release while a primitive holds the output, so a stage reloaded in that window might
-  give a frame the next frame's fields. That case is unconfirmed and has no test yet; a run under transmit
-  back-pressure around a release would show it.
+  control mutant 93 changes only the timing of a payload request, which the interface leaves open. An attempt
+  on 29 (a miter on `ssp_link_tx` with its registers shared, under an assumed release rule) found a
+  counterexample at frame 7 that was not analysed, and none of it landed; the transmit fault above lies in the
+  same logic, so 29 is to be drawn again on the fixed RTL. `scripts/mutant_proof/prove.sh` ticks every flop
+  each step, so on `ssp_port` the port group's clock runs in every cycle of its miter.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked.
-- The outline change: its flow, spare cells and sign-off configuration exist and its trial reached global
-  routing (shrink-trial-1), but it is not routed or signed off, its strip (176.64 um from route-10's area) is to
-  be set from route-12's area (`make shrink-outline` on it gives 213.60 um, a core 1,740.48 um wide, before
-  the shrink's own spare and repair cells), and the hand-off views of the
-  shrunk block, `doc/integration.rst` and release 1.0 wait for a signed-off base.
+- The outline change: its outline (strip 196.80 um), flow, spare cells and sign-off configuration are set and
+  its trial reached global routing (shrink-trial-2); it is not routed or signed off. The hand-off views and the
+  integration trial run and pass on route-13's base database; `doc/integration.rst` marks every figure that
+  waits for the shrunk block's sign-off. Release 1.0 waits for both variants.
 
 ## Running
 
