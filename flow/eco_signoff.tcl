@@ -388,7 +388,12 @@ proc ::eco_clock_late { target rounds } {
       if { [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] } {
         continue
       }
-      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      # Spare flops have their clock pin tied low
+      set clocks [get_property $pin clocks]
+      if { [llength $clocks] == 0 } {
+        continue
+      }
+      set clock [get_name [lindex $clocks 0]]
       set arrival [get_property $pin arrival_max_rise]
       if { ![dict exists $earliest $clock] || $arrival < [dict get $earliest $clock] } {
         dict set earliest $clock $arrival
@@ -504,7 +509,12 @@ proc ::eco_clock_early { window target rounds } {
       if { [string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] } {
         continue
       }
-      set clock [get_name [lindex [get_property $pin clocks] 0]]
+      # Spare flops have their clock pin tied low
+      set clocks [get_property $pin clocks]
+      if { [llength $clocks] == 0 } {
+        continue
+      }
+      set clock [get_name [lindex $clocks 0]]
       set arrival [get_property $pin arrival_max_rise]
       if { ![dict exists $latest $clock] || $arrival > [dict get $latest $clock] } {
         dict set latest $clock $arrival

@@ -258,3 +258,11 @@ from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
      - none (30.89% used)
      - not routed
      - 2.485 mm2 at global routing (55.60% of the shrunk core)
+   * - `shrink-1 <shrink-1.rst>`_
+     - variant ``shrink``, ``make signoff FLOW_VARIANT=shrink`` in route-13's clone; routed with no violation, then stopped in the first ECO round (STA-2204 on the spare flops' clock pins, which have no clock); no sign-off
+     - -0.859 on the global routes, -0.895 on the routed database (sign-off's parasitics)
+     - -200.9 on the global routes, -41.0 routed
+     - -0.045 on the global routes, -0.127 routed
+     - none (30.89% used)
+     - none after detailed routing
+     - not measured (stopped before the final database)

@@ -54,7 +54,9 @@ database is the signed-off build of the RTL before that test. The RTL fix and a 
 
 The shrunk variant has its outline from route-12's area and its own cells (strip 196.80 um, die 1,767.92 x
 2,560 um), and a trial through global routing on it (`runs/shrink-trial-2.rst`): no overflow, tree-stage clock
-within its limits, 55.60% at global routing. It has not been routed or signed off.
+within its limits, 55.60% at global routing. Its first `make signoff` (`runs/shrink-1.rst`) routed with no
+violation and stopped in the first ECO round on the spare flops, whose clock pins have no clock; the ECO script
+now skips them. It has not been signed off.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -124,7 +126,8 @@ within its limits, 55.60% at global routing. It has not been routed or signed of
   each step, so on `ssp_port` the port group's clock runs in every cycle of its miter.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked.
 - The outline change: its outline (strip 196.80 um), flow, spare cells and sign-off configuration are set and
-  its trial reached global routing (shrink-trial-2); it is not routed or signed off. The hand-off views and the
+  its trial reached global routing (shrink-trial-2), and shrink-1 routed it and stopped in the first ECO round
+  (fixed in the ECO script); it is not signed off. The hand-off views and the
   integration trial run and pass on route-13's base database; `doc/integration.rst` marks every figure that
   waits for the shrunk block's sign-off. Release 1.0 waits for both variants.
 
