@@ -101,7 +101,7 @@ now skips them. It has not been signed off.
 - A clean `make signoff` on the 50% outline whose sign-off passes every check (route-13, once its stale pending
   rows were gone), with three ECO rounds that close hold at SRAM inputs and SRAM output loads.
 - The hand-off scripts with the kit's Liberty, tried on route-13's database with the integration trial.
-- CI: `.ci/run` passed on a clean clone of 0831889 with an empty HOME, 4 threads ("2 passed, 0 failed"; the function part is OPEN on the pending latency run).
+- CI: `.ci/run` passed on a clean clone of 3df4399 with an empty HOME, 8 threads ("2 passed, 0 failed"; the function part is OPEN on the pending latency run).
 
 ### Open
 
