@@ -15,7 +15,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: all bench function model early check-floorplan ci signoff signoff-record
+.PHONY: all bench function model early check-floorplan ci signoff signoff-variant signoff-record
 
 all: place
 
@@ -48,7 +48,19 @@ ci:
 # The flow runs to GDS with its three ECO rounds, then the sign-off command, which records its figures,
 # the floorplan check and the project's own checks. Once the flow is through, every step runs even when
 # an earlier one fails (make -k), and make fails at the end if any did.
+# With no FLOW_VARIANT on the command line it signs off both variants, the shrink after the base, and fails at
+# the end if either failed; with one given, that variant alone.
+ifeq ($(origin FLOW_VARIANT),command line)
+SIGNOFF_VARIANTS = $(FLOW_VARIANT)
+else
+SIGNOFF_VARIANTS = base shrink
+endif
+
 signoff:
+	status=0; for variant in $(SIGNOFF_VARIANTS); do \
+	  $(MAKE) signoff-variant FLOW_VARIANT=$$variant || status=1; done; exit $$status
+
+signoff-variant:
 	$(MAKE) final
 	$(MAKE) -k signoff-record check-floorplan checks
 

@@ -96,7 +96,8 @@ advance neither the scrambler nor the CRC. A received frame may start in either 
 
 Transmit. The block drives ``phyN_tx_data`` and ``phyN_tx_prim`` in every cycle, and the wrapper takes them at the
 end of each cycle in which ``phyN_tx_ready`` is high. A word is held until it is taken, except that an IDLE pair may
-be replaced by another word before it is taken, and that a link drop replaces any word not yet taken with IDLE
+be replaced by another word before it is taken, that SOF may replace a word that holds only RRDY, ACK and NAK,
+which is then sent after that frame's EOF, and that a link drop replaces any word not yet taken with IDLE
 (see "Sleeping ports at the PHY pins" for the cycle). No lane is ever empty: with nothing to send the block drives IDLE in
 both lanes (``tx_prim`` = 2'b11). The block's own SSP frames start with SOF in lane 0 and header dword 0 in lane 1,
 and its address frames start with SOAF in lane 0. It sends primitives only between its frames, never inside one,

@@ -86,7 +86,12 @@ Transmit path
 -------------
 
 Firmware posts READ, WRITE, RESPONSE or ABORT on the command queue. The scheduler writes the context and marks the
-tag ready on its port. XFER_RDY frames and RESPONSE frames without data carry only inline dwords that the scheduler
+tag ready on its port. Its engine does one context operation at a time and takes a command out of its command queue
+only when no report, retire or flush operation waits (a payload operation waits behind the command), so that status
+and acknowledgements are never held up by firmware. The time from a command's handshake on ``cmdq`` to its
+tag being ready therefore has no fixed bound under load (68 cycles for a WRITE under the release sweep of the latency
+bench run); the requirements bound no command intake, and the RRDY loop below counts from a staged frame.
+XFER_RDY frames and RESPONSE frames without data carry only inline dwords that the scheduler
 builds from the context. DATA payload and RESPONSE data come from the buffer manager one frame at a time. When a
 transmit slot is free the scheduler reserves it, and the transmit buffer sends a payload request (port, context,
 offset, length) as a single beat on ``axis_rx``. The buffer manager answers on ``axis_tx`` with exactly that
@@ -110,9 +115,11 @@ all of the following hold:
 
 At release the link copies the staged frame into its transmit frame register, so staging is free at once. In the
 cycle after the release it builds SOF and header dword 0 from the staged fields, scrambles the dword with the
-first key after SOF, which is a constant, and starts the CRC over it. The frame register then sends the rest of
-the header and builds the inline dwords a pair at a time from the number of dwords left. For DATA the payload reads
-from the slot start on the release pulse itself, so the first payload dword is ready before the header ends.
+first key after SOF, which is a constant, and starts the CRC over it. When the output queue has no room in that
+cycle, the start waits and is then built from the frame register, because staging may already hold the next
+frame. The frame register sends the rest of the header and builds the inline dwords a pair at a time from the
+number of dwords left. For DATA the payload reads from the slot start on the release pulse itself, so the first
+payload dword is ready before the header ends.
 
 In the release cycle the scheduler decrements the credit, commits the context update, clears the ready bit, and
 picks the next frame among the port's ready tags of the connected initiator. The pick rotates, and the pointer
@@ -172,8 +179,12 @@ cycle RRDY, or the balancing ACK, to the first header dword
 7     SOF and header dword 0 in the output register and on ``phyN_tx_data``
 ===== ==================================================================================================
 
-SOF and header dword 0 replace an idle pair in the output register that the wrapper has not taken yet, so the
-count holds for any ``phyN_tx_ready`` pattern. Two cycles remain against the limit, and each crossing of the
+SOF and header dword 0 replace a word in the output register that the wrapper has not taken yet if it is an idle
+pair or a word of our own RRDY, ACK and NAK. The link lets only one such word of its own into the queue at a time,
+so SOF never waits behind two of them, and a replaced word is sent again after the frame's EOF, ahead of any other
+primitive. The count therefore holds for any ``phyN_tx_ready`` pattern. A frame whose predecessor's EOF the wrapper
+still holds waits for that EOF, and the limit does not apply then, because the frame is held by its predecessor
+and not by credit or the interlock. Two cycles remain against the limit, and each crossing of the
 column gets a full cycle. The built word register holds every word for one cycle, so that a frame's CRC dword is
 added from the CRC register instead of being computed in the same cycle as the word. The latency bench run reports
 the worst case as the figure ``rrdy_latency``.

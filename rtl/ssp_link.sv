@@ -30,8 +30,12 @@ module ssp_link #(
   output logic         head_valid,
   output logic [63:0]  head_data,
   output logic [1:0]   head_prim,
+  output logic         head_start,
+  output logic         head_own,
   input  logic         consumed,
   input  logic         consumed_data,
+  input  logic         out_own,
+  input  logic         displaced,
   output logic         busy,
 
   // configuration
@@ -187,7 +191,9 @@ module ssp_link #(
   logic        open_sent;
   logic        prim_valid;
   logic [63:0] prim_data;
+  logic        prim_own;
   logic        prim_push;
+  logic        own_busy;
   logic        release_seen;
   logic        frame_sent;
   logic [23:0] conn_hash;
@@ -243,8 +249,11 @@ module ssp_link #(
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_prim         (head_prim),
+    .head_start        (head_start),
+    .head_own          (head_own),
     .consumed          (consumed),
     .consumed_data     (consumed_data),
+    .out_own           (out_own),
     .sc_stage_load     (sc_stage_load),
     .sc_stage_type     (sc_stage_type),
     .sc_stage_itag     (sc_stage_itag),
@@ -267,7 +276,9 @@ module ssp_link #(
     .open_sent         (open_sent),
     .prim_valid        (prim_valid),
     .prim_data         (prim_data),
+    .prim_own          (prim_own),
     .prim_push         (prim_push),
+    .own_busy          (own_busy),
     .release_seen      (release_seen),
     .frame_sent        (frame_sent),
     .tb_rd_en          (lk_tb_rd_en),
@@ -870,6 +881,13 @@ module ssp_link #(
   logic        pick0_valid;
   logic        pick1_valid;
   logic        close_ready;
+  logic        prim_items;
+  logic        item_own;
+  logic        resend_valid;
+  logic        resend_live;
+  logic        resend_answer;
+  logic        resend_nak;
+  logic        resend_pair;
 
   assign close_ready = connected_prim & done_sent & done_received & ~close_sent & (answer_count == 2'd0) & ~rx_busy;
   assign item_answer = connected_prim & (answer_count != 2'd0);
@@ -902,8 +920,17 @@ module ssp_link #(
   assign prim_reply = (state == ST_IN_REPLY);
   assign prim_break = (state == ST_BREAK);
 
+  // Own words
+  // A word of RRDY, ACK and NAK alone may give way to SOF at the output register. Such a word waits until
+  // the one before it has left the pins, and after a replacement it is sent again once the frame has ended,
+  // ahead of any other item. RRDY is left out of it after the initiator's DONE.
+  assign item_own = (pick0 < 3'd3) & (~pick1_valid | (pick1 < 3'd3));
+  assign prim_items = ~prim_break & ~prim_reply & ~resend_valid & ~own_busy & pick0_valid;
+  assign resend_live = resend_valid & connected_prim & (resend_answer | ~done_received);
+
   always_comb begin
     prim_valid = 1'b0;
+    prim_own = 1'b0;
     prim_data = {PRIM_IDLE, PRIM_IDLE};
     if (prim_break) begin
       prim_valid = 1'b1;
@@ -911,9 +938,33 @@ module ssp_link #(
     end else if (prim_reply) begin
       prim_valid = 1'b1;
       prim_data = {PRIM_IDLE, reply_accept ? PRIM_OACC : {8'h00, reply_reason, 16'h41BC}};
-    end else if (pick0_valid) begin
+    end else if (resend_live) begin
       prim_valid = 1'b1;
+      prim_own = 1'b1;
+      prim_data[31:0] = resend_answer ? (resend_nak ? PRIM_NAK : PRIM_ACK) : PRIM_RRDY;
+      prim_data[63:32] = (resend_pair & ~done_received) ? PRIM_RRDY : PRIM_IDLE;
+    end else if (prim_items) begin
+      prim_valid = 1'b1;
+      prim_own = item_own;
       prim_data = {pick1_valid ? item_word[pick1] : PRIM_IDLE, item_word[pick0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resend_valid <= 1'b0;
+    end else if (displaced) begin
+      resend_valid <= connected_prim;
+    end else begin
+      resend_valid <= resend_live & ~prim_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prim_push & prim_items & item_own) begin
+      resend_answer <= (pick0 == 3'd0);
+      resend_nak <= answer_head;
+      resend_pair <= pick1_valid;
     end
   end
 
@@ -921,7 +972,7 @@ module ssp_link #(
 
   always_comb begin
     item_taken = 5'b00000;
-    if (prim_push & ~prim_break & ~prim_reply) begin
+    if (prim_push & prim_items) begin
       item_taken[pick0] = 1'b1;
       if (pick1_valid) begin
         item_taken[pick1] = 1'b1;
@@ -1051,7 +1102,7 @@ module ssp_link #(
                       | timer_expired | (outstanding != 4'd0) | done_request | done_sent | done_received
                       | close_sent | close_received;
   assign credit_busy = (rrdy_pending != 2'd0) | blocked_pending | (an_count != 2'd0) | (an_entry != 2'b00)
-                     | (slots_used != 2'd0) | (granted != 2'd0) | (answer_count != 2'd0);
+                     | (slots_used != 2'd0) | (granted != 2'd0) | (answer_count != 2'd0) | resend_valid;
   assign report_busy = lk_rrdy | lk_ack | lk_nak | lk_credit_blocked | lk_conn_end | lk_open_done | lk_open_ok
                      | lk_at_lookup | lk_at_read | lk_rx_ack_sent | lk_rx_nak_sent | lk_rx_discard
                      | lk_rx_hdr_valid | lk_sts_valid | (lk_link_up != posted_up) | lk_cnt_tx_frame

@@ -40,8 +40,12 @@ module ssp_link_front (
   input  logic         head_valid,
   input  logic [63:0]  head_data,
   input  logic [1:0]   head_prim,
+  input  logic         head_start,
+  input  logic         head_own,
   output logic         consumed,
   output logic         consumed_data,
+  output logic         out_own,
+  output logic         displaced,
 
   output logic         wake
 );
@@ -189,12 +193,15 @@ module ssp_link_front (
 
   logic out_idle;
   logic out_free;
+  logic out_replace;
 
   // The wrapper takes the word at the end of a cycle with tx_ready high, so the pin itself chooses between
-  // holding the word and moving on. An idle pair is replaced by a waiting word at once, which keeps the RRDY
-  // loop within its limit for any tx_ready pattern. The register loads only for a new word or to fall back to
-  // idle after a take.
-  assign out_free = phy_tx_ready | out_idle;
+  // holding the word and moving on. An idle pair is replaced by a waiting word at once, and so is a word of
+  // our own RRDY, ACK and NAK when SOF waits behind it, which keeps the RRDY loop within its limit for any
+  // tx_ready pattern. The link sends a replaced word again after the frame. The register loads only for a
+  // new word or to fall back to idle after a take.
+  assign out_replace = out_own & head_start;
+  assign out_free = phy_tx_ready | out_idle | out_replace;
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,25 +209,32 @@ module ssp_link_front (
       phy_tx_data <= {PRIM_IDLE, PRIM_IDLE};
       phy_tx_prim <= 2'b11;
       out_idle <= 1'b1;
+      out_own <= 1'b0;
       consumed <= 1'b0;
       consumed_data <= 1'b0;
+      displaced <= 1'b0;
     end else if (!link_up_tx) begin
       phy_tx_data <= {PRIM_IDLE, PRIM_IDLE};
       phy_tx_prim <= 2'b11;
       out_idle <= 1'b1;
+      out_own <= 1'b0;
       consumed <= 1'b0;
       consumed_data <= 1'b0;
+      displaced <= 1'b0;
     end else begin
       consumed <= out_free & head_valid;
       consumed_data <= out_free & head_valid;
+      displaced <= out_replace & ~phy_tx_ready;
       if (out_free & head_valid) begin
         phy_tx_data <= head_data;
         phy_tx_prim <= head_prim;
         out_idle <= 1'b0;
+        out_own <= head_own;
       end else if (phy_tx_ready & ~out_idle) begin
         phy_tx_data <= {PRIM_IDLE, PRIM_IDLE};
         phy_tx_prim <= 2'b11;
         out_idle <= 1'b1;
+        out_own <= 1'b0;
       end
     end
   end

@@ -5,9 +5,10 @@
 // with its data dwords already scrambled and its CRC dword left as the inverted key, and the CRC register,
 // updated in the same cycle, is added in the cycle after. From there words go through a one-entry
 // fall-through queue to the front end's output register, which holds a word until the wrapper takes it and
-// replaces an IDLE pair at once. The payload read stream starts on the scheduler's release pulse itself, one
-// cycle before the registered release starts the frame, so the first payload dword is in the FIFO when the
-// fourth word of the frame is built.
+// replaces an IDLE pair at once. The registered release copies the staged fields into the frame register, so
+// the scheduler may stage the next frame while this one still waits for the output register. The payload read
+// stream starts on the scheduler's release pulse itself, one cycle before the registered release starts the
+// frame, so the first payload dword is in the FIFO when the fourth word of the frame is built.
 module ssp_link_tx (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,8 +19,11 @@ module ssp_link_tx (
   output logic         head_valid,
   output logic [63:0]  head_data,
   output logic [1:0]   head_prim,
+  output logic         head_start,
+  output logic         head_own,
   input  logic         consumed,
   input  logic         consumed_data,
+  input  logic         out_own,
 
   // staging
   input  logic         sc_stage_load,
@@ -48,7 +52,9 @@ module ssp_link_tx (
   // primitive words from the connection control
   input  logic         prim_valid,
   input  logic [63:0]  prim_data,
+  input  logic         prim_own,
   output logic         prim_push,
+  output logic         own_busy,
 
   // events
   output logic         release_seen,
@@ -176,6 +182,9 @@ module ssp_link_tx (
   logic [31:0] frame_queue [2];
   logic [31:0] frame_first;
   logic [31:0] frame_second;
+  logic [2:0]  frame_inline_n;
+  logic [7:0]  frame_type;
+  logic [8:0]  frame_len;
   logic        frame_response;
   logic [2:0]  queue_left;
   logic [8:0]  payload_left;
@@ -220,6 +229,9 @@ module ssp_link_tx (
   assign body_fifo = lane0_payload | lane1_payload;
   assign body_ok = ~body_fifo | fifo_ready;
 
+  assign frame_type = {5'd0, frame_inline_n[1], frame_inline_n[2], 1'b1};
+  assign frame_response = frame_inline_n[2];
+
   // ------------------------------------------------------------------
   // word selection
 
@@ -246,6 +258,15 @@ module ssp_link_tx (
   logic [1:0]  gen_prim;
   logic [1:0]  gen_crc;
   logic        gen_ready;
+  logic [7:0]  start_type;
+  logic [2:0]  start_inline_n;
+  logic [8:0]  start_len;
+
+  // A start in the cycle of the registered release reads staging, which the frame register copies at the same
+  // edge. A held start reads the frame register, because staging may already hold the next frame.
+  assign start_type = start_hold ? frame_type : stage_type;
+  assign start_inline_n = start_hold ? frame_inline_n : stage_inline_n;
+  assign start_len = start_hold ? frame_len : stage_len;
 
   assign start_pending = (release_q | start_hold) & ~gen_active;
   assign start_open = open_go & ~open_started & ~gen_active & ~start_pending;
@@ -269,7 +290,7 @@ module ssp_link_tx (
     end else if (header_second) begin
       plain1 = {frame_itag, 8'h00, frame_ctx};
     end else begin
-      plain1 = (release_q | start_hold) ? {stage_type, conn_hash} : OPEN_DWORD0;
+      plain1 = (release_q | start_hold) ? {start_type, conn_hash} : OPEN_DWORD0;
     end
   end
 
@@ -281,7 +302,7 @@ module ssp_link_tx (
   assign crc_data0 = ({32{body_active_data & queue_none_data}} & fifo_head[63:32])
                    | ({32{body_active_data & ~queue_none_data}} & frame_queue[0])
                    | ({32{header_first}} & {8'h00, our_hash})
-                   | ({32{~gen_active & (release_q | start_hold)}} & {stage_type, conn_hash})
+                   | ({32{~gen_active & (release_q | start_hold)}} & {start_type, conn_hash})
                    | ({32{~gen_active & ~(release_q | start_hold)}} & OPEN_DWORD0);
   assign crc_data1 = ({32{body_active_data & lane1_queue}} & frame_queue[1])
                    | ({32{body_active_data & ~lane1_queue}} & fifo_head[31:0])
@@ -352,6 +373,9 @@ module ssp_link_tx (
   logic [1:0]  built_prim;
   logic [1:0]  built_crc;
   logic        built_valid;
+  logic        built_start;
+  logic        built_own;
+  logic        entry_own;
   logic        built_move;
   logic [63:0] built_full;
   logic [63:0] entry_data;
@@ -376,6 +400,12 @@ module ssp_link_tx (
   assign head_valid = waiting | built_move;
   assign waiting_data = entry_valid_data & ~consumed_data;
 
+  // SOF may take the place of our own primitive word that the wrapper has not taken, and only one such word
+  // is let into the queue at a time, so an SOF built behind it reaches the pins in the next cycle.
+  assign head_start = built_start & ~waiting;
+  assign head_own = waiting ? entry_own : built_own;
+  assign own_busy = (built_valid & built_own) | (waiting & entry_own) | out_own;
+
   // The CRC register holds the frame's CRC up to the built word, because it only moves when the generator
   // pushes, and a push waits until the built word is empty or moves on in the same cycle.
   assign built_full = built_data ^ {crc & {32{built_crc[1]}}, crc & {32{built_crc[0]}}};
@@ -388,16 +418,22 @@ module ssp_link_tx (
       built_data <= {PRIM_IDLE, PRIM_IDLE};
       built_prim <= 2'b11;
       built_crc <= 2'b00;
+      built_start <= 1'b0;
+      built_own <= 1'b0;
     end else if (!port_up) begin
       built_valid <= 1'b0;
       built_data <= {PRIM_IDLE, PRIM_IDLE};
       built_prim <= 2'b11;
       built_crc <= 2'b00;
+      built_start <= 1'b0;
+      built_own <= 1'b0;
     end else if (gen_ready) begin
       built_valid <= gen_valid;
       built_data <= gen_data;
       built_prim <= gen_prim;
       built_crc <= gen_crc;
+      built_start <= start_pending;
+      built_own <= word_prim & prim_own;
     end
   end
 
@@ -420,6 +456,7 @@ module ssp_link_tx (
     if (built_move) begin
       entry_data <= built_full;
       entry_prim <= built_prim;
+      entry_own <= built_own;
     end
   end
 
@@ -441,8 +478,8 @@ module ssp_link_tx (
   // The counts after a start word and after a body word are formed from registers, and the push chooses
   // between them last. The flags are decoded from each candidate for the same reason, so the push decision
   // does not run through the subtraction.
-  assign queue_start = start_open ? 3'd6 : 3'd1 + stage_inline_n;
-  assign payload_start = start_open ? 9'd0 : stage_len;
+  assign queue_start = start_open ? 3'd6 : 3'd1 + start_inline_n;
+  assign payload_start = start_open ? 9'd0 : start_len;
   assign queue_body = queue_two ? queue_left - 3'd2 : 3'd0;
   assign payload_body = payload_left - {8'd0, lane0_payload} - {8'd0, lane1_payload};
 
@@ -599,20 +636,19 @@ module ssp_link_tx (
     if (start_push | header_push | body_push) begin
       lfsr <= word_start ? FIRST_STATE : lfsr_next64;
     end
-    if (start_push) begin
-      if (start_open) begin
-        frame_first <= our_address[63:32];
-        frame_second <= our_address[31:0];
-      end else begin
-        frame_flags <= stage_flags;
-        frame_itag <= stage_itag;
-        frame_ctx <= stage_ctx;
-        frame_first <= stage_first;
-        frame_second <= stage_second;
-        frame_response <= (stage_type == 8'h07);
-        frame_queue[0] <= (stage_type == 8'h01) ? stage_first : 32'h0;
-        frame_queue[1] <= (stage_type == 8'h05) ? stage_first : 32'h0;
-      end
+    if (start_push & start_open) begin
+      frame_first <= our_address[63:32];
+      frame_second <= our_address[31:0];
+    end else if (release_q) begin
+      frame_flags <= stage_flags;
+      frame_itag <= stage_itag;
+      frame_ctx <= stage_ctx;
+      frame_first <= stage_first;
+      frame_second <= stage_second;
+      frame_inline_n <= stage_inline_n;
+      frame_len <= stage_len;
+      frame_queue[0] <= (stage_type == 8'h01) ? stage_first : 32'h0;
+      frame_queue[1] <= (stage_type == 8'h05) ? stage_first : 32'h0;
     end else if (body_push) begin
       frame_queue[0] <= queue_next[0];
       frame_queue[1] <= queue_next[1];
@@ -638,7 +674,8 @@ module ssp_link_tx (
   logic        occupancy_full;
 
   // The first read is issued straight from the release pulse to save a cycle. The FIFO is empty then because
-  // the scheduler releases only while the previous frame is done.
+  // the scheduler releases only while the previous frame is done, and staging still holds the released frame,
+  // because the next load comes two cycles after the pulse at the earliest.
   assign read_first = sc_release & (stage_len != 9'd0);
   assign fifo_pop = body_push & body_fifo;
   assign occupancy = fifo_count + {2'd0, read_stage[0]} + {2'd0, read_stage[1]} + {2'd0, read_stage[2]};

@@ -159,8 +159,12 @@ module ssp_port #(
   logic             head_valid;
   logic [63:0]      head_data;
   logic [1:0]       head_prim;
+  logic             head_start;
+  logic             head_own;
   logic             consumed;
   logic             consumed_data;
+  logic             out_own;
+  logic             displaced;
   logic             front_wake;
   logic             link_busy;
   logic             parser_busy;
@@ -192,8 +196,12 @@ module ssp_port #(
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_prim       (head_prim),
+    .head_start      (head_start),
+    .head_own        (head_own),
     .consumed        (consumed),
     .consumed_data   (consumed_data),
+    .out_own         (out_own),
+    .displaced       (displaced),
     .wake            (front_wake)
   );
 
@@ -229,8 +237,12 @@ module ssp_port #(
     .head_valid         (head_valid),
     .head_data          (head_data),
     .head_prim          (head_prim),
+    .head_start         (head_start),
+    .head_own           (head_own),
     .consumed           (consumed),
     .consumed_data      (consumed_data),
+    .out_own            (out_own),
+    .displaced          (displaced),
     .busy               (link_busy),
     .cfg_sas_addr       (cfg_sas_addr),
     .cfg_our_hash       (cfg_our_hash),

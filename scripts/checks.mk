@@ -3,7 +3,8 @@
 
 CHECK_VARIANT ?= $(or $(FLOW_VARIANT),base)
 CHECK_RESULTS ?= $(or $(FLOW_WORK),build/flow)/results/ihp-sg13g2/bleak_ssp/$(CHECK_VARIANT)
-CHECK_WORK ?= $(abspath build/checks)
+# Each variant has its own work folder, so that the base and the shrink can be checked side by side.
+CHECK_WORK ?= $(abspath build/checks/$(CHECK_VARIANT))
 FLOW_CORES ?= 8
 
 # Database the checks read: the final one, or the tree's (CHECK_STAGE=4_cts) to judge the tree and the idle
