@@ -219,10 +219,10 @@ port that the scheduler keeps in flops for its connection mask, and the width of
 256 words either way. The rule is to take the count within 128 to 256 whose synthesis comes nearest the planned
 32,000 cells.
 
-At 256 tags the first synthesis gave about 52,200 cells and 13,826 flops. At 128 tags the current RTL gives
-47,541 cells, 11,930 flops (207 of them on ``clk_ring``) and 285 clock gates. Both cell counts leave out the
-buffers that synthesis inserts (98,630 cells with them at 128 tags), because the flow removes those before
-placement. The two runs also differ by the scheduler's later area cut and pipelining, so they do not isolate the
+At 256 tags the first synthesis gave about 52,200 cells and 13,826 flops. At 128 tags the RTL of the transmit
+link fix (commit 1d3873c, flow synthesis of run route-14) gives 50,462 cells, 12,192 flops and 292 clock gates,
+besides the 11 SRAMs. Both cell counts leave out the buffers that synthesis inserts (104,844 cells with them at
+128 tags), because the flow removes those before placement. The two runs also differ by the scheduler's later area cut and pipelining, so they do not isolate the
 tag count, but any count above 128 only adds cells. So 128 is the nearest, and ``NUM_TAGS`` is 128, the default of
 ``bleak_ssp``. Note that the block is still about 1.5 times the planned cell count. The outline under "Floorplan"
 is therefore sized from the measured area, not from the plan.
