@@ -391,9 +391,9 @@ the run reports. The five survivors are listed below.
 ===== ================================================ ===============================================================
 draw  mutant                                           result
 ===== ================================================ ===============================================================
-5     ``old_next`` in the receive link saturates at    no difference at the ports found, proof undecided
+5     ``old_next`` in the receive link saturates at    same function at the ports, proved (below)
       0x1FE instead of 0x1FF
-10    enable of ``u_gate_port0`` held at 1             power only, not proved
+10    enable of ``u_gate_port0`` held at 1             power only, not proved (below)
 24    ``|bf_port_busy`` dropped from the engine wake   same function, proved (below)
 29    transmit generator ignores the payload FIFO's    no difference at the ports found, proof undecided
       empty flag in ``body_ok``
@@ -403,15 +403,49 @@ draw  mutant                                           result
 
 Saturation value of the receive dword count (5). Every later use of the count compares it with 263 or less, or
 takes it as a frame length only when the frame is good, and a frame whose count saturates is never good. So
-0x1FE and 0x1FF give the same verdict, the same NAK and the same dropped slot. The equivalence script (below)
-was run on ``ssp_port``, which holds every reader of the count. ABC ran for 900 s without a verdict, so this is
-not a proof.
+0x1FE and 0x1FF give the same verdict, the same NAK and the same dropped slot. We prove it in two steps.
 
-Port 0 coarse gate held open (10). The port group then clocks in every cycle. A stopped group is in a state that
-its clock would not change, so nothing at the ports can differ, and only the clock power of the port group
-grows. The tool's own proof did not finish on the whole block. Our script cannot judge this mutant: it compares
-the clock enables of the SRAMs, which differ here by design although a macro with its memory enable low does
-nothing.
+The first is an equivalence on the wrapper ``rx_count_readers`` (in ``scripts/mutant_proof``), which holds the
+receive link, the parser and the receive buffer wired as in ``ssp_link`` and ``ssp_port``. Every reader of the
+count is inside it, every other signal is a free input, and its outputs are all the signals that leave these
+units for the rest of the port. Both copies get ``proof_rx_count_view.patch``. It adds outputs that show each
+stored copy of the count with 0x1FE read as 0x1FF, and the slot lengths and the lengths of good or kept frames
+the same way, so that ABC's induction can pair registers whose raw values differ. It also makes the parser drop,
+and flag on a new output, a frame end that would overwrite a record still waiting for its verdict. Without that
+change the wrapper is not equivalent, because with free inputs a third frame can end while the first still
+waits for the engine's write check, and a saturated length then reaches a kept frame. With it, every flop is
+paired and the proof takes 8 s::
+
+  scripts/mutant_proof/prove.sh -e tests/cases/proof_rx_count_view.patch rx_count_readers \
+      tests/cases/mutant_rx_length_saturates_1fe.patch 900
+
+The second step shows that the flag is never raised in ``ssp_port``. Every admitted frame holds one of the two
+receive slots until the buffer frees it after its verdict, and the link grants credit only for free slots.
+``proof_rx_records_lemmas.patch`` states this accounting as assertions in ``ssp_port`` and adds the flag as an
+assertion in the parser, and ``holds.sh`` proves all of them in 26 s. The front end's outputs are cut, so every
+flop left runs on the port group's clock and any pattern of the group's gate is covered::
+
+  scripts/mutant_proof/holds.sh -c "link_up_q link_up_rx link_up_tx enabled decode0 decode1 kind0 kind1 data0 \
+      data1 consumed consumed_data out_own displaced front_wake" ssp_port tests/cases/proof_rx_records_lemmas.patch 900
+
+Free inputs over-approximate the rest of the port, so outputs that agree for every input sequence also agree in
+the port. The original port never raises the flag, and until it does the patched parser behaves as the
+unpatched one. The flag is compared like every other output, so the mutant never raises it either. The ports of
+``ssp_port``, and so those of the block, therefore agree.
+
+Port 0 coarse gate held open (10). The port group then clocks in every cycle, and only its clock power grows, as
+long as a stopped group is in a state that its clock would not change. ``prove.sh -k`` (below) cuts
+``bleak_ssp`` down to ``u_enable_port0``, ``u_gate_port0`` and ``u_port0`` as the top connects them. The engine,
+the other groups and the top's own flops become free inputs, which over-approximate the rest of the block, so
+equivalence there would carry over to the block's ports. The SRAM ports are compared only on edges on which the
+macro's memory enable is high. This does not settle the mutant. ``ssp_port`` relies on the engine to send a
+request or answer only in a cycle in which the group runs, and with free engine inputs a request can arrive
+while the gate is closed, which the original loses and the mutant takes. A bounded search (``bmc3``) on this
+miter, with every input tied low except the clock, the reset and ``sc_stage_load``, finds such a trace: the gate
+closes after 16 idle cycles and a stage load in the next cycle reaches only the mutant. The induction also
+cannot pair the port's flops, since a stopped group matches a running one only in reachable states. On this
+miter ABC merged 117 of 4945 flops and PDR gave no verdict in 1200 s (see the table below). The engine's rule was
+not tried as an assumption, and a proof would need the engine, which is the whole block.
 
 Buffer interface's port terms in the engine wake (24). The engine wake holds both the OR of the buffer
 interface's ``port_busy`` and its ``busy``, and every term of ``port_busy`` is also a term of ``busy``, so the
@@ -425,8 +459,8 @@ cycle in which the first payload word is built. After that one read a cycle keep
 generator. On ``ssp_link_tx`` alone a bounded check with SymbiYosys found a difference after 5 cycles, in a trace
 that releases frames in back-to-back cycles while the generator is still busy. The scheduler never does that,
 because it releases only once the previous frame's EOF has been sent. A proof would therefore need the scheduler
-and the link together, which is the whole block. The equivalence script gave no verdict on ``ssp_link_tx`` within
-300 s.
+and the link together, which is the whole block. The equivalence script now also finds a difference
+on ``ssp_link_tx`` after 5 cycles.
 
 Payload scan wrap (93). The scan over the tags that need payload steps through the 8 groups of 16 tags and ends
 on its starting group, where it only looks at the tags up to the last result. The mutant also looks at the tags
@@ -438,21 +472,57 @@ interface*, section "Buffer streams", so the bench has no rule to test it agains
 Equivalence script
 ------------------
 
-``scripts/mutant_proof/prove.sh UNIT PATCH [SECONDS]`` copies the RTL twice, applies the patch to one copy and
-builds a miter of the two copies of the unit. Every input is free and shared by both copies, and every flop
-starts at zero. The reset inputs are free too, so the reset state and everything after it is covered. The kit's
-SRAMs are cut: their outputs become inputs that both copies share and their inputs become outputs that must
-agree. Flops behind clock gates become flops with an enable on the root clock (``ungate.py``). ABC merges what
-both copies share by induction and runs PDR on the rest. The script ends with ``CHECK PASS`` only when ABC proves
-the miter, and a time-out is reported as undecided.
+``scripts/mutant_proof/prove.sh [-k INSTANCES] [-e PATCH] UNIT PATCH [SECONDS]`` copies the RTL and the wrappers
+in ``scripts/mutant_proof`` twice, applies the patch to one copy and builds a miter of the two copies of the
+unit. Every input is free and shared by both copies. Flops with a reset start in their reset state and the others
+at zero, and the reset inputs stay free, so every later reset is covered too. The kit's SRAMs are cut: their
+outputs become inputs that both copies share and their inputs become outputs that must agree. A macro port's
+inputs are compared only on an edge on which its clock runs and its memory enable is high, because the macro
+does nothing on other edges. Flops behind clock gates become flops with an enable on the root clock
+(``ungate.py``). With ``-k`` the unit keeps only the named instances, and the other instances and the unit's own
+flops are cut like the SRAMs. With ``-e`` a second patch goes into both copies, such as the views of mutant 5.
+ABC merges what both copies share by induction (scorr), searches the merged model for a difference in its first
+24 cycles and then runs PDR on it. The script ends with ``CHECK PASS`` only when ABC proves the miter, and a
+time-out is reported as undecided.
 
-==================================================== ================ =====================================
-patch (in ``tests/cases``)                           unit             result
-==================================================== ================ =====================================
-``mutant_rx_length_saturates_1fe.patch`` (5)         ``ssp_port``     undecided after 900 s
-``mutant_tx_body_ignores_fifo.patch`` (29)           ``ssp_link_tx``  undecided after 300 s
-``mutant_proof_header_early.patch``                  ``ssp_link_rx``  differs after 5 cycles, 12 s
-==================================================== ================ =====================================
+``scripts/mutant_proof/holds.sh [-c WIRES] UNIT PATCH [SECONDS]`` proves with PDR that the assertions a patch
+adds hold on one copy of a unit, with the same SRAM cut, clock gates and start state. With ``-c`` the named wires
+of the unit are cut, and their readers see free inputs.
 
-The last patch takes the header as complete one dword early and changes the receive link's outputs. It shows
-that the script fails when the ports differ.
+============================================== ================================= ==============================
+patch (in ``tests/cases``)                     unit and options                  result
+============================================== ================================= ==============================
+``mutant_rx_length_saturates_1fe.patch`` (5)   ``rx_count_readers``, ``-e``      proved, 8 s
+                                               ``proof_rx_count_view.patch``
+``mutant_port0_gate_open.patch`` (10)          ``bleak_ssp``, ``-k`` the three   undecided after 1200 s of PDR,
+                                               instances of port 0               23 min in all
+``mutant_tx_body_ignores_fifo.patch`` (29)     ``ssp_link_tx``                   differs after 5 cycles, 15 s
+``mutant_proof_header_early.patch``            ``ssp_link_rx``                   differs after 5 cycles, 7 s
+``mutant_proof_header_early.patch``            ``rx_count_readers``, ``-e``      differs after 5 cycles, 16 s
+                                               ``proof_rx_count_view.patch``
+``proof_engine_wake_without_port_on.patch``    ``bleak_ssp``, ``-k`` the three   differs in the first cycle,
+                                               instances of port 0               55 s
+============================================== ================================= ==============================
+
+``mutant_proof_header_early.patch`` takes the header as complete one dword early and changes the receive link's
+outputs, and ``proof_engine_wake_without_port_on.patch`` drops ``port_on`` from the engine wake, which the cut
+of ``-k`` compares at the engine's enable. Both show that the script fails when the ports differ, with and
+without the options.
+
+================================================ ================================ =========================
+patch (in ``tests/cases``)                       unit and options                 result of ``holds.sh``
+================================================ ================================ =========================
+``proof_rx_records_lemmas.patch``                ``ssp_port``, ``-c`` the front   holds, 26 s
+                                                 end's outputs
+``proof_rx_records_lemmas.patch``                ``ssp_port``                     holds, 23 s
+``proof_record_assert_wrong.patch``              ``ssp_parser``                   fails after 1 cycle, 1 s
+``proof_record_assert_wrong.patch``              ``ssp_port``, ``-c`` the front   undecided after 300 s
+                                                 end's outputs
+``proof_link_never_in_frame.patch``              ``ssp_port``, ``-c`` the front   fails after 1 cycle, 23 s
+                                                 end's outputs
+================================================ ================================ =========================
+
+``proof_record_assert_wrong.patch`` asserts the record flag on the wrong record, and
+``proof_link_never_in_frame.patch`` asserts that the receive link never holds a frame. ``holds.sh`` fails on
+both where PDR finds the short trace, as it must. In ``ssp_port`` the trace to the wrong record is longer and PDR
+did not find it within 300 s, which the script reports as undecided, not as a pass.

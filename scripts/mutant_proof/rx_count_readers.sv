@@ -1,0 +1,156 @@
+// Receive link with the parser and receive buffer of one port, wired as in ssp_link and ssp_port
+module rx_count_readers (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  // link receive path
+  input  logic [3:0]       kind0,
+  input  logic [3:0]       kind1,
+  input  logic [31:0]      data0,
+  input  logic [31:0]      data1,
+  input  logic             accept_ssp,
+  input  logic             accept_address,
+  input  logic             frame_abort,
+  output logic             ssp_start_now,
+  output logic             ssp_refused_now,
+  output logic             rx_busy,
+  output logic             rx_start,
+  output logic             rx_address,
+  output logic             rx_a_valid,
+  output logic [31:0]      rx_a_data,
+  output logic             rx_b_valid,
+  output logic [31:0]      rx_b_data,
+  output logic             rx_hdr_valid,
+  output logic [5:0][31:0] rx_hdr,
+  output logic             rx_end,
+  output logic             rx_end_address,
+  output logic             rx_end_good,
+  output logic             rx_end_discard,
+
+  // parser
+  input  logic [5:0]       lk_conn_init,
+  input  logic [23:0]      lk_our_hash,
+  output logic             pr_wd_valid,
+  output logic [1:0]       pr_wd_phase,
+  output logic [7:0]       pr_wd_ctx,
+  output logic [31:0]      pr_wd_offset,
+  output logic [10:0]      pr_wd_bytes,
+  input  logic             sc_wd_ack,
+  input  logic             sc_wd_ok,
+  output logic             pr_verdict_valid,
+  output logic             pr_verdict_keep,
+  output logic [1:0]       pr_verdict_kind,
+  output logic [7:0]       pr_verdict_tag,
+  output logic [15:0]      pr_verdict_itag,
+  output logic             pr_protocol_error,
+  output logic             parser_busy,
+
+  // receive buffer
+  input  logic             lk_rx_ack_sent,
+  input  logic             lk_rx_nak_sent,
+  input  logic             lk_rx_discard,
+  output logic             rb_slot_freed,
+  output logic             rb_valid,
+  output logic [63:0]      rb_data,
+  output logic [7:0]       rb_keep,
+  output logic             rb_last,
+  output logic [12:0]      rb_user,
+  input  logic             bf_rb_ready,
+  output logic             rxbuf_busy
+);
+
+  logic [8:0] rx_a_index;
+  logic [8:0] rx_end_total;
+  logic [8:0] verdict_len;
+
+  ssp_link_rx u_rx (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_mode       (test_mode),
+    .kind0           (kind0),
+    .kind1           (kind1),
+    .data0           (data0),
+    .data1           (data1),
+    .accept_ssp      (accept_ssp),
+    .accept_address  (accept_address),
+    .frame_abort     (frame_abort),
+    .ssp_start_now   (ssp_start_now),
+    .ssp_refused_now (ssp_refused_now),
+    .rx_busy         (rx_busy),
+    .rx_start        (rx_start),
+    .rx_address      (rx_address),
+    .rx_a_valid      (rx_a_valid),
+    .rx_a_data       (rx_a_data),
+    .rx_b_valid      (rx_b_valid),
+    .rx_b_data       (rx_b_data),
+    .rx_a_index      (rx_a_index),
+    .rx_hdr_valid    (rx_hdr_valid),
+    .rx_hdr          (rx_hdr),
+    .rx_end          (rx_end),
+    .rx_end_address  (rx_end_address),
+    .rx_end_good     (rx_end_good),
+    .rx_end_discard  (rx_end_discard),
+    .rx_end_total    (rx_end_total)
+  );
+
+  ssp_parser u_parser (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .lk_rx_hdr_valid   (rx_hdr_valid),
+    .lk_rx_hdr         (rx_hdr),
+    .lk_rx_end         (rx_end & ~rx_end_address),
+    .lk_rx_end_good    (rx_end_good),
+    .lk_rx_end_total   (rx_end_total),
+    .lk_conn_init      (lk_conn_init),
+    .lk_our_hash       (lk_our_hash),
+    .pr_wd_valid       (pr_wd_valid),
+    .pr_wd_phase       (pr_wd_phase),
+    .pr_wd_ctx         (pr_wd_ctx),
+    .pr_wd_offset      (pr_wd_offset),
+    .pr_wd_bytes       (pr_wd_bytes),
+    .sc_wd_ack         (sc_wd_ack),
+    .sc_wd_ok          (sc_wd_ok),
+    .pr_verdict_valid  (pr_verdict_valid),
+    .pr_verdict_keep   (pr_verdict_keep),
+    .pr_verdict_kind   (pr_verdict_kind),
+    .pr_verdict_tag    (pr_verdict_tag),
+    .pr_verdict_itag   (pr_verdict_itag),
+    .pr_verdict_len    (verdict_len),
+    .pr_protocol_error (pr_protocol_error),
+    .busy              (parser_busy)
+  );
+
+  ssp_rxbuf #(
+    .PORT (1'b0)
+  ) u_rxbuf (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .lk_rx_start      (rx_start & ~rx_address),
+    .lk_rx_a_valid    (rx_a_valid & ~rx_address),
+    .lk_rx_a_data     (rx_a_data),
+    .lk_rx_b_valid    (rx_b_valid & ~rx_address),
+    .lk_rx_b_data     (rx_b_data),
+    .lk_rx_a_index    (rx_a_index),
+    .lk_rx_ack_sent   (lk_rx_ack_sent),
+    .lk_rx_nak_sent   (lk_rx_nak_sent),
+    .lk_rx_discard    (lk_rx_discard),
+    .rb_slot_freed    (rb_slot_freed),
+    .pr_verdict_valid (pr_verdict_valid),
+    .pr_verdict_keep  (pr_verdict_keep),
+    .pr_verdict_kind  (pr_verdict_kind),
+    .pr_verdict_tag   (pr_verdict_tag),
+    .pr_verdict_itag  (pr_verdict_itag),
+    .pr_verdict_len   (verdict_len),
+    .rb_valid         (rb_valid),
+    .rb_data          (rb_data),
+    .rb_keep          (rb_keep),
+    .rb_last          (rb_last),
+    .rb_user          (rb_user),
+    .bf_rb_ready      (bf_rb_ready),
+    .group_busy       (rxbuf_busy)
+  );
+
+endmodule
