@@ -18,12 +18,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SETTINGS)) WORK_HO
 # ECO_ROUNDS (1 to 3) sets how many timing ECO rounds run before the final stage.
 ECO_ROUNDS ?= 3
 ECO_LAST = eco$(ECO_ROUNDS)
-# ECO_TAPS = 1 adds the clock-tap stage (flow/eco_clock_taps.tcl) after the last round. The base needs it for
-# sign-off's port skew (route-14); the shrink passed without it, and its settings leave it out.
-ECO_TAPS ?= $(if $(filter shrink,$(FLOW_VARIANT)),0,1)
-ROUTE_LAST = $(if $(filter 1,$(ECO_TAPS)),taps,$(ECO_LAST))
-FLOW_STAGES = synth floorplan placed place cts grt route $(wordlist 1,$(ECO_ROUNDS),eco1 eco2 eco3) \
-  $(if $(filter 1,$(ECO_TAPS)),taps) final
+FLOW_STAGES = synth floorplan placed place cts grt route $(wordlist 1,$(ECO_ROUNDS),eco1 eco2 eco3) final
 FLOW_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 
 synth.result = 1_synth.odb
@@ -78,10 +73,6 @@ eco3.outputs = 5_route_eco3.* 5_route_pre_eco3.*
 eco3.inputs = flow/eco_signoff.tcl
 eco3.values = setup_margin=$(ECO_MARGIN_3)
 
-taps.result = 5_route_taps.odb
-taps.outputs = 5_route_taps.*
-taps.inputs = flow/eco_clock_taps.tcl
-
 final.result = 6_final.gds
 final.outputs = 6_*
 final.settings = Reports
@@ -89,9 +80,6 @@ final.settings = Reports
 # Settings sections and files in flow/ that shape no result
 FLOW_UNKEYED_SETTINGS = Floorplan_check
 FLOW_UNKEYED_FILES = flow/ci_check.tcl flow/place_report.tcl flow/power_sources.tcl
-ifneq ($(ECO_TAPS),1)
-FLOW_UNKEYED_FILES += flow/eco_clock_taps.tcl
-endif
 
 # Outline change
 # The shrink starts from the base's synthesis result, which its first stage copies, so its key follows
@@ -249,23 +237,10 @@ $(eval $(call eco_round,2,eco1,5_route_eco1,5_route_eco1))
 $(eval $(call eco_round,3,eco2,5_route_eco2,5_route_eco2))
 
 # Final report and GDS of the last round
-# Clock taps on the last round's database, with sign-off's parasitics of it
-$(call key_file,taps): | $(call key_file,$(ECO_LAST))
-	$(call stage_start,taps)
-	@test $(FLOW_WORK) -ef build/flow || { echo "flow: the clock taps need FLOW_WORK = build/flow"; exit 1; }
+$(call key_file,final): | $(call key_file,$(ECO_LAST))
+	$(call stage_start,final)
 	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).sdc $(FLOW_RESULTS)/5_route.sdc
-	$(ORFS) do-finish
-	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) -D variant=$(FLOW_VARIANT) --only parasitics \
-	  --out $(abspath build/so_$(FLOW_VARIANT)_taps)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_clock_taps.tcl) RUN_LOG_NAME_STEM=5_6_taps \
-	  BLEAK_ECO_PARASITICS=$(abspath build/so_$(FLOW_VARIANT)_taps)/parasitics
-	$(call stage_done,taps)
-
-$(call key_file,final): | $(call key_file,$(ROUTE_LAST))
-	$(call stage_start,final)
-	cp $(FLOW_RESULTS)/5_route_$(ROUTE_LAST).odb $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_route_$(ROUTE_LAST).sdc $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	$(call stage_done,final)
 
