@@ -7,9 +7,10 @@ with the views of the shrunk block, which gives a full-height strip of its east 
 decoder. The shrunk block is placed, given its clock tree, repaired and routed again from the base's frozen
 synthesized netlist, with the base's scripts (*Bleak-SSP specification*, section "Outline change").
 
-The shrunk block has not been routed or signed off yet. Every figure that must come from its final database is
-taken from its own sign-off run and is marked "not yet measured" below. Where a run on the base outline gives an
-indication, it is quoted with the run's name and belongs to the base, not to the shrunk block.
+The figures below come from run shrink-2, ``make signoff-variant FLOW_VARIANT=shrink`` on commit 1d3873c,
+whose sign-off reads SIGNOFF PASS at the specification's limits, and from ``make handoff`` and ``make
+integration-trial`` on its final database. Figures of the base outline are quoted with their run's name and
+belong to the base.
 
 Outline
 -------
@@ -29,8 +30,9 @@ utilization target               50%                              56%
 
 The origin is the die's south-west corner. The strip is 196.80 um wide. It was derived from route-12's routed
 cell area plus the cells that only the shrink carries (spares and extra repair, measured on shrink-trial-1) with
-``make shrink-outline``. It will be derived again from the base that signs off, so the chip's floorplan should
-take the width from the views' abstract. The eleven macros stand in one column 300 um from the core's west edge
+``make shrink-outline``. Route-14, the base on the same RTL, has 5,500 um2 less cell area than route-12, so
+the shrunk block ends at 55.60% instead of 56% (our check allows half a point). The chip's floorplan should take
+the width from the views' abstract. The eleven macros stand in one column 300 um from the core's west edge
 and block Metal1 to Metal4. The block's signals use Metal1 to Metal5, its grid uses Metal5 and TopMetal1, and
 TopMetal2 is left to the chip. The abstract covers every layer the block uses over its whole area, so the chip
 can route over the block on TopMetal2 only.
@@ -58,8 +60,9 @@ south  ``clk_ring``, ``rst_ring_n``, ``ring_*``                69    Metal4 x = 
 That is 695 signal pins, as listed in *Bleak-SSP interface*, section "Ports". No pin lies in the east fifth of
 the north and south edges, which begins at x = 1,414 um on the shrunk die. The full table, with every bus's
 first and last bit and its spacing and the supply straps, is written by ``scripts/pin_table.tcl`` from the final
-database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. The positions on the shrunk block's final
-layout are not yet measured, and ``make check-pins`` compares them with the base pin by pin.
+database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. On shrink-2's final layout ``make
+check-pins`` found every west, north and south pin at the base's place and layer and the east pins in the
+base's order and spacing on the new edge (276 west, 176 north, 111 south and 132 east pins, against route-14).
 
 Supplies and IR drop
 --------------------
@@ -82,16 +85,14 @@ the crossings adds to it, so the chip budgets the sum and can count the block's 
 3% limit. A chip grid that feeds the block more sparsely than this is not covered by the figure.
 
 ============================== ============================== ===========================================
-figure                         shrunk block                   indication from the base
+figure                         shrunk block (shrink-2)        base
 ============================== ============================== ===========================================
-static drop, VDD               not yet measured               0.23% (route-5, first outline)
-static drop, VSS               not yet measured               0.19% (route-5, first outline)
-power, workload run            not yet measured               72.0 mW (route-12)
+static drop, worst rail         0.286% (3.4 mV)               0.301% (route-14)
+power, workload run            70.0 mW                        69.4 mW (route-14)
 ============================== ============================== ===========================================
 
-The shrunk block's drop comes from the ``ir`` check of its sign-off run. Route-12's ``ir`` check passed, but its
-record keeps no figure. Route-5 ran on the first outline with the RTL before the two-level clock gating, so its
-drop only shows the order of magnitude.
+Both figures come from the ``power`` and ``ir`` checks of the sign-off runs, at the typical corner, with the
+workload run's activity. The drop is the worse of the two rails.
 
 Clocks
 ------
@@ -112,13 +113,15 @@ clock pins left out).
 run                                          ``clk_core``            ``clk_ring``
                                              mean, max, skew (ns)    mean, max, skew (ns)
 ============================================ ======================= =======================
-shrunk block, routed                         not yet measured        not yet measured
-route-12, base, routed                       2.530, 3.286, 1.002     0.999, 1.051, 0.109
-shrink-trial-1, tree stage, 176.64 um strip  2.663, 2.771, 0.658     1.071, 1.132, 0.114
+shrink-2, routed                             2.597, 3.089, 0.720     1.002, 1.085, 0.131
+route-14, base, routed                       2.584, 3.148, 0.852     0.991, 1.081, 0.217
 ============================================ ======================= =======================
 
-The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Route-12 misses both.
-Shrink-trial-1 ran on an earlier, narrower strip, with estimated parasitics and before routing. For each corner,
+The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew, and both runs miss
+them; this stays open in the block's pending list. Sign-off's own clock checks (clock slew at the registers and
+the port registers' skew against the mean, 0.182 ns on shrink-2) pass. The clocks files of shrink-2 give, for
+``clk_core``, a mean late arrival of 2.537 ns at the slow corner, 1.642 ns at the typical and 1.136 ns at the
+fast one, and a latest one of 3.029, 2.042 and 1.459 ns. For each corner,
 ``make handoff`` writes a clocks file with the mean and maximum late arrival over all flops and the early and
 late arrival of the reference register that the port delays count from. The chip balances its registers that
 talk to the block against that reference. The timing models contain the block's clock tree in their arcs, so
@@ -143,11 +146,20 @@ ports                                        clock        input delay      outpu
 ``scan_in[19]``, ``scan_out[19]``            clk_ring     18 ns            18 ns
 ============================================ ============ ================ ================
 
-The shrunk block's port slack is not yet measured. It comes from the port items of its sign-off timing and from
-``make integration-trial`` on its views. On route-12 (base) the only timing misses at sign-off were hold on four
-SRAM write-data endpoints, so no port path failed there. On shrink-trial-1's global routes the worst setup
-paths started at ``stsq_ready``, whose pin moves west with the east edge, so the east ports are the ones to
-watch on the shrunk block.
+``make integration-trial`` timed the ports through the Liberty models of shrink-2 against these budgets:
+
+=============== ============================ ============================
+ports           slow corner, setup / hold    fast corner, setup / hold
+=============== ============================ ============================
+``phy*``        0.675 / 0.270 ns             2.681 / 0.018 ns
+``axis_*``      0.574 / 0.448 ns             2.143 / 0.089 ns
+``cmdq_*``      1.310 / 0.352 ns             2.552 / 0.143 ns
+``stsq_*``      0.559 / 0.493 ns             2.270 / 0.147 ns
+``ring_*``      20.083 / 0.312 ns            21.183 / 0.092 ns
+=============== ============================ ============================
+
+The fast corner's hold slack at the ``phy`` ports is small (18 ps), so the chip's own clock skew to the PHY
+wrappers must stay well inside that. Sign-off's slack check of shrink-2 passes every port item.
 
 Resets and modes
 ----------------
@@ -179,15 +191,14 @@ delivered.
 ========== =========================== ============== ================================
 chains     ports                       clock          flops
 ========== =========================== ============== ================================
-0 to 18    ``scan_in[18:0]``,          ``clk_core``   628 or 629 each, 11,945 in all
+0 to 18    ``scan_in[18:0]``,          ``clk_core``   at most 631 each, 11,985 in all
            ``scan_out[18:0]``
 19         ``scan_in[19]``,            ``clk_ring``   207
            ``scan_out[19]``
 ========== =========================== ============== ================================
 
 No chain may exceed 800 flops. The spare flops (names beginning with ``spare_``) are on no chain and no clock.
-Route-12's scan shift simulation passed through all 20 chains (longest 629). On the shrunk block it is not yet
-run.
+The scan shift simulation passed through all 20 chains of shrink-2 (longest 631).
 
 Views
 -----
@@ -227,16 +238,14 @@ Every SRAM has slow, typical and fast Liberty from the kit, and timing uses slow
 on a typical-only model. Power and the static drop are computed at the typical corner, as sign-off does, so the
 macros' part of them rests on the typical file, which the specification counts as an estimate.
 
-- The shrunk block has not been routed, repaired on its routes or signed off. Its drop, clock insertion, port
-  slack, final pin positions, chain order and utilization are not yet measured.
-- The base has no signed-off database on its corrected outline. Route-12 misses hold by 0.0785 ns on four SRAM
-  write-data endpoints at the fast corner and has one SRAM output at 64.08 fF against 64 fF, and its clock tree
-  misses the insertion and skew limits.
-- ``make handoff``, its read-back and ``make integration-trial`` were tried on route-9's third ECO round when they
-  were written, and each was seen to fail on a bad input made for it. They have not run on route-12 or on the
-  shrunk block.
-- ``make check-pins`` passed on shrink-trial-1 against route-10 (276 west, 176 north, 111 south and 132 east
-  pins as in the base, east pins shifted by 0.000 um along the edge). It has not run on the present outline.
+- Shrink-2 is signed off (SIGNOFF PASS, 29 checks). Its routed clock tree misses the specification's insertion
+  and skew limits (3.089 ns and 0.720 ns against 3.0 ns and 0.6 ns), as every base run has.
+- ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-2 and passed. Each was seen to
+  fail on a bad input made for it when it was written (on route-9's third ECO round).
+- The functional constraints, read back on the delivered netlist with the slow parasitics alone, give a worst
+  setup of -0.109 ns, where sign-off reads +0.068 ns on the same database. The read-back only judges that the
+  constraints read without a warning, and the difference was not analysed.
+- ``make check-pins`` passed on shrink-2 against route-14.
 - The models, the read-back and the integration trial read the kit's standard-cell and SRAM Liberty, as the
   flow and sign-off do. An earlier version read the flow platform's older copy of the cell library, and the
   views tried on route-9 were made from it.

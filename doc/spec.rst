@@ -925,8 +925,10 @@ die                                          1,767.92 x 2,560 um   4,525,875 um2
 ============================================ ===================== ==========================================
 
 The plan's figure of about 210 um came from route-9's smaller cell area (1.523 mm2) without the shrink's own
-cells, and route-12's area alone would give 213.60 um. The strip is derived again from the base that signs
-off, and the settings, the die-area goal and the feed points follow it. The shrunk core is 1.45 times taller
+cells, and route-12's area alone would give 213.60 um. Route-14, the base on the RTL of the transmit link fix,
+has 5,500 um2 less cell area than route-12, and ``make shrink-outline`` on its final database gives a strip of
+200.16 um. The shrunk block (run shrink-2) was built with 196.80 um and ends at 55.60%, inside the half point
+of the target; a new strip would also move the die-area goal and the feed points. The shrunk core is 1.45 times taller
 than wide, the east region beside the macro column narrows from 870 to 673 um, and the east fifth of the
 north and south edges begins at x = 1,414 um.
 

@@ -5,7 +5,8 @@ Each run of the block's flow has a record of its own here, named after the stage
 running number. Times are at the slow corner, and hold at the fast corner. The file signoff.csv here is written by
 ``signoff run --record`` and holds the figures of the recorded runs. Area is the standard cells
 and macros, with utilization over the core: 1,690 x 2,200 um for place-1 and place-2, 1,960 x 2,550 um
-from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
+from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on, and 1,757.28 x 2,543.94 um for the shrink
+variant from shrink-trial-2 on.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +267,19 @@ from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on.
      - none (30.89% used)
      - none after detailed routing
      - not measured (stopped before the final database)
+   * - `route-14 <route-14.rst>`_
+     - RTL of the transmit link fix (1d3873c), ``make signoff-variant`` at 8 threads in a clean clone, beside shrink-2; first sign-off SIGNOFF FAIL on port skew only (0.534 ns against 0.5, six ``axis_rx`` registers behind clock-pin buffers), every other check passing; routed clock 3.148 ns, skew 0.852 ns (over)
+     - -1.251 before the ECO rounds, -0.111 before round 3, +0.180 after it (sign-off)
+     - -75.7 before the ECO rounds, 0 after them
+     - -0.210 before the ECO rounds, -0.021 before round 3, +0.062 after it (sign-off, fast)
+     - none (25.12% used)
+     - none (sign-off drc and routing pass)
+     - 2.474 mm2 after the ECO rounds (49.77%)
+   * - `shrink-2 <shrink-2.rst>`_
+     - variant ``shrink`` on the RTL of 1d3873c, from route-14's netlist, ``make signoff-variant FLOW_VARIANT=shrink`` at 7 threads in the same clone; SIGNOFF PASS, 29 checks; pins, utilization (55.60%), idle power (11.2%), scan shift and four-state pass; routed clock 3.089 ns, skew 0.720 ns (over); hand-off views and integration trial pass
+     - -0.754 before the ECO rounds, -0.089 before round 3, +0.068 after it (sign-off)
+     - -43.0 before the ECO rounds, 0 after them
+     - -0.057 before the ECO rounds, +0.048 before round 3, +0.060 after it (sign-off, fast)
+     - none (30.18% used)
+     - none (sign-off drc and routing pass)
+     - 2.485 mm2 after the ECO rounds (55.60%)

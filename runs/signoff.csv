@@ -3,22 +3,23 @@ bleak_ssp-base,bench_cycles,4775
 bleak_ssp-base,bench_frame_cycles,251
 bleak_ssp-base,bench_idle_end_ns,37171
 bleak_ssp-base,bench_idle_start_ns,8603
+bleak_ssp-base,bench_release_hold_windows,277
 bleak_ssp-base,bench_rrdy_latency,7
 bleak_ssp-base,bench_window_end_ns,31735
 bleak_ssp-base,bench_window_start_ns,8603
-bleak_ssp-base,cell_area_um2,1.5174e+06
+bleak_ssp-base,cell_area_um2,1.51186e+06
 bleak_ssp-base,core_area_um2,4.97106e+06
 bleak_ssp-base,die_area_um2,5.02968e+06
-bleak_ssp-base,excepted_endpoints,9202
+bleak_ssp-base,excepted_endpoints,9222
 bleak_ssp-base,exceptions,10
-bleak_ssp-base,hold_slack_ns,0.063242
+bleak_ssp-base,hold_slack_ns,0.061852
 bleak_ssp-base,max_delays_ns,7
 bleak_ssp-base,period_ns,7.142
-bleak_ssp-base,power_mw,72.0268
-bleak_ssp-base,setup_slack_ns,0.213062
-bleak_ssp-base,synth_cells,104988
-bleak_ssp-base,timed_endpoints,58640
-bleak_ssp-base,wire_length_um,6.83635e+06
+bleak_ssp-base,power_mw,69.4006
+bleak_ssp-base,setup_slack_ns,0.180102
+bleak_ssp-base,synth_cells,104833
+bleak_ssp-base,timed_endpoints,58847
+bleak_ssp-base,wire_length_um,6.8332e+06
 bleak_ssp-e3,bench_cycles,4719
 bleak_ssp-e3,bench_frame_cycles,251
 bleak_ssp-e3,bench_idle_end_ns,36828
@@ -66,3 +67,24 @@ bleak_ssp-r8g,hold_slack_ns,-0.002793
 bleak_ssp-r8g,period_ns,7.142
 bleak_ssp-r8g,setup_slack_ns,-0.121617
 bleak_ssp-r8g,wire_length_um,6.28845e+06
+bleak_ssp-shrink,bench_cycles,4775
+bleak_ssp-shrink,bench_frame_cycles,251
+bleak_ssp-shrink,bench_idle_end_ns,37171
+bleak_ssp-shrink,bench_idle_start_ns,8603
+bleak_ssp-shrink,bench_release_hold_windows,277
+bleak_ssp-shrink,bench_rrdy_latency,7
+bleak_ssp-shrink,bench_window_end_ns,31735
+bleak_ssp-shrink,bench_window_start_ns,8603
+bleak_ssp-shrink,cell_area_um2,1.52318e+06
+bleak_ssp-shrink,core_area_um2,4.47041e+06
+bleak_ssp-shrink,die_area_um2,4.52588e+06
+bleak_ssp-shrink,excepted_endpoints,9222
+bleak_ssp-shrink,exceptions,10
+bleak_ssp-shrink,hold_slack_ns,0.059525
+bleak_ssp-shrink,max_delays_ns,7
+bleak_ssp-shrink,period_ns,7.142
+bleak_ssp-shrink,power_mw,69.9986
+bleak_ssp-shrink,setup_slack_ns,0.06805
+bleak_ssp-shrink,synth_cells,104833
+bleak_ssp-shrink,timed_endpoints,58900
+bleak_ssp-shrink,wire_length_um,7.18628e+06

@@ -12,11 +12,11 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run route-13's final database (RTL of 8ff5530, flow of b85aba1, on the 50% outline), drawn
-by `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units
-pink, the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table
-purple, buffer interface green, ring node brown), other cells (top-level registers, repair and clock buffers)
-dark grey, SRAM macros light grey.
+The picture shows run shrink-2's final database (the shrunk block, RTL and flow of 1d3873c), drawn by
+`scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
+the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table purple,
+buffer interface green, ring node brown), other cells (top-level registers, repair, clock and spare cells) dark
+grey, SRAM macros light grey.
 
 ## Documents
 
@@ -32,104 +32,103 @@ dark grey, SRAM macros light grey.
 The RTL is complete at full size and passes its self-checking bench, also as a synthesized netlist. It has two
 levels of clock gating: coarse gates for port 0, port 1, the engine and the register file stop their groups 16
 cycles after the last wake condition, behind an always-on branch that holds each link's front end, the pin
-registers of `cmdq` and `axis_tx`, the enables, the reset synchronizers and the ring handshake. RTL freeze was
-declared at commit c6259bc. One change followed, with its reason from route-10's sign-off report (setup
--0.215 ns through 16 levels from a port's flops into the engine's enable): the engine's enable now takes from
-each port only the wake terms from outside the port's group, since the port's enable covers the rest (commit
-8ff5530, same function; bench, coverage, four-state and mutants run again).
+registers of `cmdq` and `axis_tx`, the enables, the reset synchronizers and the ring handshake. RTL freeze is
+declared again at commit 1d3873c. It ends the transmit link fix, which the release sweep (a bench run written
+from the specification, `tests/cases/release_hold_restage.txt`) asked for: the release now copies the staged
+frame into the link's frame register, so that a frame held behind `phyN_tx_ready` keeps its own fields, and SOF
+may take the place of an untaken word of our own RRDY, ACK or NAK, which is sent again after EOF (review rows W7
+and W8 in `doc/design_review.rst`). Any later RTL change needs a reason from a report, a review or a failing
+test.
 
-Run route-13 builds that RTL on the 50% outline (die 1,964.72 x 2,560 um) with `make signoff FLOW_CORES=14`
-in a clean clone of b85aba1 with an empty `build/` (`runs/route-13.rst`): synthesis to GDS with three ECO rounds
-on sign-off's parasitics, then the sign-off and our checks. Every sign-off check passes on its own, hold at
-+0.063 ns and setup at +0.213 ns. `make signoff` itself ended in SIGNOFF FAIL, because two pending rows for
-route-12's misses no longer applied; with those rows removed, the sign-off of the same database reads
-**SIGNOFF PASS** (28 checks, recorded in runs/signoff.csv). Our checks pass except the routed clock tree
-(3.284 ns and 0.999 ns against 3.0 ns and 0.6 ns), which five attempts have missed and which stays listed.
+Both variants were built from a clean clone of 1d3873c with an empty `build/`, side by side (route-14 for the
+base at 8 threads, shrink-2 for the shrunk outline at 7 threads, from route-14's netlist; `runs/route-14.rst`,
+`runs/shrink-2.rst`). `make signoff` runs the same two variants one after the other.
 
-After route-13 started, a new bench run (the release sweep, below) found a fault in the transmit link of
-that RTL: a frame held behind `phyN_tx_ready` around its release can go out with the next staged frame's
-fields, and SOF can come 10 cycles after its RRDY where our own RRDY waits in the output register. The run is in
-the bench at the head of main and fails there, so the head's RTL is **not signed off**, and route-13's
-database is the signed-off build of the RTL before that test. The RTL fix and a new run on it are open.
+- **Shrunk block (shrink-2): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die
+  1,767.92 x 2,560 um). Pins, utilization (55.60%), idle power (11.2%), gated share, scan shift and four-state
+  pass. `make handoff` built its views and `make integration-trial` passed on them; `doc/integration.rst` carries
+  its figures.
+- **Base (route-14): not signed off.** Every sign-off check passes except the port registers' clock skew
+  in sign-off's `clocks` check: 0.534 ns against 0.5 ns, on six `axis_rx` registers that hang on clock-pin
+  buffers at the far end of long leaf wires. The miss stands in `signoff/pending` with its figure and cause, so
+  the base reads SIGNOFF OPEN. A clock-tap stage that moved those buffers beside their leaf drivers made the
+  skew and the registers' clock slew worse and was taken out. Our checks pass except the routed clock tree.
+  Route-13 (the RTL before the fix, 8ff5530) read SIGNOFF PASS on the same outline.
+- Both miss the routed clock tree's insertion and skew limits of our own check (3.0 ns and 0.6 ns), as every run
+  since route-9 has; the target stays in `signoff/pending` with its figures. Sign-off's own clock checks pass on
+  the shrink.
+- **Release 1.0** is declared for the shrunk block, the block that is handed over, by the commit whose message
+  begins "Release 1.0". `signoff run
+  --release` on shrink-2 reads SIGNOFF PASS (30 checks, the release bars included). Our own routed clock tree
+  check still fails on it, and the requirements count a design as signed off only when those scripts pass too,
+  so the block is **not signed off** while that target stays listed. `signoff run --release` on route-14 (base)
+  reads SIGNOFF FAIL (28 passed, failed: clocks), because a release allows no open row.
 
-The shrunk variant has its outline from route-12's area and its own cells (strip 196.80 um, die 1,767.92 x
-2,560 um), and a trial through global routing on it (`runs/shrink-trial-2.rst`): no overflow, tree-stage clock
-within its limits, 55.60% at global routing. Its first `make signoff` (`runs/shrink-1.rst`) routed with no
-violation and stopped in the first ECO round on the spare flops, whose clock pins have no clock; the ECO script
-now skips them. It has not been signed off.
+| target | limit | shrunk block (shrink-2) | base (route-14) | source |
+|---|---|---|---|---|
+| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | SIGNOFF FAIL on port skew only; OPEN with the pending row | `make signoff-variant`, 1d3873c |
+| bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep included | same | sign-off `bench` |
+| frame cycles (workload) | at most 256 | 251 | 251 | sign-off `bench` |
+| RRDY to header latency | at most 9 cycles | 7, also in the release sweep (277 releases inside a hold with the next frame ready) | 7 | sign-off `bench` |
+| line and branch coverage | at least 90% | 97.5% and 96.0% | same | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | 86.7% and 95%; survivors 5 and 24 proved the same function, 10 and 29 undecided, control 93 | same | sign-off `mutants`; `doc/design_review.rst` |
+| setup, every corner and mode | no violation | +0.068 ns func, +0.407 ns shift (slow) | +0.180 ns func, +0.219 ns shift | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.060 ns (fast) | +0.062 ns | sign-off `slack` |
+| port registers' clock skew | at most 0.5 ns from the mean | 0.182 ns | **0.534 ns, over** | sign-off `clocks` |
+| clock slew at registers | at most 150 ps (typical) | 125 ps | 120 ps | sign-off `clocks` |
+| electrical, antennas, DRC, LVS | no violation | pass | pass | sign-off |
+| static IR drop | at most 3% per rail | 0.286% (3.4 mV) | 0.301% (3.6 mV) | sign-off `ir` |
+| die area | 4,525,876 um2 (shrink), 5,030,000 um2 (base) | 4,525,875 um2 | 5,029,683 um2 | sign-off `goals` |
+| utilization | 56% or 50%, +- 0.5 (routed) | 55.60% | 49.77% | `check-utilization` |
+| idle power ratio | at most 15% | 11.2% (idle 6.463 mW, workload 57.702 mW) | 11.3% (6.501 and 57.416 mW) | `check-idle-power` |
+| flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
+| scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 631 | same | `check-scan` |
+| control outputs after reset | never unknown | 13 known in all 400 cycles | same | `check-xprop` |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.089 ns and 0.720 ns, over** | **3.148 ns and 0.852 ns, over** | `check-clock` |
+| pins against the base | same place and layer, east pins in order on the new edge | pass (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
+| hand-off views and integration trial | build and pass | pass, both corners | | `make handoff`, `make integration-trial` |
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| bench | every run ends in BENCH PASS | pass, 16 of 16 items, on the bench before the release sweep; **the latency run fails** with the sweep (d425565) | sign-off `bench` on route-13, RTL 8ff5530; sweep run by Verilator at d425565 |
-| frame cycles (workload) | at most 256 | 251 | sign-off `bench`, RTL 8ff5530 |
-| RRDY to header latency | at most 9 cycles | 7 with `tx_ready` low for 4 to 7 cycles around a release; **10 and more** in the release sweep (holds of 1 to 8 cycles at every start), where our own RRDY waits in the output register or a frame goes out with the next frame's fields | sign-off `bench` on route-13; sweep at d425565, RTL 8ff5530 |
-| wake latency, `cmdq` and `axis_tx` | at most 4 cycles (interface: 2) | 2 | sign-off `bench`, RTL 8ff5530 |
-| line and branch coverage | at least 90% | pass (3 of 3 items) | sign-off `coverage` on route-13, RTL 8ff5530 |
-| mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 95% (19 of 20); survivors 5, 10, 24 (proved the same function), 29; control 93 | sign-off `mutants`, RTL 8ff5530 |
-| control outputs after reset | never unknown | 13 known in all 400 cycles after release | `check-xprop`, RTL 8ff5530 |
-| flops and scan chains | chains of at most 800 | 12,152 flops, 19 core chains of 628 or 629 and the ring node's | route-11 |
-| scan shift through every chain | no wrong bit | 20 chains, none wrong (longest 629) | `check-scan` on route-13 |
-| idle power ratio | at most 15% | 11.2% on the tree's database (idle 6.484 mW, workload 57.909 mW, route-11); 10.9% on the final database (idle 6.570 mW, workload 60.190 mW) | `check-idle-power` on route-11 (tree) and route-13 (final) |
-| flops behind clock gates | at least 90% | 98.6% (clk_core 99.6%, clk_ring 43.0%) on the tree and the final database | `check-gating` on route-13 |
-| clock insertion and skew, tree stage | at most 2.8 ns and 0.5 ns (estimated, derated) | 2.643 ns and **0.505 ns, over** by 5 ps | `check-clock CHECK_STAGE=4_cts` on route-11 and route-13 |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.284 ns (mean 2.530) and 0.999 ns, over**, after three ECO rounds; best attempt route-10 at 3.040 ns and 0.673 ns | `check-clock` on route-13 |
-| utilization | 50% +- 0.5 (routed) | 49.88% (cells 1.517 mm2, macros 0.962 mm2, core 4.971 mm2) | `check-utilization` on route-13 |
-| die area | at most 5,030,000 um2 | 5,029,683 um2 (1,964.72 x 2,560 um) | sign-off `goals` on route-13 |
-| global routing | no overflow | none (25.10% of the edges' capacity used) | route-11 |
-| detailed routing and antennas | no violation | none after detailed routing and after the ECO rounds | route-13, sign-off `routing` and `antenna` |
-| setup, every corner and mode | no violation | pass (+0.213 ns func, +0.380 ns shift, slow) | sign-off `slack` on route-13 |
-| hold, every corner and mode | no violation | pass (+0.063 ns, fast) | sign-off `slack` on route-13 |
-| electrical (slew, capacitance) | Liberty's limits | pass | sign-off `electrical` on route-13 |
-| clock slew at registers | at most 150 ps (typical) | pass (121 ps) | sign-off `clocks` on route-13 |
-| static IR drop | at most 3% per rail | 0.268% (3.2 mV) | sign-off `ir` on route-13 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded, after the two stale pending rows of route-12 were removed (`make signoff` itself: SIGNOFF FAIL on those rows only); not for the head's RTL, whose latency run fails | route-13 (b85aba1, RTL 8ff5530, `make signoff`) |
-| earlier whole sign-off (first outline, one gate level) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded as `bleak_ssp-e3`; idle ratio 60.7% and clock 3.126 / 0.768 ns over | route-9 (c4f39aa) |
+Every figure comes from runs route-14 and shrink-2 (flow and RTL of 1d3873c, `runs/`). The shrink's strip of
+196.80 um was derived from route-12's area; `make shrink-outline` on route-14's final database now gives
+200.16 um, which the shrunk block does not yet follow (it signs off at 55.60%, inside the half point).
 
 ### Closed
 
 - Specification, interface and review documents; the two Murphi models and their findings as tests; the revised
   sections reviewed once against the requirements (rows G1 to G6, V1 to V8), each row with its run.
-- The RTL at full size with two levels of clock gating, its bench and the link faults that the new runs found;
-  the engine wake narrowed to the terms from outside the port groups (8ff5530), which cleared route-10's setup
-  miss; mutant 24 of that change proved the same function (`scripts/mutant_proof/implies.sh`).
-- Review findings W1, W5 and W6.
-- Twenty scan chains of at most 629 flops.
-- The idle power ratio and the gated-flop share; utilization within half a point of 50% on the 50% outline.
-- The flow repairs with the kit's Liberty, the revision that sign-off reads; stage keys by content, pinned
-  threads, ECO rounds by make (`ECO_ROUNDS`), a lock against two flow targets on one variant; antenna repair
-  aimed under the rule (route-11 has no antenna net).
-- A clean `make signoff` on the 50% outline whose sign-off passes every check (route-13, once its stale pending
-  rows were gone), with three ECO rounds that close hold at SRAM inputs and SRAM output loads.
-- The hand-off scripts with the kit's Liberty, tried on route-13's database with the integration trial.
-- CI: `.ci/run` passed on a clean clone of 3df4399 with an empty HOME, 8 threads ("2 passed, 0 failed"; the function part is OPEN on the pending latency run).
+- The RTL at full size with two levels of clock gating and the transmit link fix (W7), RTL freeze at 1d3873c;
+  the bench with the release sweep; command intake order settled in the specification (W8).
+- Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`).
+- The shrunk block: outline, spare cells, its own sign-off configuration with the frozen netlist, SIGNOFF PASS
+  from `make signoff-variant` on a clean clone, pins, utilization, idle power, gated share, scan shift and
+  four-state; the hand-off views built by make and tried; `doc/integration.rst` with its figures.
+- `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
+  rounds by make.
+- CI: `.ci/run` passed on a clean clone of 97e5573 with an empty HOME at 4 threads in 11.5 minutes ("2 passed, 0 failed"); later commits change documents and records only.
 
 ### Open
 
-- The transmit link fault. The release sweep (`tests/cases/release_hold_restage.txt`, run first in the latency
-  run) fails on the RTL: the link builds a frame from its staging register when the frame starts rather than
-  at the release, as the specification says, so a frame held behind `phyN_tx_ready` can go out with the next
-  staged frame's fields (a DATA frame lost, a RESPONSE or XFER_RDY sent twice, an interlock breach); and SOF
-  comes 10 cycles after its RRDY where the link's own RRDY waits in the output register through a hold of 7 or
-  8 cycles, against the specification's claim that the count holds for any `phyN_tx_ready` pattern. `bench`,
-  `gatesim` and `mutants` are pending on it. The fix, and a new `make signoff` on the fixed RTL, are next.
-- Clock insertion and skew. The tree stage misses its skew by 5 ps; on the routed tree the ECO rounds buffer the
-  two slow fine gates, but the latest registers reach 3.28 ns and no delay buffer above them can go. Route-9
-  to route-13 have each missed the routed limits, so the target stays listed with its best figure (route-10:
-  3.040 ns and 0.673 ns; route-13: 3.284 ns and 0.999 ns).
-- `make signoff` from a clean checkout fails where a pending row outlives its miss, as route-13's did; the
-  rows go out of the pending list before the next run.
-- Mutants 5, 10 and 29 survive with no difference found at the ports, and their equivalence runs are undecided;
-  control mutant 93 changes only the timing of a payload request, which the interface leaves open. An attempt
-  on 29 (a miter on `ssp_link_tx` with its registers shared, under an assumed release rule) found a
-  counterexample at frame 7 that was not analysed, and none of it landed; the transmit fault above lies in the
-  same logic, so 29 is to be drawn again on the fixed RTL. `scripts/mutant_proof/prove.sh` ticks every flop
-  each step, so on `ssp_port` the port group's clock runs in every cycle of its miter.
-- DRC runs the kit's main rules only (extra rules left out at this size); density is not checked.
-- The outline change: its outline (strip 196.80 um), flow, spare cells and sign-off configuration are set and
-  its trial reached global routing (shrink-trial-2), and shrink-1 routed it and stopped in the first ECO round
-  (fixed in the ECO script); it is not signed off. The hand-off views and the
-  integration trial run and pass on route-13's base database; `doc/integration.rst` marks every figure that
-  waits for the shrunk block's sign-off. Release 1.0 waits for both variants.
+- Base port skew: 0.534 ns against 0.5 ns on six `axis_rx` registers (route-14); the base is not signed off on
+  the fixed RTL. A fix needs the fine clock gate's subtree to reach the port registers (a tree-stage change).
+- Routed clock insertion and skew of our own check on both variants (six attempts, route-9 to route-14; best
+  route-10 at 3.040 ns and 0.673 ns).
+- Release 1.0 is declared with these misses listed, and the block is not signed off (see Status).
+- The shrink's strip from the newest base (200.16 um against the 196.80 um it was built with).
+- Mutants 10 (coarse gate held open, power only) and 29 (payload FIFO empty flag) have no proof; a proof of
+  either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
+  timing of a payload request, which the interface leaves open.
+- The functional constraints read back on the delivered netlist give setup -0.109 ns where sign-off reads
+  +0.068 ns; not analysed.
+- DRC runs the kit's main rules only (extra rules left out at this size); density is not checked. The capture
+  cycle (test_mode high, scan_en low) is timed by no mode.
+
+### Hand-off
+
+`make handoff` (after `make signoff`) writes the views of the shrunk block into `build/handoff`: `bleak_ssp.gds`,
+the abstract `bleak_ssp.lef`, the netlists `bleak_ssp.v` and `bleak_ssp.pg.v`, Liberty and SPEF for the slow,
+typical and fast corners, `bleak_ssp_func.sdc` and `bleak_ssp_shift.sdc`, the clock arrival files, the pin table
+and a MANIFEST with the SHA-256 of each. `make check-pins` and `make integration-trial` check them;
+`doc/integration.rst` describes them for the chip.
 
 ## Running
 
@@ -142,10 +141,10 @@ database and the floorplan check, and prints how many of its two parts passed.
 | `make ci` | the continuous-integration run: under 30 minutes on a clean checkout at 4 threads (commit 10b2624) |
 | `make function` | `signoff run` on lock, design, bench, coverage and mutants |
 | `make place` | the flow to detailed placement with setup repair (`build/flow`) |
-| `make cts grt route eco1 eco2 eco3 final` | the later flow stages, each from the one before; a stage is redone when the hash of its inputs (files, settings, the stage before) differs from the one kept beside its result, and only one flow target may run on a variant at a time; `eco1` to `eco3` are rounds of timing repair on the routed database, each on the parasitics of sign-off's `parasitics` check of the round before, rerouting only the nets that they touch (`make eco` runs all three) |
-| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks (about 5 hours at 14 threads, outside CI); `ECO_ROUNDS=1` or `2` stops the ECO rounds early, and `FLOW_VARIANT=shrink` selects the shrunk outline, whose stages start from the base's synthesis result (run so far through global routing) |
+| `make cts grt route eco1 eco2 eco3 taps final` | the later flow stages, each from the one before; a stage is redone when the hash of its inputs (files, settings, the stage before) differs from the one kept beside its result, and only one flow target may run on a variant at a time; `eco1` to `eco3` are rounds of timing repair on the routed database, each on the parasitics of sign-off's `parasitics` check of the round before, rerouting only the nets that they touch (`make eco` runs all three); `taps` moves late registers' clock-pin buffers beside their leaf driver (base only) |
+| `make signoff` | both variants, the shrink after the base, each through the flow to GDS, the whole sign-off and the project's own checks (about 3 hours a variant at 8 threads, outside CI); `FLOW_VARIANT=base` or `shrink` signs off one variant, `ECO_ROUNDS=1` or `2` stops the ECO rounds early, and `ECO_TAPS=0` leaves out the base's clock-tap stage; the shrink's stages start from the base's synthesis result |
 | `make checks` | the project's own checks on the built databases (scan shift, four-state, gated share, utilization, clock tree, idle power with its activity runs); `CHECK_STAGE=4_cts` judges the tree's database |
-| `make handoff`, `make check-pins`, `make integration-trial` | the hand-off views of a final database, the pin check of a shrunk database against the base, and the integration trial of the views (`scripts/handoff.mk`) |
+| `make handoff`, `make check-pins`, `make integration-trial` | the hand-off views of a final database (`HANDOFF_VARIANT=shrink` by default) into `build/handoff`, the pin check of a shrunk database against the base, and the integration trial of the views (`scripts/handoff.mk`) |
 | `make model` | the two Murphi models (rumur), outside CI |
 
 `build/` holds every generated result and is never committed.
