@@ -104,7 +104,7 @@ Every figure comes from runs route-14 and shrink-2 (flow and RTL of 1d3873c, `ru
   four-state; the hand-off views built by make and tried; `doc/integration.rst` with its figures.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of 97e5573 with an empty HOME at 4 threads in 11.5 minutes ("2 passed, 0 failed"); later commits change documents and records only.
+- CI: `.ci/run` passed on a clean clone of ba9906a (release 1.0) with an empty HOME at 8 threads in 12.7 minutes ("2 passed, 0 failed"); the commit after it changes only this line.
 
 ### Open
 
