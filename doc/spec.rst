@@ -642,6 +642,14 @@ Every register sits behind the same sequence of stages:
 5. the fine gate that synthesis inferred, or a sg13g2_buf_1 in its place for a flop without one,
 6. the two levels that the tree builder puts below each fine gate, down to the register.
 
+A fine gate whose registers spread over more than 400 um (x plus y) or number more than 48 is copied, up to
+sixteen times, and each copy takes one group of nearby registers and stands at their centroid. A register that
+is left alone joins the nearest group only where that group then still spreads over less than 400 um.
+Otherwise it gets a copy of its own, and two sg13g2_buf_2 beside it stand in for the builder's levels, which
+the builder does not make for a single sink. Before this rule (route-14), a group could hold registers 480 um
+apart, and the ECO rounds' clock-pin buffers at the end of such leaf wires made those registers the latest of
+the tree.
+
 The always-on branch has a sg13g2_buf_2 in place of the coarse gate and a head buffer like the others, so it
 is balanced against the gated regions by one cell and needs no delay chain of its own. A region's head
 stands at the point of its sinks' bounding box nearest to the clock pin, so that the clock runs away from

@@ -98,6 +98,21 @@ proc ::clock_loads { net } {
   return $loads
 }
 
+# Levels for a lone load
+# The builder skips a net with one sink, so a fine gate or stand-in with a single register gets the two
+# levels here, as two small buffers beside the register, to arrive near its neighbours rather than two
+# stages early.
+proc ::clock_single_levels { net } {
+  set loads [::clock_loads $net]
+  if { [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "CLK" } {
+    return 0
+  }
+  lassign [::clock_location [lindex $loads 0]] x y
+  set first [::clock_buffer_loads $net $loads sg13g2_buf_2 clkbuf_single $x $y]
+  ::clock_buffer_loads [[$first findITerm X] getNet] $loads sg13g2_buf_2 clkbuf_single $x $y
+  return 1
+}
+
 proc ::clock_location { iterm } {
   return [[$iterm getInst] getLocation]
 }
@@ -202,8 +217,9 @@ proc ::clock_gap_parts { loads most capacity span } {
 }
 
 # Groups for a fine gate or its stand-in: cut at gaps until each spreads over less than the span, then by
-# count down to the limit. A load cut off alone would get no tree levels, since the builder skips a net with
-# one sink, so it joins the group with the nearest centroid.
+# count down to the limit. A load cut off alone joins the group with the nearest centroid where that group
+# still spreads over less than the span, and otherwise keeps a group of its own (route-14 had leaf wires of
+# 350 um to such loads, whose clock-pin buffers then made them the latest registers of the tree).
 proc ::clock_leaf_groups { loads span most limit } {
   set groups [::clock_gap_parts $loads $most [llength $loads] $span]
   set singles {}
@@ -215,14 +231,15 @@ proc ::clock_leaf_groups { loads span most limit } {
       lappend kept $group
     }
   }
-  if { [llength $kept] == 0 } {
-    return [list [concat {*}$groups]]
-  }
   foreach load $singles {
-    set best 0
+    set best -1
     set best_distance -1
     set i 0
     foreach group $kept {
+      if { [::clock_extent [concat $group [list $load]]] >= $span } {
+        incr i
+        continue
+      }
       set cx [expr { [::tcl::mathop::+ 0.0 {*}[lmap item $group { lindex $item 1 }]] / [llength $group] }]
       set cy [expr { [::tcl::mathop::+ 0.0 {*}[lmap item $group { lindex $item 2 }]] / [llength $group] }]
       set distance [expr { abs($cx - [lindex $load 1]) + abs($cy - [lindex $load 2]) }]
@@ -232,7 +249,11 @@ proc ::clock_leaf_groups { loads span most limit } {
       }
       incr i
     }
-    lset kept $best [concat [lindex $kept $best] [list $load]]
+    if { $best < 0 } {
+      lappend kept [list $load]
+    } else {
+      lset kept $best [concat [lindex $kept $best] [list $load]]
+    }
   }
   set groups {}
   foreach group $kept {
@@ -331,8 +352,9 @@ proc ::clock_gate_split { span_um most } {
 }
 
 set ::clock_gate_most_flops 48
-::clock_gate_split 400 8
+::clock_gate_split 400 16
 
+set single_gates 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [regexp $::clock_coarse_pattern [$inst getName]] } {
     continue
@@ -340,8 +362,10 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm GCLK] getNet]
   if { $net ne "NULL" && [llength [::clock_loads $net]] > 0 } {
     ::clock_place $inst {*}[::clock_centroid [::clock_loads $net]]
+    incr single_gates [::clock_single_levels $net]
   }
 }
+utl::info FLW 704 "Fine clock gates with a single register, given two buffers: $single_gates"
 
 # Pin buffers
 # The port's own driver would otherwise drive the wire to the first trunk buffer (0.31 ns on route-7).
@@ -401,6 +425,7 @@ dict for {group entry} $regions {
     foreach group_flops [::clock_leaf_groups $flops [expr { 400 * $dbu }] [llength $flops] 32] {
       set iterms [lmap load $group_flops { lindex $load 0 }]
       set buffer [::clock_buffer_loads $net $iterms sg13g2_buf_1 clkbuf_flops {*}[::clock_centroid $iterms]]
+      ::clock_single_levels [[$buffer findITerm X] getNet]
       lappend others [$buffer findITerm A]
       lappend leaf_nets [[[$buffer findITerm X] getNet] getName]
     }

@@ -126,7 +126,7 @@ proc stage_of { name master } {
     clkbuf_pin_* "pin buffer" clkbuf_port_* "pin buffer" clkbuf_trunk_* "trunk buffer"
     clkbuf_head_*_gate_* "coarse gate stand-in" clkbuf_head_* "head buffer"
     clkbuf_region_*_repeat_* "region repeater" clkbuf_region_* "region tree" clkbuf_pad_* "pad buffer"
-    clkbuf_flops_* "fine gate stand-in" delaybuf* "delay buffer" eco_clkearly_* "early-clock buffer"
+    clkbuf_flops_* "fine gate stand-in" clkbuf_single_* "single-register level" delaybuf* "delay buffer" eco_clkearly_* "early-clock buffer"
     eco_clkbuf_* "ECO clock buffer"
   } {
     if { [string match $pattern $name] } {
