@@ -25,8 +25,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(m)_typ_
 # Corners
 # Synthesis maps against the slow corner, and the flow repairs setup at slow and hold at fast together.
 export CORNERS = slow fast
-# The standard cells' Liberty is the kit's, the revision that sign-off and the project's checks read; the
-# platform's own copy is an older revision whose delays and pin capacitances differ.
+# The standard cells' Liberty is the kit's (revision 0.1.4), which the project's checks read too. Sign-off
+# times with the flow platform's older copy (0.1.3), whose cells are about 2% faster at the slow corner, so
+# a path that the flow leaves at zero reads about 0.17 ns better there.
 STDCELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)

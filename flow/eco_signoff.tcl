@@ -592,8 +592,13 @@ foreach value { 0 1 } {
 }
 # What sizing leaves in functional mode (on route-7's copy, one clock-gate enable at -0.22 ns) may take
 # buffers and clones. Their new nets have no extracted wire here, so the margin is kept.
+# The rebuffering can stop with RSZ-0074 on a net whose global route the sizing above left out of date (route-15,
+# second round). What it repaired until then stays, and the round goes on with hold repair.
 set_case_analysis 0 $test_controls
-repair_timing -setup -sequence "sizeup,swap,buffer,clone,split" -setup_margin $setup_margin -repair_tns 100 -verbose
+if { [catch { repair_timing -setup -sequence "sizeup,swap,buffer,clone,split" -setup_margin $setup_margin \
+                -repair_tns 100 -verbose } message] } {
+  utl::warn FLW 765 "Setup repair with buffers stopped early: $message"
+}
 unset_case_analysis $test_controls
 
 # Registers clocked through a net, across clock buffers and inverters
