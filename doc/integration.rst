@@ -242,13 +242,18 @@ macros' part of them rests on the typical file, which the specification counts a
   and skew limits (3.089 ns and 0.720 ns against 3.0 ns and 0.6 ns), as every base run has.
 - ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-2 and passed. Each was seen to
   fail on a bad input made for it when it was written (on route-9's third ECO round).
-- The functional constraints, read back on the delivered netlist with the slow parasitics alone, give a worst
-  setup of -0.109 ns, where sign-off reads +0.068 ns on the same database. The read-back only judges that the
-  constraints read without a warning, and the difference was not analysed.
+- The functional constraints, read back on the delivered netlist of shrink-2 with the slow parasitics alone, give a
+  worst setup of -0.109 ns, where sign-off reads +0.068 ns on the same database. The difference is the cell
+  library. The read-back and the timing models read the kit's standard-cell Liberty (revision 0.1.4), and
+  sign-off reads the flow platform's older copy (revision 0.1.3), whose cells are about 2% faster at the slow
+  corner. The worst path is the same in both (the enable of the fine clock gate ``_184013_``, 8.73 ns against
+  8.55 ns of arrival), and the read-back with the platform's copy gives +0.068 ns exactly. So the delivered
+  models are about 0.17 ns more pessimistic than the signed-off figures, and with the kit's newer library the
+  block misses setup at the slow corner by up to 0.11 ns.
 - ``make check-pins`` passed on shrink-2 against route-14.
 - The models, the read-back and the integration trial read the kit's standard-cell and SRAM Liberty, as the
-  flow and sign-off do. An earlier version read the flow platform's older copy of the cell library, and the
-  views tried on route-9 were made from it.
+  flow does. Sign-off times the standard cells with the flow platform's older copy (see above). The views tried
+  on route-9 were made from that copy too.
 - No mode holds ``test_mode`` high with ``scan_en`` low, so the capture cycle is not timed by the delivered
   constraints.
 - DRC runs the kit's main rules only, and density is not checked.
