@@ -283,3 +283,19 @@ variant from shrink-trial-2 on.
      - none (30.18% used)
      - none (sign-off drc and routing pass)
      - 2.485 mm2 after the ECO rounds (55.60%)
+   * - `route-15 <route-15.rst>`_
+     - flow of e3490e1 and 3116a13 (fine clock gates copied up to sixteen times), ``make final`` at 8 threads beside shrink-3; the second ECO round first stopped on RSZ-0074 (cause of 3116a13); final database built, sign-off's clocks check alone passed port skew; build folder lost before the whole sign-off
+     - -0.950 on the global routes, -1.467 before the ECO rounds, -0.153 before round 3, +0.090 after it (the round's own view)
+     - -195 on the global routes, -78.9 before the ECO rounds
+     - -0.116 before the ECO rounds, +0.044 before round 3
+     - none
+     - none after detailed routing
+     - not measured (lost)
+   * - `shrink-3 <shrink-3.rst>`_
+     - variant ``shrink`` with the flow of 3116a13 from route-15's netlist, ``make final`` at 7 threads; final database built; build folder lost during its sign-off
+     - -1.192 before the ECO rounds, -0.069 before round 3, +0.103 after it (the round's own view)
+     - not read
+     - -0.084 before the ECO rounds, -0.008 before round 3
+     - none
+     - none after detailed routing
+     - not measured (lost)

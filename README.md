@@ -50,8 +50,10 @@ base at 8 threads, shrink-2 for the shrunk outline at 7 threads, from route-14's
   its figures.
 - **Base (route-14): not signed off.** Every sign-off check passes except the port registers' clock skew
   in sign-off's `clocks` check: 0.534 ns against 0.5 ns, on six `axis_rx` registers that hang on clock-pin
-  buffers at the far end of long leaf wires. The miss stands in `signoff/pending` with its figure and cause, so
-  the base reads SIGNOFF OPEN. A clock-tap stage that moved those buffers beside their leaf drivers made the
+  buffers at the far end of long leaf wires. Route-14 read SIGNOFF OPEN with that miss in `signoff/pending`.
+  The clock tree of e3490e1 copies the fine gates up to sixteen times; route-15, its run, passed sign-off's
+  clocks check on port skew, so the row was taken out of the pending list (its database was lost before the
+  whole sign-off, and route-16 repeats it from 3116a13; `runs/route-15.rst`, `runs/route-16.rst`). A clock-tap stage that moved those buffers beside their leaf drivers made the
   skew and the registers' clock slew worse and was taken out. Our checks pass except the routed clock tree.
   Route-13 (the RTL before the fix, 8ff5530) read SIGNOFF PASS on the same outline.
 - Both miss the routed clock tree's insertion and skew limits of our own check (3.0 ns and 0.6 ns), as every run
