@@ -935,8 +935,10 @@ die                                          1,767.92 x 2,560 um   4,525,875 um2
 The plan's figure of about 210 um came from route-9's smaller cell area (1.523 mm2) without the shrink's own
 cells, and route-12's area alone would give 213.60 um. Route-14, the base on the RTL of the transmit link fix,
 has 5,500 um2 less cell area than route-12, and ``make shrink-outline`` on its final database gives a strip of
-200.16 um. The shrunk block (run shrink-2) was built with 196.80 um and ends at 55.60%, inside the half point
-of the target; a new strip would also move the die-area goal and the feed points. The shrunk core is 1.45 times taller
+200.16 um. Route-16, the base with the split clock gates (flow of 3116a13), has 1.519 mm2 of standard cells,
+and ``make shrink-outline`` on its final database gives 195.36 um (55.99% with the shrink's own cells), three
+sites less than the 196.80 um the shrunk block is built with. The shrunk block keeps 196.80 um: the difference
+is 0.04 points of utilization, and a new strip would also move the die-area goal and the feed points. The shrunk core is 1.45 times taller
 than wide, the east region beside the macro column narrows from 870 to 673 um, and the east fifth of the
 north and south edges begins at x = 1,414 um.
 

@@ -7,19 +7,19 @@ bleak_ssp-base,bench_release_hold_windows,277
 bleak_ssp-base,bench_rrdy_latency,7
 bleak_ssp-base,bench_window_end_ns,31735
 bleak_ssp-base,bench_window_start_ns,8603
-bleak_ssp-base,cell_area_um2,1.51186e+06
+bleak_ssp-base,cell_area_um2,1.5188e+06
 bleak_ssp-base,core_area_um2,4.97106e+06
 bleak_ssp-base,die_area_um2,5.02968e+06
-bleak_ssp-base,excepted_endpoints,9222
+bleak_ssp-base,excepted_endpoints,9218
 bleak_ssp-base,exceptions,10
-bleak_ssp-base,hold_slack_ns,0.061852
+bleak_ssp-base,hold_slack_ns,0.061884
 bleak_ssp-base,max_delays_ns,7
 bleak_ssp-base,period_ns,7.142
-bleak_ssp-base,power_mw,69.4006
-bleak_ssp-base,setup_slack_ns,0.180102
+bleak_ssp-base,power_mw,70.2196
+bleak_ssp-base,setup_slack_ns,0.026384
 bleak_ssp-base,synth_cells,104833
-bleak_ssp-base,timed_endpoints,58847
-bleak_ssp-base,wire_length_um,6.8332e+06
+bleak_ssp-base,timed_endpoints,58991
+bleak_ssp-base,wire_length_um,6.81886e+06
 bleak_ssp-e3,bench_cycles,4719
 bleak_ssp-e3,bench_frame_cycles,251
 bleak_ssp-e3,bench_idle_end_ns,36828
