@@ -299,3 +299,11 @@ variant from shrink-trial-2 on.
      - none
      - none after detailed routing
      - not measured (lost)
+   * - `route-16 <route-16.rst>`_
+     - flow of 3116a13 (route-15 again), ``make final`` and ``make -k signoff-record check-floorplan checks`` at 8 threads in a clean clone beside shrink-4; **SIGNOFF PASS**, 28 checks, and every own check passes: routed clock 2.939 ns, skew 0.592 ns, idle power 11.6%, utilization 49.91%
+     - -0.950 on the global routes, -1.467 before the ECO rounds, -0.153 before round 3, +0.026 after it (sign-off)
+     - -195 on the global routes, -78.9 before the ECO rounds, 0 after them
+     - -0.116 before the ECO rounds, +0.044 before round 3, +0.062 after it (sign-off, fast)
+     - none
+     - none (sign-off drc and routing pass)
+     - 2.481 mm2 after the ECO rounds (49.91%)
