@@ -75,16 +75,16 @@ bleak_ssp-shrink,bench_release_hold_windows,277
 bleak_ssp-shrink,bench_rrdy_latency,7
 bleak_ssp-shrink,bench_window_end_ns,31735
 bleak_ssp-shrink,bench_window_start_ns,8603
-bleak_ssp-shrink,cell_area_um2,1.52318e+06
+bleak_ssp-shrink,cell_area_um2,1.53105e+06
 bleak_ssp-shrink,core_area_um2,4.47041e+06
 bleak_ssp-shrink,die_area_um2,4.52588e+06
-bleak_ssp-shrink,excepted_endpoints,9222
+bleak_ssp-shrink,excepted_endpoints,9220
 bleak_ssp-shrink,exceptions,10
-bleak_ssp-shrink,hold_slack_ns,0.059525
+bleak_ssp-shrink,hold_slack_ns,0.063675
 bleak_ssp-shrink,max_delays_ns,7
 bleak_ssp-shrink,period_ns,7.142
-bleak_ssp-shrink,power_mw,69.9986
-bleak_ssp-shrink,setup_slack_ns,0.06805
+bleak_ssp-shrink,power_mw,70.8289
+bleak_ssp-shrink,setup_slack_ns,0.134304
 bleak_ssp-shrink,synth_cells,104833
-bleak_ssp-shrink,timed_endpoints,58900
-bleak_ssp-shrink,wire_length_um,7.18628e+06
+bleak_ssp-shrink,timed_endpoints,59025
+bleak_ssp-shrink,wire_length_um,7.1986e+06
