@@ -12,7 +12,7 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run shrink-2's final database (the shrunk block, RTL and flow of 1d3873c), drawn by
+The picture shows run shrink-4's final database (the shrunk block, RTL of 1d3873c, flow of 3116a13), drawn by
 `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table purple,
 buffer interface green, ring node brown), other cells (top-level registers, repair, clock and spare cells) dark
@@ -40,59 +40,47 @@ may take the place of an untaken word of our own RRDY, ACK or NAK, which is sent
 and W8 in `doc/design_review.rst`). Any later RTL change needs a reason from a report, a review or a failing
 test.
 
-Both variants were built from a clean clone of 1d3873c with an empty `build/`, side by side (route-14 for the
-base at 8 threads, shrink-2 for the shrunk outline at 7 threads, from route-14's netlist; `runs/route-14.rst`,
-`runs/shrink-2.rst`). `make signoff` runs the same two variants one after the other.
+Both variants were built again from a clean clone of 3116a13 (RTL of 1d3873c, flow with the split fine clock
+gates of e3490e1) with an empty `build/`, side by side: route-16 for the base at 8 threads and shrink-4 for the
+shrunk outline at 7 threads, from route-16's netlist (`runs/route-16.rst`, `runs/shrink-4.rst`). Each ran as
+`make final` and then `make -k signoff-record check-floorplan checks`, which is what `make signoff` runs for a
+variant, one after the other. Route-15 and shrink-3, the first runs of that flow, lost their build folder before
+sign-off; route-16 repeats route-15's figures stage by stage.
 
-- **Shrunk block (shrink-2): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die
-  1,767.92 x 2,560 um). Pins, utilization (55.60%), idle power (11.2%), gated share, scan shift and four-state
-  pass. `make handoff` built its views and `make integration-trial` passed on them; `doc/integration.rst` carries
-  its figures.
-- **Base (route-14): not signed off.** Every sign-off check passes except the port registers' clock skew
-  in sign-off's `clocks` check: 0.534 ns against 0.5 ns, on six `axis_rx` registers that hang on clock-pin
-  buffers at the far end of long leaf wires. Route-14 read SIGNOFF OPEN with that miss in `signoff/pending`.
-  The clock tree of e3490e1 copies the fine gates up to sixteen times; route-15, its run, passed sign-off's
-  clocks check on port skew, so the row was taken out of the pending list (its database was lost before the
-  whole sign-off, and route-16 repeats it from 3116a13; `runs/route-15.rst`, `runs/route-16.rst`). A clock-tap stage that moved those buffers beside their leaf drivers made the
-  skew and the registers' clock slew worse and was taken out. Our checks pass except the routed clock tree.
-  Route-13 (the RTL before the fix, 8ff5530) read SIGNOFF PASS on the same outline.
-- Both miss the routed clock tree's insertion and skew limits of our own check (3.0 ns and 0.6 ns), as every run
-  since route-9 has; the target stays in `signoff/pending` with its figures. Sign-off's own clock checks pass on
-  the shrink.
-- **Release 1.0** is declared for the shrunk block, the block that is handed over, by the commit whose message
-  begins "Release 1.0". `signoff run
-  --release` on shrink-2 reads SIGNOFF PASS (30 checks, the release bars included). Our own routed clock tree
-  check still fails on it, and the requirements count a design as signed off only when those scripts pass too,
-  so the block is **not signed off** while that target stays listed. `signoff run --release` on route-14 (base)
-  reads SIGNOFF FAIL (28 passed, failed: clocks), because a release allows no open row.
+- **Base (route-16): SIGNOFF PASS**, 28 checks, on the 50% outline (die 1,964.72 x 2,560 um), and every one of
+  our checks passes: floorplan and scan, scan shift, four-state, gated share, utilization (49.91%), the routed
+  clock tree (2.939 ns and 0.592 ns, the first run inside both limits) and idle power (11.6%, idle 6.800 mW against 58.473 mW).
+- **Shrunk block (shrink-4): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die 1,767.92 x 2,560 um). Utilization (55.77%), idle power (11.3%, idle 6.602 mW against 58.662 mW), gated share, scan shift and four-state pass. Our routed clock tree check fails: `clk_core` insertion 3.223 ns and skew 0.837 ns against 3.0 ns and 0.6 ns (shrink-2: 3.089 ns and 0.720 ns). The target stays in `signoff/pending` with its figures and cause, and the requirements count a design as signed off only when our checks pass too, so **the shrunk block is not signed off**.
+- **Release 1.0** was declared for the shrunk block of shrink-2 by the commit whose message begins "Release
+  1.0", with our routed clock tree check failing on it. `signoff run --release` was not run on route-16 or shrink-4. The base now meets every target; the shrunk block, the one that is handed over, still misses our routed clock tree check, so release 1.0 stands with that miss listed and the shrunk block is not signed off.
 
-| target | limit | shrunk block (shrink-2) | base (route-14) | source |
+| target | limit | shrunk block (shrink-4) | base (route-16) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | SIGNOFF FAIL on port skew only; OPEN with the pending row | `make signoff-variant`, 1d3873c |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | `make signoff-record`, 3116a13 |
 | bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep included | same | sign-off `bench` |
 | frame cycles (workload) | at most 256 | 251 | 251 | sign-off `bench` |
 | RRDY to header latency | at most 9 cycles | 7, also in the release sweep (277 releases inside a hold with the next frame ready) | 7 | sign-off `bench` |
 | line and branch coverage | at least 90% | 97.5% and 96.0% | same | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | 86.7% and 95%; survivors 5 and 24 proved the same function, 10 and 29 undecided, control 93 | same | sign-off `mutants`; `doc/design_review.rst` |
-| setup, every corner and mode | no violation | +0.068 ns func, +0.407 ns shift (slow) | +0.180 ns func, +0.219 ns shift | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.060 ns (fast) | +0.062 ns | sign-off `slack` |
-| port registers' clock skew | at most 0.5 ns from the mean | 0.182 ns | **0.534 ns, over** | sign-off `clocks` |
-| clock slew at registers | at most 150 ps (typical) | 125 ps | 120 ps | sign-off `clocks` |
+| setup, every corner and mode | no violation | +0.134 ns func, +0.508 ns shift (slow) | +0.026 ns func, +0.305 ns shift (slow) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.064 ns (fast) | +0.062 ns (fast) | sign-off `slack` |
+| port registers' clock skew | at most 0.5 ns from the mean | 0.268 ns | 0.290 ns | sign-off `clocks` |
+| clock slew at registers | at most 150 ps (typical) | 117 ps | 106 ps | sign-off `clocks` |
 | electrical, antennas, DRC, LVS | no violation | pass | pass | sign-off |
-| static IR drop | at most 3% per rail | 0.286% (3.4 mV) | 0.301% (3.6 mV) | sign-off `ir` |
+| static IR drop | at most 3% per rail | 0.353% (4.2 mV) | 0.306% (3.7 mV) | sign-off `ir` |
 | die area | 4,525,876 um2 (shrink), 5,030,000 um2 (base) | 4,525,875 um2 | 5,029,683 um2 | sign-off `goals` |
-| utilization | 56% or 50%, +- 0.5 (routed) | 55.60% | 49.77% | `check-utilization` |
-| idle power ratio | at most 15% | 11.2% (idle 6.463 mW, workload 57.702 mW) | 11.3% (6.501 and 57.416 mW) | `check-idle-power` |
+| utilization | 56% or 50%, +- 0.5 (routed) | 55.77% | 49.91% | `check-utilization` |
+| idle power ratio | at most 15% | 11.3%, idle 6.602 mW against 58.662 mW | 11.6%, idle 6.800 mW against 58.473 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
-| scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 631 | same | `check-scan` |
-| control outputs after reset | never unknown | 13 known in all 400 cycles | same | `check-xprop` |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.089 ns and 0.720 ns, over** | **3.148 ns and 0.852 ns, over** | `check-clock` |
-| pins against the base | same place and layer, east pins in order on the new edge | pass (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
-| hand-off views and integration trial | build and pass | pass, both corners | | `make handoff`, `make integration-trial` |
+| scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 631 | 20 chains, none wrong, longest 631 | `check-scan` |
+| control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.223 ns and 0.837 ns, over** | 2.939 ns and 0.592 ns | `check-clock` |
+| pins against the base | same place and layer, east pins in order on the new edge | pass against route-16 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
+| hand-off views and integration trial | build and pass | pass on shrink-4, both corners (695 pins reachable, nothing on TopMetal2) | | `make handoff`, `make integration-trial` |
 
-Every figure comes from runs route-14 and shrink-2 (flow and RTL of 1d3873c, `runs/`). The shrink's strip of
-196.80 um was derived from route-12's area; `make shrink-outline` on route-14's final database now gives
-200.16 um, which the shrunk block does not yet follow (it signs off at 55.60%, inside the half point).
+Every figure comes from runs route-16 and shrink-4 (flow of 3116a13, RTL of 1d3873c, `runs/`). The shrink's strip
+of 196.80 um was derived from route-12's area; `make shrink-outline` on route-16's final database gives 195.36 um,
+three sites less, which the shrunk block does not follow (0.04 points of utilization).
 
 ### Closed
 
@@ -101,26 +89,31 @@ Every figure comes from runs route-14 and shrink-2 (flow and RTL of 1d3873c, `ru
 - The RTL at full size with two levels of clock gating and the transmit link fix (W7), RTL freeze at 1d3873c;
   the bench with the release sweep; command intake order settled in the specification (W8).
 - Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`).
-- The shrunk block: outline, spare cells, its own sign-off configuration with the frozen netlist, SIGNOFF PASS
-  from `make signoff-variant` on a clean clone, pins, utilization, idle power, gated share, scan shift and
-  four-state; the hand-off views built by make and tried; `doc/integration.rst` with its figures.
+- The base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone
+  (route-16), with every one of our checks passing, the routed clock tree included; the pending list holds no
+  row for it.
+- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share, scan shift and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of ba9906a (release 1.0) with an empty HOME at 8 threads in 12.7 minutes ("2 passed, 0 failed"); the commit after it changes only this line.
+- CI: `.ci/run` passed on a clean clone of 14ff42a with an empty HOME at 8 threads in 21.2 minutes ("2 passed,
+  0 failed"), with both flows running beside it; later commits change records and documents only.
 
 ### Open
 
-- Base port skew: 0.534 ns against 0.5 ns on six `axis_rx` registers (route-14); the base is not signed off on
-  the fixed RTL. A fix needs the fine clock gate's subtree to reach the port registers (a tree-stage change).
-- Routed clock insertion and skew of our own check on both variants (six attempts, route-9 to route-14; best
-  route-10 at 3.040 ns and 0.673 ns).
-- Release 1.0 is declared with these misses listed, and the block is not signed off (see Status).
-- The shrink's strip from the newest base (200.16 um against the 196.80 um it was built with).
+- Routed clock insertion and skew of our own check on the shrunk block: 3.223 ns and 0.837 ns (shrink-4; best shrink-2 at 3.089 ns and 0.720 ns), so the block that is handed over is not signed off. Its latest registers (port 1's `tb_rd_data`, transmit buffer and FIFO entries) hang on plain tree paths, which the tree stage put at 2.727 ns on estimated parasitics; each ECO round's early-clock and hold work moved the latest arrival out (3.035, 3.092 and 3.223 ns), and the late-clock step removes only delay buffers. A fix needs the late-clock step to remove the tree's own pads and early-clock buffers on late branches, or gate copies that reach those registers.
+- `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); shrink-4's views were built and tried, and their figures are not yet written into it.
+- Setup at the slow corner has little margin on the base (+0.026 ns). Sign-off times the standard cells with the
+  flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4), which the flow, our
+  checks and the hand-off views read, is about 2% slower there, and with it the block's worst path misses by about
+  0.1 ns (measured on shrink-2's delivered netlist, -0.109 ns). Sign-off could be pointed at the kit's files
+  with `[[corner]] lib`; that was not done, and closing it needs a further ECO margin.
+- The base's routed clock skew (0.592 ns) is 8 ps inside its limit.
 - Mutants 10 (coarse gate held open, power only) and 29 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
   timing of a payload request, which the interface leaves open.
-- The functional constraints read back on the delivered netlist give setup -0.109 ns where sign-off reads
-  +0.068 ns; not analysed.
+- The ECO rounds' late-clock step removes only delay buffers; the tree's own pads and the early-clock buffers
+  are left on late branches. In route-16's second and third rounds the setup repair with buffers stopped on
+  RSZ-0074 and was caught; the rounds still met their targets.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked. The capture
   cycle (test_mode high, scan_en low) is timed by no mode.
 
