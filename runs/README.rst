@@ -307,3 +307,11 @@ variant from shrink-trial-2 on.
      - none
      - none (sign-off drc and routing pass)
      - 2.481 mm2 after the ECO rounds (49.91%)
+   * - `shrink-4 <shrink-4.rst>`_
+     - variant ``shrink`` with the flow of 3116a13 (shrink-3 again) from route-16's netlist, at 7 threads in the same clone; **SIGNOFF PASS**, 29 checks; pins, utilization (55.77%), idle power (11.3%), scan shift and four-state pass; routed clock 3.223 ns, skew 0.837 ns (over); hand-off views and integration trial pass
+     - -0.497 on the global routes, -1.192 before the ECO rounds, -0.069 before round 3, +0.134 after it (sign-off)
+     - -42.7 before the ECO rounds, 0 after them
+     - -0.084 before the ECO rounds, -0.008 before round 3, +0.064 after it (sign-off, fast)
+     - none
+     - none (sign-off drc and routing pass)
+     - 2.493 mm2 after the ECO rounds (55.77%)
