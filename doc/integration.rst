@@ -12,6 +12,11 @@ whose sign-off reads SIGNOFF PASS at the specification's limits, and from ``make
 integration-trial`` on its final database. Figures of the base outline are quoted with their run's name and
 belong to the base.
 
+The shrunk block was built again as shrink-4 (flow of 3116a13, with the split fine clock gates), which also reads
+SIGNOFF PASS, and ``make handoff``, ``make integration-trial`` and ``make check-pins`` (against route-16) passed
+on it. Only its clock insertion figures are written in below so far; every other figure is still shrink-2's,
+and the delivered views are those that ``make handoff`` builds from the newest final database.
+
 Outline
 -------
 
@@ -115,10 +120,12 @@ run                                          ``clk_core``            ``clk_ring`
 ============================================ ======================= =======================
 shrink-2, routed                             2.597, 3.089, 0.720     1.002, 1.085, 0.131
 route-14, base, routed                       2.584, 3.148, 0.852     0.991, 1.081, 0.217
+shrink-4, routed                             2.583, 3.223, 0.837     1.004, 1.095, 0.133
+route-16, base, routed                       2.612, 2.939, 0.592     0.987, 1.076, 0.215
 ============================================ ======================= =======================
 
-The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew, and both runs miss
-them; this stays open in the block's pending list. Sign-off's own clock checks (clock slew at the registers and
+The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Route-16 meets them; the
+three other runs miss them, the shrunk block included, and this stays open in the block's pending list. Sign-off's own clock checks (clock slew at the registers and
 the port registers' skew against the mean, 0.182 ns on shrink-2) pass. The clocks files of shrink-2 give, for
 ``clk_core``, a mean late arrival of 2.537 ns at the slow corner, 1.642 ns at the typical and 1.136 ns at the
 fast one, and a latest one of 3.029, 2.042 and 1.459 ns. For each corner,
