@@ -95,8 +95,8 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 - The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share, scan shift and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of 14ff42a with an empty HOME at 8 threads in 21.2 minutes ("2 passed,
-  0 failed"), with both flows running beside it; later commits change records and documents only.
+- CI: `.ci/run` passed on a clean clone of 4e5dd98 with an empty HOME at 8 threads in 17.3 minutes ("2 passed,
+  0 failed"); the commit after it changes only this line.
 
 ### Open
 
