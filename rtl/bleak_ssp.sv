@@ -188,6 +188,7 @@ module bleak_ssp #(
   logic [1:0][1:0]   lk_conn_end_cause;
   logic [1:0]        lk_open_done;
   logic [1:0]        lk_open_ok;
+  logic [1:0]        lk_open_rejected;
   logic [1:0]        lk_tx_idle;
   logic [1:0]        lk_stage_ready;
   logic [1:0]        sc_stage_load;
@@ -335,6 +336,7 @@ module bleak_ssp #(
     .lk_conn_end_cause (lk_conn_end_cause[0]),
     .lk_open_done      (lk_open_done[0]),
     .lk_open_ok        (lk_open_ok[0]),
+    .lk_open_rejected  (lk_open_rejected[0]),
     .lk_tx_idle        (lk_tx_idle[0]),
     .lk_stage_ready    (lk_stage_ready[0]),
     .sc_stage_load     (sc_stage_load[0]),
@@ -438,6 +440,7 @@ module bleak_ssp #(
     .lk_conn_end_cause (lk_conn_end_cause[1]),
     .lk_open_done      (lk_open_done[1]),
     .lk_open_ok        (lk_open_ok[1]),
+    .lk_open_rejected  (lk_open_rejected[1]),
     .lk_tx_idle        (lk_tx_idle[1]),
     .lk_stage_ready    (lk_stage_ready[1]),
     .sc_stage_load     (sc_stage_load[1]),
@@ -527,6 +530,7 @@ module bleak_ssp #(
     .lk_conn_end_cause (lk_conn_end_cause),
     .lk_open_done      (lk_open_done),
     .lk_open_ok        (lk_open_ok),
+    .lk_open_rejected  (lk_open_rejected),
     .lk_tx_idle        (lk_tx_idle),
     .lk_stage_ready    (lk_stage_ready),
     .sc_stage_load     (sc_stage_load),

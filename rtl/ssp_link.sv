@@ -57,6 +57,7 @@ module ssp_link #(
   output logic [1:0]   lk_conn_end_cause,
   output logic         lk_open_done,
   output logic         lk_open_ok,
+  output logic         lk_open_rejected,
   output logic         lk_tx_idle,
   output logic         lk_stage_ready,
   input  logic         sc_stage_load,
@@ -359,6 +360,7 @@ module ssp_link #(
   logic        connected_answer;
   logic        open_fail;
   logic        open_success;
+  logic        open_reject;
   logic        conn_lost;
   logic [1:0]  conn_lost_cause;
   logic        conn_closed;
@@ -400,6 +402,7 @@ module ssp_link #(
     state_next = state;
     open_fail = 1'b0;
     open_success = 1'b0;
+    open_reject = 1'b0;
     conn_lost = 1'b0;
     conn_lost_cause = END_BREAK;
     conn_closed = 1'b0;
@@ -472,15 +475,18 @@ module ssp_link #(
           if (got_break) begin
             state_next = ST_BREAK;
             open_fail = 1'b1;
+            open_reject = 1'b1;
           end else if (got_accept) begin
             state_next = ST_CONN;
             open_success = 1'b1;
           end else if (got_reject) begin
             state_next = ST_IDLE;
             open_fail = 1'b1;
+            open_reject = 1'b1;
           end else if (open_expired) begin
             state_next = ST_BREAK;
             open_fail = 1'b1;
+            open_reject = 1'b1;
           end else if (open_in & incoming_wins) begin
             state_next = ST_IN_EVAL;
             open_fail = 1'b1;
@@ -527,6 +533,7 @@ module ssp_link #(
       lk_conn_end_cause <= END_CLOSE;
       lk_open_done <= 1'b0;
       lk_open_ok <= 1'b0;
+      lk_open_rejected <= 1'b0;
       lk_at_lookup <= 1'b0;
       lk_at_read <= 1'b0;
       lost_pending <= 1'b0;
@@ -543,6 +550,7 @@ module ssp_link #(
       lk_open_done <= open_fail | open_success
                     | (sc_open_req & ~open_take & ~((state == ST_IDLE) & ~break_in & ~open_here & port_up));
       lk_open_ok <= open_success;
+      lk_open_rejected <= open_reject;
       lk_at_lookup <= lookup_issue;
       lk_at_read <= read_issue;
       if (!port_up | break_done) begin
@@ -1104,7 +1112,7 @@ module ssp_link #(
   assign credit_busy = (rrdy_pending != 2'd0) | blocked_pending | (an_count != 2'd0) | (an_entry != 2'b00)
                      | (slots_used != 2'd0) | (granted != 2'd0) | (answer_count != 2'd0) | resend_valid;
   assign report_busy = lk_rrdy | lk_ack | lk_nak | lk_credit_blocked | lk_conn_end | lk_open_done | lk_open_ok
-                     | lk_at_lookup | lk_at_read | lk_rx_ack_sent | lk_rx_nak_sent | lk_rx_discard
+                     | lk_open_rejected | lk_at_lookup | lk_at_read | lk_rx_ack_sent | lk_rx_nak_sent | lk_rx_discard
                      | lk_rx_hdr_valid | lk_sts_valid | (lk_link_up != posted_up) | lk_cnt_tx_frame
                      | lk_cnt_rx_frame | lk_cnt_crc_error | lk_protocol_error;
   assign busy = control_busy | credit_busy | report_busy | rx_busy | tx_busy;

@@ -29,6 +29,7 @@ module ssp_sched_port #(
   input  logic [1:0]                lk_conn_end_cause,
   input  logic                      lk_open_done,
   input  logic                      lk_open_ok,
+  input  logic                      lk_open_rejected,
   input  logic                      lk_tx_idle,
   input  logic                      lk_stage_ready,
   output logic                      sc_stage_load,
