@@ -7,8 +7,8 @@ CHECK_RESULTS ?= $(or $(FLOW_WORK),build/flow)/results/ihp-sg13g2/bleak_ssp/$(CH
 CHECK_WORK ?= $(abspath build/checks/$(CHECK_VARIANT))
 FLOW_CORES ?= 8
 
-# Database the checks read: the final one, or the tree's (CHECK_STAGE=4_cts) to judge the tree and the idle
-# ratio on estimated parasitics before routing
+# Database the checks read: the final one, or the tree's (CHECK_STAGE=4_cts) to judge the tree, the chains and
+# the idle ratio before routing
 CHECK_STAGE ?= 6_final
 
 # Activity of the idle and workload bench runs on the final netlist
@@ -22,7 +22,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 checks: check-scan check-xprop check-gating check-utilization check-clock check-idle-power
 
 check-scan:
-	SCAN_WORK=$(CHECK_WORK)/scan SCAN_THREADS=$(FLOW_CORES) scripts/scan_shift_sim $(CHECK_RESULTS)/3_place.odb
+	SCAN_WORK=$(CHECK_WORK)/scan SCAN_THREADS=$(FLOW_CORES) scripts/scan_shift_sim $(CHECK_RESULTS)/$(CHECK_STAGE).odb
 
 check-xprop:
 	XPROP_WORK=$(CHECK_WORK)/xprop scripts/xprop_sim

@@ -1,4 +1,4 @@
-// Scan shift testbench on the placed netlist: both clocks at 25 MHz, test_mode and scan_en high
+// Scan shift testbench on a database's netlist: both clocks at 25 MHz, test_mode and scan_en high
 module scan_shift_tb;
 
   `include "chains.svh"

@@ -48,9 +48,9 @@ variant, one after the other. Route-15 and shrink-3, the first runs of that flow
 sign-off; route-16 repeats route-15's figures stage by stage.
 
 - **Base (route-16): SIGNOFF PASS**, 28 checks, on the 50% outline (die 1,964.72 x 2,560 um), and every one of
-  our checks passes: floorplan and scan, scan shift, four-state, gated share, utilization (49.91%), the routed
+  our checks that read the final database passes: floorplan and scan, four-state, gated share, utilization (49.91%), the routed
   clock tree (2.939 ns and 0.592 ns, the first run inside both limits) and idle power (11.6%, idle 6.800 mW against 58.473 mW).
-- **Shrunk block (shrink-4): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die 1,767.92 x 2,560 um). Utilization (55.77%), idle power (11.3%, idle 6.602 mW against 58.662 mW), gated share, scan shift and four-state pass. Our routed clock tree check fails: `clk_core` insertion 3.223 ns and skew 0.837 ns against 3.0 ns and 0.6 ns (shrink-2: 3.089 ns and 0.720 ns). The target stays in `signoff/pending` with its figures and cause, and the requirements count a design as signed off only when our checks pass too, so **the shrunk block is not signed off**.
+- **Shrunk block (shrink-4): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die 1,767.92 x 2,560 um). Utilization (55.77%), idle power (11.3%, idle 6.602 mW against 58.662 mW), gated share and four-state pass. Our routed clock tree check fails: `clk_core` insertion 3.223 ns and skew 0.837 ns against 3.0 ns and 0.6 ns (shrink-2: 3.089 ns and 0.720 ns). The target stays in `signoff/pending` with its figures and cause, and the requirements count a design as signed off only when our checks pass too, so **the shrunk block is not signed off**.
 - **Release 1.0** was declared for the shrunk block of shrink-2 by the commit whose message begins "Release
   1.0", with our routed clock tree check failing on it. `signoff run --release` was not run on route-16 or shrink-4. The base now meets every target; the shrunk block, the one that is handed over, still misses our routed clock tree check, so release 1.0 stands with that miss listed and the shrunk block is not signed off.
 
@@ -72,7 +72,7 @@ sign-off; route-16 repeats route-15's figures stage by stage.
 | utilization | 56% or 50%, +- 0.5 (routed) | 55.77% | 49.91% | `check-utilization` |
 | idle power ratio | at most 15% | 11.3%, idle 6.602 mW against 58.662 mW | 11.6%, idle 6.800 mW against 58.473 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
-| scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 631 | 20 chains, none wrong, longest 631 | `check-scan` |
+| scan shift through every chain | no wrong bit, chains of at most 800 | **not run on the final database**; 20 chains, none wrong, longest 631 on the placed one | same | `check-scan` |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
 | clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.223 ns and 0.837 ns, over** | 2.939 ns and 0.592 ns | `check-clock` |
 | pins against the base | same place and layer, east pins in order on the new edge | pass against route-16 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
@@ -92,7 +92,7 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 - The base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone
   (route-16), with every one of our checks passing, the routed clock tree included; the pending list holds no
   row for it.
-- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share, scan shift and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
+- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
 - CI: `.ci/run` passed on a clean clone of 4e5dd98 with an empty HOME at 8 threads in 17.3 minutes ("2 passed,
@@ -100,6 +100,10 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 
 ### Open
 
+- The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do. It has
+  not yet run on a final database: the figure in the table (20 chains, none wrong, longest 631) comes from the
+  placed database of route-16 and shrink-4, before the tree, the hold repair and the ECO rounds edited the chains'
+  nets, so it is no result for the delivered netlist.
 - Routed clock insertion and skew of our own check on the shrunk block: 3.223 ns and 0.837 ns (shrink-4; best shrink-2 at 3.089 ns and 0.720 ns), so the block that is handed over is not signed off. Its latest registers (port 1's `tb_rd_data`, transmit buffer and FIFO entries) hang on plain tree paths, which the tree stage put at 2.727 ns on estimated parasitics; each ECO round's early-clock and hold work moved the latest arrival out (3.035, 3.092 and 3.223 ns), and the late-clock step removes only delay buffers. A fix needs the late-clock step to remove the tree's own pads and early-clock buffers on late branches, or gate copies that reach those registers.
 - `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); shrink-4's views were built and tried, and their figures are not yet written into it.
 - Setup at the slow corner has little margin on the base (+0.026 ns). Sign-off times the standard cells with the
@@ -138,7 +142,7 @@ database and the floorplan check, and prints how many of its two parts passed.
 | `make place` | the flow to detailed placement with setup repair (`build/flow`) |
 | `make cts grt route eco1 eco2 eco3 final` | the later flow stages, each from the one before; a stage is redone when the hash of its inputs (files, settings, the stage before) differs from the one kept beside its result, and only one flow target may run on a variant at a time; `eco1` to `eco3` are rounds of timing repair on the routed database, each on the parasitics of sign-off's `parasitics` check of the round before, rerouting only the nets that they touch (`make eco` runs all three) |
 | `make signoff` | both variants, the shrink after the base, each through the flow to GDS, the whole sign-off and the project's own checks (about 3 hours a variant at 8 threads, outside CI); `FLOW_VARIANT=base` or `shrink` signs off one variant, and `ECO_ROUNDS=1` or `2` stops the ECO rounds early; the shrink's stages start from the base's synthesis result |
-| `make checks` | the project's own checks on the built databases (scan shift, four-state, gated share, utilization, clock tree, idle power with its activity runs); `CHECK_STAGE=4_cts` judges the tree's database |
+| `make checks` | the project's own checks on the built databases (scan shift, four-state, gated share, utilization, clock tree, idle power with its activity runs); `CHECK_STAGE=4_cts` judges the tree's database, chains included |
 | `make handoff`, `make check-pins`, `make integration-trial` | the hand-off views of a final database (`HANDOFF_VARIANT=shrink` by default) into `build/handoff`, the pin check of a shrunk database against the base, and the integration trial of the views (`scripts/handoff.mk`) |
 | `make model` | the two Murphi models (rumur), outside CI |
 
