@@ -179,7 +179,7 @@ dword  bits     field                            block
 0      [31:28]  frame type, 1 = OPEN             other types are ignored on receive
 0      [27]     initiator port                   sends 0, rejects 0
 0      [26:24]  protocol, 1 = SSP                rejects others
-0      [23:20]  connection rate                  sends 0, ignores on receive
+0      [23:20]  connection rate                  sends 4'hA (6 Gb/s), ignores on receive
 0      [15:0]   initiator connection tag         sends 0, ignores on receive
 1, 2   [31:0]   destination SAS address          63:32 in dword 1, 31:0 in dword 2
 3, 4   [31:0]   source SAS address               63:32 in dword 3, 31:0 in dword 4
@@ -205,15 +205,16 @@ dword  bits     field
 3      [31:0]   0
 4      [31:16]  initiator's TAG
 4      [15:0]   target port transfer tag, sent as {8'h00, context}, the context read back from [7:0]
-5      [31:0]   data offset in bytes
+5      [31:0]   data offset in bytes in DATA frames, 0 in XFER_RDY and RESPONSE frames
 ====== ======== =================================================================================================
 
 The hashed address is a fold of the 64-bit SAS address a::
 
     H(a) = a[23:0] ^ a[47:24] ^ {8'h00, a[63:48]}
 
-The block sends H(initiator) as destination and H(our address) as source. It does not check the hashed addresses of
-received frames.
+The block sends H(initiator) as destination and H(our address) as source. A received SSP frame whose hashed
+destination is not H(our address) is still ACKed when its CRC is good, but it is dropped and flagged as a protocol
+error (IRQ_STATUS bit 3). The hashed source is not checked.
 
 ================ ================ ======================================================================================
 frame            payload dwords   content
@@ -260,8 +261,12 @@ Link behaviour
 
 Everything below is per port. A port is *up* while ``phyN_link_up`` is high and its enable bit in CONTROL is set.
 A port that is not up has no connection and sends IDLE, except that a port whose PHY link is up but which is
-disabled answers every OPEN with OPEN_REJECT (RETRY). A port going down ends its connection as a lost connection
-and cancels its staged frame and any OPEN in progress. Each change of a port's up state posts LINK_CHANGE.
+disabled answers every OPEN with OPEN_REJECT (RETRY) and every BREAK with BREAK. A port going down ends its
+connection as a lost connection and cancels its staged frame and any OPEN in progress.
+
+A change of a port's up state posts LINK_CHANGE. While that event waits to enter the status queue, further changes
+of the port are merged into it, and once it is posted another LINK_CHANGE follows with the current state if that
+differs. A port's events therefore alternate, and its first change and its final state are always posted.
 
 OPEN from an initiator
 ----------------------
@@ -282,8 +287,10 @@ OPEN to an initiator
 When the port has frames ready for an initiator and no connection, the block sends an OPEN with the initiator's
 address from the table as destination, our address as source, the initiator port bit 0 and AWT 0. It then waits for
 OPEN_ACCEPT, which opens the connection, or for OPEN_REJECT with any reason. No answer within ``OPEN_TIMEOUT``
-cycles counts as a reject, and the block then sends BREAK. After a reject the port tries the next initiator that has
-frames ready and serves other initiators' payload first, until a connection to the rejecting initiator succeeds.
+cycles counts as a reject, and the block then sends BREAK. The order among initiators with frames ready is free.
+After a reject the port tries the next initiator that has frames ready and serves other initiators' payload first,
+until a connection to the rejecting initiator succeeds. A new OPEN to that initiator waits at least ``IDLE_TIMEOUT``
+cycles after the reject.
 
 If an OPEN arrives while ours waits, the incoming one wins when its AWT is above 0, or when its AWT is 0 and its
 source address, as an unsigned number, is above ours. Our request is then dropped and the incoming OPEN is handled
@@ -296,11 +303,12 @@ Each port has two receive slots of 1 KB. The block sends one RRDY for each free 
 another one each time a slot frees while the connection is open. Each frame received is answered with ACK (good CRC)
 or NAK (bad CRC), in order. The slots are freed in the order of their frames. A frame that is dropped (NAKed,
 failing the DATA check, or not taken) frees its slot once it has been answered and checked and the frame before it
-has left its slot. A kept frame frees its slot when its last beat has left on ``axis_rx``. Each freed slot gives one
-RRDY while the connection is open, so the RRDY for a NAKed frame can come well after the NAK when the frame before
-it is still draining. No RRDY is sent after the initiator's DONE. A frame that arrives without credit is dropped
-without ACK or NAK and counted as a protocol error. A good frame of a type the block does not take (XFER_RDY or
-RESPONSE) is ACKed, dropped and counted as a protocol error.
+has left its slot. A kept frame frees its slot when its last beat has left the slot, and up to four of its beats can
+then still wait for ``axis_rx_tready``. Each freed slot gives one RRDY while the connection is open, so the RRDY for
+a NAKed frame can come well after the NAK when the frame before it is still draining. No RRDY is sent after the
+initiator's DONE. A frame that arrives without credit is dropped without ACK or NAK and counted as a protocol error.
+A good frame of a type the block does not take (XFER_RDY or RESPONSE) is ACKed, dropped and counted as a protocol
+error.
 
 A received DATA frame belongs to the context in its target port transfer tag. It is accepted when that context is
 a WRITE on this port, the frame's offset equals the next offset the context expects and the payload fits in the
@@ -329,22 +337,24 @@ ACK/NAK timeout. When the oldest unacknowledged frame has waited ``ACK_TIMEOUT``
 block sends BREAK and the connection is closed. Every outstanding frame fails.
 
 BREAK. A BREAK received in any state is answered with BREAK. It closes an open connection at once, fails every
-outstanding frame as a lost connection and cancels the staged frame. A BREAK that arrives while our OPEN waits ends
-the OPEN, which then counts as a reject. The block sends a BREAK of its own after an ACK/NAK timeout or an open
-timeout. It then drops everything it receives until the initiator's BREAK arrives, and only then opens or accepts
-again. If no BREAK arrives within ``OPEN_TIMEOUT`` cycles, the port gives up waiting and goes idle. Frames that were
-unacknowledged when the connection ended fail with cause 2 after an ACK/NAK timeout and with cause 3 when the
-connection was lost (a BREAK received or the port going down).
+outstanding frame as a lost connection and cancels the staged frame. The reply to a BREAK that arrives while a frame
+is being sent waits for that frame's end. A BREAK that arrives while our OPEN waits ends the OPEN, which then counts
+as a reject. The block sends a BREAK of its own after an ACK/NAK timeout or an open timeout. It then drops
+everything it receives until the initiator's BREAK arrives, and only then opens or accepts again. If no BREAK
+arrives within ``OPEN_TIMEOUT`` cycles, the port gives up waiting and goes idle. Frames that were unacknowledged
+when the connection ended fail with cause 2 after an ACK/NAK timeout and with cause 3 when the connection was lost
+(a BREAK received or the port going down).
 
 Ending a connection
 -------------------
 
-The block sends DONE when nothing is staged, ready or waiting for payload for the connected initiator and every
-frame is acknowledged, either for ``IDLE_TIMEOUT`` cycles or at once after the initiator's DONE. It also sends DONE
-when credit is blocked with a frame waiting and every frame acknowledged. It sends no frame after its DONE in that
-connection. It accepts frames until it receives the initiator's DONE. Once it has both sent and received DONE it
-sends CLOSE, and the connection is closed when CLOSE has been both sent and received. A connection that ends while
-the block's frames are unacknowledged fails those frames as a lost connection.
+The block sends DONE when nothing is staged or ready for the connected initiator, no payload request of it is
+outstanding and every frame is acknowledged, either for ``IDLE_TIMEOUT`` cycles or at once after the initiator's
+DONE. A tag whose payload has not been requested yet does not hold the connection. It also sends DONE when credit is
+blocked with a frame waiting and every frame acknowledged. It sends no frame after its DONE in that connection. It
+accepts frames until it receives the initiator's DONE. Once it has both sent and received DONE it sends CLOSE, and
+the connection is closed when CLOSE has been both sent and received. A connection that ends while the block's frames
+are unacknowledged fails those frames as a lost connection.
 
 Simplifications of the SAS standard
 -----------------------------------
@@ -356,7 +366,8 @@ The block makes these simplifications, and an initiator or testbench must follow
 * The scrambler and CRC follow the standard's polynomials in the bit order defined above. Agreement with a standard
   initiator's bit order has not been checked.
 * The block never retransmits a frame. A NAKed or unanswered frame is reported to firmware, which decides.
-* OPEN_REJECT uses only the three reasons listed. The connection rate and initiator connection tag are not used.
+* OPEN_REJECT uses only the three reasons listed.
+* The connection rate is sent as 6 Gb/s and not checked, and the initiator connection tag is not used.
 
 Command queue
 =============
@@ -399,7 +410,8 @@ is free.
 
 ABORT clears the context's ready state, cancels a staged frame of it, frees a transmit slot holding its payload,
 drops a payload request of it that has not been sent, and discards payload that still arrives for it on
-``axis_tx``. Frames already sent are not recalled. The block then posts ABORT_DONE and the context is free.
+``axis_tx``. Frames already sent are not recalled, and their ACK, NAK, timeout or loss posts nothing. The block then
+posts ABORT_DONE and the context is free.
 
 A context is *in flight* from the acceptance of a READ, WRITE or RESPONSE until its READ_DONE, WRITE_DONE,
 RESPONSE_DONE or FRAME_FAILED. A READ, WRITE or RESPONSE for a context in flight is refused with CMD_ERROR and
@@ -413,9 +425,10 @@ Status queue
 ============
 
 The block posts 64-bit events on ``stsq_data``. A FIFO of 8 entries, the output register included, sits inside the
-block. When it is full, events wait and none is dropped. While a WRITE_DONE waits for room, the checks of received
-DATA frames on both ports wait with it, so their receive slots stay taken and no RRDY is sent for them until the
-event is posted.
+block, and behind a full FIFO one more event waits in the scheduler's output register. Events wait for room, and
+none is dropped (LINK_CHANGE events of one port merge as described in "Link behaviour"). A WRITE_DONE that finds the
+scheduler's output register taken holds the checks of received DATA frames on both ports. Each port then forwards at
+most one more DATA frame, and the frames after it keep their receive slots and get no RRDY until the event moves on.
 
 ========== ===========================================================================================
 bits       field
@@ -443,8 +456,10 @@ FRAME_FAILED causes are 1 NAK, 2 ACK/NAK timeout, 3 connection lost and 4 payloa
 offset is the DATA frame's offset, the XFER_RDY's requested offset, or 0 for a RESPONSE. A NAK fails the oldest
 unacknowledged frame, and a timeout or a lost connection fails all of them. A frame that failed behind a NAKed
 frame of its context keeps its place among the unacknowledged frames until its own ACK or NAK arrives, which then
-changes nothing. A failed frame frees its slot, clears
-its context's ready state and stops the context's transfer, and frames of the same context sent after it fail too.
+changes nothing. Its FRAME_FAILED only reports. It can come after a command that firmware posted once it saw the
+first event of that failure, and it changes nothing then either. The events of an ACK/NAK timeout or a lost
+connection all come before such a command is taken. A failed frame frees its slot, clears its context's ready state
+and stops the context's transfer, and frames of the same context sent after it fail too.
 
 Buffer streams
 ==============
@@ -473,9 +488,9 @@ RESET_MARKER 4    one beat of 0, ``tuser`` 0 but the kind, first after every cor
 
 Every frame ends with ``tlast``. ``tkeep`` is 8'hFF except on a last beat that holds one dword, where it is 8'h0F.
 Only frames with a good CRC are forwarded, so ``tuser[12]`` is 0 on ``axis_rx``. A good frame is forwarded once its
-ACK has been sent, and also when its connection ended before the ACK could leave, although the initiator then never
-saw the ACK. The COMMAND and TASK descriptor beat is {[63:48] initiator's TAG, [47:42] initiator index, [41] port,
-[40:0] 0}.
+ACK has entered the link's output queue, where the ACK can still wait for ``phyN_tx_ready``, and also when its
+connection ended before that, although the initiator then never saw the ACK. The COMMAND and TASK descriptor beat is
+{[63:48] initiator's TAG, [47:42] initiator index, [41] port, [40:0] 0}.
 
 A payload request is one beat with ``tlast`` high, port and context also in ``tuser``:
 
@@ -490,11 +505,12 @@ bits       field
 others     0
 ========== ===============================================================================================
 
-The buffer manager answers every payload request on ``axis_tx`` with exactly the requested bytes in one unbroken
-run of beats, ``tlast`` on the last, ``tuser[0]`` the port, ``tuser[8:1]`` the context and kind 0. Answers for one
-port come in the order of that port's requests. Answers for different ports may come in any order. When the
-payload cannot be supplied, the buffer manager still sends the full length with ``tuser[12]`` set on at least one
-beat, and the block fails the frame (cause 4) instead of sending it.
+The buffer manager answers every payload request on ``axis_tx`` with exactly the requested bytes, ``tlast`` on the
+last beat, ``tuser[0]`` the port, ``tuser[8:1]`` the context and kind 0. ``axis_tx_tvalid`` may fall between the
+beats of an answer, but answers are not interleaved. Answers for one port come in the order of that port's requests.
+Answers for different ports may come in any order. When the payload cannot be supplied, the buffer manager still
+sends the full length with ``tuser[12]`` set on at least one beat, and the block fails the frame (cause 4) instead
+of sending it.
 
 ``axis_tx_tready`` is low during a core reset and while the engine is stopped (see "Wake latency"), but never for
 lack of room, because a request is only issued for a reserved slot. After every core reset the block drops every
@@ -521,11 +537,13 @@ responses are forwarded unchanged. ``ring_out`` is a register, and forwarded mes
 answers its own requests with a response {op 2'b11, hop 0, the same tag, status, the same address} followed by the
 read data or the echoed write data, and it sends that response between two messages, never inside one.
 
-A request that arrives while the node still waits for the core's answer to an earlier one gets status 3. While the
-core is in reset every request for this node gets status 1 at once, because the registers live in the core domain.
-A write to an address that is not a register, or to a read-only register, and a read of an address that is not a
-register get status 2. Addresses with bits [1:0] not 0 are not registers. A write of ADDR_CMD is answered once the
-table has carried it out, so a following read of ADDR_HI sees the entry.
+A request that arrives while the node still waits for the core's answer to an earlier one, or while its response to
+an earlier one waits to be sent, gets status 3. While the core is in reset, and for up to four ``clk_ring`` cycles
+after its release until the ring side has seen it, every request for this node gets status 1 at once, because the
+registers live in the core domain. A request taken after that waits until the register file serves, 32 ``clk_core``
+cycles after the core reset's release. A write to an address that is not a register, or to a read-only register, and
+a read of an address that is not a register get status 2. Addresses with bits [1:0] not 0 are not registers. A write
+of ADDR_CMD is answered once the table has carried it out, so a following read of ADDR_HI sees the entry.
 
 Registers
 ---------
@@ -554,10 +572,12 @@ address       name                access reset        bits
                                                       entry, one bit per write
 0x034         ADDR_VALID_LO       RO     0            valid bits of entries 31 to 0
 0x038         ADDR_VALID_HI       RO     0            valid bits of entries 63 to 32
-0x040, 0x060  PORTn_FRAMES_TX     RO     0            SSP frames sent, wraps
+0x040, 0x060  PORTn_FRAMES_TX     RO     0            SSP frames sent, each counted when its EOF enters the output
+                                                      queue (so a frame cut by a link drop in its last words counts),
+                                                      wraps
 0x044, 0x064  PORTn_FRAMES_RX     RO     0            good frames received, wraps
 0x048, 0x068  PORTn_CRC_ERRORS    RO     0            frames received with a bad CRC, a code error or over 256
-                                                      payload dwords, wraps
+                                                      payload dwords, address frames included, wraps
 0x04C, 0x06C  PORTn_NAKS_RX       RO     0            NAKs received, wraps; a NAK that answers no frame is
                                                       counted too, though the link otherwise ignores it
 0x050, 0x070  PORTn_STATE         RO     0            [0] port up, [1] connection open, [7:2] initiator index of the
@@ -565,10 +585,11 @@ address       name                access reset        bits
 ============= =================== ====== ============ ===================================================================
 
 The first address of a pair is port 0's and the second port 1's. IRQ_STATUS bits 1 to 3 are set by the event and
-stay set until cleared: bit 1 when a port NAKs a received frame, bit 2 when a port's up state changes (so the bit
-can be set while its LINK_CHANGE still waits for room in the status queue), bit 3 on any protocol error named in
-this document. ``ring_irq`` is the OR over the bits of IRQ_STATUS AND IRQ_ENABLE,
-synchronized into ``clk_ring`` and registered, so it follows a change within about three ``clk_ring`` cycles.
+stay set until cleared: bit 1 when a port counts a frame in PORTn_CRC_ERRORS (every NAKed frame, and an address
+frame with a bad CRC or a code error, although no NAK is sent for it), bit 2 when a port's up state changes (so the
+bit can be set while its LINK_CHANGE still waits for room in the status queue), bit 3 on any protocol error named in
+this document. ``ring_irq`` is the OR over the bits of IRQ_STATUS AND IRQ_ENABLE, synchronized into ``clk_ring`` and
+registered, so it follows a change within about three ``clk_ring`` cycles.
 
 Configuration registers are static in traffic. A write takes effect as follows:
 

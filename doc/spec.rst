@@ -58,8 +58,8 @@ and runs the CRC over two dwords a cycle. Header dwords go to the parser and pay
 
 The receive buffer keeps payload only, in two 1 KB slots per port, so it holds two maximum DATA payloads. The link
 grants one RRDY for each free slot. At EOF the link answers ACK for a good frame and NAK for a bad one. A kept
-frame is drained to ``axis_rx`` once its ACK has been sent, or once its connection has ended before the ACK could
-leave. In that second case the initiator saw no ACK and may send the frame again. We still forward it, because
+frame is drained to ``axis_rx`` once its ACK has entered the link's output queue, or once its connection has ended
+before that. In that second case the initiator saw no ACK and may send the frame again. We still forward it, because
 the parser has already committed its offset to the context and the receive path cannot undo that. The resent
 copy then fails the DATA check on the offset, is ACKed and dropped, and raises a protocol error, so the buffer
 manager gets the payload exactly once. A COMMAND or TASK frame in the same place has no such check and reaches
@@ -142,12 +142,14 @@ open timeout for initiator X, the port frees the transmit slots loaded for X (th
 payload) and serves other initiators' tags first, until a connection to X succeeds. Without this, an unreachable
 initiator would keep both slots and stall the port.
 
-The scheduler also decides when the port sends DONE. It does so when nothing is staged, ready or waiting for
-payload for the connected initiator and all frames are acknowledged, either for ``IDLE_TIMEOUT`` cycles or at once
-after the initiator's DONE, and when credit is blocked with a frame waiting and all frames acknowledged. The DONE
-request travels the same registered path as a release, and no release follows it in that connection, so a frame
-can never leave after our DONE. The link never starts DONE on its own. Both ports may hold connections to the
-same initiator at the same time, while a context always belongs to one port.
+The scheduler also decides when the port sends DONE. It does so when nothing is staged or ready for the connected
+initiator, no payload request of it is outstanding and all frames are acknowledged, either for ``IDLE_TIMEOUT``
+cycles or at once after the initiator's DONE, and when credit is blocked with a frame waiting and all frames
+acknowledged. A tag whose payload has not been requested yet is not waited for, because both transmit slots may hold
+another initiator's payload, and waiting could then deadlock. The DONE request travels the same registered path as a
+release, and no release follows it in that connection, so a frame can never leave after our DONE. The link never
+starts DONE on its own. Both ports may hold connections to the same initiator at the same time, while a context
+always belongs to one port.
 
 Errors
 ------
@@ -182,12 +184,12 @@ cycle RRDY, or the balancing ACK, to the first header dword
 SOF and header dword 0 replace a word in the output register that the wrapper has not taken yet if it is an idle
 pair or a word of our own RRDY, ACK and NAK. The link lets only one such word of its own into the queue at a time,
 so SOF never waits behind two of them, and a replaced word is sent again after the frame's EOF, ahead of any other
-primitive. The count therefore holds for any ``phyN_tx_ready`` pattern. A frame whose predecessor's EOF the wrapper
-still holds waits for that EOF, and the limit does not apply then, because the frame is held by its predecessor
-and not by credit or the interlock. Two cycles remain against the limit, and each crossing of the
-column gets a full cycle. The built word register holds every word for one cycle, so that a frame's CRC dword is
-added from the CRC register instead of being computed in the same cycle as the word. The latency bench run reports
-the worst case as the figure ``rrdy_latency``.
+primitive, except that an RRDY in it is dropped once the initiator's DONE has arrived. The count therefore holds for
+any ``phyN_tx_ready`` pattern. A frame whose predecessor's EOF the wrapper still holds waits for that EOF, and the
+limit does not apply then, because the frame is held by its predecessor and not by credit or the interlock. Two
+cycles remain against the limit, and each crossing of the column gets a full cycle. The built word register holds
+every word for one cycle, so that a frame's CRC dword is added from the CRC register instead of being computed in
+the same cycle as the word. The latency bench run reports the worst case as the figure ``rrdy_latency``.
 
 Throughput
 ----------

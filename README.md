@@ -36,9 +36,9 @@ registers of `cmdq` and `axis_tx`, the enables, the reset synchronizers and the 
 declared again at commit 1d3873c. It ends the transmit link fix, which the release sweep (a bench run written
 from the specification, `tests/cases/release_hold_restage.txt`) asked for: the release now copies the staged
 frame into the link's frame register, so that a frame held behind `phyN_tx_ready` keeps its own fields, and SOF
-may take the place of an untaken word of our own RRDY, ACK or NAK, which is sent again after EOF (review rows W7
-and W8 in `doc/design_review.rst`). Any later RTL change needs a reason from a report, a review or a failing
-test.
+may take the place of an untaken word of our own RRDY, ACK or NAK, which is sent again after EOF, less any RRDY once
+the initiator's DONE has arrived (review rows W7 and W8 in `doc/design_review.rst`). Any later RTL change needs a
+reason from a report, a review or a failing test.
 
 Both variants were built again from a clean clone of 3116a13 (RTL of 1d3873c, flow with the split fine clock
 gates of e3490e1) with an empty `build/`, side by side: route-16 for the base at 8 threads and shrink-4 for the
