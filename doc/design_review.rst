@@ -293,8 +293,9 @@ settled in the specification, and W2 and W3 are open, each with its reason. Benc
    * - W2
      - Write-data acknowledgement is unbounded
      - low
-     - Firmware stops taking the status queue while a WRITE completes. The WRITE_DONE waits for room, and no DATA
-       check of either port is answered until it is posted.
+     - Firmware stops taking the status queue while a WRITE completes. A WRITE_DONE that finds the scheduler's
+       output register taken holds the DATA checks of both ports. Each port forwards at most one more DATA frame,
+       and the frames after it wait until the event is posted.
      - Open, and safe. The frames' receive slots stay taken, so credit is withheld and nothing is lost. Firmware must
        drain the status queue to keep writes moving.
      - fairness and ring hold the status queue back, but no run measures the delay
@@ -350,8 +351,8 @@ settled in the specification, and W2 and W3 are open, each with its reason. Benc
        our own RRDY sat in the output register through the hold.
      - Fixed in the link. The release copies every staged field into the transmit frame register, and the held
        start reads from it. SOF may replace a word in the output register that holds only our own RRDY, ACK or NAK
-       and that the wrapper has not taken; that word is sent again after EOF, and only one such word is queued at a
-       time. 20 flops a port.
+       and that the wrapper has not taken; that word is sent again after EOF (an RRDY is dropped once the
+       initiator's DONE has arrived), and only one such word is queued at a time. 20 flops a port.
      - latency (the sweep runs first), release_hold
    * - W8
      - The engine took a WRITE 68 cycles after its handshake on ``cmdq``

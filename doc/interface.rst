@@ -653,18 +653,17 @@ BREAK that answers a BREAK, or to any other figure of "Link behaviour". Data dwo
 a frame wake nothing, as they change nothing.
 
 When ``phyN_link_up`` falls in cycle 0, ``phyN_tx_data`` carries IDLE from cycle 3 on. The front end registers
-the link state twice before the link acts on it, one register more than before the two-level gating, so that a
-change reaches the link in a cycle in which its group clock runs. The same extra cycle applies to a rise and to a
-write of a port's enable bit in CONTROL. LINK_CHANGE is posted as before, and a drop of a single cycle still posts
-two events, also in a sleeping port.
+the link state twice before the link acts on it, so that a change reaches the link in a cycle in which its group
+clock runs. The same two registers apply to a rise and to a write of a port's enable bit in CONTROL. A drop of a
+single cycle posts two LINK_CHANGE events, also in a sleeping port.
 
-================================================ =============== ============
-figure                                           now             before
-================================================ =============== ============
-RRDY or balancing ACK to SOF on ``phyN_tx_data`` 7 cycles        7 cycles
-wake of a sleeping port, added at the PHY pins   0 cycles        (no gating)
-``phyN_link_up`` falls to IDLE on the pins       3 cycles        2 cycles
-================================================ =============== ============
+================================================ ===============
+figure                                           cycles
+================================================ ===============
+RRDY or balancing ACK to SOF on ``phyN_tx_data`` 7
+wake of a sleeping port, added at the PHY pins   0
+``phyN_link_up`` falls to IDLE on the pins       3
+================================================ ===============
 
 The RRDY figure holds for every ``phyN_tx_ready`` pattern against the limit of 9 cycles.
 
