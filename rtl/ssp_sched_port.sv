@@ -179,6 +179,7 @@ module ssp_sched_port #(
   logic [1:0]  conn_end_cause_q;
   logic        open_done_q;
   logic        open_ok_q;
+  logic        open_rejected_q;
   logic        tx_idle_q;
   logic        stage_ready_q;
   logic [1:0]  slot_busy_q;
@@ -203,6 +204,7 @@ module ssp_sched_port #(
       conn_end_cause_q <= '0;
       open_done_q <= 1'b0;
       open_ok_q <= 1'b0;
+      open_rejected_q <= 1'b0;
       tx_idle_q <= 1'b0;
       stage_ready_q <= 1'b0;
       slot_busy_q <= '0;
@@ -223,6 +225,7 @@ module ssp_sched_port #(
       conn_end_cause_q <= lk_conn_end_cause;
       open_done_q <= lk_open_done;
       open_ok_q <= lk_open_ok;
+      open_rejected_q <= lk_open_rejected;
       tx_idle_q <= lk_tx_idle;
       stage_ready_q <= lk_stage_ready;
       slot_busy_q <= tb_slot_busy;
@@ -294,7 +297,6 @@ module ssp_sched_port #(
   logic [7:0]          credit;
   logic [31:0]         idle_count;
   logic                open_wait;
-  logic [1:0]          open_age;
   logic                open_refused;
   logic                open_rejected;
   logic                retry_wait;
@@ -928,13 +930,13 @@ module ssp_sched_port #(
   // ------------------------------------------------------------------
   // connection requests
 
-  // The link refuses a request at once, two cycles after it, while it handles an OPEN from
-  // an initiator. That is no reject: the staged frame stays and the request is repeated
-  // after the back-off, unless a connection opens first.
+  // Only an OPEN_REJECT, an open timeout or a BREAK while our OPEN waits is a reject. A request the
+  // link drops (a lost collision, an incoming OPEN, a connection opened meanwhile) keeps the staged
+  // frame and is repeated after the back-off, unless a connection opens first.
   logic reject_clk;
 
-  assign open_refused = open_done_q & ~open_ok_q & (open_age == 2'd2);
-  assign open_rejected = open_done_q & ~open_ok_q & ~open_refused;
+  assign open_rejected = open_done_q & ~open_ok_q & open_rejected_q;
+  assign open_refused = open_done_q & ~open_ok_q & ~open_rejected_q;
 
   ssp_clock_gate u_gate_reject (
     .clk(clk),
@@ -959,7 +961,6 @@ module ssp_sched_port #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_wait <= 1'b0;
-      open_age <= '0;
       retry_wait <= 1'b0;
       open_skip_valid <= 1'b0;
       open_skip_first <= '0;
@@ -969,12 +970,6 @@ module ssp_sched_port #(
         open_wait <= 1'b1;
       end else if (open_done_q | conn_open_q | ~link_up_q) begin
         open_wait <= 1'b0;
-      end
-
-      if (open_request) begin
-        open_age <= '0;
-      end else if (open_wait & (open_age != 2'd3)) begin
-        open_age <= open_age + 2'd1;
       end
 
       if (open_request | conn_open_q) begin
@@ -1426,11 +1421,11 @@ module ssp_sched_port #(
 
   // The link inputs are registered here on the engine clock, so a change still to be taken keeps it running
   assign link_inputs_changed = ({link_up_q, conn_open_q, conn_init_q, rrdy_q, ack_q, nak_q, credit_blocked_q,
-                                 done_rx_q, conn_end_q, conn_end_cause_q, open_done_q, open_ok_q, tx_idle_q,
-                                 stage_ready_q, slot_busy_q, loaded_q, loaded_slot_q, loaded_error_q}
+                                 done_rx_q, conn_end_q, conn_end_cause_q, open_done_q, open_ok_q, open_rejected_q,
+                                 tx_idle_q, stage_ready_q, slot_busy_q, loaded_q, loaded_slot_q, loaded_error_q}
                                 != {lk_link_up, lk_conn_open, lk_conn_init, lk_rrdy, lk_ack, lk_nak, lk_credit_blocked,
-                                    lk_done_rx, lk_conn_end, lk_conn_end_cause, lk_open_done, lk_open_ok, lk_tx_idle,
-                                    lk_stage_ready, tb_slot_busy, tb_loaded, tb_loaded_slot, tb_loaded_error})
+                                    lk_done_rx, lk_conn_end, lk_conn_end_cause, lk_open_done, lk_open_ok, lk_open_rejected,
+                                    lk_tx_idle, lk_stage_ready, tb_slot_busy, tb_loaded, tb_loaded_slot, tb_loaded_error})
                              | (mask_conn_init != lk_conn_init);
 
   // Any pending tag, a slot holding payload, a timer or a request to the engine keeps the engine running
