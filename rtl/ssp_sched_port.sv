@@ -1140,8 +1140,6 @@ module ssp_sched_port #(
     return_slot = 1'b0;
     arrive_found = 1'b0;
     arrive_slot = 1'b0;
-    flush_valid = 1'b0;
-    flush_slot = 1'b0;
     for (int s = 1; s >= 0; s--) begin
       if ((slot_state[s] == SLOT_FREE) & ~slot_busy_q[s]) begin
         free_slot_found = 1'b1;
@@ -1155,12 +1153,20 @@ module ssp_sched_port #(
         arrive_found = 1'b1;
         arrive_slot = 1'(s);
       end
-      if (slot_state[s] == SLOT_FLUSH) begin
-        flush_valid = 1'b1;
-        flush_slot = 1'(s);
-      end
     end
   end
+
+  // The engine takes a flush's context when its operation starts and returns the slot at the end, so the
+  // slot offered stays the same until it leaves the flush state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_slot <= 1'b1;
+    end else if (slot_state[flush_slot] != SLOT_FLUSH) begin
+      flush_slot <= (slot_state[0] != SLOT_FLUSH);
+    end
+  end
+
+  assign flush_valid = (slot_state[flush_slot] == SLOT_FLUSH);
 
   // slots holding payload, counting one that arrives in this cycle
   logic [1:0] slot_holds;
