@@ -1039,9 +1039,11 @@ module ssp_sched_port #(
         fifo_ack <= fifo_ack + 4'd1;
       end
 
+      // Only entries in the FIFO are marked. The entry a release writes in this cycle is of another context,
+      // and its old context field belongs to a frame retired long ago.
       if (eng_kill) begin
         for (int e = 0; e < 8; e++) begin
-          if (fifo_ctx[e] == eng_ctx) begin
+          if ((4'(3'(e - int'(fifo_read[2:0]))) < fifo_used) & (fifo_ctx[e] == eng_ctx)) begin
             if (eng_kill_mode == KILL_ABORT) begin
               fifo_silent[e] <= 1'b1;
             end
