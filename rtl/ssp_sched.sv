@@ -496,6 +496,7 @@ module ssp_sched #(
   logic        decode_clk;
   logic        capture;
   logic        ctx_on_port;
+  logic        ctx_stopped_on_port;
 
   assign capture = (engine_state == ENGINE_WAIT) & engine_read_valid;
 
@@ -543,6 +544,7 @@ module ssp_sched #(
       ctx_next_step <= {step_low[11] ? ctx_next[31:22] + 10'd1 : ctx_next[31:22], step_low[10:0]};
       ctx_on_port <= ((ctx_state == CTX_READ) | (ctx_state == CTX_WRITE) | (ctx_state == CTX_RESPONSE))
                    & (ctx_port == op_port);
+      ctx_stopped_on_port <= (ctx_state == CTX_IDLE) & (ctx_port == op_port);
     end
   end
 
@@ -690,6 +692,10 @@ module ssp_sched #(
               decide_kill_mode = KILL_DOOM;
               decide_ready_clear[op_port] = 1'b1;
               decide_need_clear[op_port] = 1'b1;
+            end else if (ctx_stopped_on_port) begin
+              // a frame sent before the transfer stopped can still fail, and the resume point follows it
+              decide_write = 1'b1;
+              decide_context[31:0] = failed_next;
             end
           end else if ((retire_type[op_port_retire] == KIND_DATA) & retire_last[op_port_retire]
                        & ctx_on_port & (ctx_state == CTX_READ)) begin
@@ -728,6 +734,9 @@ module ssp_sched #(
             decide_kill_mode = KILL_STOP;
             decide_ready_clear[op_port] = 1'b1;
             decide_need_clear[op_port] = 1'b1;
+          end else if (ctx_stopped_on_port) begin
+            decide_write = 1'b1;
+            decide_context[31:0] = flush_next;
           end
         end else if (ctx_on_port & ((ctx_state == CTX_READ) | (ctx_state == CTX_RESPONSE))) begin
           // payload handed back after a rejected OPEN is fetched again later
