@@ -96,9 +96,10 @@ module ssp_sched #(
   localparam logic [1:0] KIND_DATA     = 2'd0;
   localparam logic [1:0] KIND_XFER_RDY = 2'd1;
 
-  localparam logic [1:0] KILL_ABORT = 2'd0;
-  localparam logic [1:0] KILL_DOOM  = 2'd1;
-  localparam logic [1:0] KILL_STOP  = 2'd2;
+  localparam logic [1:0] KILL_ABORT  = 2'd0;
+  localparam logic [1:0] KILL_DOOM   = 2'd1;
+  localparam logic [1:0] KILL_STOP   = 2'd2;
+  localparam logic [1:0] KILL_REWIND = 2'd3;
 
   localparam logic [2:0] OP_FLUSH   = 3'd0;
   localparam logic [2:0] OP_RETIRE  = 3'd1;
@@ -739,9 +740,12 @@ module ssp_sched #(
             decide_context[31:0] = flush_next;
           end
         end else if (ctx_on_port & ((ctx_state == CTX_READ) | (ctx_state == CTX_RESPONSE))) begin
-          // payload handed back after a rejected OPEN is fetched again later
+          // Payload handed back after a rejected OPEN is fetched again later. The read goes back to
+          // the flushed offset, so the rewind also gives back a slot of the tag holding a later frame.
           decide_write = 1'b1;
           decide_context[31:0] = flush_next;
+          decide_kill[op_port] = 1'b1;
+          decide_kill_mode = KILL_REWIND;
           decide_ready_clear[op_port] = 1'b1;
           decide_need_set[op_port] = 1'b1;
         end

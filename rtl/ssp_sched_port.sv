@@ -141,8 +141,10 @@ module ssp_sched_port #(
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
 
   // kill modes
-  localparam logic [1:0] KILL_ABORT = 2'd0;
-  localparam logic [1:0] KILL_DOOM  = 2'd1;
+  localparam logic [1:0] KILL_ABORT  = 2'd0;
+  localparam logic [1:0] KILL_DOOM   = 2'd1;
+  localparam logic [1:0] KILL_STOP   = 2'd2;
+  localparam logic [1:0] KILL_REWIND = 2'd3;
 
   // slot states
   localparam logic [2:0] SLOT_FREE    = 3'd0;
@@ -520,6 +522,7 @@ module ssp_sched_port #(
   assign ctx_rlen = context_data[51:42];
 
   logic        build_slot_found;
+  logic        build_flush_wait;
   logic        build_slot;
   logic        build_want_what;
   logic        build_valid;
@@ -532,10 +535,13 @@ module ssp_sched_port #(
   logic        hazard_hit;
   logic [1:0]  build_kind;
 
+  // A slot of the tag waiting for its flush may hold an earlier frame, so no frame of the tag is built
+  // until the flush is done.
   always_comb begin
     build_want_what = (ctx_state == CTX_RESPONSE);
     build_slot_found = 1'b0;
     build_slot = 1'b0;
+    build_flush_wait = 1'b0;
     // older slot first
     for (int k = 0; k < 2; k++) begin
       logic s;
@@ -544,6 +550,9 @@ module ssp_sched_port #(
           & (slot_what[s] == build_want_what)) begin
         build_slot_found = 1'b1;
         build_slot = s;
+      end
+      if ((slot_state[s] == SLOT_FLUSH) & (slot_ctx[s] == pick_ctx)) begin
+        build_flush_wait = 1'b1;
       end
     end
   end
@@ -554,7 +563,7 @@ module ssp_sched_port #(
     if ((ctx_port == PORT) & (~conn_open_q | (ctx_init == conn_init_q))) begin
       if (ctx_state == CTX_READ) begin
         build_kind = KIND_DATA;
-        build_valid = build_slot_found;
+        build_valid = build_slot_found & ~build_flush_wait;
       end else if (ctx_state == CTX_WRITE) begin
         build_kind = KIND_XFER_RDY;
         build_valid = 1'b1;
@@ -1180,6 +1189,26 @@ module ssp_sched_port #(
     end
   end
 
+  // slots below the other slot's offset, registered for the kill of a stop or a rewind
+  logic [1:0] slot_below;
+  logic [1:0] slot_keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_below <= '0;
+    end else begin
+      slot_below[0] <= (slot_offset[0] < slot_offset[1]);
+      slot_below[1] <= (slot_offset[1] < slot_offset[0]);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_keep[s] = ((eng_kill_mode == KILL_STOP) | (eng_kill_mode == KILL_REWIND)) & (1'(s) != flush_slot)
+                   & slot_below[s];
+    end
+  end
+
   assign flush_ctx = slot_ctx[flush_slot];
   assign flush_offset = slot_offset[flush_slot];
   assign flush_what = slot_what[flush_slot];
@@ -1243,9 +1272,9 @@ module ssp_sched_port #(
       if (loaded_q & (slot_state[loaded_slot_q] == SLOT_REQUEST)) begin
         if (slot_discard[loaded_slot_q]) begin
           slot_state[loaded_slot_q] <= SLOT_RETURN;
-        end else if (loaded_error_q | slot_refill[loaded_slot_q]) begin
+        end else if (loaded_error_q | slot_refill[loaded_slot_q] | slot_error[loaded_slot_q]) begin
           slot_state[loaded_slot_q] <= SLOT_FLUSH;
-          slot_error[loaded_slot_q] <= loaded_error_q;
+          slot_error[loaded_slot_q] <= loaded_error_q | slot_error[loaded_slot_q];
         end else begin
           slot_state[loaded_slot_q] <= SLOT_ARRIVED;
         end
@@ -1280,10 +1309,20 @@ module ssp_sched_port #(
         end
       end
 
+      // A kill gives back every slot of the context that is not sent, a flush included. A stop or a
+      // rewind comes from the flush of one slot and keeps the other slot when it holds an earlier frame.
+      // After a stop that frame fails with its own flush.
       if (eng_kill) begin
         for (int s = 0; s < 2; s++) begin
           if (slot_ctx[s] == eng_ctx) begin
-            if (slot_holds[s]) begin
+            if (slot_keep[s]) begin
+              if (eng_kill_mode == KILL_STOP) begin
+                slot_error[s] <= 1'b1;
+                if (slot_holds[s]) begin
+                  slot_state[s] <= SLOT_FLUSH;
+                end
+              end
+            end else if (slot_holds[s] | (slot_state[s] == SLOT_FLUSH)) begin
               slot_state[s] <= SLOT_RETURN;
             end else if (slot_state[s] == SLOT_REQUEST) begin
               slot_discard[s] <= 1'b1;
