@@ -135,7 +135,7 @@ module ssp_sched #(
   logic        engine_grant;
   logic        engine_read_valid;
   logic        store_busy;
-  // bits 69:64 of a context are spare and always written as zero
+  // bits 69:66 of a context are spare and always written as zero
   /* verilator lint_off UNUSEDSIGNAL */
   logic [95:0] read_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -498,8 +498,18 @@ module ssp_sched #(
   logic        capture;
   logic        ctx_on_port;
   logic        ctx_stopped_on_port;
+  logic        ctx_write_side;
+  logic        ctx_parked;
+  logic        ctx_swap;
+  logic [31:0] parked_offset;
+  logic        park_phase;
+  logic        park_capture;
+  logic        read_write_side;
+  logic        read_swap;
+  logic [15:0] base_low;
 
-  assign capture = (engine_state == ENGINE_WAIT) & engine_read_valid;
+  assign capture = (engine_state == ENGINE_WAIT) & engine_read_valid & ~park_phase;
+  assign park_capture = (engine_state == ENGINE_WAIT) & engine_read_valid & park_phase;
 
   // The 32-bit sums take two cycles: the lower halves are formed from the read data in
   // the capture cycle, and the upper halves are chosen by their carry in the decode cycle.
@@ -513,30 +523,43 @@ module ssp_sched #(
   logic [11:0] step_low;
   logic        read_free;
 
+  // A context keeps the next offset of one side, READ or WRITE, in its next field (bit 64 tells which)
+  // and parks the other side's in the macro row NUM_TAGS above it (bit 65 tells whether there is one).
+  // A READ or WRITE whose side differs swaps the two.
   assign read_free = (read_data[95:93] == CTX_FREE);
+  assign read_write_side = (bf_cmd_data[63:60] == 4'h2);
+  assign read_swap = ~read_free & (read_data[64] != read_write_side);
+  assign base_low = (read_free | (read_swap & ~read_data[65])) ? 16'd0
+                  : read_swap ? parked_offset[15:0] : read_data[15:0];
   assign remaining_high = ctx_end[31:16] - ctx_next[31:16];
   assign remaining_high_borrow = ctx_end[31:16] + ~ctx_next[31:16];
-  assign base_value = (ctx_state == CTX_FREE) ? 32'd0 : ctx_next;
+  assign base_value = ((ctx_state == CTX_FREE) | (ctx_swap & ~ctx_parked)) ? 32'd0
+                    : ctx_swap ? parked_offset : ctx_next;
   assign base_end_high = base_value[31:16] + {8'd0, bf_cmd_data[23:16]};
   assign base_end_high_carry = base_value[31:16] - {8'hFF, ~bf_cmd_data[23:16]};
 
   ssp_clock_gate u_gate_decode (
     .clk(clk),
-    .enable(capture | (engine_state == ENGINE_DECODE)),
+    .enable(capture | park_capture | (engine_state == ENGINE_DECODE)),
     .test_enable(test_mode),
     .gated_clk(decode_clk)
   );
 
   always_ff @(posedge decode_clk) begin
-    if (capture) begin
+    if (park_capture) begin
+      parked_offset <= read_data[31:0];
+    end else if (capture) begin
       ctx_state <= read_data[95:93];
       ctx_port <= read_data[92];
       ctx_init <= read_data[91:86];
       ctx_itag <= read_data[85:70];
       ctx_end <= read_data[63:32];
       ctx_next <= read_data[31:0];
+      ctx_write_side <= read_data[64];
+      ctx_parked <= read_data[65];
+      ctx_swap <= read_swap;
       remaining_low <= {1'b0, read_data[47:32]} - {1'b0, read_data[15:0]};
-      base_end_low <= {1'b0, read_free ? 16'd0 : read_data[15:0]} + {1'b0, bf_cmd_data[15:0]};
+      base_end_low <= {1'b0, base_low} + {1'b0, bf_cmd_data[15:0]};
       step_low <= {1'b0, read_data[21:11]} + 12'd1;
     end else begin
       ctx_remaining <= {remaining_low[16] ? remaining_high_borrow : remaining_high, remaining_low[15:0]};
@@ -598,6 +621,8 @@ module ssp_sched #(
   logic [10:0] decide_bytes;
   logic        decide_what;
   logic        decide_last;
+  logic        decide_park;
+  logic [5:0]  ctx_spare;
   logic [31:0] failed_next;
   logic [31:0] flush_next;
   logic [10:0] read_bytes;
@@ -609,14 +634,17 @@ module ssp_sched #(
   assign issue_next_low = {1'b0, ctx_next[10:0]} + {1'b0, read_bytes};
   assign issue_next = {issue_next_low[11] ? ctx_next_step : ctx_next[31:11], issue_next_low[10:0]};
 
-  assign failed_next = ((retire_type[op_port_retire] == KIND_DATA) & (retire_offset[op_port_retire] < ctx_next))
-                     ? retire_offset[op_port_retire] : ctx_next;
-  assign flush_next = ((~flush_what[op_port_flush]) & (flush_offset[op_port_flush] < ctx_next))
+  // a failed DATA frame moves only the read offset
+  assign failed_next = ((retire_type[op_port_retire] == KIND_DATA) & ~ctx_write_side
+                        & (retire_offset[op_port_retire] < ctx_next)) ? retire_offset[op_port_retire] : ctx_next;
+  assign flush_next = ((~flush_what[op_port_flush]) & ~ctx_write_side & (flush_offset[op_port_flush] < ctx_next))
                     ? flush_offset[op_port_flush] : ctx_next;
+  assign ctx_spare = {4'd0, ctx_parked, ctx_write_side};
 
   always_comb begin
     decide_write = 1'b0;
-    decide_context = {ctx_state, ctx_port, ctx_init, ctx_itag, 6'd0, ctx_end, ctx_next};
+    decide_context = {ctx_state, ctx_port, ctx_init, ctx_itag, ctx_spare, ctx_end, ctx_next};
+    decide_park = 1'b0;
     decide_status = 1'b0;
     decide_status_data = '0;
     decide_ready_set = '0;
@@ -658,7 +686,9 @@ module ssp_sched #(
             decide_write = 1'b1;
             decide_init = 1'b1;
             decide_context = {(cmd_opcode == 4'h1) ? CTX_READ : CTX_WRITE, cmd_port, bf_cmd_data[50:29],
-                              6'd0, ctx_base_end, ctx_base};
+                              4'd0, ctx_parked | ctx_swap, cmd_opcode == 4'h2,
+                              ctx_base_end, ctx_base};
+            decide_park = ctx_swap;
             if (cmd_opcode == 4'h1) begin
               decide_need_set[cmd_port] = 1'b1;
             end else begin
@@ -668,7 +698,8 @@ module ssp_sched #(
             decide_status = 1'b0;
             decide_write = 1'b1;
             decide_init = 1'b1;
-            decide_context = {CTX_RESPONSE, cmd_port, bf_cmd_data[50:29], 6'd0, 12'd0, bf_cmd_data[19:0], ctx_next};
+            decide_context = {CTX_RESPONSE, cmd_port, bf_cmd_data[50:29], ctx_spare, 12'd0, bf_cmd_data[19:0],
+                              ctx_next};
             if (bf_cmd_data[19:10] != 10'd0) begin
               decide_need_set[cmd_port] = 1'b1;
             end else begin
@@ -788,6 +819,14 @@ module ssp_sched #(
   logic [95:0] write_context;
   logic        sts_take_engine;
   logic        sts_free;
+  logic [31:0] park_next;
+  logic        park_write;
+  logic        start_park;
+  logic [7:0]  park_address;
+
+  // READ and WRITE read their parked offset before the context
+  assign start_park = (start_kind == OP_INTAKE) & ((bf_cmd_data[63:60] == 4'h1) | (bf_cmd_data[63:60] == 4'h2));
+  assign park_address = 8'(engine_ctx + 8'(NUM_TAGS));
 
   assign deciding = (engine_state == ENGINE_DECIDE);
   assign kill_any = |decide_kill;
@@ -801,6 +840,7 @@ module ssp_sched #(
 
   always_ff @(posedge result_clk) begin
     write_context <= decide_context;
+    park_next <= ctx_next;
     eng_payload_offset <= decide_offset;
     eng_payload_bytes <= decide_bytes;
     eng_payload_what <= decide_what;
@@ -821,6 +861,8 @@ module ssp_sched #(
       prefer_port <= 1'b0;
       op_entry <= '0;
       engine_write <= 1'b0;
+      park_phase <= 1'b0;
+      park_write <= 1'b0;
       eng_ready_set <= '0;
       eng_ready_clear <= '0;
       eng_need_set <= '0;
@@ -859,6 +901,7 @@ module ssp_sched #(
             op_kind <= start_kind;
             op_entry <= report_entry[start_port];
             engine_write <= 1'b0;
+            park_phase <= start_park;
             prefer_port <= ~prefer_port;
           end
         end
@@ -869,7 +912,8 @@ module ssp_sched #(
         end
         ENGINE_WAIT: begin
           if (engine_read_valid) begin
-            engine_state <= ENGINE_DECODE;
+            engine_state <= park_phase ? ENGINE_READ : ENGINE_DECODE;
+            park_phase <= 1'b0;
           end
         end
         ENGINE_DECODE: begin
@@ -878,6 +922,7 @@ module ssp_sched #(
         ENGINE_DECIDE: begin
           engine_state <= decide_write ? ENGINE_WRITE : ENGINE_IDLE;
           engine_write <= decide_write;
+          park_write <= decide_park;
           sc_cmd_ready <= decide_cmd_ready;
           init_write <= decide_init;
           eng_kill <= decide_kill;
@@ -900,8 +945,10 @@ module ssp_sched #(
         end
         ENGINE_WRITE: begin
           if (engine_grant) begin
-            engine_state <= ENGINE_IDLE;
-            engine_write <= 1'b0;
+            engine_state <= park_write ? ENGINE_WRITE : ENGINE_IDLE;
+            engine_write <= park_write;
+            park_phase <= park_write;
+            park_write <= 1'b0;
           end
         end
         default: begin
@@ -933,7 +980,11 @@ module ssp_sched #(
       op_port_flush <= start_port;
       op_port_report <= start_port;
       engine_ctx <= start_ctx;
-      engine_address <= start_ctx;
+      engine_address <= start_park ? 8'(start_ctx + 8'(NUM_TAGS)) : start_ctx;
+    end else if ((engine_state == ENGINE_WAIT) & engine_read_valid) begin
+      engine_address <= engine_ctx;
+    end else if ((engine_state == ENGINE_WRITE) & engine_grant & park_write) begin
+      engine_address <= park_address;
     end
   end
 
@@ -947,7 +998,7 @@ module ssp_sched #(
   end
 
   assign engine_request = (engine_state == ENGINE_READ) | (engine_state == ENGINE_WRITE);
-  assign engine_write_data = write_context;
+  assign engine_write_data = park_phase ? {64'd0, park_next} : write_context;
 
   // ------------------------------------------------------------------
   // clock group wake terms
