@@ -236,6 +236,7 @@ module bleak_ssp #(
   logic [1:0][7:0]   pr_wd_ctx;
   logic [1:0][31:0]  pr_wd_offset;
   logic [1:0][10:0]  pr_wd_bytes;
+  logic [1:0][15:0]  pr_wd_itag;
   logic [1:0]        sc_wd_ack;
   logic [1:0]        sc_wd_ok;
 
@@ -371,6 +372,7 @@ module bleak_ssp #(
     .pr_wd_ctx         (pr_wd_ctx[0]),
     .pr_wd_offset      (pr_wd_offset[0]),
     .pr_wd_bytes       (pr_wd_bytes[0]),
+    .pr_wd_itag        (pr_wd_itag[0]),
     .sc_wd_ack         (sc_wd_ack[0]),
     .sc_wd_ok          (sc_wd_ok[0]),
     .lk_at_lookup      (lk_at_lookup[0]),
@@ -475,6 +477,7 @@ module bleak_ssp #(
     .pr_wd_ctx         (pr_wd_ctx[1]),
     .pr_wd_offset      (pr_wd_offset[1]),
     .pr_wd_bytes       (pr_wd_bytes[1]),
+    .pr_wd_itag        (pr_wd_itag[1]),
     .sc_wd_ack         (sc_wd_ack[1]),
     .sc_wd_ok          (sc_wd_ok[1]),
     .lk_at_lookup      (lk_at_lookup[1]),
@@ -566,6 +569,7 @@ module bleak_ssp #(
     .pr_wd_ctx         (pr_wd_ctx),
     .pr_wd_offset      (pr_wd_offset),
     .pr_wd_bytes       (pr_wd_bytes),
+    .pr_wd_itag        (pr_wd_itag),
     .sc_wd_ack         (sc_wd_ack),
     .sc_wd_ok          (sc_wd_ok),
     .bf_cmd_valid      (bf_cmd_valid),

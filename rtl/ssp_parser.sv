@@ -24,6 +24,7 @@ module ssp_parser (
   output logic [7:0]       pr_wd_ctx,
   output logic [31:0]      pr_wd_offset,
   output logic [10:0]      pr_wd_bytes,
+  output logic [15:0]      pr_wd_itag,
   input  logic             sc_wd_ack,
   input  logic             sc_wd_ok,
 
@@ -195,6 +196,7 @@ module ssp_parser (
       pr_wd_ctx <= record_ctx[judge];
       pr_wd_offset <= record_offset[judge];
       pr_wd_bytes <= {length[8:0], 2'b00};
+      pr_wd_itag <= record_itag[judge];
     end else if (waiting & sc_wd_ack) begin
       pr_wd_phase <= sc_wd_ok ? PHASE_COMMIT : PHASE_DROP;
     end

@@ -79,6 +79,7 @@ module ssp_port #(
   output logic [7:0]   pr_wd_ctx,
   output logic [31:0]  pr_wd_offset,
   output logic [10:0]  pr_wd_bytes,
+  output logic [15:0]  pr_wd_itag,
   input  logic         sc_wd_ack,
   input  logic         sc_wd_ok,
 
@@ -335,6 +336,7 @@ module ssp_port #(
     .pr_wd_ctx         (pr_wd_ctx),
     .pr_wd_offset      (pr_wd_offset),
     .pr_wd_bytes       (pr_wd_bytes),
+    .pr_wd_itag        (pr_wd_itag),
     .sc_wd_ack         (sc_wd_ack),
     .sc_wd_ok          (sc_wd_ok),
     .pr_verdict_valid  (verdict_valid),

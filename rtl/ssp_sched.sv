@@ -67,6 +67,7 @@ module ssp_sched #(
   input  logic [1:0][7:0]      pr_wd_ctx,
   input  logic [1:0][31:0]     pr_wd_offset,
   input  logic [1:0][10:0]     pr_wd_bytes,
+  input  logic [1:0][15:0]     pr_wd_itag,
   output logic [1:0]           sc_wd_ack,
   output logic [1:0]           sc_wd_ok,
 
@@ -382,6 +383,7 @@ module ssp_sched #(
     .pr_wd_ctx(pr_wd_ctx),
     .pr_wd_offset(pr_wd_offset),
     .pr_wd_bytes(pr_wd_bytes),
+    .pr_wd_itag(pr_wd_itag),
     .sc_wd_ack(sc_wd_ack),
     .sc_wd_ok(sc_wd_ok),
     .wd_request(wd_request),

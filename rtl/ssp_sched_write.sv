@@ -2,8 +2,8 @@
 //
 // Each parser event waits in a two-entry queue of its port until its context read has
 // returned, so only the port and entry travel with the read. A check answers whether the
-// DATA frame fits the WRITE context (port, expected offset and remaining length). A
-// commit advances the expected offset and posts WRITE_DONE when the whole length has
+// DATA frame fits the WRITE context (port, initiator's TAG, expected offset and remaining
+// length). A commit advances the expected offset and posts WRITE_DONE when the whole length has
 // arrived. One commit is open at a time. A check never waits for it: a check of the same
 // context that was read before the commit's write takes the committed offset and state
 // instead of the read data. Checks go before commits, so an ack comes within 8 cycles.
@@ -17,6 +17,7 @@ module ssp_sched_write (
   input  logic [1:0][7:0]      pr_wd_ctx,
   input  logic [1:0][31:0]     pr_wd_offset,
   input  logic [1:0][10:0]     pr_wd_bytes,
+  input  logic [1:0][15:0]     pr_wd_itag,
   output logic [1:0]           sc_wd_ack,
   output logic [1:0]           sc_wd_ok,
 
@@ -57,6 +58,7 @@ module ssp_sched_write (
   logic [7:0]  event_ctx [2][2];
   logic [31:0] event_offset [2][2];
   logic [10:0] event_bytes [2][2];
+  logic [15:0] event_itag [2][2];
   logic [1:0]  queue_write [2];
   logic [1:0]  queue_issue [2];
   logic [1:0]  queue_retire [2];
@@ -90,6 +92,7 @@ module ssp_sched_write (
         event_ctx[p][queue_write[p][0]] <= pr_wd_ctx[p];
         event_offset[p][queue_write[p][0]] <= pr_wd_offset[p];
         event_bytes[p][queue_write[p][0]] <= pr_wd_bytes[p];
+        event_itag[p][queue_write[p][0]] <= pr_wd_itag[p];
       end
     end
   end
@@ -222,10 +225,12 @@ module ssp_sched_write (
   logic [1:0]  result_phase;
   logic [31:0] result_offset;
   logic [10:0] result_bytes;
+  logic [15:0] result_itag;
   logic        bypass;
   logic        commit_wrote;
   logic [2:0]  ctx_state;
   logic        ctx_port;
+  logic [15:0] ctx_itag;
   logic [31:0] ctx_end;
   logic        offset_match;
   logic        fits;
@@ -237,16 +242,18 @@ module ssp_sched_write (
   assign result_phase = event_phase[result_port][result_entry];
   assign result_offset = event_offset[result_port][result_entry];
   assign result_bytes = event_bytes[result_port][result_entry];
+  assign result_itag = event_itag[result_port][result_entry];
   assign bypass = flight_stale[2] & commit_wrote;
 
   // A frame fits only at the expected offset, so its end is taken from the event
   // (summed while the read is in flight) rather than from the context.
   assign ctx_state = bypass ? write_context[95:93] : read_data[95:93];
   assign ctx_port = read_data[92];
+  assign ctx_itag = read_data[85:70];
   assign ctx_end = read_data[63:32];
   assign offset_match = bypass ? (result_offset == write_context[31:0]) : (result_offset == read_data[31:0]);
-  assign fits = (ctx_state == CTX_WRITE) & (ctx_port == result_port) & offset_match
-              & (result_bytes != 11'd0) & (flight_end <= {1'b0, ctx_end});
+  assign fits = (ctx_state == CTX_WRITE) & (ctx_port == result_port) & (ctx_itag == result_itag)
+              & offset_match & (result_bytes != 11'd0) & (flight_end <= {1'b0, ctx_end});
   assign finished = (flight_end[31:0] == ctx_end);
 
   always_comb begin
