@@ -141,8 +141,10 @@ module ssp_sched_port #(
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
 
   // kill modes
-  localparam logic [1:0] KILL_ABORT = 2'd0;
-  localparam logic [1:0] KILL_DOOM  = 2'd1;
+  localparam logic [1:0] KILL_ABORT  = 2'd0;
+  localparam logic [1:0] KILL_DOOM   = 2'd1;
+  localparam logic [1:0] KILL_STOP   = 2'd2;
+  localparam logic [1:0] KILL_REWIND = 2'd3;
 
   // slot states
   localparam logic [2:0] SLOT_FREE    = 3'd0;
@@ -179,6 +181,7 @@ module ssp_sched_port #(
   logic [1:0]  conn_end_cause_q;
   logic        open_done_q;
   logic        open_ok_q;
+  logic        open_rejected_q;
   logic        tx_idle_q;
   logic        stage_ready_q;
   logic [1:0]  slot_busy_q;
@@ -203,6 +206,7 @@ module ssp_sched_port #(
       conn_end_cause_q <= '0;
       open_done_q <= 1'b0;
       open_ok_q <= 1'b0;
+      open_rejected_q <= 1'b0;
       tx_idle_q <= 1'b0;
       stage_ready_q <= 1'b0;
       slot_busy_q <= '0;
@@ -223,6 +227,7 @@ module ssp_sched_port #(
       conn_end_cause_q <= lk_conn_end_cause;
       open_done_q <= lk_open_done;
       open_ok_q <= lk_open_ok;
+      open_rejected_q <= lk_open_rejected;
       tx_idle_q <= lk_tx_idle;
       stage_ready_q <= lk_stage_ready;
       slot_busy_q <= tb_slot_busy;
@@ -294,7 +299,6 @@ module ssp_sched_port #(
   logic [7:0]          credit;
   logic [31:0]         idle_count;
   logic                open_wait;
-  logic [1:0]          open_age;
   logic                open_refused;
   logic                open_rejected;
   logic                retry_wait;
@@ -518,6 +522,7 @@ module ssp_sched_port #(
   assign ctx_rlen = context_data[51:42];
 
   logic        build_slot_found;
+  logic        build_flush_wait;
   logic        build_slot;
   logic        build_want_what;
   logic        build_valid;
@@ -530,10 +535,13 @@ module ssp_sched_port #(
   logic        hazard_hit;
   logic [1:0]  build_kind;
 
+  // A slot of the tag waiting for its flush may hold an earlier frame, so no frame of the tag is built
+  // until the flush is done.
   always_comb begin
     build_want_what = (ctx_state == CTX_RESPONSE);
     build_slot_found = 1'b0;
     build_slot = 1'b0;
+    build_flush_wait = 1'b0;
     // older slot first
     for (int k = 0; k < 2; k++) begin
       logic s;
@@ -542,6 +550,9 @@ module ssp_sched_port #(
           & (slot_what[s] == build_want_what)) begin
         build_slot_found = 1'b1;
         build_slot = s;
+      end
+      if ((slot_state[s] == SLOT_FLUSH) & (slot_ctx[s] == pick_ctx)) begin
+        build_flush_wait = 1'b1;
       end
     end
   end
@@ -552,7 +563,7 @@ module ssp_sched_port #(
     if ((ctx_port == PORT) & (~conn_open_q | (ctx_init == conn_init_q))) begin
       if (ctx_state == CTX_READ) begin
         build_kind = KIND_DATA;
-        build_valid = build_slot_found;
+        build_valid = build_slot_found & ~build_flush_wait;
       end else if (ctx_state == CTX_WRITE) begin
         build_kind = KIND_XFER_RDY;
         build_valid = 1'b1;
@@ -928,13 +939,13 @@ module ssp_sched_port #(
   // ------------------------------------------------------------------
   // connection requests
 
-  // The link refuses a request at once, two cycles after it, while it handles an OPEN from
-  // an initiator. That is no reject: the staged frame stays and the request is repeated
-  // after the back-off, unless a connection opens first.
+  // Only an OPEN_REJECT, an open timeout or a BREAK while our OPEN waits is a reject. A request the
+  // link drops (a lost collision, an incoming OPEN, a connection opened meanwhile) keeps the staged
+  // frame and is repeated after the back-off, unless a connection opens first.
   logic reject_clk;
 
-  assign open_refused = open_done_q & ~open_ok_q & (open_age == 2'd2);
-  assign open_rejected = open_done_q & ~open_ok_q & ~open_refused;
+  assign open_rejected = open_done_q & ~open_ok_q & open_rejected_q;
+  assign open_refused = open_done_q & ~open_ok_q & ~open_rejected_q;
 
   ssp_clock_gate u_gate_reject (
     .clk(clk),
@@ -959,7 +970,6 @@ module ssp_sched_port #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_wait <= 1'b0;
-      open_age <= '0;
       retry_wait <= 1'b0;
       open_skip_valid <= 1'b0;
       open_skip_first <= '0;
@@ -969,12 +979,6 @@ module ssp_sched_port #(
         open_wait <= 1'b1;
       end else if (open_done_q | conn_open_q | ~link_up_q) begin
         open_wait <= 1'b0;
-      end
-
-      if (open_request) begin
-        open_age <= '0;
-      end else if (open_wait & (open_age != 2'd3)) begin
-        open_age <= open_age + 2'd1;
       end
 
       if (open_request | conn_open_q) begin
@@ -1044,9 +1048,11 @@ module ssp_sched_port #(
         fifo_ack <= fifo_ack + 4'd1;
       end
 
+      // Only entries in the FIFO are marked. The entry a release writes in this cycle is of another context,
+      // and its old context field belongs to a frame retired long ago.
       if (eng_kill) begin
         for (int e = 0; e < 8; e++) begin
-          if (fifo_ctx[e] == eng_ctx) begin
+          if ((4'(3'(e - int'(fifo_read[2:0]))) < fifo_used) & (fifo_ctx[e] == eng_ctx)) begin
             if (eng_kill_mode == KILL_ABORT) begin
               fifo_silent[e] <= 1'b1;
             end
@@ -1145,8 +1151,6 @@ module ssp_sched_port #(
     return_slot = 1'b0;
     arrive_found = 1'b0;
     arrive_slot = 1'b0;
-    flush_valid = 1'b0;
-    flush_slot = 1'b0;
     for (int s = 1; s >= 0; s--) begin
       if ((slot_state[s] == SLOT_FREE) & ~slot_busy_q[s]) begin
         free_slot_found = 1'b1;
@@ -1160,12 +1164,20 @@ module ssp_sched_port #(
         arrive_found = 1'b1;
         arrive_slot = 1'(s);
       end
-      if (slot_state[s] == SLOT_FLUSH) begin
-        flush_valid = 1'b1;
-        flush_slot = 1'(s);
-      end
     end
   end
+
+  // The engine takes a flush's context when its operation starts and returns the slot at the end, so the
+  // slot offered stays the same until it leaves the flush state.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_slot <= 1'b1;
+    end else if (slot_state[flush_slot] != SLOT_FLUSH) begin
+      flush_slot <= (slot_state[0] != SLOT_FLUSH);
+    end
+  end
+
+  assign flush_valid = (slot_state[flush_slot] == SLOT_FLUSH);
 
   // slots holding payload, counting one that arrives in this cycle
   logic [1:0] slot_holds;
@@ -1174,6 +1186,26 @@ module ssp_sched_port #(
     for (int s = 0; s < 2; s++) begin
       slot_holds[s] = (slot_state[s] == SLOT_LOADED) | (slot_state[s] == SLOT_ARRIVED)
                     | ((slot_state[s] == SLOT_REQUEST) & loaded_q & (loaded_slot_q == 1'(s)));
+    end
+  end
+
+  // slots below the other slot's offset, registered for the kill of a stop or a rewind
+  logic [1:0] slot_below;
+  logic [1:0] slot_keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_below <= '0;
+    end else begin
+      slot_below[0] <= (slot_offset[0] < slot_offset[1]);
+      slot_below[1] <= (slot_offset[1] < slot_offset[0]);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_keep[s] = ((eng_kill_mode == KILL_STOP) | (eng_kill_mode == KILL_REWIND)) & (1'(s) != flush_slot)
+                   & slot_below[s];
     end
   end
 
@@ -1240,9 +1272,9 @@ module ssp_sched_port #(
       if (loaded_q & (slot_state[loaded_slot_q] == SLOT_REQUEST)) begin
         if (slot_discard[loaded_slot_q]) begin
           slot_state[loaded_slot_q] <= SLOT_RETURN;
-        end else if (loaded_error_q | slot_refill[loaded_slot_q]) begin
+        end else if (loaded_error_q | slot_refill[loaded_slot_q] | slot_error[loaded_slot_q]) begin
           slot_state[loaded_slot_q] <= SLOT_FLUSH;
-          slot_error[loaded_slot_q] <= loaded_error_q;
+          slot_error[loaded_slot_q] <= loaded_error_q | slot_error[loaded_slot_q];
         end else begin
           slot_state[loaded_slot_q] <= SLOT_ARRIVED;
         end
@@ -1277,10 +1309,20 @@ module ssp_sched_port #(
         end
       end
 
+      // A kill gives back every slot of the context that is not sent, a flush included. A stop or a
+      // rewind comes from the flush of one slot and keeps the other slot when it holds an earlier frame.
+      // After a stop that frame fails with its own flush.
       if (eng_kill) begin
         for (int s = 0; s < 2; s++) begin
           if (slot_ctx[s] == eng_ctx) begin
-            if (slot_holds[s]) begin
+            if (slot_keep[s]) begin
+              if (eng_kill_mode == KILL_STOP) begin
+                slot_error[s] <= 1'b1;
+                if (slot_holds[s]) begin
+                  slot_state[s] <= SLOT_FLUSH;
+                end
+              end
+            end else if (slot_holds[s] | (slot_state[s] == SLOT_FLUSH)) begin
               slot_state[s] <= SLOT_RETURN;
             end else if (slot_state[s] == SLOT_REQUEST) begin
               slot_discard[s] <= 1'b1;
@@ -1426,11 +1468,11 @@ module ssp_sched_port #(
 
   // The link inputs are registered here on the engine clock, so a change still to be taken keeps it running
   assign link_inputs_changed = ({link_up_q, conn_open_q, conn_init_q, rrdy_q, ack_q, nak_q, credit_blocked_q,
-                                 done_rx_q, conn_end_q, conn_end_cause_q, open_done_q, open_ok_q, tx_idle_q,
-                                 stage_ready_q, slot_busy_q, loaded_q, loaded_slot_q, loaded_error_q}
+                                 done_rx_q, conn_end_q, conn_end_cause_q, open_done_q, open_ok_q, open_rejected_q,
+                                 tx_idle_q, stage_ready_q, slot_busy_q, loaded_q, loaded_slot_q, loaded_error_q}
                                 != {lk_link_up, lk_conn_open, lk_conn_init, lk_rrdy, lk_ack, lk_nak, lk_credit_blocked,
-                                    lk_done_rx, lk_conn_end, lk_conn_end_cause, lk_open_done, lk_open_ok, lk_tx_idle,
-                                    lk_stage_ready, tb_slot_busy, tb_loaded, tb_loaded_slot, tb_loaded_error})
+                                    lk_done_rx, lk_conn_end, lk_conn_end_cause, lk_open_done, lk_open_ok, lk_open_rejected,
+                                    lk_tx_idle, lk_stage_ready, tb_slot_busy, tb_loaded, tb_loaded_slot, tb_loaded_error})
                              | (mask_conn_init != lk_conn_init);
 
   // Any pending tag, a slot holding payload, a timer or a request to the engine keeps the engine running
