@@ -194,6 +194,8 @@ module bleak_ssp_tb;
     logic [15:0] error_index;
     // payload bytes sent beyond the frame's length, which makes the copy too long
     logic [15:0] overrun;
+    // a frame of an earlier command, which must not count as written
+    logic        old_command;
   } job_t;
 
   typedef struct packed {
@@ -258,6 +260,7 @@ module bleak_ssp_tb;
   int   rrdy_delay_min [2];
   int   rrdy_delay_max [2];
   int   nak_keys [2][$];
+  int   silent_keys [2][$];
   logic manual_ack [2];
   // IDLE dwords between our OPEN_ACCEPT and the first RRDY. The scenarios that count single credits set it, so
   // that they do not depend on an RRDY in the cycle the connection opens, which the latency run covers.
@@ -447,6 +450,12 @@ module bleak_ssp_tb;
   int ctx_done_count [256];
   int ctx_cmd_error_expected [256];
   int ctx_payload_requests [256];
+  int ctx_command_count [256];
+  int payload_error_offsets [256][$];
+  // Cycle of each payload request of the current command, and the OPENs that ended without a connection
+  int payload_request_cycle [longint];
+  int open_abandon_initiator [2][$];
+  int open_abandon_cycle [2][$];
   logic auto_response;
   logic response_after_data [256];
   int dut_index [INITIATORS];
@@ -472,7 +481,11 @@ module bleak_ssp_tb;
   function automatic void forget_ready(int p, int kind, int context_index);
     longint stale [$];
     foreach (ready_time[key]) if (key[42:32] == {1'(p), 2'(kind), 8'(context_index)}) stale.push_back(key);
-    foreach (stale[i]) ready_time.delete(stale[i]);
+    foreach (payload_request_cycle[key]) if (key[42:32] == {1'(p), 2'(kind), 8'(context_index)}) stale.push_back(key);
+    foreach (stale[i]) begin
+      ready_time.delete(stale[i]);
+      payload_request_cycle.delete(stale[i]);
+    end
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -487,6 +500,7 @@ module bleak_ssp_tb;
     logic [15:0] bytes;
     logic [31:0] offset;
     logic        error;
+    logic [7:0]  salt;
   } stream_job_t;
 
   stream_job_t tx_jobs [$];
@@ -499,6 +513,13 @@ module bleak_ssp_tb;
   int   slow_request_context = -1;
   int   slow_request_offset = -1;
   int   slow_request_wait = 0;
+  // Scripted payload answers: a delay and a beat that carries tuser[12] (-1: none), each used once
+  int   answer_rule_context [$];
+  int   answer_rule_offset [$];
+  int   answer_rule_wait [$];
+  int   answer_rule_error_beat [$];
+  int   tx_job_error_beat;
+  int   answer_start_cycle [256];
   logic junk_beat_pending;
   logic expect_marker;
   int   marker_count;
@@ -512,6 +533,7 @@ module bleak_ssp_tb;
   int   rx_frame_initiator [2];
   int   rx_write_bytes [2];
   int   rx_write_first_cycle [2];
+  logic rx_write_mismatch [2];
   int   expected_command_initiator [2][$];
   int   expected_command_tag [2][$];
   int   expected_command_kind [2][$];
@@ -574,6 +596,20 @@ module bleak_ssp_tb;
     d.lane.prim = 1'b1;
     d.lane.data = word;
     return d;
+  endfunction
+
+  // An OPEN_REJECT, an open timeout, a BREAK or a port going down ends an OPEN without a connection. Only these
+  // free the slots loaded for the initiator (b < 0: any initiator of the port).
+  function automatic void note_open_abandoned(int p, int b, int t);
+    open_abandon_initiator[p].push_back(b);
+    open_abandon_cycle[p].push_back(t);
+  endfunction
+
+  function automatic logic open_abandoned_since(int p, int b, int t);
+    foreach (open_abandon_cycle[p][i])
+      if (open_abandon_cycle[p][i] >= t && (open_abandon_initiator[p][i] < 0 || open_abandon_initiator[p][i] == b))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int count_before(int p, int limit);
@@ -750,13 +786,13 @@ module bleak_ssp_tb;
       model_command_sent[p]++;
     end else begin
       for (int i = 0; i < (job.bytes + job.overrun) / 4; i++)
-        payload.push_back(write_payload(job.context_index, job.offset + 4 * i));
+        payload.push_back(write_payload(job.context_index, job.offset + 4 * i, job.tag));
       words = ssp_plain(FRAME_DATA, hashed_address(OUR_ADDRESS), hashed_address(INITIATOR_ADDRESS[job.initiator]),
                         8'h00, job.tag, {8'h00, job.context_index}, job.offset, payload);
     end
     error_index = (job.error_index == 16'hFFFF) ? -1 : int'(job.error_index);
     // A copy that is too long must not count as written, so it goes out without a frame type
-    if (job.overrun != 0) push_frame(p, 1'b0, words, 1'b0, -1, 0, job.context_index, 0);
+    if (job.overrun != 0 || job.old_command) push_frame(p, 1'b0, words, 1'b0, -1, 0, job.context_index, 0);
     else push_frame(p, 1'b0, words, job.bad_crc, error_index, job.frame_type, job.context_index, job.bytes);
     pending_ack[p].push_back(job);
     pending_nak[p].push_back(job.bad_crc || (error_index >= 0) || (job.overrun != 0));
@@ -773,7 +809,7 @@ module bleak_ssp_tb;
   // ---------------------------------------------------------------------------------------------
 
   function automatic void note_failure(int c, int offset, int cause, int t);
-    if (ctx_fail_offset[c] >= 0) return;
+    if (ctx_fail_offset[c] >= 0 && offset >= ctx_fail_offset[c]) return;
     ctx_fail_offset[c] = offset;
     ctx_fail_cause[c] = cause;
     ctx_fail_cycle[c] = t;
@@ -841,6 +877,7 @@ module bleak_ssp_tb;
       return;
     end
     model_break_pin[p] = t;
+    note_open_abandoned(p, -1, t);
     if (break_owed[p] == 0) break_owed_since[p] = t;
     break_owed[p]++;
     if (conn_state[p] == CONN_OPEN) fail_outstanding(p, 3, t);
@@ -1017,6 +1054,7 @@ module bleak_ssp_tb;
       fail_outstanding(p, 2, t);
       dut_break_cause[p] = 2;
     end else if (conn_state[p] == CONN_HELD) begin
+      note_open_abandoned(p, held_initiator[p], t);
       waited = t - dut_open_sof[p];
       if (waited < open_timeout_cfg - 8)
         fail($sformatf("port %0d: BREAK %0d cycles after its OPEN, OPEN_TIMEOUT is %0d", p, waited, open_timeout_cfg));
@@ -1025,6 +1063,7 @@ module bleak_ssp_tb;
       fail($sformatf("port %0d: unexpected BREAK (connection state %0d, %0d frames unanswered)", p, conn_state[p],
                      frame_type_log[p].size() - ack_pin[p].size()));
       dut_break_cause[p] = 0;
+      note_open_abandoned(p, -1, t);
       on_dut_break[p].push_back(PRIM_BREAK);
     end
     drop_connection(p);
@@ -1165,6 +1204,7 @@ module bleak_ssp_tb;
       reject_next_open[p]--;
       out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, 8'(reject_reason[p][b]), 16'h0}));
       reject_count[p]++;
+      note_open_abandoned(p, b, cyc);
       dut_open_result[p].push_back(POLICY_REJECT);
       return;
     end
@@ -1174,6 +1214,7 @@ module bleak_ssp_tb;
       POLICY_REJECT: begin
         out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, 8'(reject_reason[p][b]), 16'h0}));
         reject_count[p]++;
+        note_open_abandoned(p, b, cyc);
       end
       POLICY_HOLD: begin
         conn_state[p] = CONN_HELD;
@@ -1207,6 +1248,7 @@ module bleak_ssp_tb;
     else begin
       out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, reason, 16'h0}));
       reject_count[p]++;
+      note_open_abandoned(p, held_initiator[p], cyc);
       conn_state[p] = CONN_CLOSED;
     end
   endfunction
@@ -1339,11 +1381,11 @@ module bleak_ssp_tb;
     if (hold_last_held[p]) hold_release_count[kind]++;
   endfunction
 
-  function automatic void schedule_response(int p, logic nak, int t);
+  function automatic void schedule_response(int p, logic nak, int t, logic answer = 1'b1);
     timed_primitive_t entry;
     entry.due = max_int(last_ack_due[p] + 1, t + random_range(ack_delay_min[p], ack_delay_max[p]));
     entry.word = nak ? PRIM_NAK : PRIM_ACK;
-    if (!manual_ack[p]) begin
+    if (!manual_ack[p] && answer) begin
       last_ack_due[p] = entry.due;
       ack_schedule[p].push_back(entry);
     end
@@ -1363,8 +1405,8 @@ module bleak_ssp_tb;
     errors = 0;
     for (int i = 0; i < count; i++) begin
       case (kind)
-        0: expected = read_payload(c, offset + 4 * i);
-        default: expected = response_payload(c, offset + 4 * i);
+        0: expected = read_payload(c, offset + 4 * i, ctx_command_count[c]);
+        default: expected = response_payload(c, offset + 4 * i, ctx_command_count[c]);
       endcase
       if (words[first + i] != expected) begin
         errors++;
@@ -1384,6 +1426,7 @@ module bleak_ssp_tb;
     int expected_bytes;
     logic interlocked;
     logic nak;
+    logic silent;
     logic [31:0] dword2;
     if (words.size() < 6) begin
       fail($sformatf("port %0d: DUT frame with %0d dwords", p, words.size()));
@@ -1434,12 +1477,15 @@ module bleak_ssp_tb;
     if (words[4][31:16] != ctx_tag[c]) fail($sformatf("port %0d: context %02h initiator tag %04h, expected %04h",
                                                       p, c, words[4][31:16], ctx_tag[c]));
     nak = 1'b0;
+    silent = 1'b0;
     case (frame_type)
       FRAME_DATA: begin
         // A frame released as the ABORT came in may end after ABORT_DONE
         if ((ctx_state[c] == CTX_ABORT || ctx_state[c] == CTX_FREE) && t_sof < ctx_abort_cycle[c] + 16) begin
         end else if (ctx_fail_offset[c] >= 0) begin
-          if (t_sof > ctx_fail_cycle[c] + 12) fail($sformatf("port %0d: DATA of context %02h after its failure", p, c));
+          if (t_sof > ctx_fail_cycle[c] + 12 && offset >= ctx_fail_offset[c])
+            fail($sformatf("port %0d: DATA of context %02h offset %0d after its failure at offset %0d", p, c, offset,
+                           ctx_fail_offset[c]));
         end else if (ctx_state[c] != CTX_READ) begin
           fail($sformatf("port %0d: DATA for context %02h in state %0d", p, c, ctx_state[c]));
         end
@@ -1455,6 +1501,12 @@ module bleak_ssp_tb;
           if (!nak && nak_keys[p][i] == (c << 24 | offset)) begin
             nak = 1'b1;
             nak_keys[p].delete(i);
+          end
+        end
+        foreach (silent_keys[p][i]) begin
+          if (!silent && silent_keys[p][i] == (c << 24 | offset)) begin
+            silent = 1'b1;
+            silent_keys[p].delete(i);
           end
         end
         data_sof_tx[p].push_back(t_sof);
@@ -1498,7 +1550,7 @@ module bleak_ssp_tb;
     frame_sof_log[p].push_back(t_sof);
     frame_eof_log[p].push_back(t_eof);
     frame_nak_log[p].push_back(nak);
-    schedule_response(p, nak, t_eof);
+    schedule_response(p, nak, t_eof, !silent);
   endfunction
 
   function automatic void finish_dut_frame(int p, int t_eof);
@@ -1632,6 +1684,8 @@ module bleak_ssp_tb;
         ctx_read_failed[c] = 1'b0;
         ctx_sent[c] = ctx_read_next[c];
         forget_ready(p, READY_DATA, c);
+        ctx_command_count[c]++;
+        payload_error_offsets[c].delete();
         ctx_acked[c] = 0;
         ctx_fail_offset[c] = -1;
         ctx_failed_seen[c] = 0;
@@ -1649,6 +1703,9 @@ module bleak_ssp_tb;
       end
       CMD_RESPONSE: begin
         ctx_state[c] = CTX_RESPONSE;
+        forget_ready(p, READY_RESPONSE_DATA, c);
+        ctx_command_count[c]++;
+        payload_error_offsets[c].delete();
         ctx_status[c] = w[7:0];
         ctx_datapres[c] = w[9:8];
         ctx_response_length[c] = w[19:10];
@@ -1668,9 +1725,10 @@ module bleak_ssp_tb;
     ctx_tag[c] = w[44:29];
   endfunction
 
-  task automatic post_command(logic [3:0] opcode, int c, int p, int b, logic [28:0] rest, logic expect_error);
+  task automatic post_command(logic [3:0] opcode, int c, int p, int b, logic [28:0] rest, logic expect_error,
+                              int tag = -1);
     command_entry_t entry;
-    entry.word = command_word(opcode, c, p, dut_index[b], 16'h1000 + c, rest);
+    entry.word = command_word(opcode, c, p, dut_index[b], (tag < 0) ? 16'h1000 + c : tag, rest);
     entry.initiator = 8'(b);
     entry.expect_error = expect_error;
     command_queue.push_back(entry);
@@ -1680,8 +1738,8 @@ module bleak_ssp_tb;
     post_command(CMD_READ, c, p, b, 29'(length), 1'b0);
   endtask
 
-  task automatic post_write(int c, int p, int b, int length);
-    post_command(CMD_WRITE, c, p, b, 29'(length), 1'b0);
+  task automatic post_write(int c, int p, int b, int length, int tag = -1);
+    post_command(CMD_WRITE, c, p, b, 29'(length), 1'b0, tag);
   endtask
 
   task automatic post_response(int c, int p, int b, int status, int datapres, int length);
@@ -1698,6 +1756,8 @@ module bleak_ssp_tb;
     int b;
     logic in_flight;
     int expected_type;
+    logic payload_error_known;
+    int lowest_error;
     if (verbose) $display("[%0d] status %016h", t, w);
     c = w[59:52];
     p = w[51];
@@ -1706,6 +1766,16 @@ module bleak_ssp_tb;
         if (ctx_state[c] != CTX_READ || ctx_port[c] != p || ctx_fail_offset[c] >= 0 || ctx_acked[c] != ctx_length[c])
           fail($sformatf("READ_DONE context %02h port %0d: state %0d, %0d of %0d bytes acknowledged", c, p, ctx_state[c],
                          ctx_acked[c], ctx_length[c]));
+        foreach (tx_jobs[i]) begin
+          if (tx_jobs[i].kind == KIND_WRITE_DATA && tx_jobs[i].what == 0 && tx_jobs[i].context_index == c
+              && tx_jobs[i].port == p[0])
+            fail($sformatf("READ_DONE context %02h port %0d with the payload request for offset %0d not yet answered", c,
+                           p, tx_jobs[i].offset));
+        end
+        if (tx_job_active && tx_job.kind == KIND_WRITE_DATA && tx_job.what == 0 && tx_job.context_index == c
+            && tx_job.port == p[0])
+          fail($sformatf("READ_DONE context %02h port %0d while the payload for offset %0d is being answered", c, p,
+                         tx_job.offset));
         ctx_state[c] = CTX_DONE;
         ctx_done_count[c]++;
         ctx_read_next[c] = ctx_read_base[c] + ctx_length[c];
@@ -1743,14 +1813,34 @@ module bleak_ssp_tb;
         else ctx_cmd_error_expected[c]--;
       end
       EVENT_FRAME_FAILED: begin
-        // A frame still on the wire counts as released, also before its header has been taken
         frame_failed_count++;
+        if (ctx_state[c] == CTX_FREE)
+          fail($sformatf("FRAME_FAILED context %02h type %02h cause %0d offset %0d for a free context (after its ABORT_DONE or RESPONSE_DONE)",
+                         c, w[47:40], w[39:32], w[31:0]));
+        // A frame still on the wire counts as released, also before its header has been taken
         if (dut_in_frame[p] && !dut_address_frame[p] && dut_words[p].size() < 6) in_flight = (w[31:0] == ctx_sent[c]);
         else in_flight = dut_in_frame[p] && dut_current_context[p] == c && dut_current_offset[p] == w[31:0];
-        if (w[39:32] == 8'd2 && ctx_fail_offset[c] < 0) anticipate_ack_timeout(p, t);
+        if (w[39:32] == 8'd2 && (ctx_fail_offset[c] < 0 || w[31:0] < ctx_fail_offset[c])) anticipate_ack_timeout(p, t);
         expected_type = (ctx_state[c] == CTX_WRITE) ? FRAME_XFER_RDY : (ctx_state[c] == CTX_RESPONSE) ? FRAME_RESPONSE
                                                                                                      : FRAME_DATA;
-        if (w[47:40] != expected_type || ctx_fail_offset[c] < 0 || w[39:32] == 8'd0 || w[39:32] > 8'd4
+        if (w[39:32] == 8'd4) begin
+          // A payload error fails the frame of the errored answer. A lower DATA frame of the command that was
+          // loaded and never sent may fail with it.
+          payload_error_known = 1'b0;
+          lowest_error = NEVER;
+          foreach (payload_error_offsets[c][i]) begin
+            if (payload_error_offsets[c][i] == w[31:0]) payload_error_known = 1'b1;
+            lowest_error = min_int(lowest_error, payload_error_offsets[c][i]);
+          end
+          if (!payload_error_known && expected_type == FRAME_DATA && w[31:0] < lowest_error && w[31:0] >= ctx_sent[c]
+              && w[31:0] >= ctx_read_base[c] && (w[31:0] - ctx_read_base[c]) % 1024 == 0) begin
+            payload_error_known = 1'b1;
+            note_failure(c, w[31:0], 4, t);
+          end
+          if (w[47:40] != expected_type || !payload_error_known)
+            fail($sformatf("FRAME_FAILED context %02h type %02h cause 4 offset %0d without a payload error there (state %0d, %0d payload errors, lowest %0d, sent %0d)",
+                           c, w[47:40], w[31:0], ctx_state[c], payload_error_offsets[c].size(), lowest_error, ctx_sent[c]));
+        end else if (w[47:40] != expected_type || ctx_fail_offset[c] < 0 || w[39:32] == 8'd0 || w[39:32] > 8'd4
             || (w[31:0] == ctx_fail_offset[c] && w[39:32] != ctx_fail_cause[c])
             || (expected_type == FRAME_DATA && (w[31:0] < ctx_fail_offset[c]
                 || (w[31:0] >= max_int(ctx_sent[c], ctx_release_limit[c]) && !in_flight)))
@@ -1838,15 +1928,19 @@ module bleak_ssp_tb;
     n = (keep == 8'hFF) ? 2 : (keep == 8'h0F) ? 1 : 0;
     if (n == 0) fail($sformatf("axis_rx: WRITE_DATA tkeep %02h", keep));
     if (n == 1 && !last) fail("axis_rx: half beat without tlast");
+    // One report a frame: a frame of another command differs in every dword
+    if (!rx_frame_active[p]) rx_write_mismatch[p] = 1'b0;
     for (int i = 0; i < n; i++) begin
       dword = i ? data[63:32] : data[31:0];
       if (ctx_received[c] >= ctx_write_end[c]) begin
         fail($sformatf("axis_rx: write data past the end of context %02h", c));
         break;
       end
-      if (dword != write_payload(c, ctx_received[c]))
-        fail($sformatf("axis_rx: write context %02h offset %0d is %08h, expected %08h", c, ctx_received[c], dword,
-                       write_payload(c, ctx_received[c])));
+      if (dword != write_payload(c, ctx_received[c], ctx_tag[c]) && !rx_write_mismatch[p]) begin
+        fail($sformatf("axis_rx: write context %02h offset %0d is %08h, expected %08h (TAG %04h)", c, ctx_received[c],
+                       dword, write_payload(c, ctx_received[c], ctx_tag[c]), ctx_tag[c]));
+        rx_write_mismatch[p] = 1'b1;
+      end
       ctx_received[c] += 4;
       rx_write_bytes[p] += 4;
     end
@@ -1909,6 +2003,9 @@ module bleak_ssp_tb;
 
   function automatic void receive_payload_request(logic [63:0] data, logic [12:0] user, logic last);
     stream_job_t job;
+    longint key;
+    int first_request;
+    logic loaded;
     int what;
     int p;
     int c;
@@ -1940,6 +2037,17 @@ module bleak_ssp_tb;
       fail($sformatf("axis_rx: payload request of %0d bytes", bytes));
       return;
     end
+    // A payload is fetched once per command unless a reject or timeout gave back the slot it went to. The reject
+    // acts some cycles after it is on the pins, so a request seen up to 40 cycles before it may still be flushed.
+    key = ready_key(p, (what == 1) ? READY_RESPONSE_DATA : READY_DATA, c, offset);
+    if (payload_request_cycle.exists(key)) begin
+      first_request = payload_request_cycle[key];
+      loaded = ready_time.exists(key);
+      if (ctx_state[c] != CTX_ABORT && !open_abandoned_since(p, ctx_initiator[c], first_request - 40))
+        fail($sformatf("axis_rx: payload of context %02h offset %0d requested again (first at cycle %0d, %s) with no OPEN_REJECT, open timeout or BREAK for initiator %0d since",
+                       c, offset, first_request, loaded ? "loaded" : "not loaded", ctx_initiator[c]));
+    end
+    payload_request_cycle[key] = cyc - 1;
     job = '0;
     job.kind = KIND_WRITE_DATA;
     job.port = p[0];
@@ -1947,6 +2055,7 @@ module bleak_ssp_tb;
     job.what = 2'(what);
     job.bytes = 16'(bytes);
     job.offset = 32'(offset);
+    job.salt = 8'(ctx_command_count[c]);
     tx_jobs.push_back(job);
   endfunction
 
@@ -2005,6 +2114,19 @@ module bleak_ssp_tb;
         tx_job_wait = slow_request_wait;
         slow_request_context = -1;
       end
+      tx_job_error_beat = -1;
+      foreach (answer_rule_context[i]) begin
+        if (tx_job.kind != KIND_RESET_MARKER && tx_job.context_index == answer_rule_context[i]
+            && tx_job.offset == answer_rule_offset[i]) begin
+          tx_job_wait = answer_rule_wait[i];
+          tx_job_error_beat = answer_rule_error_beat[i];
+          answer_rule_context.delete(i);
+          answer_rule_offset.delete(i);
+          answer_rule_wait.delete(i);
+          answer_rule_error_beat.delete(i);
+          break;
+        end
+      end
     end
     if (!tx_job_active || tx_job_wait > 0) begin
       if (tx_job_active) tx_job_wait--;
@@ -2021,13 +2143,14 @@ module bleak_ssp_tb;
     end
     dwords = tx_job.bytes / 4;
     first = 2 * tx_job_beat;
-    low = request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * first);
-    high = (first + 1 < dwords) ? request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * (first + 1))
+    low = request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * first, tx_job.salt);
+    high = (first + 1 < dwords) ? request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * (first + 1),
+                                                  tx_job.salt)
                                 : 32'hDEAD_BEEF;
     axis_tx_tdata <= {high, low};
     axis_tx_tkeep <= (first + 1 < dwords) ? 8'hFF : 8'h0F;
     axis_tx_tlast <= (first + 2 >= dwords);
-    axis_tx_tuser <= {1'b0, KIND_WRITE_DATA, tx_job.context_index, tx_job.port};
+    axis_tx_tuser <= {tx_job_beat == tx_job_error_beat, KIND_WRITE_DATA, tx_job.context_index, tx_job.port};
   endfunction
 
   logic [85:0] axis_rx_held;
@@ -2059,8 +2182,14 @@ module bleak_ssp_tb;
       if (junk_beat_pending) begin
         junk_beat_pending = 1'b0;
       end else if (tx_job_active) begin
+        if (tx_job_beat == 0 && tx_job.kind != KIND_RESET_MARKER) answer_start_cycle[tx_job.context_index] = cyc - 1;
+        if (axis_tx_tuser[12]) tx_job.error = 1'b1;
         if (axis_tx_tlast) begin
-          if (tx_job.kind != KIND_RESET_MARKER) begin
+          // An answer marked with an error never loads: the frame fails with cause 4 instead of being sent
+          if (tx_job.kind != KIND_RESET_MARKER && tx_job.error) begin
+            payload_error_offsets[tx_job.context_index].push_back((tx_job.what == 1) ? 0 : tx_job.offset);
+            note_failure(tx_job.context_index, (tx_job.what == 1) ? 0 : tx_job.offset, 4, cyc - 1);
+          end else if (tx_job.kind != KIND_RESET_MARKER) begin
             kind = (tx_job.what == 1) ? READY_RESPONSE_DATA : READY_DATA;
             ready_time[ready_key(tx_job.port, kind, tx_job.context_index, tx_job.offset)] = cyc - 1;
           end
@@ -2206,8 +2335,14 @@ module bleak_ssp_tb;
   // Core clock process
   // ---------------------------------------------------------------------------------------------
 
+  logic [1:0] link_up_before = 2'b00;
+
   always @(posedge clk_core) begin
     cyc = cyc + 1;
+    for (int p = 0; p < 2; p++) begin
+      if (link_up_before[p] && !link_up[p]) note_open_abandoned(p, -1, cyc);
+    end
+    link_up_before = link_up;
     for (int p = 0; p < 2; p++) monitor_transmit(p);
     monitor_handshakes();
     monitor_streams();
@@ -2328,6 +2463,7 @@ module bleak_ssp_tb;
     if (status != 0) fail($sformatf("ring: write of %03h status %0d", address, status));
     if (address == REG_ACK_TIMEOUT) ack_timeout_cfg = data;
     if (address == REG_OPEN_TIMEOUT) open_timeout_cfg = data;
+    if (address == REG_CONTROL) for (int p = 0; p < 2; p++) if (!data[p]) note_open_abandoned(p, -1, cyc);
   endtask
 
   task automatic ring_read(logic [13:0] address, output logic [31:0] data);
@@ -2413,9 +2549,14 @@ module bleak_ssp_tb;
       ctx_response_length[c] = 0;
       ctx_model_eof_cycle[c] = 0;
       response_after_data[c] = 1'b0;
+      payload_error_offsets[c].delete();
+      answer_start_cycle[c] = -1;
     end
     for (int p = 0; p < 2; p++) begin
       model_reset(p);
+      silent_keys[p].delete();
+      open_abandon_initiator[p].delete();
+      open_abandon_cycle[p].delete();
       rx_frame_active[p] = 1'b0;
       expected_command_initiator[p].delete();
       expected_command_tag[p].delete();
@@ -2427,6 +2568,11 @@ module bleak_ssp_tb;
     ack_timeout_cfg = 140000;
     open_timeout_cfg = 140000;
     ready_time.delete();
+    payload_request_cycle.delete();
+    answer_rule_context.delete();
+    answer_rule_offset.delete();
+    answer_rule_wait.delete();
+    answer_rule_error_beat.delete();
     new_initiator_expected.delete();
   endfunction
 

@@ -127,22 +127,24 @@ package ssp_ref_pkg;
     return value;
   endfunction
 
-  function automatic logic [31:0] read_payload(int context_index, int offset);
-    return mix({context_index[7:0], offset[23:0]}) ^ 32'hA5C3_0F96;
+  // The command salt (a count of the context's commands, or the initiator's TAG for write data) makes one
+  // command's payload differ from the next one's at the same context and offset
+  function automatic logic [31:0] read_payload(int context_index, int offset, int salt = 0);
+    return mix({context_index[7:0], offset[23:0]}) ^ 32'hA5C3_0F96 ^ (32'(salt) * 32'h9E37_79B9);
   endfunction
 
-  function automatic logic [31:0] write_payload(int context_index, int offset);
-    return mix({offset[23:0], context_index[7:0]}) ^ 32'h3C96_5AE1;
+  function automatic logic [31:0] write_payload(int context_index, int offset, int salt = 0);
+    return mix({offset[23:0], context_index[7:0]}) ^ 32'h3C96_5AE1 ^ (32'(salt) * 32'h85EB_CA6B);
   endfunction
 
-  function automatic logic [31:0] response_payload(int context_index, int offset);
-    return mix({~context_index[7:0], offset[23:0]}) ^ 32'h0F1E_2D3C;
+  function automatic logic [31:0] response_payload(int context_index, int offset, int salt = 0);
+    return mix({~context_index[7:0], offset[23:0]}) ^ 32'h0F1E_2D3C ^ (32'(salt) * 32'hC2B2_AE35);
   endfunction
 
   // Payload answer for one request dword
-  function automatic logic [31:0] request_payload(int what, int context_index, int offset);
-    if (what == 1) return response_payload(context_index, offset);
-    return read_payload(context_index, offset);
+  function automatic logic [31:0] request_payload(int what, int context_index, int offset, int salt = 0);
+    if (what == 1) return response_payload(context_index, offset, salt);
+    return read_payload(context_index, offset, salt);
   endfunction
 
   function automatic logic [31:0] command_payload(int initiator, int tag, int index);
