@@ -5164,6 +5164,304 @@ module bleak_ssp_tb;
     post_read(8'h3A, 0, 0, 4096);
     `WAIT_UNTIL(ctx_state[8'h3A] == CTX_DONE, 6000, "the read at full transmit rate")
     tx_always_ready[0] = 1'b0;
+
+    test_transmit_slots();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Transmit slots, the outstanding FIFO and failure reporting
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic add_answer_rule(int c, int offset, int wait_time, int error_beat);
+    answer_rule_context.push_back(c);
+    answer_rule_offset.push_back(offset);
+    answer_rule_wait.push_back(wait_time);
+    answer_rule_error_beat.push_back(error_beat);
+  endtask
+
+  // From tests/cases/sched_open_crossing.txt: the block's OPEN to initiator 0 meets initiator 0's own OPEN as a
+  // connection to initiator 1 closes. The crossing OPEN wins (AWT 1) and follows the CLOSE exchange at a swept
+  // distance, so that it meets the block's OPEN while the address is read, while it is sent and while it waits.
+  task automatic scenario_open_crossing();
+    int conn_before;
+    int requests_before;
+    int failures_before;
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the crossing OPENs")
+    ring_write(REG_IDLE_TIMEOUT, 32'd2000);
+    for (int delay = 0; delay < 32; delay += 2) begin
+      failures_before = failures;
+      conn_before = conn_number[1];
+      queue_command_frame(1, 1);
+      `WAIT_UNTIL(conn_state[1] == CONN_OPEN && conn_initiator[1] == 1 && expected_command_initiator[1].size() == 0,
+                  2000, "initiator 1's connection on port 1")
+      requests_before = ctx_payload_requests[8'h70];
+      open_policy[1][0] = POLICY_HOLD;
+      post_read(8'h70, 1, 0, 1024);
+      wait_loaded(8'h70, requests_before + 1);
+
+      // Initiator 1 ends its connection, and initiator 0 opens after the CLOSE exchange
+      out_main[1].push_back(primitive_out(PRIM_DONE));
+      model_done[1] = 1'b1;
+      `WAIT_UNTIL(conn_number[1] > conn_before, 2000, "initiator 1's connection to close")
+      wait_cycles(delay);
+      if (conn_state[1] == CONN_CLOSED || conn_state[1] == CONN_HELD)
+        send_model_open(1, 0, 1, 1'b0, OUR_ADDRESS, 3'd1, EXPECT_ACCEPT, 8'h00);
+      open_policy[1][0] = POLICY_ACCEPT;
+      `WAIT_UNTIL(ctx_state[8'h70] == CTX_DONE, 4000, "the read after the crossing OPENs")
+      if (ctx_payload_requests[8'h70] != requests_before + 1)
+        fail($sformatf("open_crossing: the loaded payload of context 70 was fetched %0d times, initiator 0's OPEN %0d cycles after the CLOSE",
+                       ctx_payload_requests[8'h70] - requests_before, delay));
+      if (conn_number[1] != conn_before + 1 || conn_initiator[1] != 0)
+        fail($sformatf("open_crossing: context 70 did not go out in initiator 0's connection, OPEN %0d cycles after the CLOSE",
+                       delay));
+      if (conn_state[1] == CONN_OPEN && !model_done[1]) begin
+        out_main[1].push_back(primitive_out(PRIM_DONE));
+        model_done[1] = 1'b1;
+      end
+      `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "initiator 0's connection to close")
+      if (failures > failures_before) break;
+    end
+    ring_write(REG_IDLE_TIMEOUT, 32'd64);
+  endtask
+
+  // From tests/cases/sched_reject_meets_answer.txt: initiator 0 rejects the block's OPEN, held for a RESPONSE, as a
+  // two-frame READ on the port asks for its payload. The reject is swept over the two requests, so that one slot
+  // is flushed while the other is reserved after the reject and keeps its frame.
+  task automatic scenario_reject_meets_answer();
+    int failures_before;
+    int taken;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the reject sweep")
+    for (int delay = 10; delay < 40; delay++) begin
+      failures_before = failures;
+      open_policy[0][0] = POLICY_HOLD;
+      post_response(8'h72, 0, 0, 8'h00, 0, 0);
+      `WAIT_UNTIL(conn_state[0] == CONN_HELD, 4000, "the OPEN held for the reject sweep")
+      post_read(8'h71, 0, 0, 1796);
+      `WAIT_UNTIL(ctx_state[8'h71] == CTX_READ, 200, "the READ of the reject sweep taken")
+      taken = cyc;
+      wait_until_cycle(taken + delay);
+      open_policy[0][0] = POLICY_ACCEPT;
+      release_held(0, 1'b0, REJECT_RETRY);
+      `WAIT_UNTIL(context_settled(8'h71) && ctx_state[8'h72] == CTX_FREE && conn_state[0] == CONN_CLOSED
+                  && !tx_job_active && tx_jobs.size() == 0, 6000, "the read and the RESPONSE after the reject")
+      if (ctx_sent[8'h71] != 1796 || ctx_done_count[8'h71] == 0)
+        fail($sformatf("reject_meets_answer: %0d of 1796 bytes of context 71 sent in order, reject %0d cycles after the READ",
+                       ctx_sent[8'h71], delay));
+      post_abort(8'h71, 0);
+      `WAIT_UNTIL(ctx_state[8'h71] == CTX_FREE, 2000, "ABORT_DONE of the read of the reject sweep")
+      if (failures > failures_before) break;
+    end
+  endtask
+
+  // From tests/cases/sched_flush_two_slots.txt: after a reject both transmit slots of port 1 wait for their
+  // answers, slot 1 a READ whose answer ends in a payload error and slot 0 RESPONSE data that lands a swept number
+  // of cycles later
+  task automatic scenario_flush_two_slots();
+    int requests_before;
+    int failures_before;
+    int deadline;
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the two flushes")
+    for (int delay = 0; delay < 16; delay++) begin
+      failures_before = failures;
+      // A read of context 73 takes slot 0 and brings up the OPEN, which initiator 0 holds
+      open_policy[1][0] = POLICY_HOLD;
+      requests_before = ctx_payload_requests[8'h73];
+      post_read(8'h73, 1, 0, 1024);
+      wait_loaded(8'h73, requests_before + 1);
+      `WAIT_UNTIL(conn_state[1] == CONN_HELD, 2000, "the OPEN held for the two flushes")
+
+      // Context 03 asks into slot 1, the ABORT of context 73 frees slot 0 for context 02's RESPONSE data
+      add_answer_rule(8'h03, 0, 120, 0);
+      post_read(8'h03, 1, 0, 1024);
+      `WAIT_UNTIL(payload_request_cycle.exists(ready_key(1, READY_DATA, 8'h03, 0)), 2000, "the request of context 03")
+      post_abort(8'h73, 1);
+      `WAIT_UNTIL(ctx_state[8'h73] == CTX_FREE, 2000, "ABORT_DONE of context 73")
+      add_answer_rule(8'h02, 0, delay, -1);
+      post_response(8'h02, 1, 0, 8'h02, 2, 16);
+      `WAIT_UNTIL(payload_request_cycle.exists(ready_key(1, READY_RESPONSE_DATA, 8'h02, 0)), 2000,
+                  "the request of context 02")
+      if (tx_job_active && tx_job.context_index == 8'h03 && tx_job_wait == 0)
+        fail("flush_two_slots: the answer for context 03 started before the reject");
+      open_policy[1][0] = POLICY_ACCEPT;
+      release_held(1, 1'b0, REJECT_RETRY);
+
+      deadline = cyc + 4000;
+      while (!(ctx_state[8'h03] == CTX_FAILED && ctx_state[8'h02] == CTX_FREE && conn_state[1] == CONN_CLOSED
+               && !tx_job_active && tx_jobs.size() == 0) && cyc < deadline)
+        @(tick_done);
+      if (ctx_failed_seen[8'h03] != 1 || fail_status_cause[8'h03][0] != 4 || fail_status_offset[8'h03][0] != 0)
+        fail($sformatf("flush_two_slots: %0d FRAME_FAILED for context 03 after its payload error, expected one (DATA, cause 4, offset 0), RESPONSE data %0d cycles behind its answer",
+                       ctx_failed_seen[8'h03], delay));
+      if (ctx_state[8'h02] != CTX_FREE)
+        fail($sformatf("flush_two_slots: context 02's RESPONSE, flushed after the reject, never completed (%0d RESPONSE data requests, %0d FRAME_FAILED), its data %0d cycles behind context 03's answer",
+                       ctx_payload_requests[8'h02], ctx_failed_seen[8'h02], delay));
+      post_abort(8'h03, 1);
+      if (ctx_state[8'h02] != CTX_FREE) post_abort(8'h02, 1);
+      `WAIT_UNTIL(ctx_state[8'h03] == CTX_FREE && ctx_state[8'h02] == CTX_FREE, 2000, "both contexts of the two flushes freed")
+      if (failures > failures_before) break;
+    end
+  endtask
+
+  // From tests/cases/sched_kill_meets_release.txt: the ABORT of context 75 is carried out as the RESPONSE of
+  // context 14 is released into the FIFO entry that last held context 75's frame, seven frames later. The ABORT
+  // follows the RESPONSE by a swept number of cycles.
+  task automatic scenario_kill_meets_release();
+    int failures_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the kill sweep")
+    ring_write(REG_IDLE_TIMEOUT, 32'd2000);
+    for (int delay = 0; delay < 24; delay++) begin
+      failures_before = failures;
+      post_read(8'h75, 0, 0, 4);
+      `WAIT_UNTIL(ctx_state[8'h75] == CTX_DONE, 4000, "the frame of context 75")
+      for (int c = 8'h76; c < 8'h7D; c++) post_read(c, 0, 0, 4);
+      `WAIT_UNTIL(ctx_state[8'h76] == CTX_DONE && ctx_state[8'h77] == CTX_DONE && ctx_state[8'h78] == CTX_DONE
+                  && ctx_state[8'h79] == CTX_DONE && ctx_state[8'h7A] == CTX_DONE && ctx_state[8'h7B] == CTX_DONE
+                  && ctx_state[8'h7C] == CTX_DONE && ack_pin[0].size() == frame_type_log[0].size(), 4000,
+                  "seven frames after context 75's")
+      post_response(8'h14, 0, 0, 8'h00, 0, 0);
+      wait_cycles(delay);
+      post_abort(8'h75, 0);
+      `WAIT_UNTIL(ctx_state[8'h75] == CTX_FREE && ctx_response_acked[8'h14] != 0, 2000, "the ABORT and the RESPONSE")
+      wait_cycles(60);
+      if (ctx_state[8'h14] != CTX_FREE) begin
+        fail($sformatf("kill_meets_release: RESPONSE of context 14 ACKed without RESPONSE_DONE, ABORT of context 75 %0d cycles after it",
+                       delay));
+        post_abort(8'h14, 0);
+        `WAIT_UNTIL(ctx_state[8'h14] == CTX_FREE, 2000, "ABORT_DONE of context 14")
+      end
+      if (failures > failures_before) break;
+    end
+    ring_write(REG_IDLE_TIMEOUT, 32'd64);
+  endtask
+
+  // From tests/cases/sched_abort_after_payload_error.txt: a READ's only payload answer carries tuser[12] on its first
+  // beat, and ABORT follows that beat at a swept distance
+  task automatic scenario_abort_after_payload_error();
+    int events_before;
+    int failures_before;
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the ABORT after a payload error")
+    for (int delay = 36; delay < 60; delay++) begin
+      failures_before = failures;
+      answer_start_cycle[8'h08] = -1;
+      add_answer_rule(8'h08, 0, 0, 0);
+      post_read(8'h08, 1, 1, 400);
+      `WAIT_UNTIL(answer_start_cycle[8'h08] >= 0, 2000, "the answer with the payload error")
+      wait_until_cycle(answer_start_cycle[8'h08] + delay);
+      post_abort(8'h08, 1);
+      `WAIT_UNTIL(ctx_state[8'h08] == CTX_FREE, 2000, "ABORT_DONE after the payload error")
+      events_before = ctx_failed_seen[8'h08];
+      wait_cycles(80);
+      if (ctx_failed_seen[8'h08] != events_before)
+        fail($sformatf("abort_after_payload_error: FRAME_FAILED after ABORT_DONE, ABORT %0d cycles after the first beat",
+                       delay));
+      if (failures > failures_before) break;
+    end
+  endtask
+
+  // From tests/cases/sched_resume_lowest_offset.txt: the payload error at 3072 is reported before the ACK timeout of
+  // the frame at 2048, and the READ posted again must resume at 2048
+  task automatic scenario_resume_lowest_offset();
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the two failures")
+    ring_write(REG_ACK_TIMEOUT, 32'd600);
+    silent_keys[1].push_back(8'h09 << 24 | 2048);
+    add_answer_rule(8'h09, 3072, 40, 0);
+    on_dut_break[1].push_back(PRIM_BREAK);
+    post_read(8'h09, 1, 1, 4096);
+    `WAIT_UNTIL(ctx_failed_seen[8'h09] >= 2 && !dut_break_wait[1] && conn_state[1] == CONN_CLOSED, 4000,
+                "the payload error and the ACK timeout")
+    ring_write(REG_ACK_TIMEOUT, 32'd140000);
+    if (ctx_read_next[8'h09] != 2048)
+      fail($sformatf("resume_lowest_offset: failures at %0d, expected 3072 and 2048",
+                     (fail_status_offset[8'h09].size() > 0) ? fail_status_offset[8'h09][0] : -1));
+    post_read(8'h09, 1, 1, 4096 - ctx_read_next[8'h09]);
+    `WAIT_UNTIL(ctx_state[8'h09] != CTX_READ, 4000, "the READ of the rest")
+    if (ctx_state[8'h09] != CTX_DONE || ctx_read_base[8'h09] != 2048 || ctx_sent[8'h09] != 4096)
+      fail($sformatf("resume_lowest_offset: the READ of the rest covered %0d to %0d, expected 2048 to 4096",
+                     ctx_read_base[8'h09], ctx_sent[8'h09]));
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle after the READ of the rest")
+    post_abort(8'h09, 1);
+    `WAIT_UNTIL(ctx_state[8'h09] == CTX_FREE, 2000, "ABORT_DONE after the two failures")
+  endtask
+
+  // From tests/cases/sched_payload_error_lower_frame.txt: frame 0 is loaded behind a held OPEN when the answer for
+  // the last 32 bytes ends in a payload error. Frame 0 must be sent, or fail on its own so that the READ of the
+  // rest starts at 0.
+  task automatic scenario_payload_error_lower_frame();
+    logic frame0_failed;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the payload error behind frame 0")
+    open_policy[0][0] = POLICY_HOLD;
+    add_answer_rule(8'h0A, 1024, 60, 0);
+    post_read(8'h0A, 0, 0, 1056);
+    `WAIT_UNTIL(ctx_failed_seen[8'h0A] >= 1 && conn_state[0] == CONN_HELD, 3000, "the payload error at 1024")
+    wait_cycles(50);
+    open_policy[0][0] = POLICY_ACCEPT;
+    release_held(0, 1'b1, 8'h00);
+    wait_cycles(400);
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle after the payload error")
+    frame0_failed = 1'b0;
+    foreach (fail_status_offset[8'h0A][i]) if (fail_status_offset[8'h0A][i] == 0) frame0_failed = 1'b1;
+    if (ctx_sent[8'h0A] < 1024 && !frame0_failed)
+      fail("payload_error_lower_frame: frame 0 of context 0A, loaded before the payload error at 1024, was neither sent nor failed");
+    post_read(8'h0A, 0, 0, 1056 - ctx_read_next[8'h0A]);
+    `WAIT_UNTIL(ctx_state[8'h0A] == CTX_DONE, 4000, "the READ of the rest after the payload error")
+    if (ctx_sent[8'h0A] != 1056) fail($sformatf("payload_error_lower_frame: context 0A ended at %0d", ctx_sent[8'h0A]));
+    post_abort(8'h0A, 0);
+    `WAIT_UNTIL(ctx_state[8'h0A] == CTX_FREE, 2000, "ABORT_DONE after the payload error behind frame 0")
+  endtask
+
+  // From tests/cases/sched_write_after_read.txt: a WRITE after a READ on a free context asks for offset 0
+  task automatic scenario_write_after_read();
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the WRITE after a READ")
+    post_read(8'h0B, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_state[8'h0B] == CTX_DONE, 4000, "the READ before the WRITE")
+    post_write(8'h0B, 0, 0, 2048);
+    `WAIT_UNTIL(write_complete(8'h0B) && ctx_state[8'h0B] == CTX_DONE, 4000, "the WRITE after the READ")
+    post_abort(8'h0B, 0);
+    `WAIT_UNTIL(ctx_state[8'h0B] == CTX_FREE && conn_state[0] == CONN_CLOSED, 4000, "ABORT_DONE after the WRITE")
+  endtask
+
+  // From tests/cases/sched_late_data_after_abort.txt: the first DATA frame of an aborted WRITE (TAG 7D73) ends after
+  // the next WRITE on the context (TAG 0D78) was taken
+  task automatic scenario_late_data_after_abort();
+    job_t job;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the late DATA frame")
+    auto_write_data[0] = 1'b0;
+    post_write(8'h11, 0, 0, 1024, 16'h7D73);
+    `WAIT_UNTIL(ctx_xfer_seen[8'h11] != 0, 4000, "the XFER_RDY of the WRITE to abort")
+    job = '0;
+    job.frame_type = FRAME_DATA;
+    job.initiator = 8'd0;
+    job.context_index = 8'h11;
+    job.tag = 16'h7D73;
+    job.bytes = 16'd1024;
+    job.error_index = 16'hFFFF;
+    job.old_command = 1'b1;
+    backlog[0].push_back(job);
+    `WAIT_UNTIL(backlog[0].size() == 0 && model_in_frame[0], 2000, "the DATA frame of the WRITE to abort")
+    wait_cycles(40);
+    post_abort(8'h11, 0);
+    `WAIT_UNTIL(ctx_state[8'h11] == CTX_FREE, 2000, "ABORT_DONE with the DATA frame on the wire")
+    auto_write_data[0] = 1'b1;
+    post_write(8'h11, 0, 0, 2048, 16'h0D78);
+    `WAIT_UNTIL(commands_accepted > 0 && ctx_state[8'h11] == CTX_WRITE, 200, "the next WRITE taken")
+    if (!model_in_frame[0]) fail("late_data_after_abort: the old DATA frame ended before the next WRITE was taken");
+    `WAIT_UNTIL(write_complete(8'h11) && ctx_state[8'h11] == CTX_DONE, 4000, "the next WRITE after the late frame")
+    post_abort(8'h11, 0);
+    `WAIT_UNTIL(ctx_state[8'h11] == CTX_FREE && conn_state[0] == CONN_CLOSED, 4000, "ABORT_DONE of the next WRITE")
+  endtask
+
+  // Each sweep stops at its first failing step
+  task automatic test_transmit_slots();
+    watchdog_limit = cyc + 150000;
+    scenario_write_after_read();
+    scenario_late_data_after_abort();
+    scenario_abort_after_payload_error();
+    scenario_resume_lowest_offset();
+    scenario_payload_error_lower_frame();
+    scenario_open_crossing();
+    scenario_kill_meets_release();
+    scenario_flush_two_slots();
+    scenario_reject_meets_answer();
   endtask
 
   // ---------------------------------------------------------------------------------------------
