@@ -452,8 +452,9 @@ module bleak_ssp_tb;
   int ctx_payload_requests [256];
   int ctx_command_count [256];
   int payload_error_offsets [256][$];
-  // Cycle of each payload request of the current command, and the OPENs that ended without a connection
-  int payload_request_cycle [longint];
+  // Cycle of each payload request of the context's current command, by what and offset, and the OPENs that ended
+  // without a connection
+  int payload_request_cycle [256][int];
   int open_abandon_initiator [2][$];
   int open_abandon_cycle [2][$];
   logic auto_response;
@@ -481,11 +482,12 @@ module bleak_ssp_tb;
   function automatic void forget_ready(int p, int kind, int context_index);
     longint stale [$];
     foreach (ready_time[key]) if (key[42:32] == {1'(p), 2'(kind), 8'(context_index)}) stale.push_back(key);
-    foreach (payload_request_cycle[key]) if (key[42:32] == {1'(p), 2'(kind), 8'(context_index)}) stale.push_back(key);
-    foreach (stale[i]) begin
-      ready_time.delete(stale[i]);
-      payload_request_cycle.delete(stale[i]);
-    end
+    foreach (stale[i]) ready_time.delete(stale[i]);
+    payload_request_cycle[context_index].delete();
+  endfunction
+
+  function automatic int request_key(int what, int offset);
+    return {what[0], offset[30:0]};
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -2040,14 +2042,14 @@ module bleak_ssp_tb;
     // A payload is fetched once per command unless a reject or timeout gave back the slot it went to. The reject
     // acts some cycles after it is on the pins, so a request seen up to 40 cycles before it may still be flushed.
     key = ready_key(p, (what == 1) ? READY_RESPONSE_DATA : READY_DATA, c, offset);
-    if (payload_request_cycle.exists(key)) begin
-      first_request = payload_request_cycle[key];
+    if (payload_request_cycle[c].exists(request_key(what, offset))) begin
+      first_request = payload_request_cycle[c][request_key(what, offset)];
       loaded = ready_time.exists(key);
       if (ctx_state[c] != CTX_ABORT && !open_abandoned_since(p, ctx_initiator[c], first_request - 40))
         fail($sformatf("axis_rx: payload of context %02h offset %0d requested again (first at cycle %0d, %s) with no OPEN_REJECT, open timeout or BREAK for initiator %0d since",
                        c, offset, first_request, loaded ? "loaded" : "not loaded", ctx_initiator[c]));
     end
-    payload_request_cycle[key] = cyc - 1;
+    payload_request_cycle[c][request_key(what, offset)] = cyc - 1;
     job = '0;
     job.kind = KIND_WRITE_DATA;
     job.port = p[0];
@@ -2568,7 +2570,7 @@ module bleak_ssp_tb;
     ack_timeout_cfg = 140000;
     open_timeout_cfg = 140000;
     ready_time.delete();
-    payload_request_cycle.delete();
+    for (int c = 0; c < 256; c++) payload_request_cycle[c].delete();
     answer_rule_context.delete();
     answer_rule_offset.delete();
     answer_rule_wait.delete();
@@ -5244,9 +5246,9 @@ module bleak_ssp_tb;
       release_held(0, 1'b0, REJECT_RETRY);
       `WAIT_UNTIL(context_settled(8'h71) && ctx_state[8'h72] == CTX_FREE && conn_state[0] == CONN_CLOSED
                   && !tx_job_active && tx_jobs.size() == 0, 6000, "the read and the RESPONSE after the reject")
-      if (ctx_sent[8'h71] != 1796 || ctx_done_count[8'h71] == 0)
-        fail($sformatf("reject_meets_answer: %0d of 1796 bytes of context 71 sent in order, reject %0d cycles after the READ",
-                       ctx_sent[8'h71], delay));
+      if (ctx_sent[8'h71] != 1796 || ctx_state[8'h71] != CTX_DONE)
+        fail($sformatf("reject_meets_answer: %0d of 1796 bytes of context 71 sent in order (state %0d), reject %0d cycles after the READ",
+                       ctx_sent[8'h71], ctx_state[8'h71], delay));
       post_abort(8'h71, 0);
       `WAIT_UNTIL(ctx_state[8'h71] == CTX_FREE, 2000, "ABORT_DONE of the read of the reject sweep")
       if (failures > failures_before) break;
@@ -5273,12 +5275,12 @@ module bleak_ssp_tb;
       // Context 03 asks into slot 1, the ABORT of context 73 frees slot 0 for context 02's RESPONSE data
       add_answer_rule(8'h03, 0, 120, 0);
       post_read(8'h03, 1, 0, 1024);
-      `WAIT_UNTIL(payload_request_cycle.exists(ready_key(1, READY_DATA, 8'h03, 0)), 2000, "the request of context 03")
+      `WAIT_UNTIL(payload_request_cycle[8'h03].exists(request_key(0, 0)), 2000, "the request of context 03")
       post_abort(8'h73, 1);
       `WAIT_UNTIL(ctx_state[8'h73] == CTX_FREE, 2000, "ABORT_DONE of context 73")
       add_answer_rule(8'h02, 0, delay, -1);
       post_response(8'h02, 1, 0, 8'h02, 2, 16);
-      `WAIT_UNTIL(payload_request_cycle.exists(ready_key(1, READY_RESPONSE_DATA, 8'h02, 0)), 2000,
+      `WAIT_UNTIL(payload_request_cycle[8'h02].exists(request_key(1, 0)), 2000,
                   "the request of context 02")
       if (tx_job_active && tx_job.context_index == 8'h03 && tx_job_wait == 0)
         fail("flush_two_slots: the answer for context 03 started before the reject");
