@@ -194,6 +194,8 @@ module bleak_ssp_tb;
     logic [15:0] error_index;
     // payload bytes sent beyond the frame's length, which makes the copy too long
     logic [15:0] overrun;
+    // a frame of an earlier command, which must not count as written
+    logic        old_command;
   } job_t;
 
   typedef struct packed {
@@ -258,6 +260,7 @@ module bleak_ssp_tb;
   int   rrdy_delay_min [2];
   int   rrdy_delay_max [2];
   int   nak_keys [2][$];
+  int   silent_keys [2][$];
   logic manual_ack [2];
   // IDLE dwords between our OPEN_ACCEPT and the first RRDY. The scenarios that count single credits set it, so
   // that they do not depend on an RRDY in the cycle the connection opens, which the latency run covers.
@@ -447,6 +450,13 @@ module bleak_ssp_tb;
   int ctx_done_count [256];
   int ctx_cmd_error_expected [256];
   int ctx_payload_requests [256];
+  int ctx_command_count [256];
+  int payload_error_offsets [256][$];
+  // Cycle of each payload request of the context's current command, by what and offset, and the OPENs that ended
+  // without a connection
+  int payload_request_cycle [256][int];
+  int open_abandon_initiator [2][$];
+  int open_abandon_cycle [2][$];
   logic auto_response;
   logic response_after_data [256];
   int dut_index [INITIATORS];
@@ -473,6 +483,11 @@ module bleak_ssp_tb;
     longint stale [$];
     foreach (ready_time[key]) if (key[42:32] == {1'(p), 2'(kind), 8'(context_index)}) stale.push_back(key);
     foreach (stale[i]) ready_time.delete(stale[i]);
+    payload_request_cycle[context_index].delete();
+  endfunction
+
+  function automatic int request_key(int what, int offset);
+    return {what[0], offset[30:0]};
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -487,6 +502,7 @@ module bleak_ssp_tb;
     logic [15:0] bytes;
     logic [31:0] offset;
     logic        error;
+    logic [7:0]  salt;
   } stream_job_t;
 
   stream_job_t tx_jobs [$];
@@ -499,6 +515,13 @@ module bleak_ssp_tb;
   int   slow_request_context = -1;
   int   slow_request_offset = -1;
   int   slow_request_wait = 0;
+  // Scripted payload answers: a delay and a beat that carries tuser[12] (-1: none), each used once
+  int   answer_rule_context [$];
+  int   answer_rule_offset [$];
+  int   answer_rule_wait [$];
+  int   answer_rule_error_beat [$];
+  int   tx_job_error_beat;
+  int   answer_start_cycle [256];
   logic junk_beat_pending;
   logic expect_marker;
   int   marker_count;
@@ -512,6 +535,7 @@ module bleak_ssp_tb;
   int   rx_frame_initiator [2];
   int   rx_write_bytes [2];
   int   rx_write_first_cycle [2];
+  logic rx_write_mismatch [2];
   int   expected_command_initiator [2][$];
   int   expected_command_tag [2][$];
   int   expected_command_kind [2][$];
@@ -574,6 +598,20 @@ module bleak_ssp_tb;
     d.lane.prim = 1'b1;
     d.lane.data = word;
     return d;
+  endfunction
+
+  // An OPEN_REJECT, an open timeout, a BREAK or a port going down ends an OPEN without a connection. Only these
+  // free the slots loaded for the initiator (b < 0: any initiator of the port).
+  function automatic void note_open_abandoned(int p, int b, int t);
+    open_abandon_initiator[p].push_back(b);
+    open_abandon_cycle[p].push_back(t);
+  endfunction
+
+  function automatic logic open_abandoned_since(int p, int b, int t);
+    foreach (open_abandon_cycle[p][i])
+      if (open_abandon_cycle[p][i] >= t && (open_abandon_initiator[p][i] < 0 || open_abandon_initiator[p][i] == b))
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic int count_before(int p, int limit);
@@ -750,13 +788,13 @@ module bleak_ssp_tb;
       model_command_sent[p]++;
     end else begin
       for (int i = 0; i < (job.bytes + job.overrun) / 4; i++)
-        payload.push_back(write_payload(job.context_index, job.offset + 4 * i));
+        payload.push_back(write_payload(job.context_index, job.offset + 4 * i, job.tag));
       words = ssp_plain(FRAME_DATA, hashed_address(OUR_ADDRESS), hashed_address(INITIATOR_ADDRESS[job.initiator]),
                         8'h00, job.tag, {8'h00, job.context_index}, job.offset, payload);
     end
     error_index = (job.error_index == 16'hFFFF) ? -1 : int'(job.error_index);
     // A copy that is too long must not count as written, so it goes out without a frame type
-    if (job.overrun != 0) push_frame(p, 1'b0, words, 1'b0, -1, 0, job.context_index, 0);
+    if (job.overrun != 0 || job.old_command) push_frame(p, 1'b0, words, 1'b0, -1, 0, job.context_index, 0);
     else push_frame(p, 1'b0, words, job.bad_crc, error_index, job.frame_type, job.context_index, job.bytes);
     pending_ack[p].push_back(job);
     pending_nak[p].push_back(job.bad_crc || (error_index >= 0) || (job.overrun != 0));
@@ -773,7 +811,7 @@ module bleak_ssp_tb;
   // ---------------------------------------------------------------------------------------------
 
   function automatic void note_failure(int c, int offset, int cause, int t);
-    if (ctx_fail_offset[c] >= 0) return;
+    if (ctx_fail_offset[c] >= 0 && offset >= ctx_fail_offset[c]) return;
     ctx_fail_offset[c] = offset;
     ctx_fail_cause[c] = cause;
     ctx_fail_cycle[c] = t;
@@ -841,6 +879,7 @@ module bleak_ssp_tb;
       return;
     end
     model_break_pin[p] = t;
+    note_open_abandoned(p, -1, t);
     if (break_owed[p] == 0) break_owed_since[p] = t;
     break_owed[p]++;
     if (conn_state[p] == CONN_OPEN) fail_outstanding(p, 3, t);
@@ -1017,6 +1056,7 @@ module bleak_ssp_tb;
       fail_outstanding(p, 2, t);
       dut_break_cause[p] = 2;
     end else if (conn_state[p] == CONN_HELD) begin
+      note_open_abandoned(p, held_initiator[p], t);
       waited = t - dut_open_sof[p];
       if (waited < open_timeout_cfg - 8)
         fail($sformatf("port %0d: BREAK %0d cycles after its OPEN, OPEN_TIMEOUT is %0d", p, waited, open_timeout_cfg));
@@ -1025,6 +1065,7 @@ module bleak_ssp_tb;
       fail($sformatf("port %0d: unexpected BREAK (connection state %0d, %0d frames unanswered)", p, conn_state[p],
                      frame_type_log[p].size() - ack_pin[p].size()));
       dut_break_cause[p] = 0;
+      note_open_abandoned(p, -1, t);
       on_dut_break[p].push_back(PRIM_BREAK);
     end
     drop_connection(p);
@@ -1165,6 +1206,7 @@ module bleak_ssp_tb;
       reject_next_open[p]--;
       out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, 8'(reject_reason[p][b]), 16'h0}));
       reject_count[p]++;
+      note_open_abandoned(p, b, cyc);
       dut_open_result[p].push_back(POLICY_REJECT);
       return;
     end
@@ -1174,6 +1216,7 @@ module bleak_ssp_tb;
       POLICY_REJECT: begin
         out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, 8'(reject_reason[p][b]), 16'h0}));
         reject_count[p]++;
+        note_open_abandoned(p, b, cyc);
       end
       POLICY_HOLD: begin
         conn_state[p] = CONN_HELD;
@@ -1207,6 +1250,7 @@ module bleak_ssp_tb;
     else begin
       out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, reason, 16'h0}));
       reject_count[p]++;
+      note_open_abandoned(p, held_initiator[p], cyc);
       conn_state[p] = CONN_CLOSED;
     end
   endfunction
@@ -1339,11 +1383,11 @@ module bleak_ssp_tb;
     if (hold_last_held[p]) hold_release_count[kind]++;
   endfunction
 
-  function automatic void schedule_response(int p, logic nak, int t);
+  function automatic void schedule_response(int p, logic nak, int t, logic answer = 1'b1);
     timed_primitive_t entry;
     entry.due = max_int(last_ack_due[p] + 1, t + random_range(ack_delay_min[p], ack_delay_max[p]));
     entry.word = nak ? PRIM_NAK : PRIM_ACK;
-    if (!manual_ack[p]) begin
+    if (!manual_ack[p] && answer) begin
       last_ack_due[p] = entry.due;
       ack_schedule[p].push_back(entry);
     end
@@ -1363,8 +1407,8 @@ module bleak_ssp_tb;
     errors = 0;
     for (int i = 0; i < count; i++) begin
       case (kind)
-        0: expected = read_payload(c, offset + 4 * i);
-        default: expected = response_payload(c, offset + 4 * i);
+        0: expected = read_payload(c, offset + 4 * i, ctx_command_count[c]);
+        default: expected = response_payload(c, offset + 4 * i, ctx_command_count[c]);
       endcase
       if (words[first + i] != expected) begin
         errors++;
@@ -1384,6 +1428,7 @@ module bleak_ssp_tb;
     int expected_bytes;
     logic interlocked;
     logic nak;
+    logic silent;
     logic [31:0] dword2;
     if (words.size() < 6) begin
       fail($sformatf("port %0d: DUT frame with %0d dwords", p, words.size()));
@@ -1434,12 +1479,15 @@ module bleak_ssp_tb;
     if (words[4][31:16] != ctx_tag[c]) fail($sformatf("port %0d: context %02h initiator tag %04h, expected %04h",
                                                       p, c, words[4][31:16], ctx_tag[c]));
     nak = 1'b0;
+    silent = 1'b0;
     case (frame_type)
       FRAME_DATA: begin
         // A frame released as the ABORT came in may end after ABORT_DONE
         if ((ctx_state[c] == CTX_ABORT || ctx_state[c] == CTX_FREE) && t_sof < ctx_abort_cycle[c] + 16) begin
         end else if (ctx_fail_offset[c] >= 0) begin
-          if (t_sof > ctx_fail_cycle[c] + 12) fail($sformatf("port %0d: DATA of context %02h after its failure", p, c));
+          if (t_sof > ctx_fail_cycle[c] + 12 && offset >= ctx_fail_offset[c])
+            fail($sformatf("port %0d: DATA of context %02h offset %0d after its failure at offset %0d", p, c, offset,
+                           ctx_fail_offset[c]));
         end else if (ctx_state[c] != CTX_READ) begin
           fail($sformatf("port %0d: DATA for context %02h in state %0d", p, c, ctx_state[c]));
         end
@@ -1455,6 +1503,12 @@ module bleak_ssp_tb;
           if (!nak && nak_keys[p][i] == (c << 24 | offset)) begin
             nak = 1'b1;
             nak_keys[p].delete(i);
+          end
+        end
+        foreach (silent_keys[p][i]) begin
+          if (!silent && silent_keys[p][i] == (c << 24 | offset)) begin
+            silent = 1'b1;
+            silent_keys[p].delete(i);
           end
         end
         data_sof_tx[p].push_back(t_sof);
@@ -1498,7 +1552,7 @@ module bleak_ssp_tb;
     frame_sof_log[p].push_back(t_sof);
     frame_eof_log[p].push_back(t_eof);
     frame_nak_log[p].push_back(nak);
-    schedule_response(p, nak, t_eof);
+    schedule_response(p, nak, t_eof, !silent);
   endfunction
 
   function automatic void finish_dut_frame(int p, int t_eof);
@@ -1632,6 +1686,8 @@ module bleak_ssp_tb;
         ctx_read_failed[c] = 1'b0;
         ctx_sent[c] = ctx_read_next[c];
         forget_ready(p, READY_DATA, c);
+        ctx_command_count[c]++;
+        payload_error_offsets[c].delete();
         ctx_acked[c] = 0;
         ctx_fail_offset[c] = -1;
         ctx_failed_seen[c] = 0;
@@ -1649,6 +1705,9 @@ module bleak_ssp_tb;
       end
       CMD_RESPONSE: begin
         ctx_state[c] = CTX_RESPONSE;
+        forget_ready(p, READY_RESPONSE_DATA, c);
+        ctx_command_count[c]++;
+        payload_error_offsets[c].delete();
         ctx_status[c] = w[7:0];
         ctx_datapres[c] = w[9:8];
         ctx_response_length[c] = w[19:10];
@@ -1668,9 +1727,10 @@ module bleak_ssp_tb;
     ctx_tag[c] = w[44:29];
   endfunction
 
-  task automatic post_command(logic [3:0] opcode, int c, int p, int b, logic [28:0] rest, logic expect_error);
+  task automatic post_command(logic [3:0] opcode, int c, int p, int b, logic [28:0] rest, logic expect_error,
+                              int tag = -1);
     command_entry_t entry;
-    entry.word = command_word(opcode, c, p, dut_index[b], 16'h1000 + c, rest);
+    entry.word = command_word(opcode, c, p, dut_index[b], (tag < 0) ? 16'h1000 + c : tag, rest);
     entry.initiator = 8'(b);
     entry.expect_error = expect_error;
     command_queue.push_back(entry);
@@ -1680,8 +1740,8 @@ module bleak_ssp_tb;
     post_command(CMD_READ, c, p, b, 29'(length), 1'b0);
   endtask
 
-  task automatic post_write(int c, int p, int b, int length);
-    post_command(CMD_WRITE, c, p, b, 29'(length), 1'b0);
+  task automatic post_write(int c, int p, int b, int length, int tag = -1);
+    post_command(CMD_WRITE, c, p, b, 29'(length), 1'b0, tag);
   endtask
 
   task automatic post_response(int c, int p, int b, int status, int datapres, int length);
@@ -1698,6 +1758,8 @@ module bleak_ssp_tb;
     int b;
     logic in_flight;
     int expected_type;
+    logic payload_error_known;
+    int lowest_error;
     if (verbose) $display("[%0d] status %016h", t, w);
     c = w[59:52];
     p = w[51];
@@ -1706,6 +1768,16 @@ module bleak_ssp_tb;
         if (ctx_state[c] != CTX_READ || ctx_port[c] != p || ctx_fail_offset[c] >= 0 || ctx_acked[c] != ctx_length[c])
           fail($sformatf("READ_DONE context %02h port %0d: state %0d, %0d of %0d bytes acknowledged", c, p, ctx_state[c],
                          ctx_acked[c], ctx_length[c]));
+        foreach (tx_jobs[i]) begin
+          if (tx_jobs[i].kind == KIND_WRITE_DATA && tx_jobs[i].what == 0 && tx_jobs[i].context_index == c
+              && tx_jobs[i].port == p[0])
+            fail($sformatf("READ_DONE context %02h port %0d with the payload request for offset %0d not yet answered", c,
+                           p, tx_jobs[i].offset));
+        end
+        if (tx_job_active && tx_job.kind == KIND_WRITE_DATA && tx_job.what == 0 && tx_job.context_index == c
+            && tx_job.port == p[0])
+          fail($sformatf("READ_DONE context %02h port %0d while the payload for offset %0d is being answered", c, p,
+                         tx_job.offset));
         ctx_state[c] = CTX_DONE;
         ctx_done_count[c]++;
         ctx_read_next[c] = ctx_read_base[c] + ctx_length[c];
@@ -1743,14 +1815,34 @@ module bleak_ssp_tb;
         else ctx_cmd_error_expected[c]--;
       end
       EVENT_FRAME_FAILED: begin
-        // A frame still on the wire counts as released, also before its header has been taken
         frame_failed_count++;
+        if (ctx_state[c] == CTX_FREE)
+          fail($sformatf("FRAME_FAILED context %02h type %02h cause %0d offset %0d for a free context (after its ABORT_DONE or RESPONSE_DONE)",
+                         c, w[47:40], w[39:32], w[31:0]));
+        // A frame still on the wire counts as released, also before its header has been taken
         if (dut_in_frame[p] && !dut_address_frame[p] && dut_words[p].size() < 6) in_flight = (w[31:0] == ctx_sent[c]);
         else in_flight = dut_in_frame[p] && dut_current_context[p] == c && dut_current_offset[p] == w[31:0];
-        if (w[39:32] == 8'd2 && ctx_fail_offset[c] < 0) anticipate_ack_timeout(p, t);
+        if (w[39:32] == 8'd2 && (ctx_fail_offset[c] < 0 || w[31:0] < ctx_fail_offset[c])) anticipate_ack_timeout(p, t);
         expected_type = (ctx_state[c] == CTX_WRITE) ? FRAME_XFER_RDY : (ctx_state[c] == CTX_RESPONSE) ? FRAME_RESPONSE
                                                                                                      : FRAME_DATA;
-        if (w[47:40] != expected_type || ctx_fail_offset[c] < 0 || w[39:32] == 8'd0 || w[39:32] > 8'd4
+        if (w[39:32] == 8'd4) begin
+          // A payload error fails the frame of the errored answer. A lower DATA frame of the command that was
+          // loaded and never sent may fail with it.
+          payload_error_known = 1'b0;
+          lowest_error = NEVER;
+          foreach (payload_error_offsets[c][i]) begin
+            if (payload_error_offsets[c][i] == w[31:0]) payload_error_known = 1'b1;
+            lowest_error = min_int(lowest_error, payload_error_offsets[c][i]);
+          end
+          if (!payload_error_known && expected_type == FRAME_DATA && w[31:0] < lowest_error && w[31:0] >= ctx_sent[c]
+              && w[31:0] >= ctx_read_base[c] && (w[31:0] - ctx_read_base[c]) % 1024 == 0) begin
+            payload_error_known = 1'b1;
+            note_failure(c, w[31:0], 4, t);
+          end
+          if (w[47:40] != expected_type || !payload_error_known)
+            fail($sformatf("FRAME_FAILED context %02h type %02h cause 4 offset %0d without a payload error there (state %0d, %0d payload errors, lowest %0d, sent %0d)",
+                           c, w[47:40], w[31:0], ctx_state[c], payload_error_offsets[c].size(), lowest_error, ctx_sent[c]));
+        end else if (w[47:40] != expected_type || ctx_fail_offset[c] < 0 || w[39:32] == 8'd0 || w[39:32] > 8'd4
             || (w[31:0] == ctx_fail_offset[c] && w[39:32] != ctx_fail_cause[c])
             || (expected_type == FRAME_DATA && (w[31:0] < ctx_fail_offset[c]
                 || (w[31:0] >= max_int(ctx_sent[c], ctx_release_limit[c]) && !in_flight)))
@@ -1838,15 +1930,19 @@ module bleak_ssp_tb;
     n = (keep == 8'hFF) ? 2 : (keep == 8'h0F) ? 1 : 0;
     if (n == 0) fail($sformatf("axis_rx: WRITE_DATA tkeep %02h", keep));
     if (n == 1 && !last) fail("axis_rx: half beat without tlast");
+    // One report a frame: a frame of another command differs in every dword
+    if (!rx_frame_active[p]) rx_write_mismatch[p] = 1'b0;
     for (int i = 0; i < n; i++) begin
       dword = i ? data[63:32] : data[31:0];
       if (ctx_received[c] >= ctx_write_end[c]) begin
         fail($sformatf("axis_rx: write data past the end of context %02h", c));
         break;
       end
-      if (dword != write_payload(c, ctx_received[c]))
-        fail($sformatf("axis_rx: write context %02h offset %0d is %08h, expected %08h", c, ctx_received[c], dword,
-                       write_payload(c, ctx_received[c])));
+      if (dword != write_payload(c, ctx_received[c], ctx_tag[c]) && !rx_write_mismatch[p]) begin
+        fail($sformatf("axis_rx: write context %02h offset %0d is %08h, expected %08h (TAG %04h)", c, ctx_received[c],
+                       dword, write_payload(c, ctx_received[c], ctx_tag[c]), ctx_tag[c]));
+        rx_write_mismatch[p] = 1'b1;
+      end
       ctx_received[c] += 4;
       rx_write_bytes[p] += 4;
     end
@@ -1909,6 +2005,9 @@ module bleak_ssp_tb;
 
   function automatic void receive_payload_request(logic [63:0] data, logic [12:0] user, logic last);
     stream_job_t job;
+    longint key;
+    int first_request;
+    logic loaded;
     int what;
     int p;
     int c;
@@ -1940,6 +2039,17 @@ module bleak_ssp_tb;
       fail($sformatf("axis_rx: payload request of %0d bytes", bytes));
       return;
     end
+    // A payload is fetched once per command unless a reject or timeout gave back the slot it went to. The reject
+    // acts some cycles after it is on the pins, so a request seen up to 40 cycles before it may still be flushed.
+    key = ready_key(p, (what == 1) ? READY_RESPONSE_DATA : READY_DATA, c, offset);
+    if (payload_request_cycle[c].exists(request_key(what, offset))) begin
+      first_request = payload_request_cycle[c][request_key(what, offset)];
+      loaded = ready_time.exists(key);
+      if (ctx_state[c] != CTX_ABORT && !open_abandoned_since(p, ctx_initiator[c], first_request - 40))
+        fail($sformatf("axis_rx: payload of context %02h offset %0d requested again (first at cycle %0d, %s) with no OPEN_REJECT, open timeout or BREAK for initiator %0d since",
+                       c, offset, first_request, loaded ? "loaded" : "not loaded", ctx_initiator[c]));
+    end
+    payload_request_cycle[c][request_key(what, offset)] = cyc - 1;
     job = '0;
     job.kind = KIND_WRITE_DATA;
     job.port = p[0];
@@ -1947,6 +2057,7 @@ module bleak_ssp_tb;
     job.what = 2'(what);
     job.bytes = 16'(bytes);
     job.offset = 32'(offset);
+    job.salt = 8'(ctx_command_count[c]);
     tx_jobs.push_back(job);
   endfunction
 
@@ -2005,6 +2116,19 @@ module bleak_ssp_tb;
         tx_job_wait = slow_request_wait;
         slow_request_context = -1;
       end
+      tx_job_error_beat = -1;
+      foreach (answer_rule_context[i]) begin
+        if (tx_job.kind != KIND_RESET_MARKER && tx_job.context_index == answer_rule_context[i]
+            && tx_job.offset == answer_rule_offset[i]) begin
+          tx_job_wait = answer_rule_wait[i];
+          tx_job_error_beat = answer_rule_error_beat[i];
+          answer_rule_context.delete(i);
+          answer_rule_offset.delete(i);
+          answer_rule_wait.delete(i);
+          answer_rule_error_beat.delete(i);
+          break;
+        end
+      end
     end
     if (!tx_job_active || tx_job_wait > 0) begin
       if (tx_job_active) tx_job_wait--;
@@ -2021,13 +2145,14 @@ module bleak_ssp_tb;
     end
     dwords = tx_job.bytes / 4;
     first = 2 * tx_job_beat;
-    low = request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * first);
-    high = (first + 1 < dwords) ? request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * (first + 1))
+    low = request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * first, tx_job.salt);
+    high = (first + 1 < dwords) ? request_payload(tx_job.what, tx_job.context_index, tx_job.offset + 4 * (first + 1),
+                                                  tx_job.salt)
                                 : 32'hDEAD_BEEF;
     axis_tx_tdata <= {high, low};
     axis_tx_tkeep <= (first + 1 < dwords) ? 8'hFF : 8'h0F;
     axis_tx_tlast <= (first + 2 >= dwords);
-    axis_tx_tuser <= {1'b0, KIND_WRITE_DATA, tx_job.context_index, tx_job.port};
+    axis_tx_tuser <= {tx_job_beat == tx_job_error_beat, KIND_WRITE_DATA, tx_job.context_index, tx_job.port};
   endfunction
 
   logic [85:0] axis_rx_held;
@@ -2059,8 +2184,14 @@ module bleak_ssp_tb;
       if (junk_beat_pending) begin
         junk_beat_pending = 1'b0;
       end else if (tx_job_active) begin
+        if (tx_job_beat == 0 && tx_job.kind != KIND_RESET_MARKER) answer_start_cycle[tx_job.context_index] = cyc - 1;
+        if (axis_tx_tuser[12]) tx_job.error = 1'b1;
         if (axis_tx_tlast) begin
-          if (tx_job.kind != KIND_RESET_MARKER) begin
+          // An answer marked with an error never loads: the frame fails with cause 4 instead of being sent
+          if (tx_job.kind != KIND_RESET_MARKER && tx_job.error) begin
+            payload_error_offsets[tx_job.context_index].push_back((tx_job.what == 1) ? 0 : tx_job.offset);
+            note_failure(tx_job.context_index, (tx_job.what == 1) ? 0 : tx_job.offset, 4, cyc - 1);
+          end else if (tx_job.kind != KIND_RESET_MARKER) begin
             kind = (tx_job.what == 1) ? READY_RESPONSE_DATA : READY_DATA;
             ready_time[ready_key(tx_job.port, kind, tx_job.context_index, tx_job.offset)] = cyc - 1;
           end
@@ -2206,8 +2337,14 @@ module bleak_ssp_tb;
   // Core clock process
   // ---------------------------------------------------------------------------------------------
 
+  logic [1:0] link_up_before = 2'b00;
+
   always @(posedge clk_core) begin
     cyc = cyc + 1;
+    for (int p = 0; p < 2; p++) begin
+      if (link_up_before[p] && !link_up[p]) note_open_abandoned(p, -1, cyc);
+    end
+    link_up_before = link_up;
     for (int p = 0; p < 2; p++) monitor_transmit(p);
     monitor_handshakes();
     monitor_streams();
@@ -2328,6 +2465,7 @@ module bleak_ssp_tb;
     if (status != 0) fail($sformatf("ring: write of %03h status %0d", address, status));
     if (address == REG_ACK_TIMEOUT) ack_timeout_cfg = data;
     if (address == REG_OPEN_TIMEOUT) open_timeout_cfg = data;
+    if (address == REG_CONTROL) for (int p = 0; p < 2; p++) if (!data[p]) note_open_abandoned(p, -1, cyc);
   endtask
 
   task automatic ring_read(logic [13:0] address, output logic [31:0] data);
@@ -2413,9 +2551,14 @@ module bleak_ssp_tb;
       ctx_response_length[c] = 0;
       ctx_model_eof_cycle[c] = 0;
       response_after_data[c] = 1'b0;
+      payload_error_offsets[c].delete();
+      answer_start_cycle[c] = -1;
     end
     for (int p = 0; p < 2; p++) begin
       model_reset(p);
+      silent_keys[p].delete();
+      open_abandon_initiator[p].delete();
+      open_abandon_cycle[p].delete();
       rx_frame_active[p] = 1'b0;
       expected_command_initiator[p].delete();
       expected_command_tag[p].delete();
@@ -2427,6 +2570,11 @@ module bleak_ssp_tb;
     ack_timeout_cfg = 140000;
     open_timeout_cfg = 140000;
     ready_time.delete();
+    for (int c = 0; c < 256; c++) payload_request_cycle[c].delete();
+    answer_rule_context.delete();
+    answer_rule_offset.delete();
+    answer_rule_wait.delete();
+    answer_rule_error_beat.delete();
     new_initiator_expected.delete();
   endfunction
 
@@ -5018,6 +5166,304 @@ module bleak_ssp_tb;
     post_read(8'h3A, 0, 0, 4096);
     `WAIT_UNTIL(ctx_state[8'h3A] == CTX_DONE, 6000, "the read at full transmit rate")
     tx_always_ready[0] = 1'b0;
+
+    test_transmit_slots();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Transmit slots, the outstanding FIFO and failure reporting
+  // ---------------------------------------------------------------------------------------------
+
+  task automatic add_answer_rule(int c, int offset, int wait_time, int error_beat);
+    answer_rule_context.push_back(c);
+    answer_rule_offset.push_back(offset);
+    answer_rule_wait.push_back(wait_time);
+    answer_rule_error_beat.push_back(error_beat);
+  endtask
+
+  // From tests/cases/sched_open_crossing.txt: the block's OPEN to initiator 0 meets initiator 0's own OPEN as a
+  // connection to initiator 1 closes. The crossing OPEN wins (AWT 1) and follows the CLOSE exchange at a swept
+  // distance, so that it meets the block's OPEN while the address is read, while it is sent and while it waits.
+  task automatic scenario_open_crossing();
+    int conn_before;
+    int requests_before;
+    int failures_before;
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the crossing OPENs")
+    ring_write(REG_IDLE_TIMEOUT, 32'd2000);
+    for (int delay = 0; delay < 32; delay += 2) begin
+      failures_before = failures;
+      conn_before = conn_number[1];
+      queue_command_frame(1, 1);
+      `WAIT_UNTIL(conn_state[1] == CONN_OPEN && conn_initiator[1] == 1 && expected_command_initiator[1].size() == 0,
+                  2000, "initiator 1's connection on port 1")
+      requests_before = ctx_payload_requests[8'h70];
+      open_policy[1][0] = POLICY_HOLD;
+      post_read(8'h70, 1, 0, 1024);
+      wait_loaded(8'h70, requests_before + 1);
+
+      // Initiator 1 ends its connection, and initiator 0 opens after the CLOSE exchange
+      out_main[1].push_back(primitive_out(PRIM_DONE));
+      model_done[1] = 1'b1;
+      `WAIT_UNTIL(conn_number[1] > conn_before, 2000, "initiator 1's connection to close")
+      wait_cycles(delay);
+      if (conn_state[1] == CONN_CLOSED || conn_state[1] == CONN_HELD)
+        send_model_open(1, 0, 1, 1'b0, OUR_ADDRESS, 3'd1, EXPECT_ACCEPT, 8'h00);
+      open_policy[1][0] = POLICY_ACCEPT;
+      `WAIT_UNTIL(ctx_state[8'h70] == CTX_DONE, 4000, "the read after the crossing OPENs")
+      if (ctx_payload_requests[8'h70] != requests_before + 1)
+        fail($sformatf("open_crossing: the loaded payload of context 70 was fetched %0d times, initiator 0's OPEN %0d cycles after the CLOSE",
+                       ctx_payload_requests[8'h70] - requests_before, delay));
+      if (conn_number[1] != conn_before + 1 || conn_initiator[1] != 0)
+        fail($sformatf("open_crossing: context 70 did not go out in initiator 0's connection, OPEN %0d cycles after the CLOSE",
+                       delay));
+      if (conn_state[1] == CONN_OPEN && !model_done[1]) begin
+        out_main[1].push_back(primitive_out(PRIM_DONE));
+        model_done[1] = 1'b1;
+      end
+      `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "initiator 0's connection to close")
+      if (failures > failures_before) break;
+    end
+    ring_write(REG_IDLE_TIMEOUT, 32'd64);
+  endtask
+
+  // From tests/cases/sched_reject_meets_answer.txt: initiator 0 rejects the block's OPEN, held for a RESPONSE, as a
+  // two-frame READ on the port asks for its payload. The reject is swept over the two requests, so that one slot
+  // is flushed while the other is reserved after the reject and keeps its frame.
+  task automatic scenario_reject_meets_answer();
+    int failures_before;
+    int taken;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the reject sweep")
+    for (int delay = 10; delay < 40; delay++) begin
+      failures_before = failures;
+      open_policy[0][0] = POLICY_HOLD;
+      post_response(8'h72, 0, 0, 8'h00, 0, 0);
+      `WAIT_UNTIL(conn_state[0] == CONN_HELD, 4000, "the OPEN held for the reject sweep")
+      post_read(8'h71, 0, 0, 1796);
+      `WAIT_UNTIL(ctx_state[8'h71] == CTX_READ, 200, "the READ of the reject sweep taken")
+      taken = cyc;
+      wait_until_cycle(taken + delay);
+      open_policy[0][0] = POLICY_ACCEPT;
+      release_held(0, 1'b0, REJECT_RETRY);
+      `WAIT_UNTIL(context_settled(8'h71) && ctx_state[8'h72] == CTX_FREE && conn_state[0] == CONN_CLOSED
+                  && !tx_job_active && tx_jobs.size() == 0, 6000, "the read and the RESPONSE after the reject")
+      if (ctx_sent[8'h71] != 1796 || ctx_state[8'h71] != CTX_DONE)
+        fail($sformatf("reject_meets_answer: %0d of 1796 bytes of context 71 sent in order (state %0d), reject %0d cycles after the READ",
+                       ctx_sent[8'h71], ctx_state[8'h71], delay));
+      post_abort(8'h71, 0);
+      `WAIT_UNTIL(ctx_state[8'h71] == CTX_FREE, 2000, "ABORT_DONE of the read of the reject sweep")
+      if (failures > failures_before) break;
+    end
+  endtask
+
+  // From tests/cases/sched_flush_two_slots.txt: after a reject both transmit slots of port 1 wait for their
+  // answers, slot 1 a READ whose answer ends in a payload error and slot 0 RESPONSE data that lands a swept number
+  // of cycles later
+  task automatic scenario_flush_two_slots();
+    int requests_before;
+    int failures_before;
+    int deadline;
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the two flushes")
+    for (int delay = 0; delay < 16; delay++) begin
+      failures_before = failures;
+      // A read of context 73 takes slot 0 and brings up the OPEN, which initiator 0 holds
+      open_policy[1][0] = POLICY_HOLD;
+      requests_before = ctx_payload_requests[8'h73];
+      post_read(8'h73, 1, 0, 1024);
+      wait_loaded(8'h73, requests_before + 1);
+      `WAIT_UNTIL(conn_state[1] == CONN_HELD, 2000, "the OPEN held for the two flushes")
+
+      // Context 03 asks into slot 1, the ABORT of context 73 frees slot 0 for context 02's RESPONSE data
+      add_answer_rule(8'h03, 0, 120, 0);
+      post_read(8'h03, 1, 0, 1024);
+      `WAIT_UNTIL(payload_request_cycle[8'h03].exists(request_key(0, 0)), 2000, "the request of context 03")
+      post_abort(8'h73, 1);
+      `WAIT_UNTIL(ctx_state[8'h73] == CTX_FREE, 2000, "ABORT_DONE of context 73")
+      add_answer_rule(8'h02, 0, delay, -1);
+      post_response(8'h02, 1, 0, 8'h02, 2, 16);
+      `WAIT_UNTIL(payload_request_cycle[8'h02].exists(request_key(1, 0)), 2000,
+                  "the request of context 02")
+      if (tx_job_active && tx_job.context_index == 8'h03 && tx_job_wait == 0)
+        fail("flush_two_slots: the answer for context 03 started before the reject");
+      open_policy[1][0] = POLICY_ACCEPT;
+      release_held(1, 1'b0, REJECT_RETRY);
+
+      deadline = cyc + 4000;
+      while (!(ctx_state[8'h03] == CTX_FAILED && ctx_state[8'h02] == CTX_FREE && conn_state[1] == CONN_CLOSED
+               && !tx_job_active && tx_jobs.size() == 0) && cyc < deadline)
+        @(tick_done);
+      if (ctx_failed_seen[8'h03] != 1 || fail_status_cause[8'h03][0] != 4 || fail_status_offset[8'h03][0] != 0)
+        fail($sformatf("flush_two_slots: %0d FRAME_FAILED for context 03 after its payload error, expected one (DATA, cause 4, offset 0), RESPONSE data %0d cycles behind its answer",
+                       ctx_failed_seen[8'h03], delay));
+      if (ctx_state[8'h02] != CTX_FREE)
+        fail($sformatf("flush_two_slots: context 02's RESPONSE, flushed after the reject, never completed (%0d RESPONSE data requests, %0d FRAME_FAILED), its data %0d cycles behind context 03's answer",
+                       ctx_payload_requests[8'h02], ctx_failed_seen[8'h02], delay));
+      post_abort(8'h03, 1);
+      if (ctx_state[8'h02] != CTX_FREE) post_abort(8'h02, 1);
+      `WAIT_UNTIL(ctx_state[8'h03] == CTX_FREE && ctx_state[8'h02] == CTX_FREE, 2000, "both contexts of the two flushes freed")
+      if (failures > failures_before) break;
+    end
+  endtask
+
+  // From tests/cases/sched_kill_meets_release.txt: the ABORT of context 75 is carried out as the RESPONSE of
+  // context 14 is released into the FIFO entry that last held context 75's frame, seven frames later. The ABORT
+  // follows the RESPONSE by a swept number of cycles.
+  task automatic scenario_kill_meets_release();
+    int failures_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the kill sweep")
+    ring_write(REG_IDLE_TIMEOUT, 32'd2000);
+    for (int delay = 0; delay < 24; delay++) begin
+      failures_before = failures;
+      post_read(8'h75, 0, 0, 4);
+      `WAIT_UNTIL(ctx_state[8'h75] == CTX_DONE, 4000, "the frame of context 75")
+      for (int c = 8'h76; c < 8'h7D; c++) post_read(c, 0, 0, 4);
+      `WAIT_UNTIL(ctx_state[8'h76] == CTX_DONE && ctx_state[8'h77] == CTX_DONE && ctx_state[8'h78] == CTX_DONE
+                  && ctx_state[8'h79] == CTX_DONE && ctx_state[8'h7A] == CTX_DONE && ctx_state[8'h7B] == CTX_DONE
+                  && ctx_state[8'h7C] == CTX_DONE && ack_pin[0].size() == frame_type_log[0].size(), 4000,
+                  "seven frames after context 75's")
+      post_response(8'h14, 0, 0, 8'h00, 0, 0);
+      wait_cycles(delay);
+      post_abort(8'h75, 0);
+      `WAIT_UNTIL(ctx_state[8'h75] == CTX_FREE && ctx_response_acked[8'h14] != 0, 2000, "the ABORT and the RESPONSE")
+      wait_cycles(60);
+      if (ctx_state[8'h14] != CTX_FREE) begin
+        fail($sformatf("kill_meets_release: RESPONSE of context 14 ACKed without RESPONSE_DONE, ABORT of context 75 %0d cycles after it",
+                       delay));
+        post_abort(8'h14, 0);
+        `WAIT_UNTIL(ctx_state[8'h14] == CTX_FREE, 2000, "ABORT_DONE of context 14")
+      end
+      if (failures > failures_before) break;
+    end
+    ring_write(REG_IDLE_TIMEOUT, 32'd64);
+  endtask
+
+  // From tests/cases/sched_abort_after_payload_error.txt: a READ's only payload answer carries tuser[12] on its first
+  // beat, and ABORT follows that beat at a swept distance
+  task automatic scenario_abort_after_payload_error();
+    int events_before;
+    int failures_before;
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the ABORT after a payload error")
+    for (int delay = 36; delay < 60; delay++) begin
+      failures_before = failures;
+      answer_start_cycle[8'h08] = -1;
+      add_answer_rule(8'h08, 0, 0, 0);
+      post_read(8'h08, 1, 1, 400);
+      `WAIT_UNTIL(answer_start_cycle[8'h08] >= 0, 2000, "the answer with the payload error")
+      wait_until_cycle(answer_start_cycle[8'h08] + delay);
+      post_abort(8'h08, 1);
+      `WAIT_UNTIL(ctx_state[8'h08] == CTX_FREE, 2000, "ABORT_DONE after the payload error")
+      events_before = ctx_failed_seen[8'h08];
+      wait_cycles(80);
+      if (ctx_failed_seen[8'h08] != events_before)
+        fail($sformatf("abort_after_payload_error: FRAME_FAILED after ABORT_DONE, ABORT %0d cycles after the first beat",
+                       delay));
+      if (failures > failures_before) break;
+    end
+  endtask
+
+  // From tests/cases/sched_resume_lowest_offset.txt: the payload error at 3072 is reported before the ACK timeout of
+  // the frame at 2048, and the READ posted again must resume at 2048
+  task automatic scenario_resume_lowest_offset();
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle before the two failures")
+    ring_write(REG_ACK_TIMEOUT, 32'd600);
+    silent_keys[1].push_back(8'h09 << 24 | 2048);
+    add_answer_rule(8'h09, 3072, 40, 0);
+    on_dut_break[1].push_back(PRIM_BREAK);
+    post_read(8'h09, 1, 1, 4096);
+    `WAIT_UNTIL(ctx_failed_seen[8'h09] >= 2 && !dut_break_wait[1] && conn_state[1] == CONN_CLOSED, 4000,
+                "the payload error and the ACK timeout")
+    ring_write(REG_ACK_TIMEOUT, 32'd140000);
+    if (ctx_read_next[8'h09] != 2048)
+      fail($sformatf("resume_lowest_offset: failures at %0d, expected 3072 and 2048",
+                     (fail_status_offset[8'h09].size() > 0) ? fail_status_offset[8'h09][0] : -1));
+    post_read(8'h09, 1, 1, 4096 - ctx_read_next[8'h09]);
+    `WAIT_UNTIL(ctx_state[8'h09] != CTX_READ, 4000, "the READ of the rest")
+    if (ctx_state[8'h09] != CTX_DONE || ctx_read_base[8'h09] != 2048 || ctx_sent[8'h09] != 4096)
+      fail($sformatf("resume_lowest_offset: the READ of the rest covered %0d to %0d, expected 2048 to 4096",
+                     ctx_read_base[8'h09], ctx_sent[8'h09]));
+    `WAIT_UNTIL(conn_state[1] == CONN_CLOSED, 4000, "port 1 idle after the READ of the rest")
+    post_abort(8'h09, 1);
+    `WAIT_UNTIL(ctx_state[8'h09] == CTX_FREE, 2000, "ABORT_DONE after the two failures")
+  endtask
+
+  // From tests/cases/sched_payload_error_lower_frame.txt: frame 0 is loaded behind a held OPEN when the answer for
+  // the last 32 bytes ends in a payload error. Frame 0 must be sent, or fail on its own so that the READ of the
+  // rest starts at 0.
+  task automatic scenario_payload_error_lower_frame();
+    logic frame0_failed;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the payload error behind frame 0")
+    open_policy[0][0] = POLICY_HOLD;
+    add_answer_rule(8'h0A, 1024, 60, 0);
+    post_read(8'h0A, 0, 0, 1056);
+    `WAIT_UNTIL(ctx_failed_seen[8'h0A] >= 1 && conn_state[0] == CONN_HELD, 3000, "the payload error at 1024")
+    wait_cycles(50);
+    open_policy[0][0] = POLICY_ACCEPT;
+    release_held(0, 1'b1, 8'h00);
+    wait_cycles(400);
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle after the payload error")
+    frame0_failed = 1'b0;
+    foreach (fail_status_offset[8'h0A][i]) if (fail_status_offset[8'h0A][i] == 0) frame0_failed = 1'b1;
+    if (ctx_sent[8'h0A] < 1024 && !frame0_failed)
+      fail("payload_error_lower_frame: frame 0 of context 0A, loaded before the payload error at 1024, was neither sent nor failed");
+    post_read(8'h0A, 0, 0, 1056 - ctx_read_next[8'h0A]);
+    `WAIT_UNTIL(ctx_state[8'h0A] == CTX_DONE, 4000, "the READ of the rest after the payload error")
+    if (ctx_sent[8'h0A] != 1056) fail($sformatf("payload_error_lower_frame: context 0A ended at %0d", ctx_sent[8'h0A]));
+    post_abort(8'h0A, 0);
+    `WAIT_UNTIL(ctx_state[8'h0A] == CTX_FREE, 2000, "ABORT_DONE after the payload error behind frame 0")
+  endtask
+
+  // From tests/cases/sched_write_after_read.txt: a WRITE after a READ on a free context asks for offset 0
+  task automatic scenario_write_after_read();
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the WRITE after a READ")
+    post_read(8'h0B, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_state[8'h0B] == CTX_DONE, 4000, "the READ before the WRITE")
+    post_write(8'h0B, 0, 0, 2048);
+    `WAIT_UNTIL(write_complete(8'h0B) && ctx_state[8'h0B] == CTX_DONE, 4000, "the WRITE after the READ")
+    post_abort(8'h0B, 0);
+    `WAIT_UNTIL(ctx_state[8'h0B] == CTX_FREE && conn_state[0] == CONN_CLOSED, 4000, "ABORT_DONE after the WRITE")
+  endtask
+
+  // From tests/cases/sched_late_data_after_abort.txt: the first DATA frame of an aborted WRITE (TAG 7D73) ends after
+  // the next WRITE on the context (TAG 0D78) was taken
+  task automatic scenario_late_data_after_abort();
+    job_t job;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the late DATA frame")
+    auto_write_data[0] = 1'b0;
+    post_write(8'h11, 0, 0, 1024, 16'h7D73);
+    `WAIT_UNTIL(ctx_xfer_seen[8'h11] != 0, 4000, "the XFER_RDY of the WRITE to abort")
+    job = '0;
+    job.frame_type = FRAME_DATA;
+    job.initiator = 8'd0;
+    job.context_index = 8'h11;
+    job.tag = 16'h7D73;
+    job.bytes = 16'd1024;
+    job.error_index = 16'hFFFF;
+    job.old_command = 1'b1;
+    backlog[0].push_back(job);
+    `WAIT_UNTIL(backlog[0].size() == 0 && model_in_frame[0], 2000, "the DATA frame of the WRITE to abort")
+    wait_cycles(40);
+    post_abort(8'h11, 0);
+    `WAIT_UNTIL(ctx_state[8'h11] == CTX_FREE, 2000, "ABORT_DONE with the DATA frame on the wire")
+    auto_write_data[0] = 1'b1;
+    post_write(8'h11, 0, 0, 2048, 16'h0D78);
+    `WAIT_UNTIL(commands_accepted > 0 && ctx_state[8'h11] == CTX_WRITE, 200, "the next WRITE taken")
+    if (!model_in_frame[0]) fail("late_data_after_abort: the old DATA frame ended before the next WRITE was taken");
+    `WAIT_UNTIL(write_complete(8'h11) && ctx_state[8'h11] == CTX_DONE, 4000, "the next WRITE after the late frame")
+    post_abort(8'h11, 0);
+    `WAIT_UNTIL(ctx_state[8'h11] == CTX_FREE && conn_state[0] == CONN_CLOSED, 4000, "ABORT_DONE of the next WRITE")
+  endtask
+
+  // Each sweep stops at its first failing step
+  task automatic test_transmit_slots();
+    watchdog_limit = cyc + 150000;
+    scenario_write_after_read();
+    scenario_late_data_after_abort();
+    scenario_abort_after_payload_error();
+    scenario_resume_lowest_offset();
+    scenario_payload_error_lower_frame();
+    scenario_open_crossing();
+    scenario_kill_meets_release();
+    scenario_flush_two_slots();
+    scenario_reject_meets_answer();
   endtask
 
   // ---------------------------------------------------------------------------------------------
