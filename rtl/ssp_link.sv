@@ -158,9 +158,10 @@ module ssp_link #(
   localparam logic [3:0] ST_BREAK     = 4'd8;
   localparam logic [3:0] ST_BREAK_WAIT = 4'd9;
 
-  localparam logic [1:0] END_CLOSE = 2'd0;
-  localparam logic [1:0] END_BREAK = 2'd1;
-  localparam logic [1:0] END_LOST  = 2'd2;
+  // connection end causes
+  localparam logic [1:0] END_CLOSE   = 2'd0;
+  localparam logic [1:0] END_TIMEOUT = 2'd1;
+  localparam logic [1:0] END_LOST    = 2'd2;
 
   function automatic logic [23:0] hash(input logic [63:0] address);
     return address[23:0] ^ address[47:24] ^ {8'h00, address[63:48]};
@@ -404,7 +405,7 @@ module ssp_link #(
     open_success = 1'b0;
     open_reject = 1'b0;
     conn_lost = 1'b0;
-    conn_lost_cause = END_BREAK;
+    conn_lost_cause = END_LOST;
     conn_closed = 1'b0;
     lookup_issue = 1'b0;
     read_issue = 1'b0;
@@ -412,7 +413,6 @@ module ssp_link #(
       state_next = ST_IDLE;
       open_fail = (state == ST_OUT_READ) | (state == ST_OUT_SEND) | (state == ST_OUT_WAIT) | open_queued;
       conn_lost = connected;
-      conn_lost_cause = END_LOST;
     end else begin
       case (state)
         ST_IDLE: begin
@@ -499,6 +499,7 @@ module ssp_link #(
           end else if (ack_expired) begin
             state_next = ST_BREAK;
             conn_lost = 1'b1;
+            conn_lost_cause = END_TIMEOUT;
           end else if (close_sent & close_received) begin
             state_next = ST_IDLE;
             conn_closed = 1'b1;
