@@ -188,7 +188,7 @@ module ssp_link_rx (
       b_valid = old_word0 & old_word1;
       a_raw = old_word0 ? data0 : data1;
       a_key = key0;
-      a_error = old_word0 ? error0 : error1;
+      a_error = old_word0 ? error0 : (old_word1 & error1);
       b_error = old_word0 & error1;
       a_index = index;
     end
