@@ -695,7 +695,7 @@ module ssp_link #(
       end else if (timer_cleared) begin
         timer <= 32'd0;
       end
-      timer_expired <= timer_run & ~timer_restart & (timer_value >= timer_limit);
+      timer_expired <= timer_run & ~timer_restart & ~(answer_wait & got_accept) & (timer_value >= timer_limit);
       if (!connected_answer) begin
         outstanding <= 4'd0;
       end else begin
