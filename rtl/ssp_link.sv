@@ -463,7 +463,7 @@ module ssp_link #(
             if (break_in) begin
               state_next = ST_BREAK;
               open_fail = 1'b1;
-            end else if (lost_pending) begin
+            end else if (lost_pending | (open_in & incoming_wins)) begin
               state_next = ST_IN_EVAL;
               open_fail = 1'b1;
             end else begin
