@@ -830,6 +830,7 @@ module ssp_link #(
   assign owed = (connected_prim & ~done_received & (slots_free > granted)) ? (slots_free - granted) : 2'd0;
   assign accept_ssp = connected & ~done_received & (granted != 2'd0);
   assign accept_address = (state == ST_IDLE) | (state == ST_OUT_READ) | (state == ST_OUT_WAIT)
+                        | ((state == ST_CONN) & close_sent & (close_received | got_close))
                         | ((state == ST_OUT_SEND) & ~lost_pending)
                         | ((state == ST_BREAK) & break_in & ~open_pending);
 
