@@ -127,6 +127,7 @@ module ssp_link #(
 
   // decoded dword kinds
   localparam logic [3:0] KIND_SOAF  = 4'd5;
+  localparam logic [3:0] KIND_EOAF  = 4'd6;
   localparam logic [3:0] KIND_RRDY  = 4'd7;
   localparam logic [3:0] KIND_ACK   = 4'd8;
   localparam logic [3:0] KIND_NAK   = 4'd9;
@@ -307,19 +308,50 @@ module ssp_link #(
   assign lk_our_hash = our_hash;
 
   // ------------------------------------------------------------------
-  // primitives in the decode register
+  // connection primitives, in their order on the wire with address frames
 
+  // An OPEN is acted on at open_in, three cycles after its EOAF was in the decode register. The connection
+  // primitives that follow EOAF on the wire are held until the cycle after open_in, so the state machine
+  // sees the OPEN and the primitives in the order they came. RRDY, ACK, NAK and CREDIT_BLOCKED are not held,
+  // which keeps the RRDY loop short.
+  logic [4:0] lane0_prim;
+  logic [4:0] lane1_prim;
+  logic [4:0] prim_now;
+  logic [4:0] prim_late;
+  logic [4:0] prim_held;
+  logic [4:0] prim_seen;
+  logic [2:0] address_end;
+  logic       address_wait;
+  logic       hold0;
+  logic       hold1;
   logic got_done;
   logic got_close;
   logic got_break;
   logic got_accept;
   logic got_reject;
 
-  assign got_done = (kind0 == KIND_DONE) | (kind1 == KIND_DONE);
-  assign got_close = (kind0 == KIND_CLOSE) | (kind1 == KIND_CLOSE);
-  assign got_break = (kind0 == KIND_BREAK) | (kind1 == KIND_BREAK);
-  assign got_accept = (kind0 == KIND_OACC) | (kind1 == KIND_OACC);
-  assign got_reject = (kind0 == KIND_OREJ) | (kind1 == KIND_OREJ);
+  assign lane0_prim = {kind0 == KIND_OREJ, kind0 == KIND_OACC, kind0 == KIND_BREAK, kind0 == KIND_CLOSE,
+                       kind0 == KIND_DONE};
+  assign lane1_prim = {kind1 == KIND_OREJ, kind1 == KIND_OACC, kind1 == KIND_BREAK, kind1 == KIND_CLOSE,
+                       kind1 == KIND_DONE};
+  assign address_wait = (address_end != 3'b000);
+  assign hold0 = address_wait;
+  assign hold1 = address_wait | (kind0 == KIND_EOAF);
+  assign prim_now = (lane0_prim & {5{~hold0}}) | (lane1_prim & {5{~hold1}});
+  assign prim_late = (lane0_prim & {5{hold0}}) | (lane1_prim & {5{hold1}});
+  assign prim_seen = prim_now | (prim_held & {5{~address_wait}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_end <= 3'b000;
+      prim_held <= 5'b00000;
+    end else begin
+      address_end <= {address_end[1:0], (kind0 == KIND_EOAF) | (kind1 == KIND_EOAF)};
+      prim_held <= (prim_held & {5{address_wait}}) | prim_late;
+    end
+  end
+
+  assign {got_reject, got_accept, got_break, got_close, got_done} = prim_seen;
 
   // ------------------------------------------------------------------
   // incoming OPEN checks, registered from the captured address frame
@@ -708,8 +740,8 @@ module ssp_link #(
   // RRDY, ACK and NAK received (reported from the decode register)
 
   logic [1:0] rrdy_new;
-  logic [2:0] rrdy_total;
-  logic [1:0] rrdy_pending;
+  logic [3:0] rrdy_total;
+  logic [2:0] rrdy_pending;
   logic       rrdy_report;
   logic       rrdy_gate;
   logic       blocked_new;
@@ -722,8 +754,8 @@ module ssp_link #(
                      | ((state == ST_OUT_WAIT) & port_up & ~got_break & got_accept)
                      | ((state == ST_IN_REPLY) & port_up & ~break_in & prim_push & reply_accept);
   assign rrdy_new = {1'b0, decode0 == KIND_RRDY} + {1'b0, decode1 == KIND_RRDY};
-  assign rrdy_total = {1'b0, rrdy_pending} + {1'b0, rrdy_new};
-  assign rrdy_report = report_open & (rrdy_total != 3'd0);
+  assign rrdy_total = {1'b0, rrdy_pending} + {2'b00, rrdy_new};
+  assign rrdy_report = report_open & (rrdy_total != 4'd0);
 
   // CREDIT_BLOCKED is held and reported the same way, or one in or right after the OPEN_ACCEPT word is lost
   assign blocked_new = (decode0 == KIND_CB) | (decode1 == KIND_CB);
@@ -773,7 +805,7 @@ module ssp_link #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rrdy_pending <= 2'd0;
+      rrdy_pending <= 3'd0;
       blocked_pending <= 1'b0;
       lk_rrdy <= 1'b0;
       an_count <= 2'd0;
@@ -783,11 +815,11 @@ module ssp_link #(
     end else begin
       lk_rrdy <= rrdy_report;
       if (!rrdy_gate | !port_up) begin
-        rrdy_pending <= 2'd0;
-      end else if ((rrdy_total - {2'd0, rrdy_report}) > 3'd3) begin
-        rrdy_pending <= 2'd3;
+        rrdy_pending <= 3'd0;
+      end else if ((rrdy_total - {3'd0, rrdy_report}) > 4'd7) begin
+        rrdy_pending <= 3'd7;
       end else begin
-        rrdy_pending <= 2'(rrdy_total - {2'd0, rrdy_report});
+        rrdy_pending <= 3'(rrdy_total - {3'd0, rrdy_report});
       end
       lk_ack <= an_report & ~an_head;
       lk_nak <= an_report & an_head;
@@ -1110,8 +1142,8 @@ module ssp_link #(
   assign control_busy = (state != ST_IDLE) | connected | connected_prim | connected_answer | lk_conn_open
                       | lost_pending | reopen_started | open_pending | break_heard | open_queued | timer_cleared
                       | timer_expired | (outstanding != 4'd0) | done_request | done_sent | done_received
-                      | close_sent | close_received;
-  assign credit_busy = (rrdy_pending != 2'd0) | blocked_pending | (an_count != 2'd0) | (an_entry != 2'b00)
+                      | close_sent | close_received | address_wait | (prim_held != 5'b00000);
+  assign credit_busy = (rrdy_pending != 3'd0) | blocked_pending | (an_count != 2'd0) | (an_entry != 2'b00)
                      | (slots_used != 2'd0) | (granted != 2'd0) | (answer_count != 2'd0) | resend_valid;
   assign report_busy = lk_rrdy | lk_ack | lk_nak | lk_credit_blocked | lk_conn_end | lk_open_done | lk_open_ok
                      | lk_open_rejected | lk_at_lookup | lk_at_read | lk_rx_ack_sent | lk_rx_nak_sent | lk_rx_discard
