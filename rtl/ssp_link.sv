@@ -249,6 +249,7 @@ module ssp_link #(
     .rst_n             (rst_n),
     .test_mode         (test_mode),
     .port_up           (link_up_tx),
+    .conn_open         (connected_tx),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_prim         (head_prim),
@@ -389,6 +390,7 @@ module ssp_link #(
   logic        ack_expired;
   logic        open_expired;
   logic        connected;
+  logic        connected_tx;
   logic        connected_prim;
   logic        connected_answer;
   logic        open_fail;
@@ -617,17 +619,19 @@ module ssp_link #(
 
   // Copies of the connected state
   // Each copy is kept as its own flop: one for the primitive choice, one for the ACK/NAK count and the
-  // timer, one for the rest, and lk_conn_open for the scheduler. Merged, they form one net with the
-  // longest fanout tree of the port.
+  // timer, one for the frame starts, one for the rest, and lk_conn_open for the scheduler. Merged, they
+  // form one net with the longest fanout tree of the port.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       connected <= 1'b0;
+      connected_tx <= 1'b0;
       connected_prim <= 1'b0;
       connected_answer <= 1'b0;
       lk_conn_open <= 1'b0;
     end else begin
       connected <= (state_next == ST_CONN);
+      connected_tx <= (state_next == ST_CONN);
       connected_prim <= (state_next == ST_CONN);
       connected_answer <= (state_next == ST_CONN);
       lk_conn_open <= report_open;

@@ -14,6 +14,7 @@ module ssp_link_tx (
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         port_up,
+  input  logic         conn_open,
 
   // output register in the front end
   output logic         head_valid,
@@ -268,7 +269,7 @@ module ssp_link_tx (
   assign start_inline_n = start_hold ? frame_inline_n : stage_inline_n;
   assign start_len = start_hold ? frame_len : stage_len;
 
-  assign start_pending = (release_q | start_hold) & ~gen_active;
+  assign start_pending = (release_q | start_hold) & ~gen_active & conn_open;
   assign start_open = open_go & ~open_started & ~gen_active & ~start_pending;
   assign word_start = start_pending | start_open;
   assign word_header = header_first | header_second;
@@ -588,7 +589,7 @@ module ssp_link_tx (
       payload_two <= 1'b0;
       payload_one <= 1'b0;
     end else begin
-      release_q <= sc_release;
+      release_q <= sc_release & conn_open;
       queue_left <= queue_left_next;
       payload_left <= payload_left_next;
       {queue_two, queue_one, queue_none, payload_any, payload_two, payload_one} <= flags_next;
@@ -596,7 +597,9 @@ module ssp_link_tx (
       if (!open_go) begin
         open_started <= 1'b0;
       end
-      if (start_pending) begin
+      if (!conn_open) begin
+        start_hold <= 1'b0;
+      end else if (start_pending) begin
         start_hold <= ~gen_push;
       end
       if (gen_push) begin
@@ -672,11 +675,15 @@ module ssp_link_tx (
   logic [63:0] fifo_entry [4];
   logic        occupancy_low;
   logic        occupancy_full;
+  logic        frame_drop;
 
   // The first read is issued straight from the release pulse to save a cycle. The FIFO is empty then because
   // the scheduler releases only while the previous frame is done, and staging still holds the released frame,
   // because the next load comes two cycles after the pulse at the earliest.
-  assign read_first = sc_release & (stage_len != 9'd0);
+  // A release that meets the end of its connection starts no frame. Its reads and payload are dropped here,
+  // and the scheduler fails the frame with the connection's cause.
+  assign read_first = sc_release & conn_open & (stage_len != 9'd0);
+  assign frame_drop = ~conn_open & ~gen_active;
   assign fifo_pop = body_push & body_fifo;
   assign occupancy = fifo_count + {2'd0, read_stage[0]} + {2'd0, read_stage[1]} + {2'd0, read_stage[2]};
   assign occupancy_low = (occupancy < 3'd4);
@@ -692,7 +699,7 @@ module ssp_link_tx (
       read_active <= 1'b0;
       read_stage <= 3'b000;
       fifo_count <= 3'd0;
-    end else if (!port_up) begin
+    end else if (!port_up | frame_drop) begin
       read_active <= 1'b0;
       read_stage <= 3'b000;
       fifo_count <= 3'd0;
