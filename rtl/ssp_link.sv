@@ -5,10 +5,10 @@
 // state machine handles OPEN in both directions, DONE/CLOSE and BREAK, and chooses the primitives that go
 // out between frames: OPEN_ACCEPT/OPEN_REJECT, our ACK/NAK in frame order, one RRDY per free receive slot,
 // DONE and CLOSE. Frames go through the receive and transmit sections below, each behind its own clock gate.
-// A BREAK received is answered in every state. After a BREAK of our own (ACK/NAK or open timeout) the link
-// drops everything until the reply BREAK arrives, or gives up after OPEN_TIMEOUT cycles, so a late answer
-// cannot leak into the next connection. The module runs on the port group's clock, and busy holds that clock
-// on while any of its state would still move.
+// A BREAK received is answered in every state of an up port. After a BREAK of our own (ACK/NAK or open
+// timeout) the link drops everything until the reply BREAK arrives, or gives up after OPEN_TIMEOUT cycles, so
+// a late answer cannot leak into the next connection. The module runs on the port group's clock, and busy
+// holds that clock on while any of its state would still move.
 module ssp_link #(
   parameter bit PORT = 1'b0
 ) (
@@ -203,7 +203,7 @@ module ssp_link #(
   logic [23:0] our_hash;
   logic        open_load;
 
-  assign port_up = link_up_q;
+  assign port_up = link_up_q & enabled;
 
   ssp_link_rx u_rx (
     .clk             (clk),
@@ -447,6 +447,18 @@ module ssp_link #(
       state_next = ST_IDLE;
       open_fail = (state == ST_OUT_READ) | (state == ST_OUT_SEND) | (state == ST_OUT_WAIT) | open_queued;
       conn_lost = connected;
+      // a disabled port on a live PHY answers each OPEN with OPEN_REJECT (RETRY) and does nothing else
+      if (link_up_q) begin
+        if ((state == ST_IDLE) & open_in) begin
+          state_next = ST_IN_EVAL;
+        end
+        if (state == ST_IN_EVAL) begin
+          state_next = ST_IN_REPLY;
+        end
+        if ((state == ST_IN_REPLY) & ~reply_accept & ~prim_push) begin
+          state_next = ST_IN_REPLY;
+        end
+      end
     end else begin
       case (state)
         ST_IDLE: begin

@@ -112,7 +112,13 @@ module ssp_link_front (
 
   // The link state takes one more register after the pin, so a change reaches the port group in a cycle in
   // which its clock already runs. The three copies are kept apart because the transmit section, the receive
-  // section and the connection control each reset on theirs.
+  // section and the connection control each reset on theirs. Clearing the port enable drops the transmit and
+  // receive copies for one cycle, in the cycle enabled falls, so the frame sections are cleared as on a link
+  // drop while a disabled port can still send its OPEN_REJECT afterwards.
+  logic disable_now;
+
+  assign disable_now = enabled & ~cfg_port_enable;
+
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,8 +129,8 @@ module ssp_link_front (
       rx_valid_q <= 1'b0;
     end else begin
       link_up_in <= phy_link_up;
-      link_up_tx <= link_up_in;
-      link_up_rx <= link_up_in;
+      link_up_tx <= link_up_in & ~disable_now;
+      link_up_rx <= link_up_in & ~disable_now;
       link_up_q <= link_up_in;
       rx_valid_q <= phy_rx_valid;
     end
