@@ -158,6 +158,8 @@ module ssp_link #(
   localparam logic [3:0] ST_CONN      = 4'd7;
   localparam logic [3:0] ST_BREAK     = 4'd8;
   localparam logic [3:0] ST_BREAK_WAIT = 4'd9;
+  localparam logic [3:0] ST_LOOKUP_DRAIN = 4'd10;
+  localparam logic [3:0] ST_READ_DRAIN = 4'd11;
 
   // connection end causes
   localparam logic [1:0] END_CLOSE   = 2'd0;
@@ -447,6 +449,14 @@ module ssp_link #(
       state_next = ST_IDLE;
       open_fail = (state == ST_OUT_READ) | (state == ST_OUT_SEND) | (state == ST_OUT_WAIT) | open_queued;
       conn_lost = connected;
+      // An address table lookup or read in flight is drained, so that its answer cannot be taken as that of
+      // the next one after the port comes back up.
+      if (((state == ST_IN_LOOKUP) | (state == ST_LOOKUP_DRAIN)) & ~at_lookup_done) begin
+        state_next = ST_LOOKUP_DRAIN;
+      end
+      if (((state == ST_OUT_READ) | (state == ST_READ_DRAIN)) & ~at_read_done) begin
+        state_next = ST_READ_DRAIN;
+      end
       // a disabled port on a live PHY answers each OPEN with OPEN_REJECT (RETRY) and does nothing else
       if (link_up_q) begin
         if ((state == ST_IDLE) & open_in) begin
@@ -558,6 +568,16 @@ module ssp_link #(
         end
         ST_BREAK_WAIT: begin
           if (got_break | answer_timeout) begin
+            state_next = ST_IDLE;
+          end
+        end
+        ST_LOOKUP_DRAIN: begin
+          if (at_lookup_done) begin
+            state_next = ST_IDLE;
+          end
+        end
+        ST_READ_DRAIN: begin
+          if (at_read_done) begin
             state_next = ST_IDLE;
           end
         end
