@@ -5,10 +5,10 @@
 // state machine handles OPEN in both directions, DONE/CLOSE and BREAK, and chooses the primitives that go
 // out between frames: OPEN_ACCEPT/OPEN_REJECT, our ACK/NAK in frame order, one RRDY per free receive slot,
 // DONE and CLOSE. Frames go through the receive and transmit sections below, each behind its own clock gate.
-// A BREAK received is answered in every state. After a BREAK of our own (ACK/NAK or open timeout) the link
-// drops everything until the reply BREAK arrives, or gives up after OPEN_TIMEOUT cycles, so a late answer
-// cannot leak into the next connection. The module runs on the port group's clock, and busy holds that clock
-// on while any of its state would still move.
+// A BREAK received is answered in every state of an up port. After a BREAK of our own (ACK/NAK or open
+// timeout) the link drops everything until the reply BREAK arrives, or gives up after OPEN_TIMEOUT cycles, so
+// a late answer cannot leak into the next connection. The module runs on the port group's clock, and busy
+// holds that clock on while any of its state would still move.
 module ssp_link #(
   parameter bit PORT = 1'b0
 ) (
@@ -127,6 +127,7 @@ module ssp_link #(
 
   // decoded dword kinds
   localparam logic [3:0] KIND_SOAF  = 4'd5;
+  localparam logic [3:0] KIND_EOAF  = 4'd6;
   localparam logic [3:0] KIND_RRDY  = 4'd7;
   localparam logic [3:0] KIND_ACK   = 4'd8;
   localparam logic [3:0] KIND_NAK   = 4'd9;
@@ -157,10 +158,13 @@ module ssp_link #(
   localparam logic [3:0] ST_CONN      = 4'd7;
   localparam logic [3:0] ST_BREAK     = 4'd8;
   localparam logic [3:0] ST_BREAK_WAIT = 4'd9;
+  localparam logic [3:0] ST_LOOKUP_DRAIN = 4'd10;
+  localparam logic [3:0] ST_READ_DRAIN = 4'd11;
 
-  localparam logic [1:0] END_CLOSE = 2'd0;
-  localparam logic [1:0] END_BREAK = 2'd1;
-  localparam logic [1:0] END_LOST  = 2'd2;
+  // connection end causes
+  localparam logic [1:0] END_CLOSE   = 2'd0;
+  localparam logic [1:0] END_TIMEOUT = 2'd1;
+  localparam logic [1:0] END_LOST    = 2'd2;
 
   function automatic logic [23:0] hash(input logic [63:0] address);
     return address[23:0] ^ address[47:24] ^ {8'h00, address[63:48]};
@@ -201,7 +205,7 @@ module ssp_link #(
   logic [23:0] our_hash;
   logic        open_load;
 
-  assign port_up = link_up_q;
+  assign port_up = link_up_q & enabled;
 
   ssp_link_rx u_rx (
     .clk             (clk),
@@ -247,6 +251,7 @@ module ssp_link #(
     .rst_n             (rst_n),
     .test_mode         (test_mode),
     .port_up           (link_up_tx),
+    .conn_open         (connected_tx),
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_prim         (head_prim),
@@ -306,19 +311,50 @@ module ssp_link #(
   assign lk_our_hash = our_hash;
 
   // ------------------------------------------------------------------
-  // primitives in the decode register
+  // connection primitives, in their order on the wire with address frames
 
+  // An OPEN is acted on at open_in, three cycles after its EOAF was in the decode register. The connection
+  // primitives that follow EOAF on the wire are held until the cycle after open_in, so the state machine
+  // sees the OPEN and the primitives in the order they came. RRDY, ACK, NAK and CREDIT_BLOCKED are not held,
+  // which keeps the RRDY loop short.
+  logic [4:0] lane0_prim;
+  logic [4:0] lane1_prim;
+  logic [4:0] prim_now;
+  logic [4:0] prim_late;
+  logic [4:0] prim_held;
+  logic [4:0] prim_seen;
+  logic [2:0] address_end;
+  logic       address_wait;
+  logic       hold0;
+  logic       hold1;
   logic got_done;
   logic got_close;
   logic got_break;
   logic got_accept;
   logic got_reject;
 
-  assign got_done = (kind0 == KIND_DONE) | (kind1 == KIND_DONE);
-  assign got_close = (kind0 == KIND_CLOSE) | (kind1 == KIND_CLOSE);
-  assign got_break = (kind0 == KIND_BREAK) | (kind1 == KIND_BREAK);
-  assign got_accept = (kind0 == KIND_OACC) | (kind1 == KIND_OACC);
-  assign got_reject = (kind0 == KIND_OREJ) | (kind1 == KIND_OREJ);
+  assign lane0_prim = {kind0 == KIND_OREJ, kind0 == KIND_OACC, kind0 == KIND_BREAK, kind0 == KIND_CLOSE,
+                       kind0 == KIND_DONE};
+  assign lane1_prim = {kind1 == KIND_OREJ, kind1 == KIND_OACC, kind1 == KIND_BREAK, kind1 == KIND_CLOSE,
+                       kind1 == KIND_DONE};
+  assign address_wait = (address_end != 3'b000);
+  assign hold0 = address_wait;
+  assign hold1 = address_wait | (kind0 == KIND_EOAF);
+  assign prim_now = (lane0_prim & {5{~hold0}}) | (lane1_prim & {5{~hold1}});
+  assign prim_late = (lane0_prim & {5{hold0}}) | (lane1_prim & {5{hold1}});
+  assign prim_seen = prim_now | (prim_held & {5{~address_wait}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_end <= 3'b000;
+      prim_held <= 5'b00000;
+    end else begin
+      address_end <= {address_end[1:0], (kind0 == KIND_EOAF) | (kind1 == KIND_EOAF)};
+      prim_held <= (prim_held & {5{address_wait}}) | prim_late;
+    end
+  end
+
+  assign {got_reject, got_accept, got_break, got_close, got_done} = prim_seen;
 
   // ------------------------------------------------------------------
   // incoming OPEN checks, registered from the captured address frame
@@ -356,6 +392,7 @@ module ssp_link #(
   logic        ack_expired;
   logic        open_expired;
   logic        connected;
+  logic        connected_tx;
   logic        connected_prim;
   logic        connected_answer;
   logic        open_fail;
@@ -404,7 +441,7 @@ module ssp_link #(
     open_success = 1'b0;
     open_reject = 1'b0;
     conn_lost = 1'b0;
-    conn_lost_cause = END_BREAK;
+    conn_lost_cause = END_LOST;
     conn_closed = 1'b0;
     lookup_issue = 1'b0;
     read_issue = 1'b0;
@@ -412,7 +449,26 @@ module ssp_link #(
       state_next = ST_IDLE;
       open_fail = (state == ST_OUT_READ) | (state == ST_OUT_SEND) | (state == ST_OUT_WAIT) | open_queued;
       conn_lost = connected;
-      conn_lost_cause = END_LOST;
+      // An address table lookup or read in flight is drained, so that its answer cannot be taken as that of
+      // the next one after the port comes back up.
+      if (((state == ST_IN_LOOKUP) | (state == ST_LOOKUP_DRAIN)) & ~at_lookup_done) begin
+        state_next = ST_LOOKUP_DRAIN;
+      end
+      if (((state == ST_OUT_READ) | (state == ST_READ_DRAIN)) & ~at_read_done) begin
+        state_next = ST_READ_DRAIN;
+      end
+      // a disabled port on a live PHY answers each OPEN with OPEN_REJECT (RETRY) and does nothing else
+      if (link_up_q) begin
+        if ((state == ST_IDLE) & open_in) begin
+          state_next = ST_IN_EVAL;
+        end
+        if (state == ST_IN_EVAL) begin
+          state_next = ST_IN_REPLY;
+        end
+        if ((state == ST_IN_REPLY) & ~reply_accept & ~prim_push) begin
+          state_next = ST_IN_REPLY;
+        end
+      end
     end else begin
       case (state)
         ST_IDLE: begin
@@ -463,7 +519,7 @@ module ssp_link #(
             if (break_in) begin
               state_next = ST_BREAK;
               open_fail = 1'b1;
-            end else if (lost_pending) begin
+            end else if (lost_pending | (open_in & incoming_wins)) begin
               state_next = ST_IN_EVAL;
               open_fail = 1'b1;
             end else begin
@@ -499,6 +555,7 @@ module ssp_link #(
           end else if (ack_expired) begin
             state_next = ST_BREAK;
             conn_lost = 1'b1;
+            conn_lost_cause = END_TIMEOUT;
           end else if (close_sent & close_received) begin
             state_next = ST_IDLE;
             conn_closed = 1'b1;
@@ -511,6 +568,16 @@ module ssp_link #(
         end
         ST_BREAK_WAIT: begin
           if (got_break | answer_timeout) begin
+            state_next = ST_IDLE;
+          end
+        end
+        ST_LOOKUP_DRAIN: begin
+          if (at_lookup_done) begin
+            state_next = ST_IDLE;
+          end
+        end
+        ST_READ_DRAIN: begin
+          if (at_read_done) begin
             state_next = ST_IDLE;
           end
         end
@@ -584,17 +651,19 @@ module ssp_link #(
 
   // Copies of the connected state
   // Each copy is kept as its own flop: one for the primitive choice, one for the ACK/NAK count and the
-  // timer, one for the rest, and lk_conn_open for the scheduler. Merged, they form one net with the
-  // longest fanout tree of the port.
+  // timer, one for the frame starts, one for the rest, and lk_conn_open for the scheduler. Merged, they
+  // form one net with the longest fanout tree of the port.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       connected <= 1'b0;
+      connected_tx <= 1'b0;
       connected_prim <= 1'b0;
       connected_answer <= 1'b0;
       lk_conn_open <= 1'b0;
     end else begin
       connected <= (state_next == ST_CONN);
+      connected_tx <= (state_next == ST_CONN);
       connected_prim <= (state_next == ST_CONN);
       connected_answer <= (state_next == ST_CONN);
       lk_conn_open <= report_open;
@@ -694,7 +763,7 @@ module ssp_link #(
       end else if (timer_cleared) begin
         timer <= 32'd0;
       end
-      timer_expired <= timer_run & ~timer_restart & (timer_value >= timer_limit);
+      timer_expired <= timer_run & ~timer_restart & ~(answer_wait & got_accept) & (timer_value >= timer_limit);
       if (!connected_answer) begin
         outstanding <= 4'd0;
       end else begin
@@ -707,8 +776,8 @@ module ssp_link #(
   // RRDY, ACK and NAK received (reported from the decode register)
 
   logic [1:0] rrdy_new;
-  logic [2:0] rrdy_total;
-  logic [1:0] rrdy_pending;
+  logic [3:0] rrdy_total;
+  logic [2:0] rrdy_pending;
   logic       rrdy_report;
   logic       rrdy_gate;
   logic       blocked_new;
@@ -721,8 +790,8 @@ module ssp_link #(
                      | ((state == ST_OUT_WAIT) & port_up & ~got_break & got_accept)
                      | ((state == ST_IN_REPLY) & port_up & ~break_in & prim_push & reply_accept);
   assign rrdy_new = {1'b0, decode0 == KIND_RRDY} + {1'b0, decode1 == KIND_RRDY};
-  assign rrdy_total = {1'b0, rrdy_pending} + {1'b0, rrdy_new};
-  assign rrdy_report = report_open & (rrdy_total != 3'd0);
+  assign rrdy_total = {1'b0, rrdy_pending} + {2'b00, rrdy_new};
+  assign rrdy_report = report_open & (rrdy_total != 4'd0);
 
   // CREDIT_BLOCKED is held and reported the same way, or one in or right after the OPEN_ACCEPT word is lost
   assign blocked_new = (decode0 == KIND_CB) | (decode1 == KIND_CB);
@@ -772,7 +841,7 @@ module ssp_link #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rrdy_pending <= 2'd0;
+      rrdy_pending <= 3'd0;
       blocked_pending <= 1'b0;
       lk_rrdy <= 1'b0;
       an_count <= 2'd0;
@@ -782,11 +851,11 @@ module ssp_link #(
     end else begin
       lk_rrdy <= rrdy_report;
       if (!rrdy_gate | !port_up) begin
-        rrdy_pending <= 2'd0;
-      end else if ((rrdy_total - {2'd0, rrdy_report}) > 3'd3) begin
-        rrdy_pending <= 2'd3;
+        rrdy_pending <= 3'd0;
+      end else if ((rrdy_total - {3'd0, rrdy_report}) > 4'd7) begin
+        rrdy_pending <= 3'd7;
       end else begin
-        rrdy_pending <= 2'(rrdy_total - {2'd0, rrdy_report});
+        rrdy_pending <= 3'(rrdy_total - {3'd0, rrdy_report});
       end
       lk_ack <= an_report & ~an_head;
       lk_nak <= an_report & an_head;
@@ -829,6 +898,7 @@ module ssp_link #(
   assign owed = (connected_prim & ~done_received & (slots_free > granted)) ? (slots_free - granted) : 2'd0;
   assign accept_ssp = connected & ~done_received & (granted != 2'd0);
   assign accept_address = (state == ST_IDLE) | (state == ST_OUT_READ) | (state == ST_OUT_WAIT)
+                        | ((state == ST_CONN) & close_sent & (close_received | got_close))
                         | ((state == ST_OUT_SEND) & ~lost_pending)
                         | ((state == ST_BREAK) & break_in & ~open_pending);
 
@@ -1108,8 +1178,8 @@ module ssp_link #(
   assign control_busy = (state != ST_IDLE) | connected | connected_prim | connected_answer | lk_conn_open
                       | lost_pending | reopen_started | open_pending | break_heard | open_queued | timer_cleared
                       | timer_expired | (outstanding != 4'd0) | done_request | done_sent | done_received
-                      | close_sent | close_received;
-  assign credit_busy = (rrdy_pending != 2'd0) | blocked_pending | (an_count != 2'd0) | (an_entry != 2'b00)
+                      | close_sent | close_received | address_wait | (prim_held != 5'b00000);
+  assign credit_busy = (rrdy_pending != 3'd0) | blocked_pending | (an_count != 2'd0) | (an_entry != 2'b00)
                      | (slots_used != 2'd0) | (granted != 2'd0) | (answer_count != 2'd0) | resend_valid;
   assign report_busy = lk_rrdy | lk_ack | lk_nak | lk_credit_blocked | lk_conn_end | lk_open_done | lk_open_ok
                      | lk_open_rejected | lk_at_lookup | lk_at_read | lk_rx_ack_sent | lk_rx_nak_sent | lk_rx_discard
