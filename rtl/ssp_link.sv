@@ -410,6 +410,7 @@ module ssp_link #(
   logic        break_heard;
   logic        break_in;
   logic        break_done;
+  logic        enabled_q;
   logic        open_queued;
   logic        open_start;
   logic        open_take;
@@ -457,10 +458,16 @@ module ssp_link #(
       if (((state == ST_OUT_READ) | (state == ST_READ_DRAIN)) & ~at_read_done) begin
         state_next = ST_READ_DRAIN;
       end
-      // a disabled port on a live PHY answers each OPEN with OPEN_REJECT (RETRY) and does nothing else
+      // a disabled port on a live PHY answers each OPEN with OPEN_REJECT (RETRY) and each BREAK with BREAK
       if (link_up_q) begin
-        if ((state == ST_IDLE) & open_in) begin
+        if ((state == ST_IDLE) & got_break) begin
+          state_next = ST_BREAK;
+        end else if ((state == ST_IDLE) & open_in) begin
           state_next = ST_IN_EVAL;
+        end
+        // a BREAK under way when the port is disabled is cut like any other word
+        if ((state == ST_BREAK) & ~prim_push & ~enabled_q) begin
+          state_next = ST_BREAK;
         end
         if (state == ST_IN_EVAL) begin
           state_next = ST_IN_REPLY;
@@ -596,6 +603,7 @@ module ssp_link #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_IDLE;
+      enabled_q <= 1'b0;
       lk_conn_end <= 1'b0;
       lk_conn_end_cause <= END_CLOSE;
       lk_open_done <= 1'b0;
@@ -610,6 +618,7 @@ module ssp_link #(
       open_queued <= 1'b0;
     end else begin
       state <= state_next;
+      enabled_q <= enabled;
       lk_conn_end <= conn_lost | conn_closed;
       if (conn_lost | conn_closed) begin
         lk_conn_end_cause <= conn_closed ? END_CLOSE : conn_lost_cause;
@@ -1178,7 +1187,8 @@ module ssp_link #(
   assign control_busy = (state != ST_IDLE) | connected | connected_prim | connected_answer | lk_conn_open
                       | lost_pending | reopen_started | open_pending | break_heard | open_queued | timer_cleared
                       | timer_expired | (outstanding != 4'd0) | done_request | done_sent | done_received
-                      | close_sent | close_received | address_wait | (prim_held != 5'b00000);
+                      | close_sent | close_received | address_wait | (prim_held != 5'b00000)
+                      | (enabled != enabled_q);
   assign credit_busy = (rrdy_pending != 3'd0) | blocked_pending | (an_count != 2'd0) | (an_entry != 2'b00)
                      | (slots_used != 2'd0) | (granted != 2'd0) | (answer_count != 2'd0) | resend_valid;
   assign report_busy = lk_rrdy | lk_ack | lk_nak | lk_credit_blocked | lk_conn_end | lk_open_done | lk_open_ok
