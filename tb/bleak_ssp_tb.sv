@@ -211,6 +211,7 @@ module bleak_ssp_tb;
   localparam int POLICY_HOLD = 2;
   localparam int POLICY_COLLIDE_WIN = 3;
   localparam int POLICY_COLLIDE_LOSE = 4;
+  localparam int POLICY_LOSE_THEN_REJECT = 5;
 
   localparam int CREDIT_WINDOW = 0;
   localparam int CREDIT_HOLD = 1;
@@ -228,6 +229,7 @@ module bleak_ssp_tb;
   localparam int EXPECT_ACCEPT = 0;
   localparam int EXPECT_REJECT = 1;
   localparam int EXPECT_SILENCE = 2;
+  localparam int EXPECT_EITHER = 3;
 
   out_dword_t out_main [2][$];
   out_dword_t out_priority [2][$];
@@ -381,6 +383,20 @@ module bleak_ssp_tb;
   int   accept_seen_cycle [2];
   int   close_seen_cycle [2];
 
+  // Dwords and OPENs placed on the receive pins at chosen cycles, and the block's own BREAK
+  logic eof_code_error [2];
+  logic close_after_dut [2];
+  int   model_close_pin [2];
+  int   model_soaf_pin [2];
+  int   model_eoaf_pin [2];
+  int   open_at_cycle [2];
+  int   open_at_initiator [2];
+  int   open_at_expect [2];
+  logic open_unanswered_flagged [2];
+  logic dut_break_sent [2];
+  logic accept_at_limit [2];
+  logic stray_data_flagged [2];
+
   // Whole-run logs
   int   data_sof_tx [2][$];
   logic data_adjacent_tx [2][$];
@@ -453,6 +469,7 @@ module bleak_ssp_tb;
   int new_initiator_expected [$];
   int new_initiator_seen [INITIATORS];
   int link_change_count;
+  int link_change_cycle;
   logic [63:0] last_link_change;
   int frame_failed_count;
 
@@ -499,6 +516,10 @@ module bleak_ssp_tb;
   int   slow_request_context = -1;
   int   slow_request_offset = -1;
   int   slow_request_wait = 0;
+  // The initiator sends BREAK this many cycles after the payload of one frame is loaded
+  int   break_after_load_context = -1;
+  int   break_after_load_offset = -1;
+  int   break_after_load_delay = 0;
   logic junk_beat_pending;
   logic expect_marker;
   int   marker_count;
@@ -615,6 +636,8 @@ module bleak_ssp_tb;
     open_wait_time[p] = wait_time;
     open_expect[p] = expect_kind;
     open_expect_reason[p] = reason;
+    open_unanswered_flagged[p] = 1'b0;
+    model_eoaf_pin[p] = NEVER;
     model_open_count[p]++;
     if (expect_kind == EXPECT_ACCEPT && dut_index[b] < 0 && new_initiator_seen[b] == 0) begin
       new_initiator_expected.push_back(b);
@@ -667,6 +690,7 @@ module bleak_ssp_tb;
     begin_connection(p, b);
     grant_initial_credit(p, 1'b1);
     accept_count[p]++;
+    dut_break_sent[p] = 1'b0;
   endfunction
 
   function automatic void close_connection(int p);
@@ -700,6 +724,7 @@ module bleak_ssp_tb;
     on_dut_sof[p].delete();
     break_owed[p] = 0;
     dut_break_wait[p] = 1'b0;
+    dut_break_sent[p] = 1'b0;
   endfunction
 
   function automatic void queue_command_frame(int p, int b, logic [7:0] frame_type = FRAME_COMMAND);
@@ -844,6 +869,9 @@ module bleak_ssp_tb;
     if (break_owed[p] == 0) break_owed_since[p] = t;
     break_owed[p]++;
     if (conn_state[p] == CONN_OPEN) fail_outstanding(p, 3, t);
+    // A frame on the wire fails too, and its event may come before its EOF
+    if (conn_state[p] == CONN_OPEN && dut_in_frame[p] && !dut_address_frame[p] && dut_words[p].size() >= 6)
+      note_failure(dut_current_context[p], dut_current_offset[p], 3, t);
     if (conn_state[p] == CONN_OPEN || conn_state[p] == CONN_HELD) drop_connection(p);
   endfunction
 
@@ -855,6 +883,9 @@ module bleak_ssp_tb;
   function automatic void note_receive_pin(int p, out_dword_t d, int t);
     if (verbose && d.lane.prim && d.lane.data != PRIM_IDLE)
       $display("[%0d] port %0d model -> DUT %s", t, p, primitive_name(d.lane.data));
+    if (d.lane.prim && d.lane.data == PRIM_CLOSE) model_close_pin[p] = t;
+    if (d.lane.prim && d.lane.data == PRIM_SOAF) model_soaf_pin[p] = t;
+    if (d.lane.prim && d.lane.data == PRIM_EOAF) model_eoaf_pin[p] = t;
     // Primitives are decoded from the whole dword, so a look-alike with upper bits set is unknown
     if (d.lane.prim && d.lane.data[31:16] == 16'h0) begin
       case (d.lane.data[15:8])
@@ -905,8 +936,21 @@ module bleak_ssp_tb;
     return primitive_out(PRIM_IDLE);
   endfunction
 
+  // Lane that the EOF of the SSP frame at the head of out_main would take if its SOF went into this lane now,
+  // -1 when something else goes first. It holds only while no primitive is let into the frame.
+  function automatic int eof_lane_after(int p, int lane);
+    int end_index;
+    if (model_in_frame[p] || out_priority[p].size() > 0 || out_main[p].size() == 0) return -1;
+    if (out_main[p][0].mark != MARK_SOF || out_main[p][0].lane.data != PRIM_SOF) return -1;
+    end_index = -1;
+    for (int i = out_main[p].size() - 1; i > 0; i--) if (out_main[p][i].mark == MARK_EOF) end_index = i;
+    if (end_index < 0) return -1;
+    return (lane + end_index) % 2;
+  endfunction
+
   function automatic void drive_receive(int p);
     out_dword_t d [2];
+    out_dword_t error_idle;
     if (!rx_always_valid[p] && !rate_pattern(cyc, rx_phase[p])) begin
       rx_valid[p] <= 1'b0;
       rx_data[p] <= {random_state, ~random_state};
@@ -914,7 +958,15 @@ module bleak_ssp_tb;
       rx_err[p] <= random_state[3:2];
       return;
     end
+    // The dword is always taken from the queues, and a placed IDLE is queued in front of it
     for (int lane = 0; lane < 2; lane++) begin
+      if (eof_code_error[p] && lane == 1 && d[0].mark == MARK_EOF && d[0].lane.data == PRIM_EOF) begin
+        error_idle = primitive_out(PRIM_IDLE);
+        error_idle.lane.err = 1'b1;
+        out_priority[p].push_front(error_idle);
+        eof_code_error[p] = 1'b0;
+      end
+      if (eof_code_error[p] && eof_lane_after(p, lane) == 1) out_main[p].push_front(primitive_out(PRIM_IDLE));
       d[lane] = next_receive_dword(p);
       note_receive_pin(p, d[lane], cyc);
     end
@@ -956,6 +1008,12 @@ module bleak_ssp_tb;
         timeout_late_flagged[p] = 1'b1;
       end
     end
+    if (conn_state[p] == CONN_OPENING && open_expect[p] != EXPECT_SILENCE && !open_unanswered_flagged[p]
+        && cyc > model_eoaf_pin[p] + 1000) begin
+      fail($sformatf("port %0d: initiator %0d's OPEN unanswered %0d cycles after its EOAF", p, open_initiator[p],
+                     cyc - model_eoaf_pin[p]));
+      open_unanswered_flagged[p] = 1'b1;
+    end
     if (dut_break_wait[p] && cyc > dut_break_cycle[p] + open_timeout_cfg - 8) dut_break_wait[p] = 1'b0;
 
     // Scheduled ACK, NAK and RRDY
@@ -968,7 +1026,9 @@ module bleak_ssp_tb;
       void'(rrdy_schedule[p].pop_front());
     end
 
-    // Own OPEN
+    // Own OPEN, or one placed at a chosen cycle
+    if (cyc == open_at_cycle[p])
+      send_model_open(p, open_at_initiator[p], 0, 1'b0, OUR_ADDRESS, 3'd1, open_at_expect[p], REJECT_RETRY);
     if (conn_state[p] == CONN_CLOSED && backlog[p].size() > 0 && !model_open_blocked[p]
         && cyc >= model_open_allowed[p] && out_main[p].size() == 0) begin
       send_model_open(p, backlog[p][0].initiator, model_open_wait_time[p], 1'b0, OUR_ADDRESS, 3'd1, EXPECT_ACCEPT, 8'h00);
@@ -994,8 +1054,8 @@ module bleak_ssp_tb;
         out_main[p].push_back(primitive_out(PRIM_DONE));
         model_done[p] = 1'b1;
       end
-      if (model_done[p] && !model_close[p] && out_main[p].size() == 0 && out_priority[p].size() == 0
-          && ack_schedule[p].size() == 0) begin
+      if (model_done[p] && !model_close[p] && (dut_close[p] || !close_after_dut[p]) && out_main[p].size() == 0
+          && out_priority[p].size() == 0 && ack_schedule[p].size() == 0) begin
         out_main[p].push_back(primitive_out(PRIM_CLOSE));
         model_close[p] = 1'b1;
       end
@@ -1009,6 +1069,16 @@ module bleak_ssp_tb;
   // The DUT's own BREAK: allowed only after ACK_TIMEOUT or OPEN_TIMEOUT
   function automatic void dut_own_break(int p, int t);
     int waited;
+    // An OPEN_ACCEPT that met the open timeout may leave the OPEN timed out, as long as the block used nothing of
+    // the connection
+    if (accept_at_limit[p] && conn_state[p] == CONN_OPEN) begin
+      if (dut_credit[p] > 0 || frame_type_log[p].size() > 0) begin
+        fail($sformatf("port %0d: BREAK after the OPEN_ACCEPT that met the open timeout had opened the connection (%0d RRDY, %0d frames)",
+                       p, dut_credit[p], frame_type_log[p].size()));
+        fail_outstanding(p, 2, t);
+      end
+      conn_state[p] = CONN_HELD;
+    end
     if (conn_state[p] == CONN_OPEN && ack_pin[p].size() < frame_type_log[p].size()) begin
       waited = t - frame_sof_log[p][ack_pin[p].size()];
       if (waited < ack_timeout_cfg - 12)
@@ -1055,6 +1125,17 @@ module bleak_ssp_tb;
             fail($sformatf("port %0d: good frame (type %02h context %02h offset %0d) was NAKed", p,
                            job.frame_type, job.context_index, job.offset));
           if (data[15:8] == 8'h22) begin
+            // The block drops a NAKed COMMAND or TASK, so only its copy sent again is due on axis_rx
+            if (job.frame_type == FRAME_COMMAND || job.frame_type == FRAME_TASK) begin
+              foreach (expected_command_tag[p][i]) begin
+                if (expected_command_tag[p][i] == job.tag) begin
+                  expected_command_initiator[p].delete(i);
+                  expected_command_tag[p].delete(i);
+                  expected_command_kind[p].delete(i);
+                  break;
+                end
+              end
+            end
             // Retransmit the frame intact
             job.bad_crc = 1'b0;
             job.error_index = 16'hFFFF;
@@ -1088,6 +1169,7 @@ module bleak_ssp_tb;
       end
       8'h32: begin
         dut_break_total[p]++;
+        dut_break_sent[p] = 1'b1;
         if (break_owed[p] > 0) begin
           break_owed[p]--;
           break_owed_since[p] = t;
@@ -1097,13 +1179,14 @@ module bleak_ssp_tb;
       end
       8'h40: begin
         if (conn_state[p] != CONN_OPENING) fail($sformatf("port %0d: OPEN_ACCEPT with no OPEN waiting", p));
-        else if (open_expect[p] != EXPECT_ACCEPT) begin
+        else if (open_expect[p] != EXPECT_ACCEPT && open_expect[p] != EXPECT_EITHER) begin
           fail($sformatf("port %0d: OPEN accepted where a reject or silence was due", p));
           conn_state[p] = CONN_CLOSED;
         end else begin
           begin_connection(p, open_initiator[p]);
           conn_open_cycle[p] = t;
           accept_seen_cycle[p] = t;
+          dut_break_sent[p] = 1'b0;
           grant_initial_credit(p, 1'b0);
           while (on_dut_accept[p].size() > 0) begin
             inject_schedule[p].push_back('{due: cyc + on_dut_accept_delay[p], word: on_dut_accept[p].pop_front()});
@@ -1113,7 +1196,7 @@ module bleak_ssp_tb;
       8'h41: begin
         if (conn_state[p] != CONN_OPENING) fail($sformatf("port %0d: OPEN_REJECT with no OPEN waiting", p));
         else begin
-          if (open_expect[p] != EXPECT_REJECT)
+          if (open_expect[p] != EXPECT_REJECT && open_expect[p] != EXPECT_EITHER)
             fail($sformatf("port %0d: OPEN rejected (reason %02h) where an accept was due", p, data[23:16]));
           else if (data[23:16] != open_expect_reason[p])
             fail($sformatf("port %0d: OPEN_REJECT reason %02h, expected %02h", p, data[23:16], open_expect_reason[p]));
@@ -1144,6 +1227,10 @@ module bleak_ssp_tb;
     b = find_initiator(destination);
     dut_open_total[p]++;
     dut_open_log[p].push_back(b);
+    if (destination == 64'h0) begin
+      fail($sformatf("port %0d: DUT OPEN with destination address 0", p));
+      return;
+    end
     if (b < 0) begin
       fail($sformatf("port %0d: DUT OPEN to unknown address %016h", p, destination));
       return;
@@ -1193,6 +1280,16 @@ module bleak_ssp_tb;
                    1'b0, -1, 0, 0, 0);
         collision_count[p]++;
         accept_dut_open(p, b);
+      end
+      POLICY_LOSE_THEN_REJECT: begin
+        // Another initiator's OPEN loses against ours and is given up, then the destination rejects ours
+        open_policy[p][b] = POLICY_ACCEPT;
+        model_open_blocked[p] = 1'b0;
+        push_frame(p, 1'b1, open_plain(1'b1, 3'd1, 16'h0100, OUR_ADDRESS, INITIATOR_ADDRESS[collide_initiator[p]], 16'h0),
+                   1'b0, -1, 0, 0, 0);
+        collision_count[p]++;
+        out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, 8'(reject_reason[p][b]), 16'h0}));
+        reject_count[p]++;
       end
       default: ;
     endcase
@@ -1542,9 +1639,14 @@ module bleak_ssp_tb;
       if (data[7:0] != 8'hBC) fail($sformatf("port %0d: primitive flag on dword %08h", p, data));
       case (data)
         PRIM_SOF, PRIM_SOAF: begin
+          if (data == PRIM_SOF && dut_break_sent[p]) begin
+            fail($sformatf("port %0d: SOF after the block's BREAK, with no connection opened since", p));
+            dut_break_sent[p] = 1'b0;
+          end
           if (dut_in_frame[p]) fail($sformatf("port %0d: %s inside a frame", p, primitive_name(data)));
           if (data == PRIM_SOF && lane != 0) fail($sformatf("port %0d: SOF in lane 1", p));
           dut_in_frame[p] = 1'b1;
+          stray_data_flagged[p] = 1'b0;
           dut_address_frame[p] = (data == PRIM_SOAF);
           dut_scrambler[p] = 16'hFFFF;
           dut_words[p].delete();
@@ -1567,7 +1669,11 @@ module bleak_ssp_tb;
         end
       endcase
     end else begin
-      if (!dut_in_frame[p]) fail($sformatf("port %0d: data dword %08h outside a frame", p, data));
+      if (!dut_in_frame[p]) begin
+        // One report until the next frame starts
+        if (!stray_data_flagged[p]) fail($sformatf("port %0d: data dword %08h outside a frame", p, data));
+        stray_data_flagged[p] = 1'b1;
+      end
       else if (dut_words[p].size() > 300) fail($sformatf("port %0d: DUT frame longer than 300 dwords", p));
       else begin
         step = scramble_step(dut_scrambler[p]);
@@ -1599,6 +1705,8 @@ module bleak_ssp_tb;
       if (prim != 2'b11 || data != {PRIM_IDLE, PRIM_IDLE}) begin
         if ((!rst_core_n && cyc > 2) || expect_idle_only[p])
           fail($sformatf("port %0d: transmit %01h %016h where only IDLE is allowed", p, prim, data));
+        // One report for each window
+        expect_idle_only[p] = 1'b0;
       end
       if (core_in_reset || link_reset_quiet[p]) return;
     end
@@ -1777,6 +1885,7 @@ module bleak_ssp_tb;
       end
       EVENT_LINK_CHANGE: begin
         link_change_count++;
+        link_change_cycle = t;
         last_link_change = w;
       end
       default: fail($sformatf("unknown status word %016h", w));
@@ -2063,6 +2172,10 @@ module bleak_ssp_tb;
           if (tx_job.kind != KIND_RESET_MARKER) begin
             kind = (tx_job.what == 1) ? READY_RESPONSE_DATA : READY_DATA;
             ready_time[ready_key(tx_job.port, kind, tx_job.context_index, tx_job.offset)] = cyc - 1;
+            if (tx_job.context_index == break_after_load_context && tx_job.offset == break_after_load_offset) begin
+              inject_schedule[tx_job.port].push_back('{due: cyc - 1 + break_after_load_delay, word: PRIM_BREAK});
+              break_after_load_context = -1;
+            end
           end
           tx_job_active = 1'b0;
         end else begin
@@ -2486,6 +2599,18 @@ module bleak_ssp_tb;
       tx_hold_at_sof[p] = 0;
       accept_seen_cycle[p] = -1;
       close_seen_cycle[p] = -1;
+      eof_code_error[p] = 1'b0;
+      close_after_dut[p] = 1'b0;
+      model_close_pin[p] = -1;
+      model_soaf_pin[p] = -1;
+      model_eoaf_pin[p] = NEVER;
+      open_at_cycle[p] = -1;
+      open_at_initiator[p] = 0;
+      open_at_expect[p] = EXPECT_ACCEPT;
+      open_unanswered_flagged[p] = 1'b0;
+      dut_break_sent[p] = 1'b0;
+      accept_at_limit[p] = 1'b0;
+      stray_data_flagged[p] = 1'b0;
       auto_write_data[p] = 1'b1;
       write_serial[p] = 1'b0;
       model_open_blocked[p] = 1'b0;
@@ -4302,6 +4427,366 @@ module bleak_ssp_tb;
     `WAIT_UNTIL(ctx_state[8'h64] == CTX_DONE && commands_received[0] == commands_before + 3, 20000,
                 "the read after CREDIT_BLOCKED")
     model_open_wait_time[0] = 0;
+
+    scenario_open_after_close();
+    scenario_losing_open_crossed(8'h47);
+    scenario_winning_open_at_send(8'h48);
+    scenario_accept_at_open_timeout(8'h49);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Link corner cases at the wire
+  // ---------------------------------------------------------------------------------------------
+
+  // From tests/cases/link_break_unanswered.txt: a received BREAK fails the unanswered frame as a lost connection
+  task automatic scenario_break_unanswered(int c);
+    int breaks_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the BREAK with a frame unanswered")
+    credit_initial[0] = 1;
+    credit_gap[0] = 4;
+    rrdy_delay_min[0] = NEVER / 2;
+    rrdy_delay_max[0] = NEVER / 2;
+    manual_ack[0] = 1'b1;
+    post_read(c, 0, 0, 2048);
+    `WAIT_UNTIL(ctx_sent[c] == 1024 && !dut_in_frame[0], 4000, "the first DATA frame before the BREAK")
+    wait_cycles(10);
+    breaks_before = dut_break_total[0];
+    out_priority[0].push_back(primitive_out(PRIM_BREAK));
+    `WAIT_UNTIL(dut_break_total[0] == breaks_before + 1 && break_owed[0] == 0, 400, "the BREAK reply")
+    `WAIT_UNTIL(ctx_failed_seen[c] >= 1, 400, "FRAME_FAILED after the BREAK")
+    wait_cycles(50);
+    expect_failures(c, 1, 3, "break_unanswered");
+    manual_ack[0] = 1'b0;
+    rrdy_delay_min[0] = 2;
+    rrdy_delay_max[0] = 8;
+    credit_initial[0] = 4;
+    credit_gap[0] = 0;
+    post_abort(c, 0);
+    `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 2000, "ABORT_DONE after the BREAK")
+  endtask
+
+  // From tests/cases/link_open_after_close.txt: the initiator's SOAF one cycle after its CLOSE, which follows ours
+  task automatic scenario_open_after_close();
+    int received_before;
+    int breaks_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the OPEN after CLOSE")
+    rx_always_valid[0] = 1'b1;
+    close_after_dut[0] = 1'b1;
+    reopen_gap[0] = 0;
+    received_before = commands_received[0];
+    queue_command_frame(0, 0);
+    `WAIT_UNTIL(conn_state[0] == CONN_OPEN && model_done[0], 4000, "the initiator's DONE")
+    queue_command_frame(0, 0);
+    `WAIT_UNTIL(conn_state[0] == CONN_OPENING && model_soaf_pin[0] > model_close_pin[0], 400, "the OPEN after CLOSE")
+    if (close_seen_cycle[0] >= model_close_pin[0] || model_soaf_pin[0] != model_close_pin[0] + 1)
+      fail($sformatf("open_after_close: block's CLOSE at %0d, initiator's CLOSE at %0d and SOAF at %0d", close_seen_cycle[0],
+                     model_close_pin[0], model_soaf_pin[0]));
+    close_after_dut[0] = 1'b0;
+    reopen_gap[0] = 8;
+    rx_always_valid[0] = 1'b0;
+    `WAIT_UNTIL(conn_state[0] != CONN_OPENING, 300, "the answer to the OPEN after CLOSE")
+    if (conn_state[0] == CONN_OPENING) begin
+      fail("open_after_close: no answer to the OPEN whose SOAF followed the CLOSE exchange by one cycle");
+      breaks_before = dut_break_total[0];
+      conn_state[0] = CONN_CLOSED;
+      out_priority[0].push_back(primitive_out(PRIM_BREAK));
+      `WAIT_UNTIL(dut_break_total[0] == breaks_before + 1 && break_owed[0] == 0, 400, "the BREAK reply after the lost OPEN")
+    end
+    `WAIT_UNTIL(commands_received[0] == received_before + 2 && backlog[0].size() == 0 && conn_state[0] == CONN_CLOSED,
+                6000, "both COMMAND frames around the CLOSE")
+  endtask
+
+  // From tests/cases/link_code_error_beside_eof.txt: an IDLE with rx_err in lane 1 of the word whose lane 0 is EOF
+  task automatic scenario_code_error_beside_eof();
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int received_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the code error beside EOF")
+    ring_read(REG_PORT_BASE + 14'h08, errors_before);
+    received_before = commands_received[0];
+    priority_inside_frames[0] = 1'b0;
+    eof_code_error[0] = 1'b1;
+    queue_command_frame(0, 2);
+    `WAIT_UNTIL(commands_received[0] == received_before + 1 && backlog[0].size() == 0 && pending_ack[0].size() == 0
+                && conn_state[0] == CONN_CLOSED, 6000, "the COMMAND beside the code error")
+    if (eof_code_error[0]) fail("code_error_beside_eof: the code error was never placed beside an EOF in lane 0");
+    eof_code_error[0] = 1'b0;
+    priority_inside_frames[0] = 1'b1;
+    ring_read(REG_PORT_BASE + 14'h08, errors_after);
+    if (errors_after != errors_before)
+      fail($sformatf("code_error_beside_eof: PORT0_CRC_ERRORS went from %0d to %0d", errors_before, errors_after));
+  endtask
+
+  // From tests/cases/link_winning_open_at_send.txt: a winning OPEN whose EOAF is swept around the block's SOAF.
+  // The block's SOAF follows the WRITE's handshake on cmdq by a fixed delay, measured once with no OPEN from the
+  // initiator, and the trials are started from a sleeping block so that the delay holds.
+  task automatic scenario_winning_open_at_send(int c);
+    int delay;
+    int command_cycle;
+    int opens_before;
+    int offset;
+    int breaks_before;
+    logic covered [int];
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the winning OPEN")
+    tx_always_ready[0] = 1'b1;
+    rx_always_valid[0] = 1'b1;
+    delay = -1;
+    for (int trial = -10; trial <= 3; trial++) begin
+      wait_quiet_asleep("before the winning OPEN");
+      opens_before = dut_open_total[0];
+      ready_time.delete(ready_key(0, READY_XFER, c, 0));
+      post_write(c, 0, 0, 64);
+      `WAIT_UNTIL(ready_time.exists(ready_key(0, READY_XFER, c, 0)), 400, "the WRITE before the winning OPEN")
+      command_cycle = ready_time[ready_key(0, READY_XFER, c, 0)];
+      if (delay >= 0) begin
+        open_at_initiator[0] = 4;
+        open_at_expect[0] = EXPECT_ACCEPT;
+        open_at_cycle[0] = command_cycle + delay + trial - 4;
+        if (open_at_cycle[0] <= cyc) fail("winning_open_at_send: the block's OPEN follows its command too soon for the sweep");
+        `WAIT_UNTIL(cyc > open_at_cycle[0] + 5, 400, "the winning OPEN")
+        `WAIT_UNTIL(conn_state[0] != CONN_OPENING, 150, "the answer to the winning OPEN")
+        if (dut_open_total[0] > opens_before) offset = model_eoaf_pin[0] - dut_open_sof[0];
+        else offset = -100;
+        if (offset > -100) covered[offset] = 1'b1;
+        if (conn_state[0] == CONN_OPENING) begin
+          fail($sformatf("winning_open_at_send: no answer to initiator 4's winning OPEN, EOAF %0d cycles %s the block's SOAF",
+                         (offset < 0) ? -offset : offset, (offset < 0) ? "before" : "after"));
+          breaks_before = dut_break_total[0];
+          conn_state[0] = CONN_CLOSED;
+          out_priority[0].push_back(primitive_out(PRIM_BREAK));
+          `WAIT_UNTIL(dut_break_total[0] == breaks_before + 1 && break_owed[0] == 0, 400, "the BREAK reply after the lost OPEN")
+        end else if (conn_state[0] != CONN_OPEN || conn_initiator[0] != 4) begin
+          fail($sformatf("winning_open_at_send: initiator 4's winning OPEN not accepted, EOAF %0d cycles %s the block's SOAF",
+                         (offset < 0) ? -offset : offset, (offset < 0) ? "before" : "after"));
+        end
+      end
+      `WAIT_UNTIL(ctx_state[c] == CTX_DONE && write_complete(c) && conn_state[0] == CONN_CLOSED, 6000,
+                  "the WRITE after the winning OPEN")
+      if (delay < 0) delay = dut_open_sof[0] - command_cycle;
+      open_at_cycle[0] = -1;
+      post_abort(c, 0);
+      `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 2000, "ABORT_DONE after the winning OPEN")
+    end
+    for (int o = -6; o <= 0; o++)
+      if (!covered.exists(o)) fail($sformatf("winning_open_at_send: no trial put the EOAF %0d cycles from the block's SOAF", o));
+    tx_always_ready[0] = 1'b0;
+    rx_always_valid[0] = 1'b0;
+  endtask
+
+  // From tests/cases/link_break_at_release.txt: the initiator's BREAK meets the release of a frame whose payload
+  // came late. The BREAK is swept over the cycles around that release.
+  task automatic scenario_break_at_release(int c);
+    int breaks_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the BREAK at release")
+    tx_always_ready[0] = 1'b1;
+    rx_always_valid[0] = 1'b1;
+    for (int delay = 2; delay <= 22; delay++) begin
+      `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the BREAK at release")
+      slow_request_context = c;
+      slow_request_offset = 2048;
+      slow_request_wait = 100;
+      break_after_load_context = c;
+      break_after_load_offset = 2048;
+      break_after_load_delay = delay;
+      breaks_before = dut_break_total[0];
+      post_read(c, 0, 0, 3072);
+      `WAIT_UNTIL(dut_break_total[0] == breaks_before + 1 && break_owed[0] == 0, 4000, "the BREAK reply at release")
+      `WAIT_UNTIL((ctx_state[c] == CTX_DONE || ctx_state[c] == CTX_FAILED) && conn_state[0] == CONN_CLOSED, 6000,
+                  "the read after the BREAK at release")
+      if (verbose) note($sformatf("break_at_release: BREAK %0d cycles after the load, read state %0d", delay, ctx_state[c]));
+      post_abort(c, 0);
+      `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 2000, "ABORT_DONE after the BREAK at release")
+    end
+
+    // The port must open and send again after the sweep
+    post_read(c, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && conn_state[0] == CONN_CLOSED, 6000, "a read after the BREAK sweep")
+    tx_always_ready[0] = 1'b0;
+    rx_always_valid[0] = 1'b0;
+  endtask
+
+  // Port 0 disabled through CONTROL and enabled again. The model takes the disable as a link drop once
+  // LINK_CHANGE has been read, and a disabled port sends IDLE, or OPEN_REJECT (RETRY) to an OPEN.
+  task automatic disable_port0(logic idle_only);
+    int changes_before;
+    changes_before = link_change_count;
+    ring_write(REG_CONTROL, 32'h2);
+    `WAIT_UNTIL(link_change_count == changes_before + 1, 400, "LINK_CHANGE for the disable")
+    if (last_link_change[0] != 1'b0 || last_link_change[51] != 1'b0) fail("control_disable: LINK_CHANGE not for port 0 down");
+    expect_idle_only[0] = idle_only;
+  endtask
+
+  task automatic enable_port0();
+    int changes_before;
+    changes_before = link_change_count;
+    expect_idle_only[0] = 1'b0;
+    ring_write(REG_CONTROL, 32'h3);
+    `WAIT_UNTIL(link_change_count == changes_before + 1, 400, "LINK_CHANGE for the enable")
+  endtask
+
+  // From tests/cases/link_control_disable.txt: a CONTROL disable while an OPEN waits, while an incoming OPEN is
+  // handled and while a frame is on the wire
+  task automatic scenario_control_disable(int c, int c_frames);
+    int breaks_before;
+    int failures_before;
+    int accepted;
+    int refused;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the disable")
+
+    // (a) our OPEN waits for its answer
+    ring_write(REG_OPEN_TIMEOUT, 32'd300);
+    open_policy[0][0] = POLICY_HOLD;
+    post_read(c, 0, 0, 1024);
+    `WAIT_UNTIL(conn_state[0] == CONN_HELD, 4000, "the OPEN held before the disable")
+    open_policy[0][0] = POLICY_ACCEPT;
+    breaks_before = dut_break_total[0];
+    disable_port0(1'b1);
+    conn_state[0] = CONN_CLOSED;
+    wait_cycles(40);
+    enable_port0();
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && conn_state[0] == CONN_CLOSED, 2000, "the read after the disable")
+    wait_cycles(400);
+    if (dut_break_total[0] != breaks_before)
+      fail("control_disable: BREAK for the OPEN that the disable cancelled");
+    ring_write(REG_OPEN_TIMEOUT, 32'd140000);
+
+    // (c) a frame on the wire with tx_ready one cycle in three
+    tx_rate_slots[0] = 45;
+    manual_ack[0] = 1'b1;
+    credit_gap[0] = 4;
+    credit_initial[0] = 2;
+    post_read(c_frames, 0, 0, 2048);
+    `WAIT_UNTIL(ctx_sent[c_frames] == 1024 && dut_in_frame[0] && !dut_address_frame[0] && dut_words[0].size() > 20,
+                4000, "the second frame on the wire before the disable")
+    link_reset_quiet[0] = 1'b1;
+    fail_outstanding(0, 3, cyc);
+    ctx_release_limit[c_frames] = 1025;
+    model_reset(0);
+    conn_number[0]++;
+    disable_port0(1'b1);
+    wait_cycles(300);
+    expect_failures(c_frames, 2, 3, "control_disable");
+    link_reset_quiet[0] = 1'b0;
+    enable_port0();
+    manual_ack[0] = 1'b0;
+    credit_gap[0] = 0;
+    credit_initial[0] = 4;
+    tx_rate_slots[0] = 28;
+    post_abort(c_frames, 0);
+    `WAIT_UNTIL(ctx_state[c_frames] == CTX_FREE, 2000, "ABORT_DONE after the disable")
+    post_read(c_frames, 0, 0, 2048);
+    `WAIT_UNTIL(ctx_state[c_frames] == CTX_DONE && conn_state[0] == CONN_CLOSED, 6000, "a read after the port was enabled again")
+
+    // (b) initiator 1's OPEN swept across the disable
+    accepted = 0;
+    refused = 0;
+    rx_always_valid[0] = 1'b1;
+    for (int lead = 0; lead <= 44; lead++) begin
+      `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the OPEN across the disable")
+      failures_before = failures;
+      @(ring_tick_done);
+      open_at_initiator[0] = 1;
+      open_at_expect[0] = EXPECT_EITHER;
+      open_at_cycle[0] = cyc + lead;
+      repeat (4) @(ring_tick_done);
+      disable_port0(1'b0);
+      wait_cycles(2);
+      if (open_at_cycle[0] >= cyc) begin
+        open_at_cycle[0] = -1;
+      end else if (conn_state[0] == CONN_OPEN) begin
+        accepted++;
+        drop_connection(0);
+      end else begin
+        refused++;
+        open_expect[0] = EXPECT_REJECT;
+        open_expect_reason[0] = REJECT_RETRY;
+      end
+      wait_cycles(30);
+      conn_state[0] = CONN_CLOSED;
+      enable_port0();
+      wait_cycles(100);
+
+      // A connection the block kept through the disable is ended with BREAK, so that the next step starts clean
+      if (failures != failures_before) begin
+        breaks_before = dut_break_total[0];
+        drop_connection(0);
+        out_priority[0].push_back(primitive_out(PRIM_BREAK));
+        `WAIT_UNTIL(dut_break_total[0] > breaks_before && break_owed[0] == 0, 400, "the BREAK reply after the disable step")
+        wait_cycles(20);
+      end
+    end
+    rx_always_valid[0] = 1'b0;
+    if (accepted == 0 || refused == 0)
+      fail($sformatf("control_disable: %0d OPENs accepted and %0d not before the disable, the sweep missed the disable",
+                     accepted, refused));
+  endtask
+
+  // From tests/cases/link_losing_open_crossed.txt: an OPEN that loses against ours is followed by the
+  // destination's OPEN_ACCEPT, then by its OPEN_REJECT while a third initiator opens right after
+  task automatic scenario_losing_open_crossed(int c);
+    int received_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the losing OPEN")
+
+    // (a) initiator 0's OPEN loses against ours to initiator 0, which then accepts ours
+    clear_protocol_error();
+    open_policy[0][0] = POLICY_COLLIDE_LOSE;
+    collide_initiator[0] = 0;
+    post_read(c, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && conn_state[0] == CONN_CLOSED, 6000, "the read after the losing OPEN")
+    expect_protocol_error(1'b0, "losing_open_crossed, accepted");
+
+    // (b) initiator 2's OPEN loses, initiator 0 rejects ours, and initiator 1 opens with a TASK frame
+    clear_protocol_error();
+    received_before = commands_received[0];
+    model_open_blocked[0] = 1'b1;
+    queue_command_frame(0, 1, FRAME_TASK);
+    open_policy[0][0] = POLICY_LOSE_THEN_REJECT;
+    collide_initiator[0] = 2;
+    post_read(c, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && commands_received[0] == received_before + 1 && backlog[0].size() == 0
+                && conn_state[0] == CONN_CLOSED, 8000, "the TASK and the read after the rejected OPEN")
+    expect_protocol_error(1'b0, "losing_open_crossed, rejected");
+  endtask
+
+  // From tests/cases/link_accept_at_open_timeout.txt: OPEN_ACCEPT swept over the cycles around the open timeout.
+  // With every word taken at once, the timer reaches OPEN_TIMEOUT about OPEN_TIMEOUT cycles after our EOAF.
+  task automatic scenario_accept_at_open_timeout(int c);
+    int target;
+    int breaks_before;
+    int timed_out;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the late OPEN_ACCEPT")
+    ring_write(REG_OPEN_TIMEOUT, 32'd200);
+    tx_always_ready[0] = 1'b1;
+    rx_always_valid[0] = 1'b1;
+    timed_out = 0;
+    for (int offset = -6; offset <= 3; offset++) begin
+      `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the late OPEN_ACCEPT")
+      open_policy[0][1] = POLICY_HOLD;
+      accept_at_limit[0] = 1'b1;
+      on_dut_break[0].delete();
+      on_dut_break[0].push_back(PRIM_BREAK);
+      breaks_before = dut_break_total[0];
+      post_response(c, 0, 1, 0, 0, 0);
+      `WAIT_UNTIL(conn_state[0] == CONN_HELD, 4000, "the OPEN for the late OPEN_ACCEPT")
+      open_policy[0][1] = POLICY_ACCEPT;
+      target = dut_open_eoaf[0] + 200 + offset;
+      wait_until_cycle(target - 1);
+      if (conn_state[0] == CONN_HELD) release_held(0, 1'b1, 8'h00);
+      `WAIT_UNTIL(ctx_state[c] != CTX_RESPONSE && conn_state[0] == CONN_CLOSED, 4000, "the RESPONSE after the late OPEN_ACCEPT")
+      if (dut_break_total[0] != breaks_before) timed_out++;
+      if (ctx_state[c] == CTX_FAILED) begin
+        fail($sformatf("accept_at_open_timeout: the RESPONSE failed (cause %0d) after an OPEN_ACCEPT %0d cycles after our EOAF",
+                       (fail_status_cause[c].size() > 0) ? fail_status_cause[c][$] : 0, 200 + offset));
+        post_abort(c, 0);
+        `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 2000, "ABORT_DONE of the failed RESPONSE")
+      end
+      accept_at_limit[0] = 1'b0;
+      on_dut_break[0].delete();
+    end
+    if (timed_out == 0) fail("accept_at_open_timeout: no OPEN_ACCEPT came after the open timeout, the sweep is too early");
+    ring_write(REG_OPEN_TIMEOUT, 32'd140000);
+    tx_always_ready[0] = 1'b0;
+    rx_always_valid[0] = 1'b0;
   endtask
 
   task automatic test_credit_hold();
@@ -4501,6 +4986,11 @@ module bleak_ssp_tb;
     scenario_link_down();
     credit_gap[0] = 0;
     scenario_ack_never_left();
+
+    scenario_break_unanswered(8'h44);
+    scenario_code_error_beside_eof();
+    scenario_break_at_release(8'h45);
+    scenario_control_disable(8'h46, 8'h4E);
   endtask
 
   task automatic test_fairness();
