@@ -1856,6 +1856,9 @@ module bleak_ssp_tb;
         if (dut_in_frame[p] && !dut_address_frame[p] && dut_words[p].size() < 6) in_flight = (w[31:0] == ctx_sent[c]);
         else in_flight = dut_in_frame[p] && dut_current_context[p] == c && dut_current_offset[p] == w[31:0];
         if (w[39:32] == 8'd2 && ctx_fail_offset[c] < 0) anticipate_ack_timeout(p, t);
+        // A frame that started as the initiator's BREAK arrived may fail before its EOF
+        if (ctx_fail_offset[c] < 0 && in_flight && conn_state[p] != CONN_OPEN && crossing_break(p, dut_sof_cycle[p]))
+          note_failure(c, w[31:0], 3, t);
         expected_type = (ctx_state[c] == CTX_WRITE) ? FRAME_XFER_RDY : (ctx_state[c] == CTX_RESPONSE) ? FRAME_RESPONSE
                                                                                                      : FRAME_DATA;
         if (w[47:40] != expected_type || ctx_fail_offset[c] < 0 || w[39:32] == 8'd0 || w[39:32] > 8'd4
@@ -4616,6 +4619,16 @@ module bleak_ssp_tb;
     expect_idle_only[0] = idle_only;
   endtask
 
+  // A BREAK that ends whatever connection the block kept, so that the next step starts clean
+  task automatic break_port0(string what);
+    int breaks_before;
+    breaks_before = dut_break_total[0];
+    drop_connection(0);
+    out_priority[0].push_back(primitive_out(PRIM_BREAK));
+    `WAIT_UNTIL(dut_break_total[0] > breaks_before && break_owed[0] == 0, 400, what)
+    wait_cycles(20);
+  endtask
+
   task automatic enable_port0();
     int changes_before;
     changes_before = link_change_count;
@@ -4651,6 +4664,7 @@ module bleak_ssp_tb;
     ring_write(REG_OPEN_TIMEOUT, 32'd140000);
 
     // (c) a frame on the wire with tx_ready one cycle in three
+    failures_before = failures;
     tx_rate_slots[0] = 45;
     manual_ack[0] = 1'b1;
     credit_gap[0] = 4;
@@ -4672,23 +4686,25 @@ module bleak_ssp_tb;
     credit_gap[0] = 0;
     credit_initial[0] = 4;
     tx_rate_slots[0] = 28;
+    if (failures != failures_before) break_port0("the BREAK reply after the disable of a frame on the wire");
     post_abort(c_frames, 0);
     `WAIT_UNTIL(ctx_state[c_frames] == CTX_FREE, 2000, "ABORT_DONE after the disable")
     post_read(c_frames, 0, 0, 2048);
     `WAIT_UNTIL(ctx_state[c_frames] == CTX_DONE && conn_state[0] == CONN_CLOSED, 6000, "a read after the port was enabled again")
 
-    // (b) initiator 1's OPEN swept across the disable
+    // (b) initiator 1's OPEN swept across the disable. The lookup of a known initiator takes about 80 cycles, so
+    // the OPEN starts from about 150 to 20 cycles before the disable acts. The sweep stops at the first failure.
     accepted = 0;
     refused = 0;
+    failures_before = failures;
     rx_always_valid[0] = 1'b1;
-    for (int lead = 0; lead <= 44; lead++) begin
+    for (int lead = 132; lead >= 0 && failures == failures_before; lead -= 3) begin
       `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the OPEN across the disable")
-      failures_before = failures;
       @(ring_tick_done);
       open_at_initiator[0] = 1;
       open_at_expect[0] = EXPECT_EITHER;
       open_at_cycle[0] = cyc + lead;
-      repeat (4) @(ring_tick_done);
+      repeat (24) @(ring_tick_done);
       disable_port0(1'b0);
       wait_cycles(2);
       if (open_at_cycle[0] >= cyc) begin
@@ -4706,17 +4722,10 @@ module bleak_ssp_tb;
       enable_port0();
       wait_cycles(100);
 
-      // A connection the block kept through the disable is ended with BREAK, so that the next step starts clean
-      if (failures != failures_before) begin
-        breaks_before = dut_break_total[0];
-        drop_connection(0);
-        out_priority[0].push_back(primitive_out(PRIM_BREAK));
-        `WAIT_UNTIL(dut_break_total[0] > breaks_before && break_owed[0] == 0, 400, "the BREAK reply after the disable step")
-        wait_cycles(20);
-      end
+      if (failures != failures_before) break_port0("the BREAK reply after the disable step");
     end
     rx_always_valid[0] = 1'b0;
-    if (accepted == 0 || refused == 0)
+    if (failures == failures_before && (accepted == 0 || refused == 0))
       fail($sformatf("control_disable: %0d OPENs accepted and %0d not before the disable, the sweep missed the disable",
                      accepted, refused));
   endtask
