@@ -1042,6 +1042,8 @@ module bleak_ssp_tb;
                        cyc - dut_open_eoaf[p], open_timeout_cfg));
         timeout_late_flagged[p] = 1'b1;
       end
+      // The reply to a BREAK that arrives while a frame is being sent waits for that frame's end
+      if (break_owed[p] > 0 && dut_in_frame[p]) break_owed_since[p] = cyc;
       if (break_owed[p] > 0 && cyc > break_owed_since[p] + 100) begin
         fail($sformatf("port %0d: BREAK from the initiator not answered within 100 cycles", p));
         timeout_late_flagged[p] = 1'b1;
@@ -1333,6 +1335,7 @@ module bleak_ssp_tb;
         collision_count[p]++;
         out_main[p].push_back(primitive_out(PRIM_OPEN_REJECT | {8'h00, 8'(reject_reason[p][b]), 16'h0}));
         reject_count[p]++;
+        note_open_abandoned(p, b, cyc);
       end
       default: ;
     endcase
@@ -1932,6 +1935,12 @@ module bleak_ssp_tb;
         if (dut_in_frame[p] && !dut_address_frame[p] && dut_words[p].size() < 6) in_flight = (w[31:0] == ctx_sent[c]);
         else in_flight = dut_in_frame[p] && dut_current_context[p] == c && dut_current_offset[p] == w[31:0];
         if (w[39:32] == 8'd2 && (ctx_fail_offset[c] < 0 || w[31:0] < ctx_fail_offset[c])) anticipate_ack_timeout(p, t);
+        // A DATA frame released as the initiator's BREAK arrives is not sent, and fails as a lost connection
+        if (ctx_fail_offset[c] < 0 && w[39:32] == 8'd3 && w[47:40] == FRAME_DATA && w[31:0] == ctx_sent[c] && !in_flight
+            && t >= model_break_pin[p] && t <= model_break_pin[p] + 200) begin
+          note_failure(c, w[31:0], 3, t);
+          ctx_release_limit[c] = max_int(ctx_release_limit[c], w[31:0] + 1);
+        end
         // A frame that started as the initiator's BREAK arrived may fail before its EOF
         if (ctx_fail_offset[c] < 0 && in_flight && conn_state[p] != CONN_OPEN && crossing_break(p, dut_sof_cycle[p]))
           note_failure(c, w[31:0], 3, t);
