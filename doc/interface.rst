@@ -262,7 +262,8 @@ Link behaviour
 Everything below is per port. A port is *up* while ``phyN_link_up`` is high and its enable bit in CONTROL is set.
 A port that is not up has no connection and sends IDLE, except that a port whose PHY link is up but which is
 disabled answers every OPEN with OPEN_REJECT (RETRY) and every BREAK with BREAK. A port going down ends its
-connection as a lost connection and cancels its staged frame and any OPEN in progress.
+connection as a lost connection and cancels its staged frame and any OPEN in progress. An address-table lookup or
+read in flight is finished first (up to 80 cycles), and an OPEN that arrives meanwhile is not answered.
 
 A change of a port's up state posts LINK_CHANGE. While that event waits to enter the status queue, further changes
 of the port are merged into it, and once it is posted another LINK_CHANGE follows with the current state if that
@@ -287,14 +288,19 @@ OPEN to an initiator
 When the port has frames ready for an initiator and no connection, the block sends an OPEN with the initiator's
 address from the table as destination, our address as source, the initiator port bit 0 and AWT 0. It then waits for
 OPEN_ACCEPT, which opens the connection, or for OPEN_REJECT with any reason. No answer within ``OPEN_TIMEOUT``
-cycles counts as a reject, and the block then sends BREAK. The order among initiators with frames ready is free.
+cycles counts as a reject, and the block then sends BREAK. An OPEN_ACCEPT that arrives by the cycle in which
+``OPEN_TIMEOUT`` expires still opens the connection. The order among initiators with frames ready is free.
 After a reject the port tries the next initiator that has frames ready and serves other initiators' payload first,
 until a connection to the rejecting initiator succeeds. A new OPEN to that initiator waits at least ``IDLE_TIMEOUT``
-cycles after the reject.
+cycles after the reject. A request of ours that is only dropped, because it lost a collision, an incoming OPEN was
+handled first or a connection opened meanwhile, is no reject. Its frames stay loaded, and the OPEN is sent again
+after ``IDLE_TIMEOUT`` cycles unless a connection to that initiator opens first.
 
 If an OPEN arrives while ours waits, the incoming one wins when its AWT is above 0, or when its AWT is 0 and its
 source address, as an unsigned number, is above ours. Our request is then dropped and the incoming OPEN is handled
-as above. Otherwise the incoming OPEN is ignored.
+as above. Otherwise the incoming OPEN is ignored. The block acts on address frames and primitives in their order on
+the wire, so an OPEN_ACCEPT, OPEN_REJECT, BREAK, DONE or CLOSE that follows an address frame takes effect up to four
+cycles later than it would alone.
 
 Credit, frames and acknowledgements
 -----------------------------------
@@ -311,8 +317,8 @@ A good frame of a type the block does not take (XFER_RDY or RESPONSE) is ACKed, 
 error.
 
 A received DATA frame belongs to the context in its target port transfer tag. It is accepted when that context is
-a WRITE on this port, the frame's offset equals the next offset the context expects and the payload fits in the
-remaining length. A DATA frame that fails this check is still ACKed when its CRC is good, but its payload is
+a WRITE on this port, the frame's initiator TAG equals the TAG of the context's command, the frame's offset equals
+the next offset the context expects and the payload fits in the remaining length. A DATA frame that fails this check is still ACKed when its CRC is good, but its payload is
 dropped and a protocol error is flagged.
 
 Every RRDY received adds one credit, and every frame the block sends uses one. CREDIT_BLOCKED means no more RRDY will
@@ -337,7 +343,8 @@ ACK/NAK timeout. When the oldest unacknowledged frame has waited ``ACK_TIMEOUT``
 block sends BREAK and the connection is closed. Every outstanding frame fails.
 
 BREAK. A BREAK received in any state is answered with BREAK. It closes an open connection at once, fails every
-outstanding frame as a lost connection and cancels the staged frame. The reply to a BREAK that arrives while a frame
+outstanding frame as a lost connection and cancels the staged frame. A frame released as a connection ends is not
+sent, and it fails with that connection's cause although it never reached the pins. The reply to a BREAK that arrives while a frame
 is being sent waits for that frame's end. A BREAK that arrives while our OPEN waits ends the OPEN, which then counts
 as a reject. The block sends a BREAK of its own after an ACK/NAK timeout or an open timeout. It then drops
 everything it receives until the initiator's BREAK arrives, and only then opens or accepts again. If no BREAK
@@ -394,13 +401,17 @@ Bits not used by an opcode are 0.
 READ sends DATA frames of 1,024 bytes, the last one shorter, starting at the context's next read offset and
 advancing by 1,024 bytes a frame. The next read offset is 0 for the first READ after the context was free and then
 advances by each completed READ's length, so firmware can split a long transfer into several READ commands. After a
-DATA frame fails, the next read offset is that frame's offset, and a READ posted for the remaining length resumes
-there. For example, a first READ of 1,024 bytes on a free context sends offset 0, and a second READ of 2,048 bytes on
+DATA frame fails, the next read offset is the lowest offset among the READ's failed frames, also when a failure is
+reported after the first one, and a READ posted for the remaining length resumes there. When a payload error fails a
+DATA frame, each frame of the READ at a lower offset that is loaded but not yet released fails too, with its own
+FRAME_FAILED (cause 4), and frames at higher offsets are dropped without an event. A frame released before the
+failure is outstanding and can reach the pins after the event. For example, a first READ of 1,024 bytes on a free context sends offset 0, and a second READ of 2,048 bytes on
 the same context then sends offsets 1,024 and 2,048. Each frame's payload is fetched by a payload request. When every
 DATA frame has been ACKed the block posts READ_DONE.
 
 WRITE sends one XFER_RDY for the command's length at the context's next write offset, which is 0 for the first WRITE
-after the context was free and then advances by each completed WRITE's length. Received DATA frames must carry the
+after the context was free and then advances by each completed WRITE's length. The next read offset and the next
+write offset are kept apart, so READ and WRITE commands can alternate on one context (a bidirectional command). Received DATA frames must carry the
 expected offsets, and their payload goes to ``axis_rx`` as WRITE_DATA. When the whole length has arrived the block
 posts WRITE_DONE.
 
@@ -459,7 +470,8 @@ frame of its context keeps its place among the unacknowledged frames until its o
 changes nothing. Its FRAME_FAILED only reports. It can come after a command that firmware posted once it saw the
 first event of that failure, and it changes nothing then either. The events of an ACK/NAK timeout or a lost
 connection all come before such a command is taken. A failed frame frees its slot, clears its context's ready state
-and stops the context's transfer, and frames of the same context sent after it fail too.
+and stops the context's transfer, and frames of the same context sent after it fail too. A payload error also fails
+the lower DATA frames of its READ that are loaded and not released, each with its own event.
 
 Buffer streams
 ==============

@@ -137,10 +137,14 @@ Connections
 -----------
 
 When a port has ready tags for an initiator and no connection, the scheduler asks the link to open one. The link
-reads the initiator's address from the address table and sends the OPEN address frame. After an OPEN_REJECT or an
-open timeout for initiator X, the port frees the transmit slots loaded for X (those tags go back to needing
-payload) and serves other initiators' tags first, until a connection to X succeeds. Without this, an unreachable
-initiator would keep both slots and stall the port.
+reads the initiator's address from the address table and sends the OPEN address frame. After an OPEN_REJECT, an
+open timeout or a BREAK that arrives while our OPEN waits for initiator X, the port frees the transmit slots loaded
+for X (those tags go back to needing payload) and serves other initiators' tags first, until a connection to X
+succeeds. Without this, an unreachable initiator would keep both slots and stall the port. The link tells the
+scheduler whether a failed request was rejected in one of these ways or only dropped (a lost collision, an incoming
+OPEN handled first). A dropped request frees nothing and is repeated after the back-off. When the payload given back
+sends a READ back to an earlier offset, the context's slot holding a later frame is given back too, and no DATA frame
+of a tag is built while one of its slots waits for this.
 
 The scheduler also decides when the port sends DONE. It does so when nothing is staged or ready for the connected
 initiator, no payload request of it is outstanding and all frames are acknowledged, either for ``IDLE_TIMEOUT``
@@ -158,7 +162,9 @@ The block never retransmits. The scheduler keeps every released and unacknowledg
 port (context, frame type, offset, slot). An ACK retires the oldest entry. A NAK fails the oldest entry, and an
 ACK/NAK timeout or a lost connection fails all of them. A failed frame frees its slot, clears the context's ready
 state and stops the context's transfer, and FRAME_FAILED is posted. Frames of that context released after the failed
-one are failed too, so the failed part of a transfer is always one run from the first failed offset on. The context
+one are failed too, and a payload error also fails the context's lower frames that are loaded and not released, so
+the failed part of a transfer is always one run from the lowest failed offset on, also when the failures are
+reported out of offset order. The context
 is kept, and firmware either re-posts the command or aborts it.
 
 RRDY loop
@@ -226,7 +232,9 @@ link fix (commit 1d3873c, flow synthesis of run route-14) gives 50,462 cells, 12
 besides the 11 SRAMs. Both cell counts leave out the buffers that synthesis inserts (104,844 cells with them at
 128 tags), because the flow removes those before placement. The two runs also differ by the scheduler's later area cut and pipelining, so they do not isolate the
 tag count, but any count above 128 only adds cells. So 128 is the nearest, and ``NUM_TAGS`` is 128, the default of
-``bleak_ssp``. Note that the block is still about 1.5 times the planned cell count. The outline under "Floorplan"
+``bleak_ssp``. At 128 tags the upper 128 words of the context macros hold each context's other next offset (the
+read or the write one), so a count above 128 would need another place for it. Note that the block is still about
+1.5 times the planned cell count. The outline under "Floorplan"
 is therefore sized from the measured area, not from the plan.
 
 Logic depth
