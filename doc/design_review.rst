@@ -7,8 +7,8 @@ worked through the plan step by step, and the plan was fixed before the RTL was 
 that followed went through the same review, and its cases are S1 to S6. The revised clock gating after the first
 full pass was reviewed in the same way (G1 to G6), and the specification's changed sections once more against
 the requirements alone (V1 to V8). The fixes are part of *Bleak-SSP
-specification* and *Bleak-SSP interface*. Findings W1 to W8 are weaknesses of the RTL. W4, W5, W6 and W7 are fixed, W1 and W8 are
-settled in the specification, and W2 and W3 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
+specification* and *Bleak-SSP interface*. Findings W1 to W10 are weaknesses of the RTL. W4, W5, W6 and W7 are fixed, W1 and W8 are
+settled in the specification, and W2, W3, W9 and W10 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +367,26 @@ settled in the specification, and W2 and W3 are open, each with its reason. Benc
        of this case then falls outside the measurement: a change of the bench's presumption, made after the miss,
        not of the design.
      - latency, release_hold (the release counts of the sweep stay above their minimums)
+   * - W9
+     - A lost connection with eight frames unacknowledged retires them as ACKed
+     - high
+     - A port has sent eight frames that are all unacknowledged, which the release rule allows, and the connection
+       is lost (BREAK, timeout or port down). The scheduler marks every entry of the outstanding FIFO whose
+       distance from the oldest one is below ``3'(fifo_unacked)``, which is 0 for eight entries, so no entry gets
+       the connection's cause and all eight retire as if ACKed. READ_DONE or RESPONSE_DONE can then follow for
+       frames the initiator never acknowledged.
+     - Open. Found by reading the scheduler's port section (``ssp_sched_port``, connection-end marking); no bench
+       run has eight frames unacknowledged when a connection ends, and the RTL was not changed for it.
+     - none
+   * - W10
+     - An incoming OPEN during our address-table read leaves the read in flight
+     - medium
+     - The link reads the initiator's address for our OPEN, and an initiator's OPEN ends in that wait. The link
+       turns to the incoming OPEN while our read's answer is still to come, and nothing drains that answer, so it
+       could be taken as the answer to our next read.
+     - Open. Found by reading the link (``ssp_link``, state ``ST_OUT_READ``); not reproduced in a run, and it
+       depends on how the address table orders its requests, which was not analysed.
+     - none
 
 Each reset is also tested alone, in mid-traffic and with an access in the first cycle after it ends, by the
 core_reset and ring runs (the ring run starts with the ring reset). The idle run measures the idle power ratio and the ring run the register protocol,
