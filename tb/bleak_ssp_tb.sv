@@ -370,6 +370,7 @@ module bleak_ssp_tb;
   logic dut_break_wait [2];
   int   dut_break_cycle [2];
   int   dut_break_total [2];
+  int   dut_non_idle_total [2];
   int   dut_break_cause [2];
   int   model_break_pin [2];
   int   dut_open_sof [2];
@@ -1681,6 +1682,7 @@ module bleak_ssp_tb;
   function automatic void transmit_dword(int p, int lane, logic prim, logic [31:0] data, int appear, int t);
     logic [47:0] step;
     if (verbose && prim && data != PRIM_IDLE) $display("[%0d] port %0d DUT -> model %s", t, p, primitive_name(data));
+    if (!prim || data != PRIM_IDLE) dut_non_idle_total[p]++;
     if (dut_break_wait[p] && !(prim && data == PRIM_IDLE)) begin
       fail($sformatf("port %0d: DUT sent %s while it waited for the BREAK reply", p,
                      prim ? primitive_name(data) : "a data dword"));
@@ -2753,6 +2755,7 @@ module bleak_ssp_tb;
       break_owed[p] = 0;
       dut_break_wait[p] = 1'b0;
       dut_break_total[p] = 0;
+      dut_non_idle_total[p] = 0;
       model_break_pin[p] = -100;
       timeout_late_flagged[p] = 1'b0;
       on_dut_accept_delay[p] = 0;
@@ -4888,6 +4891,42 @@ module bleak_ssp_tb;
                      accepted, refused));
   endtask
 
+  // From tests/cases/link_disabled_break.txt: a BREAK and an OPEN on port 0 while its PHY link is up and CONTROL
+  // disables it
+  task automatic scenario_disabled_break(int c);
+    int breaks_before;
+    int words_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the disabled BREAK")
+    disable_port0(1'b0);
+    breaks_before = dut_break_total[0];
+    words_before = dut_non_idle_total[0];
+    wait_cycles(50);
+
+    // BREAK answered with BREAK alone
+    out_priority[0].push_back(primitive_out(PRIM_BREAK));
+    `WAIT_UNTIL(break_owed[0] > 0, 50, "the BREAK at the disabled port's receive pins")
+    while (break_owed[0] > 0 && cyc <= model_break_pin[0] + 100) @(tick_done);
+    if (break_owed[0] > 0) begin
+      fail("disabled_break: BREAK on disabled port 0 not answered with BREAK within 100 cycles");
+      break_owed[0] = 0;
+    end
+    wait_cycles(50);
+    if (dut_break_total[0] != breaks_before + 1)
+      fail($sformatf("disabled_break: %0d BREAKs sent by disabled port 0, expected 1", dut_break_total[0] - breaks_before));
+    else if (dut_non_idle_total[0] != words_before + 1)
+      fail($sformatf("disabled_break: %0d dwords other than IDLE beside the BREAK reply on disabled port 0",
+                     dut_non_idle_total[0] - words_before - 1));
+
+    // OPEN rejected with RETRY
+    send_model_open(0, 0, 0, 1'b0, OUR_ADDRESS, 3'd1, EXPECT_REJECT, REJECT_RETRY);
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 400, "OPEN_REJECT (RETRY) from disabled port 0")
+    conn_state[0] = CONN_CLOSED;
+
+    enable_port0();
+    post_read(c, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && conn_state[0] == CONN_CLOSED, 4000, "the read after the disabled BREAK")
+  endtask
+
   // From tests/cases/link_losing_open_crossed.txt: an OPEN that loses against ours is followed by the
   // destination's OPEN_ACCEPT, then by its OPEN_REJECT while a third initiator opens right after
   task automatic scenario_losing_open_crossed(int c);
@@ -5158,6 +5197,7 @@ module bleak_ssp_tb;
     scenario_code_error_beside_eof();
     scenario_break_at_release(8'h45);
     scenario_control_disable(8'h46, 8'h4E);
+    scenario_disabled_break(8'h4F);
   endtask
 
   task automatic test_fairness();
