@@ -7,6 +7,9 @@ with the views of the shrunk block, which gives a full-height strip of its east 
 decoder. The shrunk block is placed, given its clock tree, repaired and routed again from the base's frozen
 synthesized netlist, with the base's scripts (*Bleak-SSP specification*, section "Outline change").
 
+The figures below describe the block of the RTL of 1d3873c. The current RTL repairs defects at the block's ports,
+and its shrunk block has not been built yet, so its netlist, chains and figures will differ from them.
+
 The figures below come from run shrink-2, ``make signoff-variant FLOW_VARIANT=shrink`` on commit 1d3873c,
 whose sign-off reads SIGNOFF PASS at the specification's limits, and from ``make handoff`` and ``make
 integration-trial`` on its final database. Figures of the base outline are quoted with their run's name and
@@ -205,7 +208,9 @@ chains     ports                       clock          flops
 ========== =========================== ============== ================================
 
 No chain may exceed 800 flops. The spare flops (names beginning with ``spare_``) are on no chain and no clock.
-The scan shift simulation passed through all 20 chains of shrink-2 (longest 631).
+The scan shift simulation passed through all 20 chains of shrink-2's placed database (longest 631). It was not
+run on a final database, whose chains the tree stage, the hold repair and the ECO rounds edit, so the delivered
+netlist's chains have not been shifted.
 
 Views
 -----
