@@ -389,6 +389,8 @@ module bleak_ssp_tb;
 
   // Dwords and OPENs placed on the receive pins at chosen cycles, and the block's own BREAK
   logic eof_code_error [2];
+  // The next answer to our OPEN goes in lane 1 beside the EOAF of an address frame, cleared once it is placed
+  logic answer_beside_eoaf [2];
   logic close_after_dut [2];
   int   model_close_pin [2];
   int   model_soaf_pin [2];
@@ -976,12 +978,12 @@ module bleak_ssp_tb;
     return primitive_out(PRIM_IDLE);
   endfunction
 
-  // Lane that the EOF of the SSP frame at the head of out_main would take if its SOF went into this lane now,
-  // -1 when something else goes first. It holds only while no primitive is let into the frame.
-  function automatic int eof_lane_after(int p, int lane);
+  // Lane that the EOF of the frame at the head of out_main would take if its SOF (or SOAF) went into this lane
+  // now, -1 when something else goes first. It holds only while no primitive is let into the frame.
+  function automatic int eof_lane_after(int p, int lane, logic [31:0] start = PRIM_SOF);
     int end_index;
     if (model_in_frame[p] || out_priority[p].size() > 0 || out_main[p].size() == 0) return -1;
-    if (out_main[p][0].mark != MARK_SOF || out_main[p][0].lane.data != PRIM_SOF) return -1;
+    if (out_main[p][0].mark != MARK_SOF || out_main[p][0].lane.data != start) return -1;
     end_index = -1;
     for (int i = out_main[p].size() - 1; i > 0; i--) if (out_main[p][i].mark == MARK_EOF) end_index = i;
     if (end_index < 0) return -1;
@@ -1007,9 +1009,14 @@ module bleak_ssp_tb;
         eof_code_error[p] = 1'b0;
       end
       if (eof_code_error[p] && eof_lane_after(p, lane) == 1) out_main[p].push_front(primitive_out(PRIM_IDLE));
+      if (answer_beside_eoaf[p] && eof_lane_after(p, lane, PRIM_SOAF) == 1)
+        out_main[p].push_front(primitive_out(PRIM_IDLE));
       d[lane] = next_receive_dword(p);
       note_receive_pin(p, d[lane], cyc);
     end
+    if (answer_beside_eoaf[p] && d[0].lane.prim && d[0].lane.data == PRIM_EOAF && d[1].lane.prim
+        && (d[1].lane.data == PRIM_OPEN_ACCEPT || d[1].lane.data[15:0] == PRIM_OPEN_REJECT[15:0]))
+      answer_beside_eoaf[p] = 1'b0;
     rx_valid[p] <= 1'b1;
     rx_data[p] <= {d[1].lane.data, d[0].lane.data};
     rx_prim[p] <= {d[1].lane.prim, d[0].lane.prim};
@@ -2764,6 +2771,7 @@ module bleak_ssp_tb;
       accept_seen_cycle[p] = -1;
       close_seen_cycle[p] = -1;
       eof_code_error[p] = 1'b0;
+      answer_beside_eoaf[p] = 1'b0;
       close_after_dut[p] = 1'b0;
       model_close_pin[p] = -1;
       model_soaf_pin[p] = -1;
@@ -4593,7 +4601,8 @@ module bleak_ssp_tb;
     model_open_wait_time[0] = 0;
 
     scenario_open_after_close();
-    scenario_losing_open_crossed(8'h47);
+    scenario_losing_open_crossed(8'h47, 0);
+    scenario_losing_open_crossed(8'h4A, 1);
     scenario_winning_open_at_send(8'h48);
     scenario_accept_at_open_timeout(8'h49);
   endtask
@@ -4927,31 +4936,41 @@ module bleak_ssp_tb;
     `WAIT_UNTIL(ctx_state[c] == CTX_DONE && conn_state[0] == CONN_CLOSED, 4000, "the read after the disabled BREAK")
   endtask
 
-  // From tests/cases/link_losing_open_crossed.txt: an OPEN that loses against ours is followed by the
-  // destination's OPEN_ACCEPT, then by its OPEN_REJECT while a third initiator opens right after
-  task automatic scenario_losing_open_crossed(int c);
+  // From tests/cases/link_losing_open_crossed.txt (port 0) and tests/cases/link_losing_open_lane1.txt (port 1):
+  // an OPEN that loses against ours, followed by the answer to ours. On port 1 an IDLE ahead of the losing OPEN's
+  // SOAF puts its EOAF in lane 0, so the answer follows in lane 1 of the same word.
+  task automatic scenario_losing_open_crossed(int c, int p);
     int received_before;
-    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before the losing OPEN")
+    string name;
+    name = (p == 0) ? "losing_open_crossed" : "losing_open_lane1";
+    `WAIT_UNTIL(conn_state[p] == CONN_CLOSED && backlog[p].size() == 0, 4000, "the port idle before the losing OPEN")
+    priority_inside_frames[p] = (p == 0);
 
     // (a) initiator 0's OPEN loses against ours to initiator 0, which then accepts ours
     clear_protocol_error();
-    open_policy[0][0] = POLICY_COLLIDE_LOSE;
-    collide_initiator[0] = 0;
-    post_read(c, 0, 0, 1024);
-    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && conn_state[0] == CONN_CLOSED, 6000, "the read after the losing OPEN")
-    expect_protocol_error(1'b0, "losing_open_crossed, accepted");
+    answer_beside_eoaf[p] = (p == 1);
+    open_policy[p][0] = POLICY_COLLIDE_LOSE;
+    collide_initiator[p] = 0;
+    post_read(c, p, 0, 1024);
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && conn_state[p] == CONN_CLOSED, 6000, "the read after the losing OPEN")
+    if (answer_beside_eoaf[p]) fail($sformatf("%s: OPEN_ACCEPT was not placed in lane 1 beside the EOAF", name));
+    expect_protocol_error(1'b0, {name, ", accepted"});
 
     // (b) initiator 2's OPEN loses, initiator 0 rejects ours, and initiator 1 opens with a TASK frame
     clear_protocol_error();
-    received_before = commands_received[0];
-    model_open_blocked[0] = 1'b1;
-    queue_command_frame(0, 1, FRAME_TASK);
-    open_policy[0][0] = POLICY_LOSE_THEN_REJECT;
-    collide_initiator[0] = 2;
-    post_read(c, 0, 0, 1024);
-    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && commands_received[0] == received_before + 1 && backlog[0].size() == 0
-                && conn_state[0] == CONN_CLOSED, 8000, "the TASK and the read after the rejected OPEN")
-    expect_protocol_error(1'b0, "losing_open_crossed, rejected");
+    answer_beside_eoaf[p] = (p == 1);
+    received_before = commands_received[p];
+    model_open_blocked[p] = 1'b1;
+    queue_command_frame(p, 1, FRAME_TASK);
+    open_policy[p][0] = POLICY_LOSE_THEN_REJECT;
+    collide_initiator[p] = 2;
+    post_read(c, p, 0, 1024);
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE && commands_received[p] == received_before + 1 && backlog[p].size() == 0
+                && conn_state[p] == CONN_CLOSED, 8000, "the TASK and the read after the rejected OPEN")
+    if (answer_beside_eoaf[p]) fail($sformatf("%s: OPEN_REJECT was not placed in lane 1 beside the EOAF", name));
+    expect_protocol_error(1'b0, {name, ", rejected"});
+    answer_beside_eoaf[p] = 1'b0;
+    priority_inside_frames[p] = 1'b1;
   endtask
 
   // From tests/cases/link_accept_at_open_timeout.txt: OPEN_ACCEPT swept over the cycles around the open timeout.
