@@ -395,19 +395,19 @@ which answer requirements rather than findings.
 Surviving mutants
 =================
 
-The RTL with two levels of clock gating draws 30 mutants over all modules and 20 in control logic. The bench
-catches 27 of the 30 and 19 of the 20, against bars of 26 and 14. With the engine wake narrowed to the port
-terms from outside the port groups (commit 8ff5530), the same draw leaves 26 of 30 and 19 of 20 caught
-(``signoff run --only lock,design,bench,mutants`` on that commit); the new survivor is 24 below. The draw reaches the new wake logic in three
-places. The idle run catches a constant bit in the hold counter of ``u_enable_port0`` (``quiet + 1``) and the
-port 0 wake held high. The third, the coarse gate of port 0 held open, survives (see below). No mutant fell in
-the busy terms of the scheduler or in the ready registers of ``ssp_bufif``.
+The RTL of 18a9855, with the repairs of the port defects, draws 30 mutants over all modules and 20 in control
+logic. The bench catches 26 of the 30 and 18 of the 20, against bars of 26 and 14 (``signoff run --only
+lock,design,bench,mutants`` on commit 6a37e7c). Without the port-1 scenario ``losing_open_lane1`` it caught 25 of
+the 30: mutant 7 inverts ``hold1`` in port 1's link, so that a primitive in lane 1 beside an EOAF is acted on
+before the OPEN, and only an answer placed in lane 1 on port 1 shows it. Earlier draws of the two-level gating
+left the same survivors 5, 10, 24 and 93, and the payload FIFO flag below was drawn as 29 there. The proofs of 5 and 24 below
+were run again on the RTL of 18a9855 and pass (``holds.sh`` took 64 s there).
 
-The errors run now also sends DATA frames longer than 256 payload dwords (scenario ``overlong_frames``). The
+The errors run also sends DATA frames longer than 256 payload dwords (scenario ``overlong_frames``). The
 first has one dword too many, the second 512 payload dwords, which runs the receive link's dword count past 511.
 Both must be NAKed and dropped, after which the initiator sends each frame again at its own length and the write
 completes. With the saturation value set to 0x0FF, the count wraps to 262 and the second frame is ACKed, which
-the run reports. The five survivors are listed below.
+the run reports. The six survivors are listed below.
 
 ===== ================================================ ===============================================================
 draw  mutant                                           result
@@ -416,10 +416,12 @@ draw  mutant                                           result
       0x1FE instead of 0x1FF
 10    enable of ``u_gate_port0`` held at 1             power only, not proved (below)
 24    ``|bf_port_busy`` dropped from the engine wake   same function, proved (below)
-29    transmit generator ignores the payload FIFO's    no difference at the ports found, proof undecided
+30    transmit generator ignores the payload FIFO's    no difference at the ports found, proof undecided
       empty flag in ``body_ok``
 93    payload scan of port 0 takes every tag of its    changes the timing of a payload request, which the
       starting group on its last step                  specification leaves open
+107   port 1's dropped-request term ``open_refused``   same function by a Boolean identity (below), not run
+      also true on a reject                            through a tool
 ===== ================================================ ===============================================================
 
 Saturation value of the receive dword count (5). Every later use of the count compares it with 263 or less, or
@@ -475,13 +477,19 @@ Yosys's SAT solver that ``port_busy`` is zero whenever ``busy`` is, with every r
 every state (``CHECK PASS implies``). Run the other way round (``busy port_busy``), the same script finds a
 counterexample and fails, as it must.
 
-Payload FIFO empty flag (29). The first payload read starts on the release, and its data reaches the FIFO in the
+Payload FIFO empty flag (30). The first payload read starts on the release, and its data reaches the FIFO in the
 cycle in which the first payload word is built. After that one read a cycle keeps the FIFO ahead of the
 generator. On ``ssp_link_tx`` alone a bounded check with SymbiYosys found a difference after 5 cycles, in a trace
 that releases frames in back-to-back cycles while the generator is still busy. The scheduler never does that,
 because it releases only once the previous frame's EOF has been sent. A proof would therefore need the scheduler
 and the link together, which is the whole block. The equivalence script now also finds a difference
 on ``ssp_link_tx`` after 5 cycles.
+
+Dropped request also on a reject (107). ``open_refused`` is read only by the back-off restart, as
+``open_rejected | open_refused``. The two terms are ``open_done_q & ~open_ok_q`` with ``open_rejected_q`` and
+without it, so their OR is ``open_done_q & ~open_ok_q``, and the mutant's ``open_refused`` is that OR itself.
+The restart, and every output, stays the same in every state. This was reasoned from the RTL and not checked by
+a tool.
 
 Payload scan wrap (93). The scan over the tags that need payload steps through the 8 groups of 16 tags and ends
 on its starting group, where it only looks at the tags up to the last result. The mutant also looks at the tags
@@ -517,7 +525,7 @@ patch (in ``tests/cases``)                     unit and options                 
                                                ``proof_rx_count_view.patch``
 ``mutant_port0_gate_open.patch`` (10)          ``bleak_ssp``, ``-k`` the three   undecided after 1200 s of PDR,
                                                instances of port 0               23 min in all
-``mutant_tx_body_ignores_fifo.patch`` (29)     ``ssp_link_tx``                   differs after 5 cycles, 15 s
+``mutant_tx_body_ignores_fifo.patch`` (30)     ``ssp_link_tx``                   differs after 5 cycles, 15 s
 ``mutant_proof_header_early.patch``            ``ssp_link_rx``                   differs after 5 cycles, 7 s
 ``mutant_proof_header_early.patch``            ``rx_count_readers``, ``-e``      differs after 5 cycles, 16 s
                                                ``proof_rx_count_view.patch``

@@ -276,7 +276,7 @@ variant from shrink-trial-2 on.
      - none (sign-off drc and routing pass)
      - 2.474 mm2 after the ECO rounds (49.77%)
    * - `shrink-2 <shrink-2.rst>`_
-     - variant ``shrink`` on the RTL of 1d3873c, from route-14's netlist, ``make signoff-variant FLOW_VARIANT=shrink`` at 7 threads in the same clone; SIGNOFF PASS, 29 checks; pins, utilization (55.60%), idle power (11.2%), scan shift and four-state pass; routed clock 3.089 ns, skew 0.720 ns (over); hand-off views and integration trial pass
+     - variant ``shrink`` on the RTL of 1d3873c, from route-14's netlist, ``make signoff-variant FLOW_VARIANT=shrink`` at 7 threads in the same clone; SIGNOFF PASS, 29 checks; pins, utilization (55.60%), idle power (11.2%), scan shift (on the placed database) and four-state pass; routed clock 3.089 ns, skew 0.720 ns (over); hand-off views and integration trial pass
      - -0.754 before the ECO rounds, -0.089 before round 3, +0.068 after it (sign-off)
      - -43.0 before the ECO rounds, 0 after them
      - -0.057 before the ECO rounds, +0.048 before round 3, +0.060 after it (sign-off, fast)
@@ -308,10 +308,26 @@ variant from shrink-trial-2 on.
      - none (sign-off drc and routing pass)
      - 2.481 mm2 after the ECO rounds (49.91%)
    * - `shrink-4 <shrink-4.rst>`_
-     - variant ``shrink`` with the flow of 3116a13 (shrink-3 again) from route-16's netlist, at 7 threads in the same clone; **SIGNOFF PASS**, 29 checks; pins, utilization (55.77%), idle power (11.3%), scan shift and four-state pass; routed clock 3.223 ns, skew 0.837 ns (over); hand-off views and integration trial pass
+     - variant ``shrink`` with the flow of 3116a13 (shrink-3 again) from route-16's netlist, at 7 threads in the same clone; **SIGNOFF PASS**, 29 checks; pins, utilization (55.77%), idle power (11.3%), scan shift (on the placed database) and four-state pass; routed clock 3.223 ns, skew 0.837 ns (over); hand-off views and integration trial pass
      - -0.497 on the global routes, -1.192 before the ECO rounds, -0.069 before round 3, +0.134 after it (sign-off)
      - -42.7 before the ECO rounds, 0 after them
      - -0.084 before the ECO rounds, -0.008 before round 3, +0.064 after it (sign-off, fast)
      - none
      - none (sign-off drc and routing pass)
      - 2.493 mm2 after the ECO rounds (55.77%)
+   * - `shrink-5 <shrink-5.rst>`_
+     - shrink-4 again (RTL of 1d3873c, flow of 3116a13) at 6 threads, with the scan shift check that reads the chosen database; same figures as shrink-4 through the first ECO round; scan shift passes on the tree's database; the latest routed clock branch carries three of the tree's pads
+     - -0.497 on the global routes, -1.192 before the ECO rounds, +0.151 after round 1 (the round's own view)
+     - -11.8 on the global routes, -42.7 before the ECO rounds
+     - -0.005 on the global routes, -0.084 before the ECO rounds
+     - none
+     - none after detailed routing
+     - 2.483 mm2 on the global routes (55.53%)
+   * - `route-17 <route-17.rst>`_
+     - the repaired RTL of 18a9855 with the flow of 3116a13, ``make grt`` and ``make route`` at 8 threads; synthesis 1.8% more standard-cell area than 1d3873c's; detailed routing not yet recorded
+     - -0.202 after the tree stage, -0.341 on the global routes
+     - -23.6 after the tree stage, -87.7 on the global routes
+     - +0.010 after the tree stage, -0.022 on the global routes
+     - none
+     - not recorded
+     - 2.490 mm2 on the global routes (50.10%)

@@ -70,7 +70,7 @@ utilization (our check)                    49.77%               49.91%
 routed clk_core insertion, skew (ours)     3.148, 0.852 ns      2.939, 0.592 ns
 ========================================= =================== ===================
 
-Our checks: floorplan and scan pass (20 chains, longest 631), scan shift passes (no wrong bit), four-state
+Our checks: floorplan and scan pass (20 chains, longest 631), scan shift passes on the placed database (no wrong bit; the check then read ``3_place.odb``), four-state
 passes (13 control outputs known for 400 cycles), gated share 98.6%, utilization 49.91%, and the routed clock
 tree passes for the first time: ``clk_core`` insertion 2.939 ns (mean 2.612 ns) and skew 0.592 ns, ``clk_ring``
 1.076 ns and 0.215 ns, against 3.0 ns and 0.6 ns. Idle power passes at 11.6% (idle 6.800 mW, workload

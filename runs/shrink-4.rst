@@ -51,7 +51,7 @@ Setup +0.134 ns (func) and +0.508 ns (shift) at the slow corner, hold +0.064 ns 
 0.268 ns, clock slew 117 ps, static drop 0.353% (4.2 mV), power 70.8 mW, utilization 55.77% in sign-off's
 count. This is the run that ``runs/signoff.csv`` records for the shrink.
 
-Our checks: floorplan and scan pass, scan shift passes (20 chains, longest 631), four-state passes, gated share
+Our checks: floorplan and scan pass, scan shift passes on the placed database (20 chains, longest 631; the check then read ``3_place.odb``), four-state passes, gated share
 98.6%, utilization 55.77%, idle power 11.3% (idle 6.602 mW, workload 58.662 mW). The routed clock tree fails:
 ``clk_core`` insertion 3.223 ns (mean 2.583 ns) and skew 0.837 ns against 3.0 ns and 0.6 ns (shrink-2: 3.089 and
 0.720 ns), ``clk_ring`` 1.095 ns and 0.133 ns. ``make check-pins`` passes against route-16 (276 west, 176 north,

@@ -29,39 +29,46 @@ grey, SRAM macros light grey.
 
 ## Status
 
-The RTL is complete at full size and passes its self-checking bench, also as a synthesized netlist. It has two
-levels of clock gating: coarse gates for port 0, port 1, the engine and the register file stop their groups 16
-cycles after the last wake condition, behind an always-on branch that holds each link's front end, the pin
-registers of `cmdq` and `axis_tx`, the enables, the reset synchronizers and the ring handshake. RTL freeze is
-declared again at commit 1d3873c. It ends the transmit link fix, which the release sweep (a bench run written
-from the specification, `tests/cases/release_hold_restage.txt`) asked for: the release now copies the staged
-frame into the link's frame register, so that a frame held behind `phyN_tx_ready` keeps its own fields, and SOF
-may take the place of an untaken word of our own RRDY, ACK or NAK, which is sent again after EOF, less any RRDY once
-the initiator's DONE has arrived (review rows W7 and W8 in `doc/design_review.rst`). Any later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is complete at full size and passes its self-checking bench. It has two levels of clock gating: coarse
+gates for port 0, port 1, the engine and the register file stop their groups 16 cycles after the last wake
+condition, behind an always-on branch that holds each link's front end, the pin registers of `cmdq` and `axis_tx`,
+the enables, the reset synchronizers and the ring handshake.
 
-Both variants were built again from a clean clone of 3116a13 (RTL of 1d3873c, flow with the split fine clock
-gates of e3490e1) with an empty `build/`, side by side: route-16 for the base at 8 threads and shrink-4 for the
-shrunk outline at 7 threads, from route-16's netlist (`runs/route-16.rst`, `runs/shrink-4.rst`). Each ran as
-`make final` and then `make -k signoff-record check-floorplan checks`, which is what `make signoff` runs for a
-variant, one after the other. Route-15 and shrink-3, the first runs of that flow, lost their build folder before
-sign-off; route-16 repeats route-15's figures stage by stage.
+RTL freeze is declared again at commit 18a9855. Its RTL repairs seventeen defects at the ports of the RTL of
+1d3873c, all with legal inputs: data lost, sent twice or sent to the wrong command after a reject, a collision or a
+payload error (the scheduler's transmit slots, outstanding-frame FIFO and failure reporting), commands that never
+complete, and link corner cases (lost OPENs, protocol errors, frames outside a connection, a CONTROL disable that
+did not act as a link drop). Each repair has a bench scenario that fails on 1d3873c and passes now (cases
+`tests/cases/sched_*.txt` and `tests/cases/link_*.txt`), and *Bleak-SSP interface* states the rules at the ports
+that they set. Any later RTL change needs a reason from a report, a review or a failing test.
+
+**The RTL of 18a9855 is not laid out or signed off yet.** Every layout figure below comes from route-16 and
+shrink-4, which were built from the RTL of 1d3873c (flow of 3116a13) and no longer describe the block. Both variants
+must be built again with `make signoff` (about six hours for the two, side by side). Route-17, the first run of the
+repaired RTL, reached detailed routing in this commit's records (`runs/route-17.rst`). On the RTL of 1d3873c:
 
 - **Base (route-16): SIGNOFF PASS**, 28 checks, on the 50% outline (die 1,964.72 x 2,560 um), and every one of
-  our checks that read the final database passes: floorplan and scan, four-state, gated share, utilization (49.91%), the routed
-  clock tree (2.939 ns and 0.592 ns, the first run inside both limits) and idle power (11.6%, idle 6.800 mW against 58.473 mW).
-- **Shrunk block (shrink-4): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die 1,767.92 x 2,560 um). Utilization (55.77%), idle power (11.3%, idle 6.602 mW against 58.662 mW), gated share and four-state pass. Our routed clock tree check fails: `clk_core` insertion 3.223 ns and skew 0.837 ns against 3.0 ns and 0.6 ns (shrink-2: 3.089 ns and 0.720 ns). The target stays in `signoff/pending` with its figures and cause, and the requirements count a design as signed off only when our checks pass too, so **the shrunk block is not signed off**.
+  our checks that read the final database passed: floorplan and scan, four-state, gated share, utilization
+  (49.91%), the routed clock tree (2.939 ns and 0.592 ns) and idle power (11.6%, idle 6.800 mW against 58.473 mW).
+- **Shrunk block (shrink-4): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die
+  1,767.92 x 2,560 um). Utilization (55.77%), idle power (11.3%, idle 6.602 mW against 58.662 mW), gated share
+  and four-state passed. Our routed clock tree check failed: `clk_core` insertion 3.223 ns and skew 0.837 ns
+  against 3.0 ns and 0.6 ns (shrink-2: 3.089 ns and 0.720 ns), so the shrunk block was not signed off.
 - **Release 1.0** was declared for the shrunk block of shrink-2 by the commit whose message begins "Release
-  1.0", with our routed clock tree check failing on it. `signoff run --release` was not run on route-16 or shrink-4. The base now meets every target; the shrunk block, the one that is handed over, still misses our routed clock tree check, so release 1.0 stands with that miss listed and the shrunk block is not signed off.
+  1.0", with our routed clock tree check failing on it. Its RTL is that of 1d3873c, with the defects above, so
+  release 1.0 is superseded by the repaired RTL, which has no release yet. `signoff run --release` was not run.
+
+The function rows of the table (bench, coverage, mutants) are of the RTL of 18a9855; every other row is of
+route-16 and shrink-4 on the RTL of 1d3873c.
 
 | target | limit | shrunk block (shrink-4) | base (route-16) | source |
 |---|---|---|---|---|
 | whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | `make signoff-record`, 3116a13 |
-| bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep included | same | sign-off `bench` |
-| frame cycles (workload) | at most 256 | 251 | 251 | sign-off `bench` |
-| RRDY to header latency | at most 9 cycles | 7, also in the release sweep (277 releases inside a hold with the next frame ready) | 7 | sign-off `bench` |
-| line and branch coverage | at least 90% | 97.5% and 96.0% | same | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | 86.7% and 95%; survivors 5 and 24 proved the same function, 10 and 29 undecided, control 93 | same | sign-off `mutants`; `doc/design_review.rst` |
+| bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep and the port-defect scenarios included | same RTL | sign-off `bench` |
+| frame cycles (workload) | at most 256 | 251 | same RTL | sign-off `bench` |
+| RRDY to header latency | at most 9 cycles | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | same RTL | sign-off `bench` |
+| line and branch coverage | at least 90% | 97.7% and 95.9% | same RTL | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | same RTL | sign-off `mutants` on 6a37e7c; `doc/design_review.rst` |
 | setup, every corner and mode | no violation | +0.134 ns func, +0.508 ns shift (slow) | +0.026 ns func, +0.305 ns shift (slow) | sign-off `slack` |
 | hold, every corner and mode | no violation | +0.064 ns (fast) | +0.062 ns (fast) | sign-off `slack` |
 | port registers' clock skew | at most 0.5 ns from the mean | 0.268 ns | 0.290 ns | sign-off `clocks` |
@@ -86,13 +93,14 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 
 - Specification, interface and review documents; the two Murphi models and their findings as tests; the revised
   sections reviewed once against the requirements (rows G1 to G6, V1 to V8), each row with its run.
-- The RTL at full size with two levels of clock gating and the transmit link fix (W7), RTL freeze at 1d3873c;
-  the bench with the release sweep; command intake order settled in the specification (W8).
+- The RTL at full size with two levels of clock gating, the transmit link fix (W7) and the repairs of the
+  seventeen port defects, RTL freeze at 18a9855; the bench with the release sweep and a scenario for each
+  repair, each seen to fail on 1d3873c; command intake order settled in the specification (W8).
 - Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`).
-- The base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone
-  (route-16), with every one of our checks passing, the routed clock tree included; the pending list holds no
-  row for it.
-- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
+- On the RTL of 1d3873c, the base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on
+  a clean clone (route-16), with every one of our checks that read the final database passing, the routed clock
+  tree included.
+- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; on the RTL of 1d3873c, SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
 - CI: `.ci/run` passed on a clean clone of 4e5dd98 with an empty HOME at 8 threads in 17.3 minutes ("2 passed,
@@ -100,6 +108,13 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 
 ### Open
 
+- The RTL of 18a9855 has no layout. `make signoff` must build and sign off both variants again, with every one of
+  our checks, the hand-off views and the integration notes after it. Route-17 (`runs/route-17.rst`) shows the
+  repaired RTL at 1.8% more standard-cell area than 1d3873c's, 50.10% utilization after global routing and setup
+  0.6 ns better than route-16's there; its later stages are not recorded.
+- Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
+  frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
+  that read's answer undrained (W10). Neither is repaired at 18a9855.
 - The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do. It has
   not yet run on a final database: the figure in the table (20 chains, none wrong, longest 631) comes from the
   placed database of route-16 and shrink-4, before the tree, the hold repair and the ECO rounds edited the chains'
@@ -112,9 +127,10 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
   0.1 ns (measured on shrink-2's delivered netlist, -0.109 ns). Sign-off could be pointed at the kit's files
   with `[[corner]] lib`; that was not done, and closing it needs a further ECO margin.
 - The base's routed clock skew (0.592 ns) is 8 ps inside its limit.
-- Mutants 10 (coarse gate held open, power only) and 29 (payload FIFO empty flag) have no proof; a proof of
+- Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
-  timing of a payload request, which the interface leaves open.
+  timing of a payload request, which the interface leaves open, and control mutant 107 leaves the function the
+  same by a Boolean identity that no tool has checked.
 - The ECO rounds' late-clock step removes only delay buffers; the tree's own pads and the early-clock buffers
   are left on late branches. In route-16's second and third rounds the setup repair with buffers stopped on
   RSZ-0074 and was caught; the rounds still met their targets.
