@@ -324,10 +324,10 @@ variant from shrink-trial-2 on.
      - none after detailed routing
      - 2.483 mm2 on the global routes (55.53%)
    * - `route-17 <route-17.rst>`_
-     - the repaired RTL of 18a9855 with the flow of 3116a13, ``make grt`` and ``make route`` at 8 threads; synthesis 1.8% more standard-cell area than 1d3873c's; detailed routing not yet recorded
+     - the repaired RTL of 18a9855 with the flow of 3116a13, ``make grt`` and ``make route`` at 8 threads; synthesis 1.8% more standard-cell area than 1d3873c's; detailed routing clean (592,311 vias), no ECO round or sign-off
      - -0.202 after the tree stage, -0.341 on the global routes
      - -23.6 after the tree stage, -87.7 on the global routes
      - +0.010 after the tree stage, -0.022 on the global routes
      - none
-     - not recorded
+     - none after detailed routing
      - 2.490 mm2 on the global routes (50.10%)

@@ -3,11 +3,11 @@ route-17: the repaired RTL on the base outline, first stages
 
 This run (flow variant ``base``) builds the RTL with the repairs of the port defects (the RTL of 18a9855) with the flow of 3116a13, unchanged, on the 50% outline. It ran as ``make grt``
 and then ``make route`` at 8 threads in a clean clone, beside shrink-5, to judge the repaired RTL's area and timing
-before a whole rebuild. It is not a sign-off run. No later stage than global routing is recorded here, and none of its figures stands
+before a whole rebuild. It is not a sign-off run. No later stage than detailed routing is recorded here, and none of its figures stands
 for the block in any other document.
 
 Timeline: synthesis to 06:01, placement to 06:24, tree stage to 06:40, global routing to 07:04, detailed routing
-from 07:04, still running when this record was written (08:25).
+from 07:04 to 08:59 with its antenna rounds (1 hour 55 minutes).
 
 Area
 ----
@@ -30,6 +30,8 @@ Timing
                                   hold +0.010 ns
    global routing after repair    setup -0.341 ns (tns -87.7),  setup -0.950 ns (tns -195),
                                   hold -0.022 ns                hold -0.012 ns
+   detailed routing               no violation, 6,941,199 um,   no violation, 580,363 vias
+                                  592,311 vias, no antenna left
 
 The worst path at the tree stage runs from the parser's ``judge`` register of port 0 through the write-data
 check to the enable of a fine clock gate copy (``_187721__split4``, -0.202 ns on estimated parasitics), across four

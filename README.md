@@ -45,7 +45,7 @@ that they set. Any later RTL change needs a reason from a report, a review or a 
 **The RTL of 18a9855 is not laid out or signed off yet.** Every layout figure below comes from route-16 and
 shrink-4, which were built from the RTL of 1d3873c (flow of 3116a13) and no longer describe the block. Both variants
 must be built again with `make signoff` (about six hours for the two, side by side). Route-17, the first run of the
-repaired RTL, reached detailed routing in this commit's records (`runs/route-17.rst`). On the RTL of 1d3873c:
+repaired RTL, reached the end of detailed routing with no violation (`runs/route-17.rst`). On the RTL of 1d3873c:
 
 - **Base (route-16): SIGNOFF PASS**, 28 checks, on the 50% outline (die 1,964.72 x 2,560 um), and every one of
   our checks that read the final database passed: floorplan and scan, four-state, gated share, utilization
@@ -103,8 +103,8 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 - The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; on the RTL of 1d3873c, SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of 4e5dd98 with an empty HOME at 8 threads in 17.3 minutes ("2 passed,
-  0 failed"); the commit after it changes only this line.
+- CI: `.ci/run` passed on a clean clone of f327dca with an empty HOME at 8 threads in 26.1 minutes, beside a
+  flow run at 6 threads ("2 passed, 0 failed"); the commit after it changes only this line and the run records.
 
 ### Open
 
