@@ -347,7 +347,10 @@ proc ::eco_clock_slow_gates { limit } {
 # the 3.0 ns insertion limit) sat below a clock gate under six such buffers, so the gate's branch had been
 # estimated short. While a register's clock pin stands over the target, the lowest delay buffer above it
 # is removed whose subtree, less that buffer's own delay, still comes no earlier than the earliest
-# register of the clock, so that skew does not grow. Its loads move to its input net.
+# register of the clock, so that skew does not grow. Its loads move to its input net. The tree stage's own
+# pads (clkbuf_pad_*) and earlier rounds' early-clock buffers (eco_clkearly_*) count as delay buffers too:
+# shrink-5's latest routed branch (port 1, 3.057 ns) carried three pads that the tree stage had set against
+# its estimate, and no delay buffer.
 # The target leaves 80 ps for rerouting: route-8's first round took its latest register to 2.949 ns, and
 # sign-off's parasitics of the rerouted database read 3.002 ns.
 set insertion_target [expr { [env_var_exists_and_non_empty BLEAK_ECO_INSERTION_TARGET] ?
@@ -418,7 +421,7 @@ proc ::eco_clock_late { target rounds } {
         set inst [$driver getInst]
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if { [string match delaybuf* $name] } {
+        if { [string match delaybuf* $name] || [string match clkbuf_pad_* $name] || [string match eco_clkearly_* $name] } {
           if { [dict exists $chosen $name] } {
             break
           }
@@ -483,7 +486,7 @@ proc ::eco_clock_late { target rounds } {
       incr removed
     }
   }
-  utl::info FLW 752 "Late clock branches: $removed delay buffers removed"
+  utl::info FLW 752 "Late clock branches: $removed delay buffers or pads removed"
 }
 ::eco_clock_late $insertion_target 4
 

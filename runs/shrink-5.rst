@@ -59,4 +59,18 @@ latest register it estimated (2.727 ns), and the routed wires then made that bra
 late-clock step looks only at delay buffers (``delaybuf*``), so it found nothing to remove ("0 delay buffers
 removed"). Taking out ``clkbuf_pad_326`` and ``clkbuf_pad_327`` (about 0.1 ns each) would move every register of
 port 1 earlier by about 0.2 ns. That is the case for letting the late-clock step also remove the tree's pads,
-under the same rule that keeps skew from growing. The flow was not changed for it yet.
+under the same rule that keeps skew from growing.
+
+The late-clock step of ``flow/eco_signoff.tcl`` was changed to take the tree's pads and the early-clock buffers
+as candidates too, and tried as a dry run of the first round (``BLEAK_ECO_DRY_RUN=1``) on a copy of this run's
+routed database with the same sign-off parasitics:
+
+.. code-block:: text
+
+   flow of 3116a13   late clock: 40 pins over 2.920 ns, latest 3.035 ns, 0 removed; early clock 63 buffers
+   changed step      late clock: 40 pins over 2.920 ns, latest 3.035 ns; round 2: none over, latest 2.863 ns;
+                     1 removed; early clock 0 buffers
+   both              after the repair: setup +0.151 ns, hold +0.050 ns (the round's own view)
+
+The dry run writes nothing, so the routed figure of the change is not known until a whole run uses it. Both
+variants take the change in their ECO rounds, which the repaired RTL needs anyway.
