@@ -119,7 +119,7 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
   not yet run on a final database: the figure in the table (20 chains, none wrong, longest 631) comes from the
   placed database of route-16 and shrink-4, before the tree, the hold repair and the ECO rounds edited the chains'
   nets, so it is no result for the delivered netlist.
-- Routed clock insertion and skew of our own check on the shrunk block: 3.223 ns and 0.837 ns (shrink-4; best shrink-2 at 3.089 ns and 0.720 ns), so the block that is handed over is not signed off. Its latest registers (port 1's `tb_rd_data`, transmit buffer and FIFO entries) hang on plain tree paths, which the tree stage put at 2.727 ns on estimated parasitics; each ECO round's early-clock and hold work moved the latest arrival out (3.035, 3.092 and 3.223 ns), and the late-clock step removes only delay buffers. A fix needs the late-clock step to remove the tree's own pads and early-clock buffers on late branches, or gate copies that reach those registers.
+- Routed clock insertion and skew of our own check on the shrunk block: 3.223 ns and 0.837 ns (shrink-4; best shrink-2 at 3.089 ns and 0.720 ns), so the block that was handed over is not signed off. Its latest routed branch (port 1's `tb_rd_data`, transmit buffer and FIFO entries) carries three of the tree stage's pads and no delay buffer (shrink-5). Since 569d12e the ECO rounds' late-clock step also removes such pads and early-clock buffers; a dry run of shrink-5's first round took the latest register from 3.035 to 2.863 ns with setup and hold unchanged, but no whole run has used the change yet.
 - `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); shrink-4's views were built and tried, and their figures are not yet written into it.
 - Setup at the slow corner has little margin on the base (+0.026 ns). Sign-off times the standard cells with the
   flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4), which the flow, our
@@ -131,9 +131,8 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
   timing of a payload request, which the interface leaves open, and control mutant 107 leaves the function the
   same by a Boolean identity that no tool has checked.
-- The ECO rounds' late-clock step removes only delay buffers; the tree's own pads and the early-clock buffers
-  are left on late branches. In route-16's second and third rounds the setup repair with buffers stopped on
-  RSZ-0074 and was caught; the rounds still met their targets.
+- In route-16's second and third ECO rounds the setup repair with buffers stopped on RSZ-0074 and was caught;
+  the rounds still met their targets.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked. The capture
   cycle (test_mode high, scan_en low) is timed by no mode.
 
