@@ -26,7 +26,10 @@ has copied the fine clock gates and repaired hold on the chains' nets:
    SHIFT PASS 20 chains, longest 631
    CHECK PASS scan shift: 20 chains, longest 631
 
-It took 2 minutes 12 seconds at 2 threads. The final database was not yet built when this record was written.
+It took 2 minutes 12 seconds at 2 threads. The same check on the database after the second ECO round
+(``CHECK_STAGE=5_route_eco2``), routed and with two rounds of hold and early-clock edits, also passes
+(20 chains, longest 631, no wrong bit, 3 minutes 41 seconds). The final database was not yet built when this
+record was written, so the check has still not run on a final one.
 
 The latest clock branch on the routed database
 ----------------------------------------------
