@@ -28,8 +28,11 @@ has copied the fine clock gates and repaired hold on the chains' nets:
 
 It took 2 minutes 12 seconds at 2 threads. The same check on the database after the second ECO round
 (``CHECK_STAGE=5_route_eco2``), routed and with two rounds of hold and early-clock edits, also passes
-(20 chains, longest 631, no wrong bit, 3 minutes 41 seconds). The final database was not yet built when this
-record was written, so the check has still not run on a final one.
+(20 chains, longest 631, no wrong bit, 3 minutes 41 seconds). On the final database
+(``make check-scan FLOW_VARIANT=shrink``, ``6_final.odb`` built at 11:07 after three ECO rounds that repeat
+shrink-4's, latest register 3.223 ns before the third) it passes as well: 20 chains, longest 631, no wrong bit, 4
+minutes 14 seconds at 4 threads. This is the block of 1d3873c, equal to shrink-4 round by round, not the repaired
+RTL.
 
 The latest clock branch on the routed database
 ----------------------------------------------

@@ -115,10 +115,10 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 - Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
   frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
   that read's answer undrained (W10). Neither is repaired at 18a9855.
-- The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do. It has
-  not yet run on a final database: the figure in the table (20 chains, none wrong, longest 631) comes from the
-  placed database of route-16 and shrink-4, before the tree, the hold repair and the ECO rounds edited the chains'
-  nets, so it is no result for the delivered netlist.
+- The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do. On the
+  RTL of 1d3873c it passes on shrink-5's final database (a repeat of shrink-4: 20 chains, none wrong, longest
+  631); the figures of route-16 and shrink-4 in the table came from their placed databases. It has not run on a
+  final database of the repaired RTL.
 - Routed clock insertion and skew of our own check on the shrunk block: 3.223 ns and 0.837 ns (shrink-4; best shrink-2 at 3.089 ns and 0.720 ns), so the block that was handed over is not signed off. Its latest routed branch (port 1's `tb_rd_data`, transmit buffer and FIFO entries) carries three of the tree stage's pads and no delay buffer (shrink-5). Since 569d12e the ECO rounds' late-clock step also removes such pads and early-clock buffers; a dry run of shrink-5's first round took the latest register from 3.035 to 2.863 ns with setup and hold unchanged, but no whole run has used the change yet.
 - `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); shrink-4's views were built and tried, and their figures are not yet written into it.
 - Setup at the slow corner has little margin on the base (+0.026 ns). Sign-off times the standard cells with the
