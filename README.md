@@ -103,8 +103,8 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 - The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; on the RTL of 1d3873c, SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of f327dca with an empty HOME at 8 threads in 26.1 minutes, beside a
-  flow run at 6 threads ("2 passed, 0 failed"); the commit after it changes only this line and the run records.
+- CI: `.ci/run` passed on a clean clone of 05561ce with an empty HOME at 6 threads in 27.1 minutes, beside two
+  flow runs at 7 and 8 threads ("2 passed, 0 failed"); later commits change only documents and run records.
 
 ### Open
 
