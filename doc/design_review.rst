@@ -7,8 +7,8 @@ worked through the plan step by step, and the plan was fixed before the RTL was 
 that followed went through the same review, and its cases are S1 to S6. The revised clock gating after the first
 full pass was reviewed in the same way (G1 to G6), and the specification's changed sections once more against
 the requirements alone (V1 to V8). The fixes are part of *Bleak-SSP
-specification* and *Bleak-SSP interface*. Findings W1 to W10 are weaknesses of the RTL. W4, W5, W6 and W7 are fixed, W1 and W8 are
-settled in the specification, and W2, W3, W9 and W10 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
+specification* and *Bleak-SSP interface*. Findings W1 to W12 are weaknesses of the RTL. W4, W5, W6 and W7 are fixed, W1 and W8 are
+settled in the specification, and W2, W3, W9, W10, W11 and W12 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +387,25 @@ settled in the specification, and W2, W3, W9 and W10 are open, each with its rea
      - Open. Found by reading the link (``ssp_link``, state ``ST_OUT_READ``); not reproduced in a run, and it
        depends on how the address table orders its requests, which was not analysed.
      - none
+   * - W11
+     - The winning-OPEN sweep fails from a random start state
+     - high
+     - Sign-off's gate-level runs of the connection test start every register from a random value or from ones;
+       on the RTL of 18a9855 they fail in the sweep of a winning OPEN around the block's SOAF (RRDY and a frame
+       outside a connection, no answer to the OPEN, FRAME_FAILED cause 3). The RTL run with the same random start
+       (seed 1) fails the same way; seeds 2 and 3 pass on the RTL. Either a register without reset of the RTL or
+       a variable of the bench decides the outcome; which one was not found.
+     - Open. Seen in sign-off's gatesim of route-18 and in an RTL run of that sign-off's bench with
+       ``+verilator+rand+reset+2 +verilator+seed+1``; the bench's own runs start from zeros and pass.
+     - connection (gate level, random start)
+   * - W12
+     - A signal of the link is used before its declaration
+     - low
+     - ``ssp_link`` connects ``connected_tx`` to the transmit link's instance before the line that declares it.
+       Verilator and the synthesis front end accept the forward reference; Icarus refuses it, so the four-state
+       check cannot compile the RTL.
+     - Open. Seen when the four-state check ran on route-18; the RTL was not changed for it.
+     - none (the four-state check fails to compile)
 
 Each reset is also tested alone, in mid-traffic and with an access in the first cycle after it ends, by the
 core_reset and ring runs (the ring run starts with the ring reset). The idle run measures the idle power ratio and the ring run the register protocol,

@@ -331,3 +331,19 @@ variant from shrink-trial-2 on.
      - none
      - none after detailed routing
      - 2.490 mm2 on the global routes (50.10%)
+   * - `route-18 <route-18.rst>`_
+     - route-17 carried on (RTL of 18a9855) in a clean clone of 05561ce: its three ECO rounds with the late-clock step of 569d12e and the final stage at 8 threads; **SIGNOFF FAIL**, 27 passed, gatesim failed (the ``connection`` test from a random or all-ones start state, the RTL too); scan shift on the final database passes (20 chains, longest 641); utilization 50.32% and gated share pass; four-state did not run (Icarus stops on a forward reference); routed clock skew 0.726 ns (over)
+     - -0.341 on the global routes, -0.777 before the ECO rounds, -0.123 before round 3, +0.076 after it (sign-off)
+     - -87.7 on the global routes, -34.2 before the ECO rounds, 0 after them
+     - -0.114 before the ECO rounds, +0.022 before round 3, +0.064 after it (sign-off, fast)
+     - none
+     - none (sign-off drc and routing pass)
+     - 2.501 mm2 after the ECO rounds (50.32%)
+   * - `shrink-6 <shrink-6.rst>`_
+     - variant ``shrink`` from the repaired RTL's netlist (18a9855) with the flow of 05561ce, ``make route`` at 7 threads and ``make final`` at 8; detailed routing clean (608,058 vias); scan shift (20 chains, longest 641) and utilization (56.08%) pass on the routed database; the first ECO round's own view still misses setup (-0.100 ns); later rounds and sign-off not recorded
+     - -0.890 on the global routes, -0.992 before the ECO rounds, -0.100 after round 1 (the round's own view)
+     - -220.9 on the global routes, -100.4 before the ECO rounds
+     - -0.180 on the global routes, -0.094 before the ECO rounds
+     - none
+     - none after detailed routing
+     - 2.507 mm2 after detailed routing (56.08%)

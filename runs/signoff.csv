@@ -1,25 +1,25 @@
 name,figure,value
-bleak_ssp-base,bench_cycles,4775
+bleak_ssp-base,bench_cycles,4791
 bleak_ssp-base,bench_frame_cycles,251
 bleak_ssp-base,bench_idle_end_ns,37171
 bleak_ssp-base,bench_idle_start_ns,8603
-bleak_ssp-base,bench_release_hold_windows,277
+bleak_ssp-base,bench_release_hold_windows,281
 bleak_ssp-base,bench_rrdy_latency,7
-bleak_ssp-base,bench_window_end_ns,31735
+bleak_ssp-base,bench_window_end_ns,31828
 bleak_ssp-base,bench_window_start_ns,8603
-bleak_ssp-base,cell_area_um2,1.5188e+06
+bleak_ssp-base,cell_area_um2,1.5389e+06
 bleak_ssp-base,core_area_um2,4.97106e+06
 bleak_ssp-base,die_area_um2,5.02968e+06
-bleak_ssp-base,excepted_endpoints,9218
+bleak_ssp-base,excepted_endpoints,9282
 bleak_ssp-base,exceptions,10
-bleak_ssp-base,hold_slack_ns,0.061884
+bleak_ssp-base,hold_slack_ns,0.064322
 bleak_ssp-base,max_delays_ns,7
 bleak_ssp-base,period_ns,7.142
-bleak_ssp-base,power_mw,70.2196
-bleak_ssp-base,setup_slack_ns,0.026384
-bleak_ssp-base,synth_cells,104833
-bleak_ssp-base,timed_endpoints,58991
-bleak_ssp-base,wire_length_um,6.81886e+06
+bleak_ssp-base,power_mw,70.5391
+bleak_ssp-base,setup_slack_ns,0.07558
+bleak_ssp-base,synth_cells,106927
+bleak_ssp-base,timed_endpoints,59822
+bleak_ssp-base,wire_length_um,6.94951e+06
 bleak_ssp-e3,bench_cycles,4719
 bleak_ssp-e3,bench_frame_cycles,251
 bleak_ssp-e3,bench_idle_end_ns,36828
