@@ -12,7 +12,7 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run shrink-4's final database (the shrunk block, RTL of 1d3873c, flow of 3116a13), drawn by
+The picture shows run route-18's final database (the base, RTL of 18a9855, flow of 05561ce), drawn by
 `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table purple,
 buffer interface green, ring node brown), other cells (top-level registers, repair, clock and spare cells) dark
@@ -29,7 +29,8 @@ grey, SRAM macros light grey.
 
 ## Status
 
-The RTL is complete at full size and passes its self-checking bench. It has two levels of clock gating: coarse
+The RTL is complete at full size and passes its self-checking bench, whose runs start from zeros (from a random
+start one run fails, W11). It has two levels of clock gating: coarse
 gates for port 0, port 1, the engine and the register file stop their groups 16 cycles after the last wake
 condition, behind an always-on branch that holds each link's front end, the pin registers of `cmdq` and `axis_tx`,
 the enables, the reset synchronizers and the ring handshake.
@@ -42,52 +43,59 @@ did not act as a link drop). Each repair has a bench scenario that fails on 1d38
 `tests/cases/sched_*.txt` and `tests/cases/link_*.txt`), and *Bleak-SSP interface* states the rules at the ports
 that they set. Any later RTL change needs a reason from a report, a review or a failing test.
 
-**The RTL of 18a9855 is not laid out or signed off yet.** Every layout figure below comes from route-16 and
-shrink-4, which were built from the RTL of 1d3873c (flow of 3116a13) and no longer describe the block. Both variants
-must be built again with `make signoff` (about six hours for the two, side by side). Route-17, the first run of the
-repaired RTL, reached the end of detailed routing with no violation (`runs/route-17.rst`). On the RTL of 1d3873c:
+**The RTL of 18a9855 is not signed off.** Route-18 laid out its base from a clean clone of 05561ce (route-17's
+stages to detailed routing, whose keys were current, then three ECO rounds and the final stage). Every physical
+and timing check of sign-off passes on it, but the whole sign-off fails on one check, and two of our checks fail:
 
-- **Base (route-16): SIGNOFF PASS**, 28 checks, on the 50% outline (die 1,964.72 x 2,560 um), and every one of
-  our checks that read the final database passed: floorplan and scan, four-state, gated share, utilization
-  (49.91%), the routed clock tree (2.939 ns and 0.592 ns) and idle power (11.6%, idle 6.800 mW against 58.473 mW).
-- **Shrunk block (shrink-4): SIGNOFF PASS**, 29 checks, at the specification's limits, on the 56% outline (die
-  1,767.92 x 2,560 um). Utilization (55.77%), idle power (11.3%, idle 6.602 mW against 58.662 mW), gated share
-  and four-state passed. Our routed clock tree check failed: `clk_core` insertion 3.223 ns and skew 0.837 ns
-  against 3.0 ns and 0.6 ns (shrink-2: 3.089 ns and 0.720 ns), so the shrunk block was not signed off.
-- **Release 1.0** was declared for the shrunk block of shrink-2 by the commit whose message begins "Release
-  1.0", with our routed clock tree check failing on it. Its RTL is that of 1d3873c, with the defects above, so
-  release 1.0 is superseded by the repaired RTL, which has no release yet. `signoff run --release` was not run.
+- **Base (route-18): SIGNOFF FAIL**, 27 passed, `gatesim` failed. Its gate-level runs of the `connection` test
+  start every register from a random value or from ones and fail in the sweep of a winning OPEN around the
+  block's SOAF; the RTL fails the same way from the same random start (seed 1), so the cause lies in the
+  power-up state of the RTL or of the bench, not in synthesis or layout (finding W11, cause not found).
+- Our checks on route-18's final database: scan shift passes (20 chains, longest 641), as do floorplan, gated
+  share and utilization (50.32%). The four-state check fails: Icarus cannot compile `ssp_link.sv`, which uses
+  `connected_tx` before its declaration (W12). The routed clock tree misses its skew limit (0.726 ns against
+  0.6 ns; insertion 2.967 ns passes).
+- **Shrunk block (shrink-6)**, same RTL: detailed routing is clean, and scan shift (20 chains, longest 641) and
+  utilization (56.08%) pass on the routed database before the ECO rounds; its first ECO round ends short of
+  setup in its own view (-0.100 ns). Its later rounds and sign-off are not recorded.
+- On the RTL of 1d3873c, route-16 (base) and shrink-4 (shrunk block) passed sign-off (`runs/route-16.rst`,
+  `runs/shrink-4.rst`); release 1.0 was declared for the shrunk block of shrink-2 by the commit whose message
+  begins "Release 1.0". That RTL has the port defects that 18a9855 repairs, so release 1.0 is superseded; the
+  repaired RTL has no release, and `signoff run --release` was not run.
 
-The function rows of the table (bench, coverage, mutants) are of the RTL of 18a9855; every other row is of
-route-16 and shrink-4 on the RTL of 1d3873c.
+The function rows of the table (bench, coverage, mutants) are of the RTL of 18a9855. The base column is route-18
+(RTL of 18a9855, flow of 05561ce); the shrunk block's column is still shrink-4 (RTL of 1d3873c, flow of
+3116a13), since shrink-6 has no final database.
 
-| target | limit | shrunk block (shrink-4) | base (route-16) | source |
+| target | limit | shrunk block (shrink-4, RTL of 1d3873c) | base (route-18, RTL of 18a9855) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks | `make signoff-record`, 3116a13 |
-| bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep and the port-defect scenarios included | same RTL | sign-off `bench` |
-| frame cycles (workload) | at most 256 | 251 | same RTL | sign-off `bench` |
-| RRDY to header latency | at most 9 cycles | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | same RTL | sign-off `bench` |
-| line and branch coverage | at least 90% | 97.7% and 95.9% | same RTL | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | same RTL | sign-off `mutants` on 6a37e7c; `doc/design_review.rst` |
-| setup, every corner and mode | no violation | +0.134 ns func, +0.508 ns shift (slow) | +0.026 ns func, +0.305 ns shift (slow) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.064 ns (fast) | +0.062 ns (fast) | sign-off `slack` |
-| port registers' clock skew | at most 0.5 ns from the mean | 0.268 ns | 0.290 ns | sign-off `clocks` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (superseded RTL) | **SIGNOFF FAIL**, 27 passed, gatesim failed | `make signoff-record` |
+| gate-level bench runs | every run passes from any start state | pass (superseded RTL) | **fail**: `connection` from seeds 1 to 3 and ones on the final netlist, from seed 1 and ones on the synthesized one | sign-off `gatesim` |
+| bench | every run ends in BENCH PASS | same RTL as the base | pass, 16 of 16 items, release sweep and the port-defect scenarios included | sign-off `bench` |
+| frame cycles (workload) | at most 256 | | 251 | sign-off `bench` |
+| RRDY to header latency | at most 9 cycles | | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | sign-off `bench` |
+| line and branch coverage | at least 90% | | 97.7% and 95.9% | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | sign-off `mutants`; `doc/design_review.rst` |
+| setup, every corner and mode | no violation | +0.134 ns func, +0.508 ns shift (slow) | +0.076 ns func, +0.443 ns shift (slow) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.064 ns (fast) | +0.064 ns (fast) | sign-off `slack` |
+| port registers' clock skew | at most 0.5 ns from the mean | 0.268 ns | 0.316 ns | sign-off `clocks` |
 | clock slew at registers | at most 150 ps (typical) | 117 ps | 106 ps | sign-off `clocks` |
 | electrical, antennas, DRC, LVS | no violation | pass | pass | sign-off |
-| static IR drop | at most 3% per rail | 0.353% (4.2 mV) | 0.306% (3.7 mV) | sign-off `ir` |
+| static IR drop | at most 3% per rail | 0.353% (4.2 mV) | 0.362% (4.3 mV) | sign-off `ir` |
 | die area | 4,525,876 um2 (shrink), 5,030,000 um2 (base) | 4,525,875 um2 | 5,029,683 um2 | sign-off `goals` |
-| utilization | 56% or 50%, +- 0.5 (routed) | 55.77% | 49.91% | `check-utilization` |
-| idle power ratio | at most 15% | 11.3%, idle 6.602 mW against 58.662 mW | 11.6%, idle 6.800 mW against 58.473 mW | `check-idle-power` |
+| utilization | 56% or 50%, +- 0.5 (routed) | 55.77%; shrink-6 (RTL of 18a9855) 56.08% before its ECO rounds | 50.32% | `check-utilization` |
+| idle power ratio | at most 15% | 11.3%, idle 6.602 mW against 58.662 mW | not recorded: the check had not finished when this table was written | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
-| scan shift through every chain | no wrong bit, chains of at most 800 | **not run on the final database**; 20 chains, none wrong, longest 631 on the placed one | same | `check-scan` |
-| control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.223 ns and 0.837 ns, over** | 2.939 ns and 0.592 ns | `check-clock` |
+| scan shift through every chain | no wrong bit, chains of at most 800 | shrink-5's final database (repeat of shrink-4): 20 chains, none wrong, longest 631; shrink-6 (RTL of 18a9855) routed database before its ECO rounds: 20 chains, none wrong, longest 641 | 20 chains, none wrong, longest 641, on the final database | `check-scan` |
+| control outputs after reset | never unknown | 13 known in all 400 cycles | **not run**: Icarus cannot compile the RTL (W12) | `check-xprop` |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.223 ns and 0.837 ns, over** | **2.967 ns and 0.726 ns, skew over** | `check-clock` |
 | pins against the base | same place and layer, east pins in order on the new edge | pass against route-16 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
 | hand-off views and integration trial | build and pass | pass on shrink-4, both corners (695 pins reachable, nothing on TopMetal2) | | `make handoff`, `make integration-trial` |
 
-Every figure comes from runs route-16 and shrink-4 (flow of 3116a13, RTL of 1d3873c, `runs/`). The shrink's strip
-of 196.80 um was derived from route-12's area; `make shrink-outline` on route-16's final database gives 195.36 um,
-three sites less, which the shrunk block does not follow (0.04 points of utilization).
+Figures come from runs route-18 (flow of 05561ce, RTL of 18a9855), shrink-4 and shrink-5 (flow of 3116a13, RTL of
+1d3873c) and shrink-6 (`runs/`). The shrink's strip of 196.80 um was derived from route-12's area; `make
+shrink-outline` on route-16's final database gives 195.36 um, three sites less, which the shrunk block does not
+follow (0.04 points of utilization).
 
 ### Closed
 
@@ -108,30 +116,40 @@ three sites less, which the shrunk block does not follow (0.04 points of utiliza
 
 ### Open
 
-- The RTL of 18a9855 has no layout. `make signoff` must build and sign off both variants again, with every one of
-  our checks, the hand-off views and the integration notes after it. Route-17 (`runs/route-17.rst`) shows the
-  repaired RTL at 1.8% more standard-cell area than 1d3873c's, 50.10% utilization after global routing and setup
-  0.6 ns better than route-16's there; its later stages are not recorded.
+- The RTL of 18a9855 is not signed off. Route-18's sign-off fails on `gatesim`: the sweep of a winning OPEN in the
+  `connection` test fails from a random or all-ones start state, on the netlists and on the RTL alike (W11, high;
+  the register or bench variable whose start value decides it was not found). The bench's own runs start from
+  zeros and do not see it. A repair, if the cause is in the RTL, needs a new layout of both variants.
+- The four-state check (`check-xprop`) fails on the RTL of 18a9855 without running: Icarus refuses the forward
+  reference to `connected_tx` in `ssp_link.sv` (W12). Moving the declaration is an RTL change, not made here.
+- The routed clock skew of the base is over its limit on route-18 (0.726 ns against 0.6 ns; earliest register
+  2.241 ns, latest 2.967 ns). The ECO rounds' clock steps move only the late side; the early registers were not
+  traced.
+- The shrunk block of the repaired RTL (shrink-6) has no final database, sign-off, hand-off views or pin check:
+  after detailed routing (clean) its first ECO round ends at -0.100 ns in its own view, and its second and third
+  rounds had not run when this was written. Global routing left setup at -0.890 ns, 0.4 ns worse than shrink-4.
 - Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
   frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
   that read's answer undrained (W10). Neither is repaired at 18a9855.
-- The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do. On the
-  RTL of 1d3873c it passes on shrink-5's final database (a repeat of shrink-4: 20 chains, none wrong, longest
-  631); the figures of route-16 and shrink-4 in the table came from their placed databases. It has not run on a
-  final database of the repaired RTL.
-- Routed clock insertion and skew of our own check on the shrunk block: 3.223 ns and 0.837 ns (shrink-4; best shrink-2 at 3.089 ns and 0.720 ns), so the block that was handed over is not signed off. Its latest routed branch (port 1's `tb_rd_data`, transmit buffer and FIFO entries) carries three of the tree stage's pads and no delay buffer (shrink-5). Since 569d12e the ECO rounds' late-clock step also removes such pads and early-clock buffers; a dry run of shrink-5's first round took the latest register from 3.035 to 2.863 ns with setup and hold unchanged, but no whole run has used the change yet.
+- The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do. It
+  passes on route-18's final database (20 chains, none wrong, longest 641) and on shrink-5's (RTL of 1d3873c); for
+  the shrunk block of 18a9855 it has run only on shrink-6's routed database before the ECO rounds, which the
+  rounds still edit (hold and delay cells on scan-data pins).
+- Routed clock insertion and skew of the shrunk block on the RTL of 1d3873c: 3.223 ns and 0.837 ns (shrink-4), so
+  the block that was handed over then is not signed off. Since 569d12e the ECO rounds' late-clock step also
+  removes the tree's pads and early-clock buffers; on route-18 it removed one element in each of rounds 2 and 3,
+  and on shrink-6's first round four, taking its latest register from 3.165 to 2.871 ns.
 - `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); shrink-4's views were built and tried, and their figures are not yet written into it.
-- Setup at the slow corner has little margin on the base (+0.026 ns). Sign-off times the standard cells with the
+- Setup at the slow corner has little margin on the base (+0.076 ns on route-18). Sign-off times the standard cells with the
   flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4), which the flow, our
   checks and the hand-off views read, is about 2% slower there, and with it the block's worst path misses by about
   0.1 ns (measured on shrink-2's delivered netlist, -0.109 ns). Sign-off could be pointed at the kit's files
   with `[[corner]] lib`; that was not done, and closing it needs a further ECO margin.
-- The base's routed clock skew (0.592 ns) is 8 ps inside its limit.
 - Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
   timing of a payload request, which the interface leaves open, and control mutant 107 leaves the function the
   same by a Boolean identity that no tool has checked.
-- In route-16's second and third ECO rounds the setup repair with buffers stopped on RSZ-0074 and was caught;
+- In route-16's second and third ECO rounds and route-18's third the setup repair with buffers stopped on RSZ-0074 and was caught;
   the rounds still met their targets.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked. The capture
   cycle (test_mode high, scan_en low) is timed by no mode.
