@@ -95,7 +95,7 @@ Our checks
    CHECK PASS utilization: 50.32% (cells 1538898 um2, macros 962322 um2, core 4971062 um2, target 50% +- 0.5)
    CHECK FAIL clock tree: clk_core insertion 2.967 ns (mean 2.537), skew 0.726 ns; clk_ring insertion 1.051 ns
               (mean 0.985), skew 0.132 ns (stage routed, limits 3.0 ns, 0.6 ns), over: clk_core skew
-   (idle power: see below)
+   CHECK PASS idle power: 11.5% (idle 6.785 mW, workload 58.857 mW, limit 15%)
 
 The scan shift simulation ran on ``6_final.odb``, the database that sign-off reads: every chain shifts without a
 wrong bit, and the longest chain has 641 flops (631 on the RTL of 1d3873c).

@@ -52,7 +52,7 @@ and timing check of sign-off passes on it, but the whole sign-off fails on one c
   block's SOAF; the RTL fails the same way from the same random start (seed 1), so the cause lies in the
   power-up state of the RTL or of the bench, not in synthesis or layout (finding W11, cause not found).
 - Our checks on route-18's final database: scan shift passes (20 chains, longest 641), as do floorplan, gated
-  share and utilization (50.32%). The four-state check fails: Icarus cannot compile `ssp_link.sv`, which uses
+  share, utilization (50.32%) and idle power (11.5%). The four-state check fails: Icarus cannot compile `ssp_link.sv`, which uses
   `connected_tx` before its declaration (W12). The routed clock tree misses its skew limit (0.726 ns against
   0.6 ns; insertion 2.967 ns passes).
 - **Shrunk block (shrink-6)**, same RTL: detailed routing is clean, and scan shift (20 chains, longest 641) and
@@ -84,7 +84,7 @@ The function rows of the table (bench, coverage, mutants) are of the RTL of 18a9
 | static IR drop | at most 3% per rail | 0.353% (4.2 mV) | 0.362% (4.3 mV) | sign-off `ir` |
 | die area | 4,525,876 um2 (shrink), 5,030,000 um2 (base) | 4,525,875 um2 | 5,029,683 um2 | sign-off `goals` |
 | utilization | 56% or 50%, +- 0.5 (routed) | 55.77%; shrink-6 (RTL of 18a9855) 56.08% before its ECO rounds | 50.32% | `check-utilization` |
-| idle power ratio | at most 15% | 11.3%, idle 6.602 mW against 58.662 mW | not recorded: the check had not finished when this table was written | `check-idle-power` |
+| idle power ratio | at most 15% | 11.3%, idle 6.602 mW against 58.662 mW | 11.5%, idle 6.785 mW against 58.857 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
 | scan shift through every chain | no wrong bit, chains of at most 800 | shrink-5's final database (repeat of shrink-4): 20 chains, none wrong, longest 631; shrink-6 (RTL of 18a9855) routed database before its ECO rounds: 20 chains, none wrong, longest 641 | 20 chains, none wrong, longest 641, on the final database | `check-scan` |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | **not run**: Icarus cannot compile the RTL (W12) | `check-xprop` |
