@@ -394,7 +394,10 @@ settled in the specification, and W2, W3, W9, W10, W11 and W12 are open, each wi
        on the RTL of 18a9855 they fail in the sweep of a winning OPEN around the block's SOAF (RRDY and a frame
        outside a connection, no answer to the OPEN, FRAME_FAILED cause 3). The RTL run with the same random start
        (seed 1) fails the same way; seeds 2 and 3 pass on the RTL. Either a register without reset of the RTL or
-       a variable of the bench decides the outcome; which one was not found.
+       a variable of the bench decides the outcome; which one was not found. In the failing runs the first trial,
+       which should put the EOAF 10 cycles before the block's SOAF, puts it 10 cycles after: the delay from the
+       WRITE's handshake to the SOAF that the scenario measured once was about 20 cycles longer than in the
+       trials, so the start state changes that delay between the measurement and the trials.
      - Open. Seen in sign-off's gatesim of route-18 and in an RTL run of that sign-off's bench with
        ``+verilator+rand+reset+2 +verilator+seed+1``; the bench's own runs start from zeros and pass.
      - connection (gate level, random start)

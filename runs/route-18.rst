@@ -62,7 +62,9 @@ same way: the bench binary of this sign-off, run on the RTL with ``+verilator+ra
 seeds 2 and 3 pass on the RTL. So the difference lies in the power-up state of the RTL or of the bench, not in
 synthesis or layout. The register or bench variable whose start value decides it was not found. The scenario
 measures the delay from the WRITE's handshake to the block's SOAF once and assumes it fixed for all trials; a
-start value that changes that delay would move every trial. Until the cause is found, this is listed as an open
+start value that changes that delay would move every trial, and the failing runs show that: their first trial,
+meant to put the EOAF 10 cycles before the block's SOAF, puts it 10 cycles after, so the measured delay was about
+20 cycles longer than the delay in the trials. Until the cause is found, this is listed as an open
 finding of the design (W11 in *Bleak-SSP design review*).
 
 ========================================= =================== ===================
