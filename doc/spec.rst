@@ -222,20 +222,17 @@ measures the mean cycles per DATA frame of the worse port against a limit of 256
 Tag count
 ---------
 
-``NUM_TAGS`` is the parameter that moves size most. It sets the ready vectors, the per-tag initiator index and
-port that the scheduler keeps in flops for its connection mask, and the width of the pick. The context macros keep
-256 words either way. The rule is to take the count within 128 to 256 whose synthesis comes nearest the planned
-32,000 cells.
+The block supports 128 contexts, which the requirements accept, so ``NUM_TAGS`` is 128 and elaboration stops
+with an error for any other value. The context macros keep 256 words, and the upper 128 hold each context's other
+next offset (the read or the write one), so a larger count would leave no room for it.
 
-At 256 tags the first synthesis gave about 52,200 cells and 13,826 flops. At 128 tags the RTL of the transmit
-link fix (commit 1d3873c, flow synthesis of run route-14) gives 50,462 cells, 12,192 flops and 292 clock gates,
-besides the 11 SRAMs. Both cell counts leave out the buffers that synthesis inserts (104,844 cells with them at
-128 tags), because the flow removes those before placement. The two runs also differ by the scheduler's later area cut and pipelining, so they do not isolate the
-tag count, but any count above 128 only adds cells. So 128 is the nearest, and ``NUM_TAGS`` is 128, the default of
-``bleak_ssp``. At 128 tags the upper 128 words of the context macros hold each context's other next offset (the
-read or the write one), so a count above 128 would need another place for it. Note that the block is still about
-1.5 times the planned cell count. The outline under "Floorplan"
-is therefore sized from the measured area, not from the plan.
+``NUM_TAGS`` is also the parameter that moves size most. It sets the ready vectors, the per-tag initiator index and
+port that the scheduler keeps in flops for its connection mask, and the width of the pick. At 256 tags the first
+synthesis gave about 52,200 cells and 13,826 flops. At 128 tags the RTL of the transmit link fix (commit 1d3873c,
+flow synthesis of run route-14) gives 50,462 cells, 12,192 flops and 292 clock gates, besides the 11 SRAMs. Both
+cell counts leave out the buffers that synthesis inserts (104,844 cells with them at 128 tags), because the flow
+removes those before placement. The block is still about 1.5 times the planned cell count, so the outline under
+"Floorplan" is sized from the measured area, not from the plan.
 
 Logic depth
 -----------

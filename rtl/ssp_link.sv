@@ -183,6 +183,7 @@ module ssp_link #(
   logic        ssp_refused_now;
   logic        rx_busy;
   logic        tx_busy;
+  logic        connected_tx;
   logic        rx_start;
   logic        rx_address;
   logic        rx_a_valid;
@@ -392,7 +393,6 @@ module ssp_link #(
   logic        ack_expired;
   logic        open_expired;
   logic        connected;
-  logic        connected_tx;
   logic        connected_prim;
   logic        connected_answer;
   logic        open_fail;

@@ -7,7 +7,7 @@
 // write-data unit answers the parsers. All three share the context store, where the
 // stage reads come first.
 module ssp_sched #(
-  parameter int NUM_TAGS = 256
+  parameter int NUM_TAGS = 128
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -404,6 +404,11 @@ module ssp_sched #(
     .busy(wd_busy)
   );
 
+  // The parked offsets take the upper 128 words of the 256-word context macros, so no other count fits.
+  if (NUM_TAGS != 128) begin : g_tag_count
+    $error("ssp_sched: NUM_TAGS is %0d, and the block supports 128 contexts only", NUM_TAGS);
+  end
+
   // ------------------------------------------------------------------
   // engine: operation choice
 
@@ -509,8 +514,11 @@ module ssp_sched #(
   logic        read_write_side;
   logic        read_swap;
   logic [15:0] base_low;
+  logic        park_below;
+  logic [31:0] failed_offset;
 
   assign capture = (engine_state == ENGINE_WAIT) & engine_read_valid & ~park_phase;
+  assign failed_offset = (op_kind == OP_FLUSH) ? flush_offset[op_port_flush] : retire_offset[op_port_retire];
   assign park_capture = (engine_state == ENGINE_WAIT) & engine_read_valid & park_phase;
 
   // The 32-bit sums take two cycles: the lower halves are formed from the read data in
@@ -571,6 +579,7 @@ module ssp_sched #(
       ctx_on_port <= ((ctx_state == CTX_READ) | (ctx_state == CTX_WRITE) | (ctx_state == CTX_RESPONSE))
                    & (ctx_port == op_port);
       ctx_stopped_on_port <= (ctx_state == CTX_IDLE) & (ctx_port == op_port);
+      park_below <= failed_offset < parked_offset;
     end
   end
 
@@ -627,6 +636,8 @@ module ssp_sched #(
   logic [5:0]  ctx_spare;
   logic [31:0] failed_next;
   logic [31:0] flush_next;
+  logic        failed_read;
+  logic        park_lower;
   logic [10:0] read_bytes;
   logic [11:0] issue_next_low;
   logic [31:0] issue_next;
@@ -642,6 +653,10 @@ module ssp_sched #(
   assign flush_next = ((~flush_what[op_port_flush]) & ~ctx_write_side & (flush_offset[op_port_flush] < ctx_next))
                     ? flush_offset[op_port_flush] : ctx_next;
   assign ctx_spare = {4'd0, ctx_parked, ctx_write_side};
+
+  // Once a WRITE is taken the READ's offset is parked, and a failed or flushed DATA frame lowers it there.
+  assign failed_read = (op_kind == OP_FLUSH) ? ~flush_what[op_port_flush] : (retire_type[op_port_retire] == KIND_DATA);
+  assign park_lower = failed_read & ctx_write_side & ctx_parked & park_below;
 
   always_comb begin
     decide_write = 1'b0;
@@ -715,6 +730,7 @@ module ssp_sched #(
         decide_pop = 1'b1;
         if (~retire_silent[op_port_retire]) begin
           if (retire_failed[op_port_retire]) begin
+            decide_park = park_lower;
             decide_status = 1'b1;
             decide_status_data = {4'h4, engine_ctx, op_port, 3'd0, retire_type_code, 6'd0,
                                   retire_cause[op_port_retire], retire_offset[op_port_retire]};
@@ -756,6 +772,7 @@ module ssp_sched #(
 
       OP_FLUSH: begin
         decide_flush = 1'b1;
+        decide_park = park_lower;
         if (flush_error[op_port_flush]) begin
           decide_status = 1'b1;
           decide_status_data = {4'h4, engine_ctx, op_port, 3'd0, flush_what[op_port_flush] ? 8'h07 : 8'h01, 8'd4,
@@ -826,8 +843,11 @@ module ssp_sched #(
   logic        start_park;
   logic [7:0]  park_address;
 
-  // READ and WRITE read their parked offset before the context
-  assign start_park = (start_kind == OP_INTAKE) & ((bf_cmd_data[63:60] == 4'h1) | (bf_cmd_data[63:60] == 4'h2));
+  // READ and WRITE read their parked offset before the context, and so do a failed or flushed DATA frame
+  assign start_park = ((start_kind == OP_INTAKE) & ((bf_cmd_data[63:60] == 4'h1) | (bf_cmd_data[63:60] == 4'h2)))
+                    | ((start_kind == OP_RETIRE) & retire_failed[start_port] & ~retire_silent[start_port]
+                       & (retire_type[start_port] == KIND_DATA))
+                    | ((start_kind == OP_FLUSH) & ~flush_what[start_port]);
   assign park_address = 8'(engine_ctx + 8'(NUM_TAGS));
 
   assign deciding = (engine_state == ENGINE_DECIDE);
@@ -842,7 +862,7 @@ module ssp_sched #(
 
   always_ff @(posedge result_clk) begin
     write_context <= decide_context;
-    park_next <= ctx_next;
+    park_next <= (op_kind == OP_INTAKE) ? ctx_next : failed_offset;
     eng_payload_offset <= decide_offset;
     eng_payload_bytes <= decide_bytes;
     eng_payload_what <= decide_what;
@@ -922,9 +942,10 @@ module ssp_sched #(
           engine_state <= ENGINE_DECIDE;
         end
         ENGINE_DECIDE: begin
-          engine_state <= decide_write ? ENGINE_WRITE : ENGINE_IDLE;
-          engine_write <= decide_write;
-          park_write <= decide_park;
+          engine_state <= (decide_write | decide_park) ? ENGINE_WRITE : ENGINE_IDLE;
+          engine_write <= decide_write | decide_park;
+          park_write <= decide_park & decide_write;
+          park_phase <= decide_park & ~decide_write;
           sc_cmd_ready <= decide_cmd_ready;
           init_write <= decide_init;
           eng_kill <= decide_kill;
@@ -985,7 +1006,8 @@ module ssp_sched #(
       engine_address <= start_park ? 8'(start_ctx + 8'(NUM_TAGS)) : start_ctx;
     end else if ((engine_state == ENGINE_WAIT) & engine_read_valid) begin
       engine_address <= engine_ctx;
-    end else if ((engine_state == ENGINE_WRITE) & engine_grant & park_write) begin
+    end else if (((engine_state == ENGINE_WRITE) & engine_grant & park_write)
+                 | ((engine_state == ENGINE_DECIDE) & decide_park & ~decide_write)) begin
       engine_address <= park_address;
     end
   end
