@@ -4691,10 +4691,16 @@ module bleak_ssp_tb;
   endtask
 
   // From tests/cases/link_winning_open_at_send.txt: a winning OPEN whose EOAF is swept around the block's SOAF.
-  // The block's SOAF follows the WRITE's handshake on cmdq by a fixed delay, measured once with no OPEN from the
+  // The block's SOAF follows the WRITE's handshake on cmdq by a delay that we measure with no OPEN from the
   // initiator, and the trials are started from a sleeping block so that the delay holds.
+  // From a random start state the first measurement can come out about 20 cycles longer than the delay that holds
+  // in the later steps, which put the sweep's first EOAF after the SOAF. We therefore measure until two steps in a
+  // row agree, and only then start the sweep.
   task automatic scenario_winning_open_at_send(int c);
     int delay;
+    int measured;
+    int measures;
+    int trial;
     int command_cycle;
     int opens_before;
     int offset;
@@ -4704,7 +4710,10 @@ module bleak_ssp_tb;
     tx_always_ready[0] = 1'b1;
     rx_always_valid[0] = 1'b1;
     delay = -1;
-    for (int trial = -10; trial <= 3; trial++) begin
+    measured = -1;
+    measures = 0;
+    trial = -9;
+    while (trial <= 3) begin
       wait_quiet_asleep("before the winning OPEN");
       opens_before = dut_open_total[0];
       ready_time.delete(ready_key(0, READY_XFER, c, 0));
@@ -4735,10 +4744,28 @@ module bleak_ssp_tb;
       end
       `WAIT_UNTIL(ctx_state[c] == CTX_DONE && write_complete(c) && conn_state[0] == CONN_CLOSED, 6000,
                   "the WRITE after the winning OPEN")
-      if (delay < 0) delay = dut_open_sof[0] - command_cycle;
       open_at_cycle[0] = -1;
+
+      // measurement steps
+      if (delay < 0) begin
+        if (dut_open_total[0] != opens_before + 1)
+          measured = -1;
+        else if (dut_open_sof[0] - command_cycle == measured)
+          delay = measured;
+        else
+          measured = dut_open_sof[0] - command_cycle;
+        measures++;
+        if (verbose) note($sformatf("winning_open_at_send: command to SOAF %0d cycles", dut_open_sof[0] - command_cycle));
+      end else begin
+        trial++;
+      end
+
       post_abort(c, 0);
       `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 2000, "ABORT_DONE after the winning OPEN")
+      if (delay < 0 && measures == 6) begin
+        fail("winning_open_at_send: no two measurements in a row of the command to SOAF delay agree");
+        break;
+      end
     end
     for (int o = -6; o <= 0; o++)
       if (!covered.exists(o)) fail($sformatf("winning_open_at_send: no trial put the EOAF %0d cycles from the block's SOAF", o));
