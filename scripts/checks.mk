@@ -17,7 +17,7 @@ POWER_WORKLOAD ?= $(CHECK_WORK)/power/workload.vcd
 
 CHECK_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: checks check-scan check-xprop check-gating check-utilization check-clock power-activity check-idle-power
+.PHONY: checks check-scan check-xprop check-tags check-gating check-utilization check-clock power-activity check-idle-power
 
 checks: check-scan check-xprop check-gating check-utilization check-clock check-idle-power
 
@@ -26,6 +26,10 @@ check-scan:
 
 check-xprop:
 	XPROP_WORK=$(CHECK_WORK)/xprop scripts/xprop_sim
+
+# The bench built with 256 tags
+check-tags:
+	TAG_COUNT_WORK=$(CHECK_WORK)/tag_count scripts/tag_count_check
 
 check-gating:
 	GATING_DB=$(CHECK_RESULTS)/$(CHECK_STAGE).odb $(CHECK_OPENROAD) scripts/gated_share.tcl

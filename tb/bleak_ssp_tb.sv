@@ -1,13 +1,14 @@
 `timescale 1ns/1ps
 
 // Self-checking top-level testbench of bleak_ssp
-module bleak_ssp_tb;
+module bleak_ssp_tb #(
+  parameter int NUM_TAGS = 128
+);
   import ssp_ref_pkg::*;
 
   localparam logic [63:0] OUR_ADDRESS = 64'h5000_C500_1234_5678;
   localparam int INITIATORS = 8;
   localparam int NEVER = 32'h3FFF_FFFF;
-  localparam int NUM_TAGS = 128;
 
   // Initiator addresses: 0..3 are written into the address table, 4..7 are learned
   localparam logic [63:0] INITIATOR_ADDRESS [INITIATORS] = '{
@@ -85,7 +86,9 @@ module bleak_ssp_tb;
     end
   end
 
-  bleak_ssp dut (
+  bleak_ssp #(
+    .NUM_TAGS (NUM_TAGS)
+  ) dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .clk_ring       (clk_ring),
@@ -1881,6 +1884,8 @@ module bleak_ssp_tb;
     int expected_type;
     logic payload_error_known;
     int lowest_error;
+    logic late_read;
+    logic stops_write;
     if (verbose) $display("[%0d] status %016h", t, w);
     c = w[59:52];
     p = w[51];
@@ -1953,7 +1958,10 @@ module bleak_ssp_tb;
         // A frame that started as the initiator's BREAK arrived may fail before its EOF
         if (ctx_fail_offset[c] < 0 && in_flight && conn_state[p] != CONN_OPEN && crossing_break(p, dut_sof_cycle[p]))
           note_failure(c, w[31:0], 3, t);
-        expected_type = (ctx_state[c] == CTX_WRITE) ? FRAME_XFER_RDY : (ctx_state[c] == CTX_RESPONSE) ? FRAME_RESPONSE
+        // A READ that has failed can report more DATA frames after firmware took a WRITE on the context
+        late_read = (ctx_state[c] == CTX_WRITE) && ctx_read_failed[c] && w[47:40] == FRAME_DATA;
+        expected_type = late_read ? FRAME_DATA
+                      : (ctx_state[c] == CTX_WRITE) ? FRAME_XFER_RDY : (ctx_state[c] == CTX_RESPONSE) ? FRAME_RESPONSE
                                                                                                      : FRAME_DATA;
         if (w[39:32] == 8'd4) begin
           // A payload error fails the frame of the errored answer. A lower DATA frame of the command that was
@@ -1980,14 +1988,23 @@ module bleak_ssp_tb;
           fail($sformatf("FRAME_FAILED context %02h type %02h cause %0d offset %0d (first failed offset %0d cause %0d, sent %0d)",
                          c, w[47:40], w[39:32], w[31:0], ctx_fail_offset[c], ctx_fail_cause[c], ctx_sent[c]));
         ctx_failed_seen[c]++;
-        if (w[47:40] == FRAME_DATA && (ctx_state[c] == CTX_READ || ctx_state[c] == CTX_FAILED)) begin
+
+        // A released frame that fails below the resume point is a new failure and stops the WRITE. A lower
+        // loaded frame of a payload error, or a frame failed behind a NAK, only reports.
+        stops_write = late_read && w[39:32] != 8'd4 && w[31:0] < ctx_read_next[c];
+        if (w[47:40] == FRAME_DATA && (ctx_state[c] == CTX_READ || ctx_state[c] == CTX_FAILED || late_read)) begin
           if (!ctx_read_failed[c] || w[31:0] < ctx_read_next[c]) ctx_read_next[c] = w[31:0];
           ctx_read_failed[c] = 1'b1;
         end
         fail_status_cycle[c].push_back(t);
         fail_status_offset[c].push_back(w[31:0]);
         fail_status_cause[c].push_back(w[39:32]);
-        if (ctx_state[c] == CTX_READ || ctx_state[c] == CTX_WRITE || ctx_state[c] == CTX_RESPONSE) ctx_state[c] = CTX_FAILED;
+        if (stops_write) begin
+          ctx_state[c] = CTX_FAILED;
+          ctx_write_end[c] = ctx_received[c];
+          forget_ready(p, READY_XFER, c);
+        end else if (!late_read && (ctx_state[c] == CTX_READ || ctx_state[c] == CTX_WRITE || ctx_state[c] == CTX_RESPONSE))
+          ctx_state[c] = CTX_FAILED;
       end
       EVENT_NEW_INITIATOR: begin
         if (new_initiator_expected.size() == 0) fail($sformatf("unexpected NEW_INITIATOR index %0d", w[50:45]));
@@ -5217,6 +5234,12 @@ module bleak_ssp_tb;
     scenario_break_at_release(8'h45);
     scenario_control_disable(8'h46, 8'h4E);
     scenario_disabled_break(8'h4F);
+
+    // Failures of a READ around a WRITE taken on the same context
+    post_abort(8'h09, 0);
+    `WAIT_UNTIL(ctx_state[8'h09] == CTX_FREE, 2000, "context 09 free")
+    scenario_failure_after_write();
+    scenario_flush_after_write();
   endtask
 
   task automatic test_fairness();
@@ -6020,6 +6043,120 @@ module bleak_ssp_tb;
     `WAIT_UNTIL(ctx_state[8'h11] == CTX_FREE && conn_state[0] == CONN_CLOSED, 4000, "ABORT_DONE of the next WRITE")
   endtask
 
+  // First request for context c among those seen since cycle t, or -1
+  function automatic int request_offset_since(int c, int t);
+    int offset;
+    int first;
+    offset = -1;
+    first = NEVER;
+    foreach (payload_request_cycle[c][key]) begin
+      if (payload_request_cycle[c][key] >= t && payload_request_cycle[c][key] < first) begin
+        first = payload_request_cycle[c][key];
+        offset = key[30:0];
+      end
+    end
+    return offset;
+  endfunction
+
+  // From tests/cases/sched_failure_after_write.txt: the frame at 2048 times out after firmware took a WRITE on the
+  // context, which the payload error at 3072 had stopped. The READ of the rest must resume at 2048.
+  task automatic scenario_failure_after_write();
+    int posted;
+    int first_offset;
+    int first;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the failure after a WRITE")
+    first = fail_status_cause[8'h09].size();
+    ring_write(REG_ACK_TIMEOUT, 32'd3000);
+    credit_initial[0] = 4;
+    silent_keys[0].push_back(8'h09 << 24 | 2048);
+    add_answer_rule(8'h09, 3072, 40, 0);
+    on_dut_break[0].push_back(PRIM_BREAK);
+    post_read(8'h09, 0, 0, 4096);
+    `WAIT_UNTIL(ctx_failed_seen[8'h09] >= 1, 4000, "the payload error at 3072")
+    if (fail_status_cause[8'h09][first] != 4 || fail_status_offset[8'h09][first] != 3072)
+      fail($sformatf("failure_after_write: first FRAME_FAILED of context 09 cause %0d offset %0d, expected cause 4 at 3072",
+                     fail_status_cause[8'h09][first], fail_status_offset[8'h09][first]));
+    post_write(8'h09, 0, 0, 2048);
+
+    // The ACK timeout of the frame at 2048 stops the WRITE before its XFER_RDY
+    `WAIT_UNTIL(ctx_failed_seen[8'h09] >= 2 && !dut_break_wait[0] && conn_state[0] == CONN_CLOSED, 8000,
+                "the ACK timeout of the frame at 2048")
+    ring_write(REG_ACK_TIMEOUT, 32'd140000);
+    if (fail_status_cause[8'h09].size() < first + 2 || fail_status_cause[8'h09][first + 1] != 2
+        || fail_status_offset[8'h09][first + 1] != 2048)
+      fail("failure_after_write: no FRAME_FAILED of context 09 with cause 2 at 2048 after the WRITE was taken");
+    if (ctx_xfer_seen[8'h09] != 0) fail("failure_after_write: XFER_RDY of context 09 sent after its READ's frame at 2048 failed");
+    if (ctx_state[8'h09] != CTX_FAILED)
+      fail($sformatf("failure_after_write: context 09 in state %0d after the ACK timeout, expected the WRITE stopped",
+                     ctx_state[8'h09]));
+
+    // The READ of the rest
+    posted = cyc;
+    post_read(8'h09, 0, 0, 4096 - 2048);
+    `WAIT_UNTIL(ctx_payload_requests[8'h09] > 0 && request_offset_since(8'h09, posted) >= 0, 2000,
+                "the first payload request of the READ of the rest")
+    first_offset = request_offset_since(8'h09, posted);
+    if (first_offset != 2048)
+      fail($sformatf("failure_after_write: the READ of the rest asked for payload at %0d first, expected 2048",
+                     first_offset));
+    `WAIT_UNTIL(ctx_state[8'h09] != CTX_READ, 4000, "the READ of the rest")
+    if (ctx_state[8'h09] != CTX_DONE || ctx_read_base[8'h09] != 2048 || ctx_sent[8'h09] != 4096)
+      fail($sformatf("failure_after_write: the READ of the rest ended in state %0d at %0d, expected READ_DONE at 4096 from 2048",
+                     ctx_state[8'h09], ctx_sent[8'h09]));
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle after the READ of the rest")
+    post_abort(8'h09, 0);
+    `WAIT_UNTIL(ctx_state[8'h09] == CTX_FREE, 2000, "ABORT_DONE after the failure after a WRITE")
+  endtask
+
+  // From tests/cases/sched_flush_after_write.txt: firmware takes a WRITE on context 0C as soon as the payload error
+  // at 1024 is posted, and frame 0, loaded behind the held OPEN, fails on its own after it
+  task automatic scenario_flush_after_write();
+    int lowest;
+    int first;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the flush after a WRITE")
+    first = fail_status_cause[8'h0C].size();
+    open_policy[0][0] = POLICY_HOLD;
+    add_answer_rule(8'h0C, 1024, 60, 0);
+    post_read(8'h0C, 0, 0, 2048);
+    `WAIT_UNTIL(ctx_failed_seen[8'h0C] >= 1 && conn_state[0] == CONN_HELD, 3000, "the payload error at 1024")
+    post_write(8'h0C, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_failed_seen[8'h0C] >= 2, 2000, "the failure of frame 0")
+    lowest = NEVER;
+    for (int i = first; i < fail_status_offset[8'h0C].size(); i++) begin
+      lowest = min_int(lowest, fail_status_offset[8'h0C][i]);
+      if (fail_status_cause[8'h0C][i] != 4)
+        fail($sformatf("flush_after_write: FRAME_FAILED of context 0C at %0d with cause %0d, expected 4",
+                       fail_status_offset[8'h0C][i], fail_status_cause[8'h0C][i]));
+    end
+    if (lowest != 0) fail($sformatf("flush_after_write: lowest failed offset of context 0C is %0d, expected 0", lowest));
+
+    // The WRITE runs in the held connection, or ends with a failure of its own
+    open_policy[0][0] = POLICY_ACCEPT;
+    release_held(0, 1'b1, 8'h00);
+    `WAIT_UNTIL(ctx_state[8'h0C] != CTX_WRITE && write_complete(8'h0C) && conn_state[0] == CONN_CLOSED, 6000,
+                "the WRITE taken after the payload error")
+    post_read(8'h0C, 0, 0, 2048 - lowest);
+    `WAIT_UNTIL(ctx_state[8'h0C] != CTX_READ, 4000, "the READ of the rest after the flush")
+    if (ctx_state[8'h0C] != CTX_DONE || ctx_read_base[8'h0C] != 0 || ctx_sent[8'h0C] != 2048)
+      fail($sformatf("flush_after_write: the READ of the rest ended in state %0d, %0d to %0d, expected READ_DONE from 0 to 2048",
+                     ctx_state[8'h0C], ctx_read_base[8'h0C], ctx_sent[8'h0C]));
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle after the READ of the rest")
+    post_abort(8'h0C, 0);
+    `WAIT_UNTIL(ctx_state[8'h0C] == CTX_FREE, 2000, "ABORT_DONE after the flush after a WRITE")
+  endtask
+
+  // From tests/cases/sched_write_after_read_tags.txt: a build with 256 tags keeps the read and write offsets apart
+  task automatic test_tag_count();
+    watchdog_limit = cyc + 40000;
+    post_read(8'h04, 0, 0, 1024);
+    `WAIT_UNTIL(ctx_state[8'h04] == CTX_DONE, 4000, "the READ before the WRITE")
+    post_write(8'h04, 0, 0, 2048);
+    `WAIT_UNTIL(ctx_xfer_seen[8'h04] != 0, 4000, "the XFER_RDY of the WRITE after the READ")
+    `WAIT_UNTIL(write_complete(8'h04) && ctx_state[8'h04] == CTX_DONE, 4000, "the WRITE after the READ")
+    post_abort(8'h04, 0);
+    `WAIT_UNTIL(ctx_state[8'h04] == CTX_FREE && conn_state[0] == CONN_CLOSED, 4000, "ABORT_DONE after the WRITE")
+  endtask
+
   // Each sweep stops at its first failing step
   task automatic test_transmit_slots();
     watchdog_limit = cyc + 150000;
@@ -6074,6 +6211,7 @@ module bleak_ssp_tb;
       "response_abort": test_response_abort();
       "wake": test_wake();
       "release_hold": test_release_hold();
+      "tag_count": test_tag_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && conn_state[1] == CONN_CLOSED, 6000, "the connections to close")
