@@ -443,6 +443,7 @@ module bleak_ssp_tb #(
   int ctx_initiator [256];
   int ctx_tag [256];
   int ctx_length [256];
+  int ctx_read_length [256];
   int ctx_sent [256];
   int ctx_read_base [256];
   int ctx_read_next [256];
@@ -1602,7 +1603,8 @@ module bleak_ssp_tb #(
         end else if (ctx_state[c] != CTX_READ) begin
           fail($sformatf("port %0d: DATA for context %02h in state %0d", p, c, ctx_state[c]));
         end
-        expected_bytes = min_int(1024, ctx_read_base[c] + ctx_length[c] - ctx_sent[c]);
+        // A frame released before its READ failed can reach the pins after a WRITE was taken on the context
+        expected_bytes = min_int(1024, ctx_read_base[c] + ctx_read_length[c] - ctx_sent[c]);
         if (offset != ctx_sent[c] || bytes != expected_bytes)
           fail($sformatf("port %0d: DATA context %02h offset %0d bytes %0d, expected offset %0d bytes %0d",
                          p, c, offset, bytes, ctx_sent[c], expected_bytes));
@@ -1806,6 +1808,7 @@ module bleak_ssp_tb #(
       CMD_READ: begin
         ctx_state[c] = CTX_READ;
         ctx_length[c] = w[23:0];
+        ctx_read_length[c] = w[23:0];
         ctx_read_base[c] = ctx_read_next[c];
         ctx_read_failed[c] = 1'b0;
         ctx_sent[c] = ctx_read_next[c];
