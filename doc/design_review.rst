@@ -7,8 +7,8 @@ worked through the plan step by step, and the plan was fixed before the RTL was 
 that followed went through the same review, and its cases are S1 to S6. The revised clock gating after the first
 full pass was reviewed in the same way (G1 to G6), and the specification's changed sections once more against
 the requirements alone (V1 to V8). The fixes are part of *Bleak-SSP
-specification* and *Bleak-SSP interface*. Findings W1 to W12 are weaknesses of the RTL. W4, W5, W6 and W7 are fixed, W1 and W8 are
-settled in the specification, and W2, W3, W9, W10, W11 and W12 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
+specification* and *Bleak-SSP interface*. Findings W1 to W14 are weaknesses of the RTL or its bench. W4, W5, W6, W7, W11, W12, W13 and W14 are fixed, W1 and
+W8 are settled in the specification, and W2, W3, W9 and W10 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -388,27 +388,44 @@ settled in the specification, and W2, W3, W9, W10, W11 and W12 are open, each wi
        depends on how the address table orders its requests, which was not analysed.
      - none
    * - W11
-     - The winning-OPEN sweep fails from a random start state
-     - high
-     - Sign-off's gate-level runs of the connection test start every register from a random value or from ones;
-       on the RTL of 18a9855 they fail in the sweep of a winning OPEN around the block's SOAF (RRDY and a frame
-       outside a connection, no answer to the OPEN, FRAME_FAILED cause 3). The RTL run with the same random start
-       (seed 1) fails the same way; seeds 2 and 3 pass on the RTL. Either a register without reset of the RTL or
-       a variable of the bench decides the outcome; which one was not found. In the failing runs the first trial,
-       which should put the EOAF 10 cycles before the block's SOAF, puts it 10 cycles after: the delay from the
-       WRITE's handshake to the SOAF that the scenario measured once was about 20 cycles longer than in the
-       trials, so the start state changes that delay between the measurement and the trials.
-     - Open. Seen in sign-off's gatesim of route-18 and in an RTL run of that sign-off's bench with
-       ``+verilator+rand+reset+2 +verilator+seed+1``; the bench's own runs start from zeros and pass.
-     - connection (gate level, random start)
+     - The winning-OPEN sweep measured its delay once, and the first OPEN after a random start comes later
+     - medium
+     - Sign-off's gate-level runs of the connection test start every register from a random value or from ones.
+       On the RTL of 18a9855 they failed in the sweep of a winning OPEN around the block's SOAF, and so did the RTL
+       run from the same random start (seed 1). The scenario measured the delay from the WRITE's handshake to the
+       block's SOAF in its first step only, and from a random or all-ones start that first delay is 36 cycles
+       against 28 in every later step, so the sweep's first EOAF landed after the SOAF instead of before it.
+     - The bench measures until two steps in a row agree and fails after six steps without agreement. The
+       interface sets no delay from a command to the block's OPEN, so a later first OPEN is legal. Which
+       register without reset makes the first OPEN later was not found (the scheduler's owner store is one
+       candidate, not traced).
+     - connection, from zeros, seeds 1 to 3 and ones
    * - W12
-     - A signal of the link is used before its declaration
+     - A signal of the link was used before its declaration
      - low
-     - ``ssp_link`` connects ``connected_tx`` to the transmit link's instance before the line that declares it.
-       Verilator and the synthesis front end accept the forward reference; Icarus refuses it, so the four-state
-       check cannot compile the RTL.
-     - Open. Seen when the four-state check ran on route-18; the RTL was not changed for it.
-     - none (the four-state check fails to compile)
+     - ``ssp_link`` connected ``connected_tx`` to the transmit link's instance before the line that declared it.
+       Verilator and the synthesis front end accept the forward reference. Icarus refuses it, so the four-state
+       check could not compile the RTL of 18a9855.
+     - Fixed. The declaration comes first, and the four-state check compiles and passes.
+     - the four-state check (``check-xprop``)
+   * - W13
+     - A READ's failure after a WRITE was taken on its context did not move the READ's resume point
+     - high
+     - READ of 4,096 bytes; the payload answer for 3,072 carries a payload error and firmware takes a WRITE on the
+       context at once; then the frame at 2,048 times out. The READ of the remaining 2,048 bytes started at 3,072
+       and asked for payload at 4,096. With the WRITE taken, the READ's next offset is parked in the context macro's
+       upper half, and only the context's own next offset was lowered.
+     - Fixed. A failed or flushed DATA frame reads the parked offset as a READ or WRITE does at intake, and
+       lowers it when the WRITE side holds the context.
+     - errors (failure_after_write; flush_after_write checks the flush path and was never seen to fail)
+   * - W14
+     - A count of contexts above 128 put the parked offsets over the contexts
+     - medium
+     - With ``NUM_TAGS`` at 256 the parked offset's row is the context's own row, so a WRITE after a READ on one
+       context freed it and its XFER_RDY never came. From 129 to 255 tags the row belonged to another context.
+     - Fixed. Elaboration stops with an error for any ``NUM_TAGS`` other than 128 (*Bleak-SSP specification*,
+       Tag count).
+     - ``make check-tags`` (the bench built at 256 tags)
 
 Each reset is also tested alone, in mid-traffic and with an access in the first cycle after it ends, by the
 core_reset and ring runs (the ring run starts with the ring reset). The idle run measures the idle power ratio and the ring run the register protocol,

@@ -19,7 +19,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
 .PHONY: checks check-scan check-xprop check-tags check-gating check-utilization check-clock power-activity check-idle-power
 
-checks: check-scan check-xprop check-gating check-utilization check-clock check-idle-power
+checks: check-scan check-xprop check-tags check-gating check-utilization check-clock check-idle-power
 
 check-scan:
 	SCAN_WORK=$(CHECK_WORK)/scan SCAN_THREADS=$(FLOW_CORES) scripts/scan_shift_sim $(CHECK_RESULTS)/$(CHECK_STAGE).odb

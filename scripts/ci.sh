@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 log=build/ci
 
-make function > $log/function.log 2>&1 &
+{ make function; status=$?; make check-tags || status=1; exit $status; } > $log/function.log 2>&1 &
 function_job=$!
 { make place-ci && make early && make check-floorplan; } > $log/flow.log 2>&1 &
 flow_job=$!
@@ -25,6 +25,6 @@ for job in function:$function_job flow:$flow_job; do
 done
 
 grep -E '^(PASS|FAIL|OPEN|N/A) ' $log/function.log
-grep -E 'SIGNOFF|CI (PASS|FAIL)|CHECK (PASS|FAIL)' $log/function.log $log/flow.log
+grep -E 'SIGNOFF|CI (PASS|FAIL)|CHECK (PASS|FAIL)|tag count check' $log/function.log $log/flow.log
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -4713,9 +4713,8 @@ module bleak_ssp_tb #(
   // From tests/cases/link_winning_open_at_send.txt: a winning OPEN whose EOAF is swept around the block's SOAF.
   // The block's SOAF follows the WRITE's handshake on cmdq by a delay that we measure with no OPEN from the
   // initiator, and the trials are started from a sleeping block so that the delay holds.
-  // From a random start state the first measurement can come out about 20 cycles longer than the delay that holds
-  // in the later steps, which put the sweep's first EOAF after the SOAF. We therefore measure until two steps in a
-  // row agree, and only then start the sweep.
+  // From a random start state the first measurement can come out longer than the delay that holds in the later
+  // steps, which puts the sweep's first EOAF after the SOAF. We therefore measure until two steps in a row agree.
   task automatic scenario_winning_open_at_send(int c);
     int delay;
     int measured;
