@@ -1,14 +1,13 @@
 `timescale 1ns/1ps
 
 // Self-checking top-level testbench of bleak_ssp
-module bleak_ssp_tb #(
-  parameter int NUM_TAGS = 128
-);
+module bleak_ssp_tb;
   import ssp_ref_pkg::*;
 
   localparam logic [63:0] OUR_ADDRESS = 64'h5000_C500_1234_5678;
   localparam int INITIATORS = 8;
   localparam int NEVER = 32'h3FFF_FFFF;
+  localparam int NUM_TAGS = 128;
 
   // Initiator addresses: 0..3 are written into the address table, 4..7 are learned
   localparam logic [63:0] INITIATOR_ADDRESS [INITIATORS] = '{
@@ -86,9 +85,7 @@ module bleak_ssp_tb #(
     end
   end
 
-  bleak_ssp #(
-    .NUM_TAGS (NUM_TAGS)
-  ) dut (
+  bleak_ssp dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .clk_ring       (clk_ring),
