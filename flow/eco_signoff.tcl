@@ -500,6 +500,9 @@ proc ::eco_clock_late { target rounds } {
 # target is taken out again. The reference is the latest register or the insertion target, whichever is
 # earlier: route-11's first round aimed at a latest register of 3.713 ns behind one slow gate and put
 # 1,346 buffers into the rest of the tree, which then missed hold behind three of them.
+# Registers without a fine gate hang below the tree stage's stand-in buffers (clkbuf_flops_*), which take the
+# same buffer ahead of their input. On route-18's routed tree the earliest 111 registers (from 2.241 ns, against a
+# latest register of 2.967 ns) were all below stand-ins, so skew stayed at 0.726 ns after three rounds.
 set skew_window [expr { [env_var_exists_and_non_empty BLEAK_ECO_SKEW_WINDOW] ?
   $::env(BLEAK_ECO_SKEW_WINDOW) : 0.5 }]
 proc ::eco_clock_early { window target rounds } {
@@ -525,10 +528,19 @@ proc ::eco_clock_early { window target rounds } {
     }
     set early 0
     foreach gate [$block getInsts] {
-      if { [[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [[$gate findITerm GCLK] getNet] eq "NULL" } {
+      if { [[$gate getMaster] getName] eq "sg13g2_slgcp_1" } {
+        set input_pin CLK
+        set output_pin GCLK
+      } elseif { [string match clkbuf_flops_* [$gate getName]] } {
+        set input_pin A
+        set output_pin X
+      } else {
         continue
       }
-      set pins [::eco_clock_flop_pins [[$gate findITerm GCLK] getNet]]
+      if { [$gate findITerm $output_pin] eq "NULL" || [[$gate findITerm $output_pin] getNet] eq "NULL" } {
+        continue
+      }
+      set pins [::eco_clock_flop_pins [[$gate findITerm $output_pin] getNet]]
       if { [llength $pins] == 0 } {
         continue
       }
@@ -546,7 +558,7 @@ proc ::eco_clock_early { window target rounds } {
       }
       # About 0.12 ns for a buffer and 0.3 ns for the shorter delay cell at the slow corner
       set master [expr { $need > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4" }]
-      set clock_pin [$gate findITerm CLK]
+      set clock_pin [$gate findITerm $input_pin]
       set above [$clock_pin getNet]
       while { [$block findInst "eco_clkearly_$serial"] ne "NULL" || [$block findNet "eco_clkearlynet_$serial"] ne "NULL" } {
         incr serial
