@@ -347,3 +347,19 @@ variant from shrink-trial-2 on.
      - none
      - none after detailed routing
      - 2.507 mm2 after detailed routing (56.08%)
+   * - `route-19 <route-19.rst>`_
+     - the RTL of b2028dc (W12 to W14 mended) on the 50% outline in a clean clone, ``make final`` at 7 threads, the clone brought forward to 7510786 (early-clock step for registers without a fine gate) during detailed routing; detailed routing clean (599,792 vias); scan shift (20 chains, longest 642) and utilization (50.31%) pass on the routed database; ECO rounds, final stage and sign-off not recorded
+     - -0.118 on the global routes
+     - -5.2 on the global routes
+     - -0.040 on the global routes
+     - none
+     - none after detailed routing
+     - 2.501 mm2 after detailed routing (50.31%)
+   * - `shrink-7 <shrink-7.rst>`_
+     - variant ``shrink`` from route-19's netlist (RTL of b2028dc), ``make route`` at 7 threads beside route-19; tree insertion 2.825 ns at the tree stage; detailed routing not finished when recorded
+     - -1.056 on the global routes
+     - -231.8 on the global routes
+     - -0.142 on the global routes
+     - none
+     - not routed when recorded
+     - 2.515 mm2 after global routing (56.27%)

@@ -9,7 +9,8 @@ rounds take the early-clock step for registers without a fine gate. No earlier s
 (the bench, the tag-count check, the documents and the ECO script), so the stage keys stay as they were.
 
 Timeline: synthesis from 23:05 to 23:12, floorplan to 23:14, placement to 23:35, tree stage to 23:50, global routing
-to 00:13, then detailed routing.
+to 00:13, detailed routing with its antenna rounds to 02:26 (2 hours 13 minutes at 7 threads), then the first ECO
+round.
 
 Area
 ----
@@ -32,7 +33,25 @@ Timing
                                   hold +0.017 ns                hold +0.010 ns
    global routing after repair    setup -0.118 ns (tns -5.2),   setup -0.341 ns (tns -87.7),
                                   hold -0.040 ns, no overflow   hold -0.022 ns
+   detailed routing               no violation, 7,129,899 um,   no violation, 6,941,199 um,
+                                  599,792 vias, no antenna      592,311 vias, no antenna left
+                                  left
 
 The tree figures are from ``make check-clock CHECK_STAGE=4_cts`` (estimated parasitics, limits 2.8 ns and
 0.5 ns at that stage): clk_core 2.723 ns latest with a mean of 2.619 ns and 0.350 ns of skew, clk_ring 1.094 ns and
 0.131 ns. Global routing inserted 495 antenna diodes in three rounds.
+
+Checks on the routed database
+-----------------------------
+
+``make check-scan check-utilization FLOW_VARIANT=base CHECK_STAGE=5_3_fillcell FLOW_CORES=2`` on the database after
+detailed routing, before any ECO round:
+
+.. code-block:: text
+
+   SHIFT PASS 20 chains, longest 642
+   CHECK PASS scan shift: 20 chains, longest 642
+   CHECK PASS utilization: 50.31% (cells 1538655 um2, macros 962322 um2, core 4971062 um2, target 50% +- 0.5)
+
+These are not the figures of the final database, which the ECO rounds still edit. The ECO rounds, the final stage
+and sign-off had not finished when this record was written.
