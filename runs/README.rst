@@ -348,18 +348,18 @@ variant from shrink-trial-2 on.
      - none after detailed routing
      - 2.507 mm2 after detailed routing (56.08%)
    * - `route-19 <route-19.rst>`_
-     - the RTL of b2028dc (W12 to W14 mended) on the 50% outline in a clean clone, ``make final`` at 7 threads, the clone brought forward to 7510786 (early-clock step for registers without a fine gate) during detailed routing; detailed routing clean (599,792 vias); scan shift (20 chains, longest 642) and utilization (50.31%) pass on the routed database; ECO rounds, final stage and sign-off not recorded
-     - -0.118 on the global routes
-     - -5.2 on the global routes
-     - -0.040 on the global routes
+     - the RTL of b2028dc (W12 to W14 mended) on the 50% outline in a clean clone, ``make final`` at 7 threads, the clone brought forward to 7510786 (early-clock step for registers without a fine gate) during detailed routing; detailed routing clean (599,792 vias); scan shift (20 chains, longest 642) and utilization (50.31%) pass on the routed database; the first ECO round's own view ends at +0.151 ns; later rounds, final stage and sign-off not recorded
+     - -0.118 on the global routes, -0.791 before the ECO rounds, +0.151 after round 1 (the round's own view)
+     - -5.2 on the global routes, -21.2 before the ECO rounds
+     - -0.040 on the global routes, -0.106 before the ECO rounds
      - none
      - none after detailed routing
      - 2.501 mm2 after detailed routing (50.31%)
    * - `shrink-7 <shrink-7.rst>`_
-     - variant ``shrink`` from route-19's netlist (RTL of b2028dc), ``make route`` at 7 threads beside route-19; tree insertion 2.825 ns at the tree stage; detailed routing not finished when recorded
+     - variant ``shrink`` from route-19's netlist (RTL of b2028dc), ``make route`` at 7 threads beside route-19; tree insertion 2.825 ns at the tree stage; detailed routing clean (608,560 vias); scan shift (20 chains, longest 642) and utilization (56.31%) pass on the routed database; ECO rounds not recorded
      - -1.056 on the global routes
      - -231.8 on the global routes
      - -0.142 on the global routes
      - none
-     - not routed when recorded
-     - 2.515 mm2 after global routing (56.27%)
+     - none after detailed routing
+     - 2.517 mm2 after detailed routing (56.31%)

@@ -53,5 +53,20 @@ detailed routing, before any ECO round:
    CHECK PASS scan shift: 20 chains, longest 642
    CHECK PASS utilization: 50.31% (cells 1538655 um2, macros 962322 um2, core 4971062 um2, target 50% +- 0.5)
 
-These are not the figures of the final database, which the ECO rounds still edit. The ECO rounds, the final stage
-and sign-off had not finished when this record was written.
+These are not the figures of the final database, which the ECO rounds still edit.
+
+First ECO round
+---------------
+
+.. code-block:: text
+
+   round 1   before: setup -0.791 ns (tns -21.2), hold -0.106 ns, both modes
+             late clock: none over 2.920 ns, latest 2.865 ns
+             early clock: 47 then 3 buffers ahead of fine gates or stand-ins, 50 in all
+             after (the round's own view, changed nets without wire): setup +0.151 ns, hold +0.050 ns
+             287 cells added, 197 changed or moved, 1,039 nets touched, 752 of them routed again
+
+The early-clock step took 50 branches this time, against 38 in route-18's first round, which had only the fine
+gates to work on. Whether the routed skew now passes is known only from the clock-tree check on the final
+database. The round's rerouting, the later rounds, the final stage and sign-off had not finished when this record
+was written.

@@ -55,9 +55,11 @@ test.
 
 - **Base (route-19)**: detailed routing is clean (599,792 vias); after global routing setup was -0.118 ns and
   hold -0.040 ns, and scan shift (20 chains, none wrong, longest 642) and utilization (50.31%) pass on the routed
-  database before the ECO rounds. Its first ECO round was running.
-- **Shrunk block (shrink-7)**: in detailed routing; after global routing setup was -1.056 ns and hold
-  -0.142 ns, and utilization 56.27%.
+  database before the ECO rounds. Its first ECO round ends at +0.151 ns setup and +0.050 ns hold in its own view
+  (from -0.791 ns and -0.106 ns), with 50 early-clock buffers; it was rerouting when this was written.
+- **Shrunk block (shrink-7)**: detailed routing is clean (608,560 vias); after global routing setup was
+  -1.056 ns and hold -0.142 ns, and scan shift (20 chains, none wrong, longest 642) and utilization (56.31%) pass
+  on the routed database before the ECO rounds, which were running.
 - The earlier layouts are of superseded RTL. Route-18 (base, RTL of 18a9855) passed every physical and timing
   check of sign-off but failed `gatesim` on the sweep of W11, and its routed clock skew was 0.726 ns against
   0.6 ns. On the RTL of 1d3873c, route-16 (base) and shrink-4 (shrunk block) passed sign-off (`runs/route-16.rst`,
@@ -127,8 +129,8 @@ follow (0.04 points of utilization).
   they do, `make -k signoff-record check-floorplan checks` per variant, then `make handoff integration-trial
   check-pins` for the shrunk block, are still to run, and the table's layout columns and `doc/integration.rst`
   are to be written from them.
-- Utilization may end over its range on both variants: route-19 reads 50.31% after detailed routing and shrink-7
-  56.27% after global routing, and route-18 grew by 0.22 points from global routing to its final database (limits
+- Utilization may end over its range on both variants: route-19 reads 50.31% and shrink-7 56.31% after detailed
+  routing, and route-18 grew by 0.22 points from global routing to its final database (limits
   50% and 56%, +- 0.5).
 - The routed clock skew of the base was over its limit on route-18 (0.726 ns against 0.6 ns). Its 111 earliest
   registers (from 2.241 ns) had no fine gate and hang below the tree stage's stand-in buffers, which the ECO
