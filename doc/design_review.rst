@@ -396,9 +396,19 @@ W8 are settled in the specification, and W2, W3, W9 and W10 are open, each with 
        block's SOAF in its first step only, and from a random or all-ones start that first delay is 36 cycles
        against 28 in every later step, so the sweep's first EOAF landed after the SOAF instead of before it.
      - The bench measures until two steps in a row agree and fails after six steps without agreement. The
-       interface sets no delay from a command to the block's OPEN, so a later first OPEN is legal. Which
-       register without reset makes the first OPEN later was not found (the scheduler's owner store is one
-       candidate, not traced).
+       interface sets no delay from a command to the block's OPEN, so a later first OPEN is legal. The late
+       OPEN comes from the scheduler's owner store (``ssp_sched_mask``, ``store``), which has no reset. Each
+       connection sweep loads the group masks from it, and with no connection open a tag's mask bit is set when
+       its stored port is 0. From a zero start the WRITE's tag reads port 0, so its frame is picked in the
+       cycle its ready bit is set. From ones, or a random value with the port bit set (seed 1, but not seeds 2
+       and 3), the pick waits until the store has rotated the tag's group to its head and merged the owner
+       write, which is 8 cycles here and at most 8 with 128 tags. The stored owner then stays right, so later
+       steps take 28 cycles. The owner store changes only when a frame is picked, never what is sent, because
+       the header build checks the port and initiator again. This was traced in RTL runs of the connection
+       test with probes in a scratch copy, and confirmed there by setting the store to zeros or ones at power-up
+       (36 cycles became 28 from seed 1 and from ones, and 28 became 36 from zeros). From the code the same wait
+       of up to 8 cycles should also come for a tag last owned by the other port, but no run was made of that
+       case.
      - connection, from zeros, seeds 1 to 3 and ones
    * - W12
      - A signal of the link was used before its declaration

@@ -111,7 +111,8 @@ follow (0.04 points of utilization).
   seventeen port defects and W12 to W14, RTL freeze at b2028dc; the bench with the release sweep and a scenario
   for each repair, each seen to fail on the RTL before it (1d3873c, or 18a9855 for W13 and W14); the four-state
   check compiles and passes on this RTL; the bench's twelve runs pass from random and all-ones start states
-  (W11); command intake order settled in the specification (W8).
+  (W11), whose later first OPEN was traced to the scheduler's owner store, which has no reset (up to 8 cycles, timing
+  only); command intake order settled in the specification (W8).
 - Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`), run again on the RTL of b2028dc.
 - On the RTL of 1d3873c, the base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on
   a clean clone (route-16), with every one of our checks that read the final database passing, the routed clock
@@ -136,9 +137,7 @@ follow (0.04 points of utilization).
   registers (from 2.241 ns) had no fine gate and hang below the tree stage's stand-in buffers, which the ECO
   rounds' early-clock step did not touch; since 7510786 it buffers those too (0.567 ns when applied to route-18's
   final database with its sign-off parasitics). Route-19 is its first run in the flow.
-- W11's sweep now measures until two steps agree, but which register without reset makes the first OPEN after a
-  random start 8 cycles later (36 against 28 cycles) was not found. The interface sets no command-to-OPEN delay.
-  The scenario `flush_after_write` (W13's flush path) passes on 18a9855 too, so it has never been seen to fail:
+- The scenario `flush_after_write` (W13's flush path) passes on 18a9855 too, so it has never been seen to fail:
   no legal sequence was found in which a WRITE is taken between a payload error's two flushes.
 - Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
   frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
