@@ -75,6 +75,7 @@ eco3.values = setup_margin=$(ECO_MARGIN_3)
 
 final.result = 6_final.gds
 final.outputs = 6_*
+final.inputs = flow/eco_wells.tcl
 final.settings = Reports
 
 # Settings sections and files in flow/ that shape no result
@@ -236,11 +237,12 @@ $(eval $(call eco_round,1,route,5_3_fillcell,5_1_grt))
 $(eval $(call eco_round,2,eco1,5_route_eco1,5_route_eco1))
 $(eval $(call eco_round,3,eco2,5_route_eco2,5_route_eco2))
 
-# Final report and GDS of the last round
+# Final report and GDS of the last round, after the well spacing beside the macros (flow/eco_wells.tcl)
 $(call key_file,final): | $(call key_file,$(ECO_LAST))
 	$(call stage_start,final)
 	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).sdc $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_wells.tcl) RUN_LOG_NAME_STEM=5_6_wells
 	$(ORFS) do-finish do-gds
 	$(call stage_done,final)
 
