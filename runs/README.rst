@@ -348,18 +348,18 @@ variant from shrink-trial-2 on.
      - none after detailed routing
      - 2.507 mm2 after detailed routing (56.08%)
    * - `route-19 <route-19.rst>`_
-     - the RTL of b2028dc (W12 to W14 mended) on the 50% outline in a clean clone, ``make final`` at 7 threads, the clone brought forward to 7510786 (early-clock step for registers without a fine gate) during detailed routing; detailed routing clean (599,792 vias); scan shift (20 chains, longest 642) and utilization (50.31%) pass on the routed database; the first ECO round's own view ends at +0.151 ns; later rounds, final stage and sign-off not recorded
-     - -0.118 on the global routes, -0.791 before the ECO rounds, +0.151 after round 1 (the round's own view)
-     - -5.2 on the global routes, -21.2 before the ECO rounds
-     - -0.040 on the global routes, -0.106 before the ECO rounds
+     - the RTL of b2028dc (W12 to W14 mended) on the 50% outline in a clean clone, ``make final`` at 7 threads with the flow of 7510786 from the ECO rounds on (early-clock step for registers without a fine gate); SIGNOFF PASS, 28 checks; scan shift (20 chains, longest 642), routed clock tree (2.981 ns, skew 0.579 ns) and our other checks pass on the final database, utilization 50.52% is over by 0.02 points
+     - +0.136 signed off (-0.118 on the global routes, -0.791 before the ECO rounds)
+     - 0 signed off (-5.2 on the global routes)
+     - +0.063 signed off (-0.040 on the global routes)
      - none
-     - none after detailed routing
-     - 2.501 mm2 after detailed routing (50.31%)
+     - none (sign-off DRC pass)
+     - 2.511 mm2 (50.52%)
    * - `shrink-7 <shrink-7.rst>`_
-     - variant ``shrink`` from route-19's netlist (RTL of b2028dc), ``make route`` at 7 threads beside route-19; tree insertion 2.825 ns at the tree stage; detailed routing clean (608,560 vias); scan shift (20 chains, longest 642) and utilization (56.31%) pass on the routed database; ECO rounds not recorded
-     - -1.056 on the global routes
-     - -231.8 on the global routes
-     - -0.142 on the global routes
+     - variant ``shrink`` from route-19's netlist (RTL of b2028dc), ``make final`` at 7 threads beside route-19; SIGNOFF FAIL, 28 passed, drc failed on one NW.b1 marker (a fine clock gate beside a macro); routed clock tree over (3.150 ns, skew 0.766 ns); scan shift (20 chains, longest 642) passes on the final database; utilization 56.52% is over by 0.02 points
+     - +0.133 in sign-off (-1.056 on the global routes, -0.992 before the ECO rounds)
+     - 0 in sign-off (-231.8 on the global routes)
+     - +0.060 in sign-off (-0.142 on the global routes)
      - none
-     - none after detailed routing
-     - 2.517 mm2 after detailed routing (56.31%)
+     - 1 in sign-off (NW.b1), none from the router
+     - 2.527 mm2 (56.52%)

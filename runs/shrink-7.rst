@@ -43,4 +43,102 @@ after detailed routing, before any ECO round:
    CHECK PASS scan shift: 20 chains, longest 642
    CHECK PASS utilization: 56.31% (cells 1555013 um2, macros 962322 um2, core 4470415 um2, target 56% +- 0.5)
 
-The ECO rounds, the final stage and sign-off had not finished when this record was written.
+ECO rounds and final stage
+--------------------------
+
+The first ``make final`` ended with the session during the first ECO round. It was started again at 05:14 in the
+same clone, brought forward to b2edb9a (documents and run records only, so the stage keys up to detailed routing
+held), beside route-19 at 7 threads. The first round ended at 06:35, the second at 07:37, the third at 08:19 and
+the final stage at 08:29.
+
+.. code-block:: text
+
+   round 1   before: setup -0.992 ns (tns -49.2), hold -0.106 ns, both modes
+             late clock: 81 pins over 2.920 ns (latest 2.967 ns), 4 elements removed, then none (2.900 ns)
+             early clock: 3 buffers
+             after (the round's own view, changed nets without wire): setup +0.077 ns, hold +0.050 ns
+             310 cells added, 259 changed or moved, 1,284 nets touched, 974 of them routed again
+   round 2   before: setup -0.235 ns (tns -1.0), hold -0.019 ns
+             late clock: 57 pins over 2.920 ns (2.956 ns), 1 removed, then none (2.906 ns)
+             early clock: 1 buffer
+             after: setup +0.018 ns, hold +0.050 ns; 92 cells added, 665 nets touched, 573 routed again
+   round 3   before: setup -0.039 ns (tns -0.04), hold +0.026 ns
+             late clock: 10 pins over 2.920 ns (3.040 ns), 2 removed, then 10 (2.931 ns), then none (2.904 ns)
+             after: setup +0.112 ns, hold +0.050 ns; 42 cells added, 85 nets touched
+
+Round 2 did not reach its aim of +0.3 ns (+0.018 ns in its own view), and the setup repair left violations in
+each pass of rounds 1 and 2 (RSZ-0062) before the last pass cleared them.
+
+Utilization ends over its range on the final database:
+
+.. code-block:: text
+
+   database                    utilization (cells, macros, core in um2)
+   after detailed routing      56.31%   (1,555,013 + 962,322) / 4,470,415
+   after ECO round 1           56.45%   1,561,199 cells
+   after ECO round 2           56.50%   1,563,608 cells      CHECK FAIL
+   final                       56.52%   1,564,247 cells      CHECK FAIL, target 56% +- 0.5
+
+The strip of 196.80 um was derived from route-12's cell area. After its ECO rounds the RTL of b2028dc has about 33,500 um2
+more cells on the shrink's outline than shrink-4 (RTL of 1d3873c, 1,530,778 um2 at 55.77%), so with this strip it
+sits 0.52 points above 56%.
+``make shrink-outline`` on route-19's final database gives a strip of 174.24 um with the 24,063 um2 that the shrink
+adds by its settings, and 180.48 um with the 15,297 um2 that shrink-7 measures over route-19 (1,564,247 against
+1,548,950 um2 of cells). Either needs the shrink placed and routed again from its floorplan, which was not done.
+
+
+Sign-off
+--------
+
+``make -k signoff-record check-floorplan checks FLOW_VARIANT=shrink FLOW_CORES=7`` from 08:29:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+           fail rule/NW.b1: 1 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+           at (902.65, 1416.68) in bleak_ssp
+   SIGNOFF FAIL bleak_ssp-shrink (not signed off): 28 passed; failed: drc
+
+Every other check passed: setup +0.133 ns (func) and +0.357 ns (shift) at the slow corner, hold +0.060 ns at the
+fast one, port registers' skew 0.219 ns, clock slew 68 ps, static IR drop 0.296% (3.5 mV), power 70.7 mW,
+gate-level runs 24 of 24, and the frozen netlist's check.
+
+The marker lies between the context macro's east side (x = 901.76 um) and a fine clock gate,
+``_188481__split6`` (``sg13g2_slgcp_1``), in the first site beside it (x = 903.84 um). The kit's standard cells draw
+their NWell 0.24 um past their sides, which leaves 1.84 um to the macro's well there, but this gate draws it
+0.30 um past, which leaves 1.78 um. A scan of the kit's standard-cell GDS (``scripts/nwell_overhang.py``) finds
+five cells that reach further than 0.24 um, and a search of both final databases for those cells nearer a macro
+than 1.8 um plus their reach finds this gate alone (none on route-19, whose DRC passes). The fix is a step at
+the start of the final stage, ``flow/eco_wells.tcl`` (66b9c64), which moves such cells away from the macro,
+places again the cells in their way and routes their nets again.
+
+Our checks on this final database:
+
+.. code-block:: text
+
+   CHECK PASS: floorplan and scan
+   CHECK PASS scan shift: 20 chains, longest 642
+   CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
+   tag count check PASS: elaboration refused NUM_TAGS = 256
+   CHECK PASS gated share: clk_core 99.6%, clk_ring 43.0%, all 98.6% (limit 90.0%)
+   CHECK FAIL utilization: 56.52% (cells 1564247 um2, macros 962322 um2, core 4470415 um2, target 56% +- 0.5)
+   CHECK FAIL clock tree: clk_core insertion 3.150 ns (mean 2.643), skew 0.766 ns; clk_ring insertion
+              1.046 ns (mean 0.997), skew 0.098 ns (stage routed, limits 3.0 ns, 0.6 ns)
+   CHECK PASS idle power: 11.8% (idle 6.915 mW, workload 58.749 mW, limit 15%)
+
+The latest register's clock passes two delay cells ahead of its fine gate:
+
+.. code-block:: text
+
+   region tree              1.862  clkbuf_region_engine_1_161/A
+   tree buffer              2.010  eco_gatedelay_147057/A
+   tree buffer              2.334  eco_gatedelay_647153/A
+   fine gate                2.656  _188570_/CLK
+   tree buffer              2.858  clkbuf_0__093673_/A
+   tree buffer              3.014  clkbuf_1_0__f__093673_/A
+   register                 3.150  u_sched.u_ctx_store.wd_write_data\[55\]_reg/CLK
+
+The ECO step gives a fine gate whose enable misses setup a delay cell ahead of its clock pin (one gate in
+round 2, six in round 3), and it does so after its late-clock step, with no regard to the insertion limit. Round
+3's own view had brought the latest register to 2.904 ns before those delays. The fix belongs in the ECO step
+(no gate delay that takes a register past the late-clock aim), and it means the ECO rounds run again.

@@ -12,7 +12,7 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run route-18's final database (the base, RTL of 18a9855, flow of 05561ce), drawn by
+The picture shows run route-19's final database (the base, RTL of b2028dc, flow of 7510786), drawn by
 `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table purple,
 buffer interface green, ring node brown), other cells (top-level registers, repair, clock and spare cells) dark
@@ -50,58 +50,62 @@ The winning-OPEN sweep that failed sign-off's gate-level runs from a random star
 it now measures until two steps agree. Any later RTL change needs a reason from a report, a review or a failing
 test.
 
-**The RTL of b2028dc is not signed off.** Its layout of both variants was started in a clean clone of 7d3951d
-(the same RTL) and had not reached sign-off when this was written:
+**The RTL of b2028dc is not signed off.** The base reads SIGNOFF PASS but misses our utilization target by
+0.02 points, and the shrunk block fails sign-off's DRC. Both variants were laid out in a clean clone of 7d3951d
+(the same RTL), brought forward to 7510786 for the ECO rounds:
 
-- **Base (route-19)**: detailed routing is clean (599,792 vias); after global routing setup was -0.118 ns and
-  hold -0.040 ns, and scan shift (20 chains, none wrong, longest 642) and utilization (50.31%) pass on the routed
-  database before the ECO rounds. Its first ECO round ends at +0.151 ns setup and +0.050 ns hold in its own view
-  (from -0.791 ns and -0.106 ns), with 50 early-clock buffers; it was rerouting when this was written.
-- **Shrunk block (shrink-7)**: detailed routing is clean (608,560 vias); after global routing setup was
-  -1.056 ns and hold -0.142 ns, and scan shift (20 chains, none wrong, longest 642) and utilization (56.31%) pass
-  on the routed database before the ECO rounds, which were running.
-- The earlier layouts are of superseded RTL. Route-18 (base, RTL of 18a9855) passed every physical and timing
-  check of sign-off but failed `gatesim` on the sweep of W11, and its routed clock skew was 0.726 ns against
-  0.6 ns. On the RTL of 1d3873c, route-16 (base) and shrink-4 (shrunk block) passed sign-off (`runs/route-16.rst`,
-  `runs/shrink-4.rst`); release 1.0 was declared for the shrunk block of shrink-2 by the commit whose message
-  begins "Release 1.0". That RTL has the port defects, so release 1.0 is superseded; the repaired RTL has no
-  release, and `signoff run --release` was not run.
+- **Base (route-19)**: SIGNOFF PASS from `make final` and `make signoff-record`, 28 checks. Of our own checks on
+  its final database, scan shift, four-state, tag count, gated share, the routed clock tree (2.981 ns and
+  0.579 ns) and idle power pass, and utilization misses by 0.02 points (50.52% against 50% +- 0.5). The final
+  stage's well-spacing step of 66b9c64 finds nothing to move on it; its final stage and sign-off were being run
+  again with that step when this was written.
+- **Shrunk block (shrink-7)**: SIGNOFF FAIL, 28 passed, `drc` failed on one NW.b1 marker: a fine clock gate
+  (`sg13g2_slgcp_1`, whose NWell reaches 0.30 um past its side) stands in the first site beside a macro, so its
+  well is 1.78 um from the macro's against 1.8 um. Since 66b9c64 the final stage moves such cells away from the
+  macros (`flow/eco_wells.tcl`); shrink-7's final stage was run again with it, and its sign-off was running when
+  this was written. Its routed clock tree is over (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), because the
+  third ECO round put six delay cells ahead of fine gates after its late-clock step, and utilization misses by
+  0.02 points (56.52%). Scan shift, four-state, gated share and idle power pass.
+- The earlier layouts are of superseded RTL. On the RTL of 1d3873c, route-16 (base) and shrink-4 (shrunk block)
+  passed sign-off (`runs/route-16.rst`, `runs/shrink-4.rst`); release 1.0 was declared for the shrunk block of
+  shrink-2 by the commit whose message begins "Release 1.0". That RTL has the port defects, so release 1.0 is
+  superseded; the repaired RTL has no release, and `signoff run --release` was not run.
 
 The function rows of the table (bench, coverage, mutants, tag count, four-state) are of the RTL of b2028dc, from
-CI's run on 7510786 and our checks on that RTL. The layout columns are of superseded RTL until route-19 and
-shrink-7 have final databases: the base column is route-18 (RTL of 18a9855, flow of 05561ce), the shrunk block's
-is shrink-4 (RTL of 1d3873c, flow of 3116a13).
+sign-off's runs on route-19 and shrink-7 and our checks on their final databases. The layout columns are route-19
+(base) and shrink-7 (shrunk block) before its final stage was run again, both with the RTL of b2028dc and the flow
+of 7510786.
 
-| target | limit | shrunk block (shrink-4, RTL of 1d3873c) | base (route-18, RTL of 18a9855) | source |
+| target | limit | shrunk block (shrink-7) | base (route-19) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (superseded RTL) | **SIGNOFF FAIL**, 27 passed, gatesim failed | `make signoff-record` |
-| gate-level bench runs | every run passes from any start state | pass (superseded RTL) | **fail**: `connection` from seeds 1 to 3 and ones on the final netlist, from seed 1 and ones on the synthesized one, in the winning-OPEN sweep, which then measured its delay once (W11, mended in the bench since); not run on b2028dc | sign-off `gatesim` |
-| bench | every run ends in BENCH PASS | RTL of b2028dc, both variants | pass, 16 of 16 items, release sweep and the port-defect scenarios included; RTL runs from three random start states and from ones pass too | sign-off `bench` |
-| tag count | any count but 128 refused | RTL of b2028dc | refused at elaboration (256 tags) | `make check-tags` |
-| frame cycles (workload) | at most 256 | | 251 | sign-off `bench` |
-| RRDY to header latency | at most 9 cycles | | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | sign-off `bench` |
-| line and branch coverage | at least 90% | | 97.8% and 96.0% | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | sign-off `mutants`; `doc/design_review.rst` |
-| setup, every corner and mode | no violation | +0.134 ns func, +0.508 ns shift (slow) | +0.076 ns func, +0.443 ns shift (slow) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.064 ns (fast) | +0.064 ns (fast) | sign-off `slack` |
-| port registers' clock skew | at most 0.5 ns from the mean | 0.268 ns | 0.316 ns | sign-off `clocks` |
-| clock slew at registers | at most 150 ps (typical) | 117 ps | 106 ps | sign-off `clocks` |
-| electrical, antennas, DRC, LVS | no violation | pass | pass | sign-off |
-| static IR drop | at most 3% per rail | 0.353% (4.2 mV) | 0.362% (4.3 mV) | sign-off `ir` |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed, drc failed (one NW.b1 marker) | SIGNOFF PASS, 28 checks | `make signoff-record` |
+| gate-level bench runs | every run passes from any start state | pass, 24 of 24 | pass, 24 of 24 | sign-off `gatesim` |
+| bench | every run ends in BENCH PASS | pass, 16 of 16 | pass, 16 of 16 items, release sweep and the port-defect scenarios included; RTL runs from three random start states and from ones pass too | sign-off `bench` |
+| tag count | any count but 128 refused | refused at elaboration (256 tags) | refused at elaboration (256 tags) | `make check-tags` |
+| frame cycles (workload) | at most 256 | 251 | 251 | sign-off `bench` |
+| RRDY to header latency | at most 9 cycles | 7 | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | sign-off `bench` |
+| line and branch coverage | at least 90% | 97.8% and 96.0% | 97.8% and 96.0% | sign-off `coverage` |
+| mutants, all and control | 85% and 70% | 86.7% and 90% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | sign-off `mutants`; `doc/design_review.rst` |
+| setup, every corner and mode | no violation | +0.133 ns func, +0.357 ns shift (slow) | +0.136 ns func, +0.414 ns shift (slow) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.060 ns (fast) | +0.063 ns (fast) | sign-off `slack` |
+| port registers' clock skew | at most 0.5 ns from the mean | 0.219 ns | 0.284 ns | sign-off `clocks` |
+| clock slew at registers | at most 150 ps (typical) | 68 ps | 113 ps | sign-off `clocks` |
+| electrical, antennas, LVS | no violation | pass | pass | sign-off |
+| DRC | no violation | **1**, NW.b1 at (902.65, 1416.68) um | pass | sign-off `drc` |
+| static IR drop | at most 3% per rail | 0.296% (3.5 mV) | 0.274% (3.3 mV) | sign-off `ir` |
 | die area | 4,525,876 um2 (shrink), 5,030,000 um2 (base) | 4,525,875 um2 | 5,029,683 um2 | sign-off `goals` |
-| utilization | 56% or 50%, +- 0.5 (routed) | 55.77%; shrink-6 (RTL of 18a9855) 56.08% before its ECO rounds | 50.32% | `check-utilization` |
-| idle power ratio | at most 15% | 11.3%, idle 6.602 mW against 58.662 mW | 11.5%, idle 6.785 mW against 58.857 mW | `check-idle-power` |
+| utilization | 56% or 50%, +- 0.5 (routed) | **56.52%, over** | **50.52%, over** | `check-utilization` |
+| idle power ratio | at most 15% | 11.8%, idle 6.915 mW against 58.749 mW | 11.1%, idle 6.730 mW against 60.404 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
-| scan shift through every chain | no wrong bit, chains of at most 800 | shrink-5's final database (repeat of shrink-4): 20 chains, none wrong, longest 631; shrink-6 (RTL of 18a9855) routed database before its ECO rounds: 20 chains, none wrong, longest 641 | 20 chains, none wrong, longest 641, on the final database | `check-scan` |
-| control outputs after reset | never unknown | 13 known in all 400 cycles | RTL of b2028dc: 13 known in all 400 cycles (route-18's RTL did not compile, W12) | `check-xprop` |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.223 ns and 0.837 ns, over** | **2.967 ns and 0.726 ns, skew over** | `check-clock` |
-| pins against the base | same place and layer, east pins in order on the new edge | pass against route-16 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
-| hand-off views and integration trial | build and pass | pass on shrink-4, both corners (695 pins reachable, nothing on TopMetal2) | | `make handoff`, `make integration-trial` |
+| scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 642, on the final database | 20 chains, none wrong, longest 642, on the final database | `check-scan` |
+| control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.150 ns and 0.766 ns, over** | 2.981 ns and 0.579 ns | `check-clock` |
+| pins against the base | same place and layer, east pins in order on the new edge | not run on shrink-7 | | `make check-pins` |
+| hand-off views and integration trial | build and pass | not run on shrink-7; shrink-4's passed (RTL of 1d3873c) | | `make handoff`, `make integration-trial` |
 
-Figures come from runs route-18 (flow of 05561ce, RTL of 18a9855), shrink-4 and shrink-5 (flow of 3116a13, RTL of
-1d3873c) and shrink-6 (`runs/`). The shrink's strip of 196.80 um was derived from route-12's area; `make
-shrink-outline` on route-16's final database gives 195.36 um, three sites less, which the shrunk block does not
-follow (0.04 points of utilization).
+Figures come from runs route-19 and shrink-7 (`runs/`). The shrink's strip of 196.80 um was derived from
+route-12's area; `make shrink-outline` on route-19's final database gives 174.24 um with the shrink's own
+24,063 um2, or 180.48 um with the 15,297 um2 that shrink-7 measures over route-19.
 
 ### Closed
 
@@ -114,46 +118,49 @@ follow (0.04 points of utilization).
   (W11), whose later first OPEN was traced to the scheduler's owner store, which has no reset (up to 8 cycles, timing
   only); command intake order settled in the specification (W8).
 - Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`), run again on the RTL of b2028dc.
-- On the RTL of 1d3873c, the base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on
-  a clean clone (route-16), with every one of our checks that read the final database passing, the routed clock
-  tree included.
-- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist; on the RTL of 1d3873c, SIGNOFF PASS from `make final` and `make signoff-record` on a clean clone (shrink-4), with utilization, idle power, gated share and four-state passing; pins against route-16; the hand-off views of shrink-4 built by `make handoff` and tried by `make integration-trial`.
+- On the RTL of b2028dc, the base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on
+  a clean clone (route-19), gate-level runs from random and all-ones starts included; our checks on its final
+  database pass but utilization. The routed clock tree passes again (skew 0.579 ns), after the ECO rounds'
+  early-clock step buffered the stand-in buffers of registers without a fine gate (183 buffers in three rounds).
+- The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do, and
+  runs in `make signoff` through `make checks`; it passes on both final databases of b2028dc (20 chains, none
+  wrong, longest 642).
+- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist. On the RTL
+  of 1d3873c, SIGNOFF PASS (shrink-4), pins against route-16, and the hand-off views of shrink-4 built by `make
+  handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
 - CI: `.ci/run` passed on a clean clone of 7510786 with an empty HOME at 4 threads in 29.1 minutes, beside two
-  flow runs at 7 threads each ("2 passed, 0 failed", the tag-count check included); later commits change only
-  documents and run records.
+  flow runs at 7 threads each ("2 passed, 0 failed", the tag-count check included). Later commits change
+  documents, run records and the final stage's well-spacing step, which CI does not run.
 
 ### Open
 
-- The RTL of b2028dc is not signed off: route-19 and shrink-7 have no final database yet (`runs/route-19.rst`, `runs/shrink-7.rst`). Once
-  they do, `make -k signoff-record check-floorplan checks` per variant, then `make handoff integration-trial
-  check-pins` for the shrunk block, are still to run, and the table's layout columns and `doc/integration.rst`
-  are to be written from them.
-- Utilization may end over its range on both variants: route-19 reads 50.31% and shrink-7 56.31% after detailed
-  routing, and route-18 grew by 0.22 points from global routing to its final database (limits
-  50% and 56%, +- 0.5).
-- The routed clock skew of the base was over its limit on route-18 (0.726 ns against 0.6 ns). Its 111 earliest
-  registers (from 2.241 ns) had no fine gate and hang below the tree stage's stand-in buffers, which the ECO
-  rounds' early-clock step did not touch; since 7510786 it buffers those too (0.567 ns when applied to route-18's
-  final database with its sign-off parasitics). Route-19 is its first run in the flow.
+- The shrunk block of b2028dc is not signed off. Shrink-7 failed sign-off's DRC on one NW.b1 marker, which the
+  final stage's well-spacing step of 66b9c64 repairs (one gate and one neighbour moved, five nets routed again on
+  shrink-7's last ECO round); its final stage was run again with it, and sign-off, our checks, `make handoff`,
+  `make integration-trial` and `make check-pins` on that database were running when this was written.
+- Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). The third ECO round put
+  delay cells ahead of six fine gates whose enables missed setup, after its late-clock step had brought the
+  latest register to 2.904 ns in its own view, and the latest register now sits below two of them. The gate-delay
+  step takes no account of the insertion limit; that is to be fixed in the ECO step, which means the ECO rounds
+  run again.
+- Utilization is over its range by 0.02 points on both variants (50.52% and 56.52%, limits 50% and 56% +- 0.5).
+  The ECO rounds add about 0.2 points (hold cells and early-clock buffers). On route-19 2,478 hold cells drive
+  1,441 scan-data pins among others, since chain neighbours hang below different tree branches, so ordering the
+  chains by branch as well as by place would free the range. For the shrunk block, the strip could be derived again
+  from route-19 (`make shrink-outline`, above). Either means the layout runs again.
 - The scenario `flush_after_write` (W13's flush path) passes on 18a9855 too, so it has never been seen to fail:
   no legal sequence was found in which a WRITE is taken between a payload error's two flushes.
 - Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
   frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
   that read's answer undrained (W10). Neither is repaired at b2028dc.
-- The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do. It
-  passed on route-18's final database (20 chains, none wrong, longest 641) and on shrink-5's (RTL of 1d3873c);
-  neither variant of b2028dc has a final database to run it on yet.
-- Routed clock insertion and skew of the shrunk block on the RTL of 1d3873c: 3.223 ns and 0.837 ns (shrink-4), so
-  the block that was handed over then is not signed off. Since 569d12e the ECO rounds' late-clock step also
-  removes the tree's pads and early-clock buffers; on route-18 it removed one element in each of rounds 2 and 3,
-  and on shrink-6's first round four, taking its latest register from 3.165 to 2.871 ns.
-- `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); shrink-4's views were built and tried, and their figures are not yet written into it.
-- Setup at the slow corner has little margin on the base (+0.076 ns on route-18). Sign-off times the standard cells with the
-  flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4), which the flow, our
-  checks and the hand-off views read, is about 2% slower there, and with it the block's worst path misses by about
-  0.1 ns (measured on shrink-2's delivered netlist, -0.109 ns). Sign-off could be pointed at the kit's files
+- `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); the views of the
+  shrunk block of b2028dc are to be built and tried once it signs off, and the document written from them.
+- Setup at the slow corner has little margin (+0.136 ns on route-19, +0.133 ns on shrink-7). Sign-off times the
+  standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
+  which the flow, our checks and the hand-off views read, is about 2% slower there, and with it the block's worst path
+  missed by about 0.1 ns on shrink-2's delivered netlist (-0.109 ns). Sign-off could be pointed at the kit's files
   with `[[corner]] lib`; that was not done, and closing it needs a further ECO margin.
 - Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
