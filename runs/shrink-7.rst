@@ -140,5 +140,11 @@ The latest register's clock passes two delay cells ahead of its fine gate:
 
 The ECO step gives a fine gate whose enable misses setup a delay cell ahead of its clock pin (one gate in
 round 2, six in round 3), and it does so after its late-clock step, with no regard to the insertion limit. Round
-3's own view had brought the latest register to 2.904 ns before those delays. The fix belongs in the ECO step
-(no gate delay that takes a register past the late-clock aim), and it means the ECO rounds run again.
+3's own view had brought the latest register to 2.904 ns before those delays.
+
+A guard that gives a gate no delay where its latest register would pass the late-clock aim (2.920 ns) was tried
+as a dry run of round 3 (``BLEAK_ECO_DRY_RUN``, on round 2's database with round 3's sign-off parasitics). It
+refused three split copies of ``_188570_`` (latest registers 2.633, 2.714 and 2.830 ns) and the round then ended
+at -0.129 ns of setup (tns -0.283 ns) in its own view, against +0.112 ns with the delays. So those enables need
+the later clock, and the guard alone is no fix: the gate's enable paths or the depth of the engine's branch
+(eight pad buffers above the region tree on the latest path) must change first. The guard was not committed.

@@ -142,9 +142,9 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
   `make integration-trial` and `make check-pins` on that database were running when this was written.
 - Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). The third ECO round put
   delay cells ahead of six fine gates whose enables missed setup, after its late-clock step had brought the
-  latest register to 2.904 ns in its own view, and the latest register now sits below two of them. The gate-delay
-  step takes no account of the insertion limit; that is to be fixed in the ECO step, which means the ECO rounds
-  run again.
+  latest register to 2.904 ns in its own view, and the latest register now sits below two of them. Refusing
+  those delays leaves setup at -0.129 ns (a dry run of that round), so the enables of that gate, or the depth of
+  the engine's branch above it, must change first; either means the ECO rounds run again.
 - Utilization is over its range by 0.02 points on both variants (50.52% and 56.52%, limits 50% and 56% +- 0.5).
   The ECO rounds add about 0.2 points (hold cells and early-clock buffers). On route-19 2,478 hold cells drive
   1,441 scan-data pins among others, since chain neighbours hang below different tree branches, so ordering the
