@@ -57,8 +57,8 @@ test.
 - **Base (route-19)**: SIGNOFF PASS from `make final` and `make signoff-record`, 28 checks. Of our own checks on
   its final database, scan shift, four-state, tag count, gated share, the routed clock tree (2.981 ns and
   0.579 ns) and idle power pass, and utilization misses by 0.02 points (50.52% against 50% +- 0.5). The final
-  stage's well-spacing step of 66b9c64 finds nothing to move on it; its final stage and sign-off were being run
-  again with that step when this was written.
+  stage's well-spacing step of 66b9c64 finds nothing to move on it, and the final stage run again with it gives
+  the same database, byte for byte.
 - **Shrunk block (shrink-7)**: SIGNOFF FAIL, 28 passed, `drc` failed on one NW.b1 marker: a fine clock gate
   (`sg13g2_slgcp_1`, whose NWell reaches 0.30 um past its side) stands in the first site beside a macro, so its
   well is 1.78 um from the macro's against 1.8 um. Since 66b9c64 the final stage moves such cells away from the
@@ -130,9 +130,9 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
   handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of 7510786 with an empty HOME at 4 threads in 29.1 minutes, beside two
-  flow runs at 7 threads each ("2 passed, 0 failed", the tag-count check included). Later commits change
-  documents, run records and the final stage's well-spacing step, which CI does not run.
+- CI: `.ci/run` passed on a clean clone of 66b9c64 (the final stage's well-spacing step) with an empty HOME at 4
+  threads in 32.6 minutes, beside sign-off and flow runs on the other cores ("2 passed, 0 failed", the tag-count
+  check included); later commits change only documents and run records.
 
 ### Open
 
