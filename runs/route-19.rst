@@ -160,3 +160,17 @@ The routed skew passes again, where route-18 read 0.726 ns: the early-clock step
 the stand-in buffers of registers without a fine gate, added 183 buffers over the three rounds, and the earliest
 register moved from 2.241 ns (route-18) to about 2.40 ns. The latest register, 2.981 ns, is close to the 3.0 ns
 limit; round 3's late-clock step stopped at 2.978 ns in its own view.
+
+Final stage again with the well-spacing step
+--------------------------------------------
+
+The final stage was run again in a clean clone of 66b9c64 with route-19's ECO results copied in, since that commit
+adds the well-spacing step to it (shrink-7 record). The step found nothing to move:
+
+.. code-block:: text
+
+   [INFO FLW-0770] Cells whose NWell lies under 1.8 um from a macro's: 0
+
+and the final database, DEF and netlist are the same files byte for byte (MD5 of ``6_final.odb``, ``6_final.def``
+and ``6_final.v`` compared), so the sign-off above stands for the flow of 66b9c64. A second sign-off of that
+database was started and stopped, since it could only repeat the first.
