@@ -148,3 +148,27 @@ refused three split copies of ``_188570_`` (latest registers 2.633, 2.714 and 2.
 at -0.129 ns of setup (tns -0.283 ns) in its own view, against +0.112 ns with the delays. So those enables need
 the later clock, and the guard alone is no fix: the gate's enable paths or the depth of the engine's branch
 (eight pad buffers above the region tree on the latest path) must change first. The guard was not committed.
+
+Final stage again with the well-spacing step
+--------------------------------------------
+
+The final stage was run again at 09:31 in a clean clone of 66b9c64, with shrink-7's results up to its third ECO
+round copied in; only the final stage's key had changed. The well-spacing step took 15 minutes at 7 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0770] Cells whose NWell lies under 1.8 um from a macro's: 1
+   [INFO FLW-0772] Wells: 2 cells moved, 5 nets routed again
+
+The gate moved one site east and its neighbour 0.48 um, and detailed routing ended without violations. Sign-off
+from 10:05 (7 threads, beside route-19's final stage and CI):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS bleak_ssp-shrink: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The figures are those of the first final database but for setup in functional mode, +0.132 ns against
++0.133 ns, and 612,062 vias against 612,064: hold +0.060 ns, port registers' skew 0.219 ns, clock slew 68 ps,
+IR drop 0.296% (3.5 mV), gate-level runs 24 of 24. The step was seen to act on a bad input here (the one marker
+that DRC found) and to find nothing on route-19, whose DRC passes.

@@ -84,7 +84,7 @@ bleak_ssp-shrink,hold_slack_ns,0.060322
 bleak_ssp-shrink,max_delays_ns,7
 bleak_ssp-shrink,period_ns,7.142
 bleak_ssp-shrink,power_mw,70.7318
-bleak_ssp-shrink,setup_slack_ns,0.132808
+bleak_ssp-shrink,setup_slack_ns,0.132462
 bleak_ssp-shrink,synth_cells,107322
 bleak_ssp-shrink,timed_endpoints,59860
 bleak_ssp-shrink,wire_length_um,7.44465e+06

@@ -50,8 +50,8 @@ The winning-OPEN sweep that failed sign-off's gate-level runs from a random star
 it now measures until two steps agree. Any later RTL change needs a reason from a report, a review or a failing
 test.
 
-**The RTL of b2028dc is not signed off.** The base reads SIGNOFF PASS but misses our utilization target by
-0.02 points, and the shrunk block fails sign-off's DRC. Both variants were laid out in a clean clone of 7d3951d
+**The RTL of b2028dc is not signed off.** Both variants read SIGNOFF PASS, but both miss our utilization target
+by 0.02 points and the shrunk block's routed clock tree is over its limits. Both variants were laid out in a clean clone of 7d3951d
 (the same RTL), brought forward to 7510786 for the ECO rounds:
 
 - **Base (route-19)**: SIGNOFF PASS from `make final` and `make signoff-record`, 28 checks. Of our own checks on
@@ -59,11 +59,11 @@ test.
   0.579 ns) and idle power pass, and utilization misses by 0.02 points (50.52% against 50% +- 0.5). The final
   stage's well-spacing step of 66b9c64 finds nothing to move on it, and the final stage run again with it gives
   the same database, byte for byte.
-- **Shrunk block (shrink-7)**: SIGNOFF FAIL, 28 passed, `drc` failed on one NW.b1 marker: a fine clock gate
-  (`sg13g2_slgcp_1`, whose NWell reaches 0.30 um past its side) stands in the first site beside a macro, so its
-  well is 1.78 um from the macro's against 1.8 um. Since 66b9c64 the final stage moves such cells away from the
-  macros (`flow/eco_wells.tcl`); shrink-7's final stage was run again with it, and its sign-off was running when
-  this was written. Its routed clock tree is over (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), because the
+- **Shrunk block (shrink-7)**: SIGNOFF PASS, 29 checks, from its final stage run again with the flow of
+  66b9c64 and `make signoff-record`. Its first final database failed `drc` on one NW.b1 marker: a fine clock gate
+  (`sg13g2_slgcp_1`, whose NWell reaches 0.30 um past its side) stood in the first site beside a macro, so its
+  well was 1.78 um from the macro's against 1.8 um. Since 66b9c64 the final stage moves such cells away from the
+  macros (`flow/eco_wells.tcl`); here it moved the gate and one neighbour and routed five nets again. Its routed clock tree is over (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), because the
   third ECO round put six delay cells ahead of fine gates after its late-clock step, and utilization misses by
   0.02 points (56.52%). Scan shift, four-state, gated share and idle power pass.
 - The earlier layouts are of superseded RTL. On the RTL of 1d3873c, route-16 (base) and shrink-4 (shrunk block)
@@ -73,12 +73,12 @@ test.
 
 The function rows of the table (bench, coverage, mutants, tag count, four-state) are of the RTL of b2028dc, from
 sign-off's runs on route-19 and shrink-7 and our checks on their final databases. The layout columns are route-19
-(base) and shrink-7 (shrunk block) before its final stage was run again, both with the RTL of b2028dc and the flow
-of 7510786.
+(base, flow of 7510786, whose final database the flow of 66b9c64 gives again unchanged) and shrink-7 (shrunk block,
+ECO rounds with the flow of 7510786 and the final stage with that of 66b9c64), both with the RTL of b2028dc.
 
 | target | limit | shrunk block (shrink-7) | base (route-19) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed, drc failed (one NW.b1 marker) | SIGNOFF PASS, 28 checks | `make signoff-record` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks | `make signoff-record` |
 | gate-level bench runs | every run passes from any start state | pass, 24 of 24 | pass, 24 of 24 | sign-off `gatesim` |
 | bench | every run ends in BENCH PASS | pass, 16 of 16 | pass, 16 of 16 items, release sweep and the port-defect scenarios included; RTL runs from three random start states and from ones pass too | sign-off `bench` |
 | tag count | any count but 128 refused | refused at elaboration (256 tags) | refused at elaboration (256 tags) | `make check-tags` |
@@ -86,12 +86,12 @@ of 7510786.
 | RRDY to header latency | at most 9 cycles | 7 | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | sign-off `bench` |
 | line and branch coverage | at least 90% | 97.8% and 96.0% | 97.8% and 96.0% | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | 86.7% and 90% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | sign-off `mutants`; `doc/design_review.rst` |
-| setup, every corner and mode | no violation | +0.133 ns func, +0.357 ns shift (slow) | +0.136 ns func, +0.414 ns shift (slow) | sign-off `slack` |
+| setup, every corner and mode | no violation | +0.132 ns func, +0.357 ns shift (slow) | +0.136 ns func, +0.414 ns shift (slow) | sign-off `slack` |
 | hold, every corner and mode | no violation | +0.060 ns (fast) | +0.063 ns (fast) | sign-off `slack` |
 | port registers' clock skew | at most 0.5 ns from the mean | 0.219 ns | 0.284 ns | sign-off `clocks` |
 | clock slew at registers | at most 150 ps (typical) | 68 ps | 113 ps | sign-off `clocks` |
 | electrical, antennas, LVS | no violation | pass | pass | sign-off |
-| DRC | no violation | **1**, NW.b1 at (902.65, 1416.68) um | pass | sign-off `drc` |
+| DRC | no violation | pass (one NW.b1 marker before the well-spacing step) | pass | sign-off `drc` |
 | static IR drop | at most 3% per rail | 0.296% (3.5 mV) | 0.274% (3.3 mV) | sign-off `ir` |
 | die area | 4,525,876 um2 (shrink), 5,030,000 um2 (base) | 4,525,875 um2 | 5,029,683 um2 | sign-off `goals` |
 | utilization | 56% or 50%, +- 0.5 (routed) | **56.52%, over** | **50.52%, over** | `check-utilization` |
@@ -136,10 +136,9 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
 
 ### Open
 
-- The shrunk block of b2028dc is not signed off. Shrink-7 failed sign-off's DRC on one NW.b1 marker, which the
-  final stage's well-spacing step of 66b9c64 repairs (one gate and one neighbour moved, five nets routed again on
-  shrink-7's last ECO round); its final stage was run again with it, and sign-off, our checks, `make handoff`,
-  `make integration-trial` and `make check-pins` on that database were running when this was written.
+- Our checks, `make handoff`, `make integration-trial` and `make check-pins` on shrink-7's second final database
+  (with the well-spacing step) were running when this was written; the table's rows from our checks are of its
+  first final database, which differs by two cells moved and five nets routed again.
 - Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). The third ECO round put
   delay cells ahead of six fine gates whose enables missed setup, after its late-clock step had brought the
   latest register to 2.904 ns in its own view, and the latest register now sits below two of them. Refusing
