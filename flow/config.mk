@@ -82,6 +82,8 @@ export FLOORPLAN_UTILIZATION_LIMIT = 50
 # both figures from here.
 export SCAN_CHAINS = 20
 export SCAN_MAX_LENGTH = 800
+# Chain order: place (a serpentine over the die) or gate (grouped by clock gate, runs/scan-order-1.rst)
+export SCAN_ORDER = place
 
 # Clock tree
 # The builder puts its root buffer at every level below a fine gate on nets this small, so the root buffer

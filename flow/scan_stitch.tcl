@@ -107,6 +107,64 @@ proc serpentine { insts } {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Order by clock gate (SCAN_ORDER = gate): the flops below one gate follow each other, the gates' groups in
+# serpentine order of their centres and each group in serpentine order. In shift mode a link between flops
+# of different gates sees the skew between their branches, and on route-19 1,437 of the 1,441 links that
+# needed hold cells crossed from one gate to another (7,490 of all 11,650 links did).
+proc flop_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { 1 } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if { [string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master] } {
+      return [$source getName]
+    } elseif { [string match sg13g2_buf* $master] || [string match sg13g2_clkbuf* $master] } {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+proc gate_order { insts } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [flop_gate $inst] $inst
+  }
+  set keyed {}
+  dict for { gate members } $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x [expr { $sum_x / [llength $members] }]
+    set band [expr { int($sum_y / [llength $members] / (60.0 * $dbu)) }]
+    lappend keyed [list $band [expr { round($band % 2 ? -$x : $x) }] $gate]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order {*}[serpentine [dict get $groups [lindex $entry 2]]]
+  }
+  puts "Scan order: [llength $insts] flops in [dict size $groups] clock-gate groups"
+  return $order
+}
+
 # Chains and ports
 set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*\]}]]
 if { $ports != $::env(SCAN_CHAINS) } {
@@ -114,14 +172,15 @@ if { $ports != $::env(SCAN_CHAINS) } {
 }
 
 set chains {}
-set core_order [serpentine $core_flops]
+set order [expr { $::env(SCAN_ORDER) eq "gate" ? "gate_order" : "serpentine" }]
+set core_order [$order $core_flops]
 set core_chains [expr { $::env(SCAN_CHAINS) - 1 }]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set first [expr { $chain * [llength $core_order] / $core_chains }]
   set last [expr { ($chain + 1) * [llength $core_order] / $core_chains - 1 }]
   lappend chains [lrange $core_order $first $last]
 }
-lappend chains [serpentine $ring_flops]
+lappend chains [$order $ring_flops]
 
 # Stitching
 set scan_enable [[$block findBTerm scan_en] getNet]

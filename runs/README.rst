@@ -363,3 +363,11 @@ variant from shrink-trial-2 on.
      - none
      - 1 in sign-off (NW.b1), none from the router
      - 2.527 mm2 (56.52%)
+   * - `scan-order-1 <scan-order-1.rst>`_
+     - base with the scan chains ordered by clock gate (``SCAN_ORDER = gate``), from route-19's floorplan to global routing at 4 threads; 1,005 hold cells against route-19's 2,147, shift links with hold cells 89 against 1,236
+     - -0.264 on the global routes
+     - -27.4 on the global routes
+     - +0.030 on the global routes
+     - none
+     - not routed
+     - 2.450 mm2 after global routing (49.29%)

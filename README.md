@@ -145,10 +145,11 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
   those delays leaves setup at -0.129 ns (a dry run of that round), so the enables of that gate, or the depth of
   the engine's branch above it, must change first; either means the ECO rounds run again.
 - Utilization is over its range by 0.02 points on both variants (50.52% and 56.52%, limits 50% and 56% +- 0.5).
-  The ECO rounds add about 0.2 points (hold cells and early-clock buffers). On route-19 2,478 hold cells drive
-  1,441 scan-data pins among others, since chain neighbours hang below different tree branches, so ordering the
-  chains by branch as well as by place would free the range. For the shrunk block, the strip could be derived again
-  from route-19 (`make shrink-outline`, above). Either means the layout runs again.
+  The ECO rounds add about 0.2 points (hold cells and early-clock buffers). Chains ordered by clock gate
+  (`SCAN_ORDER = gate`, committed as `place`) take a full point out at global routing on the base (49.29%
+  against 50.29%, hold cells on the chains from 1,236 links to 89, 559 tree cells fewer; `runs/scan-order-1.rst`),
+  which would leave the base near the lower end of its range. For the shrunk block, the strip could also be
+  derived again from the base (`make shrink-outline`, above). Each choice means the layouts run again.
 - The scenario `flush_after_write` (W13's flush path) passes on 18a9855 too, so it has never been seen to fail:
   no legal sequence was found in which a WRITE is taken between a payload error's two flushes.
 - Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
