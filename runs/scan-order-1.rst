@@ -49,5 +49,10 @@ The result is too good for the base outline: route-19's ECO rounds added 0.21 po
 near 49.5%, the lower end of 50% +- 0.5, where route-19 ended 0.02 points over the upper end. Taking the order
 means sizing the base's outline again, or taking the order on the shrunk block only, whose strip is derived
 from the base's area anyway. Neither was decided here, and no detailed routing, ECO round or sign-off was run
-with this order. The scan shift simulation on this run's global-routing database is recorded below if it
-finished.
+with this order. The scan shift simulation passes on this run's global-routing database
+(``scripts/scan_shift_sim`` on ``5_1_grt.odb``, 3 threads):
+
+.. code-block:: text
+
+   SHIFT PASS 20 chains, longest 642
+   CHECK PASS scan shift: 20 chains, longest 642
