@@ -172,3 +172,24 @@ The figures are those of the first final database but for setup in functional mo
 +0.133 ns, and 612,062 vias against 612,064: hold +0.060 ns, port registers' skew 0.219 ns, clock slew 68 ps,
 IR drop 0.296% (3.5 mV), gate-level runs 24 of 24. The step was seen to act on a bad input here (the one marker
 that DRC found) and to find nothing on route-19, whose DRC passes.
+
+Our checks on this second final database, then ``make handoff integration-trial check-pins`` (to 12:04):
+
+.. code-block:: text
+
+   CHECK PASS scan shift: 20 chains, longest 642
+   CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
+   CHECK PASS gated share: clk_core 99.6%, clk_ring 43.0%, all 98.6% (limit 90.0%)
+   CHECK FAIL utilization: 56.52% (cells 1564247 um2, macros 962322 um2, core 4470415 um2, target 56% +- 0.5)
+   CHECK FAIL clock tree: clk_core insertion 3.150 ns (mean 2.643), skew 0.766 ns
+   CHECK PASS idle power: 11.8% (idle 6.915 mW, workload 58.749 mW, limit 15%)
+   HANDOFF PASS sdc func read back: worst setup 0.031 ns, hold 0.144 ns
+   HANDOFF PASS sdc shift read back: worst setup 0.283 ns, hold 0.144 ns
+   CHECK PASS integration slow_1p08V_125C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+              phy 0.653/0.393, axis 0.611/0.491, cmdq 0.890/0.432, stsq 0.822/0.375, ring 20.150/0.295 ns
+   CHECK PASS integration fast_1p32V_m40C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+              phy 2.577/0.029, axis 2.112/0.127, cmdq 2.374/0.189, stsq 2.288/0.074, ring 21.174/0.083 ns
+   CHECK PASS pins: 276 west, 176 north, 111 south, 132 east pins as in the base
+
+The read-back times the delivered netlist with the kit's standard-cell Liberty (revision 0.1.4) on the slow
+parasitics alone, and it is positive here (+0.031 ns), where shrink-2's was -0.109 ns.

@@ -100,8 +100,8 @@ ECO rounds with the flow of 7510786 and the final stage with that of 66b9c64), b
 | scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 642, on the final database | 20 chains, none wrong, longest 642, on the final database | `check-scan` |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
 | clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.150 ns and 0.766 ns, over** | 2.981 ns and 0.579 ns | `check-clock` |
-| pins against the base | same place and layer, east pins in order on the new edge | not run on shrink-7 | | `make check-pins` |
-| hand-off views and integration trial | build and pass | not run on shrink-7; shrink-4's passed (RTL of 1d3873c) | | `make handoff`, `make integration-trial` |
+| pins against the base | same place and layer, east pins in order on the new edge | pass against route-19 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
+| hand-off views and integration trial | build and pass | pass, both corners (695 pins reachable, nothing on TopMetal2); functional constraints read back on the delivered netlist with the kit's Liberty: setup +0.031 ns, hold +0.144 ns | | `make handoff`, `make integration-trial` |
 
 Figures come from runs route-19 and shrink-7 (`runs/`). The shrink's strip of 196.80 um was derived from
 route-12's area; `make shrink-outline` on route-19's final database gives 174.24 um with the shrink's own
@@ -136,9 +136,8 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
 
 ### Open
 
-- Our checks, `make handoff`, `make integration-trial` and `make check-pins` on shrink-7's second final database
-  (with the well-spacing step) were running when this was written; the table's rows from our checks are of its
-  first final database, which differs by two cells moved and five nets routed again.
+- `doc/integration.rst` still carries shrink-2's figures in places; the views of shrink-7 were built and tried
+  (table above), and their figures are written in only where the document names shrink-7.
 - Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). The third ECO round put
   delay cells ahead of six fine gates whose enables missed setup, after its late-clock step had brought the
   latest register to 2.904 ns in its own view, and the latest register now sits below two of them. Refusing
@@ -155,8 +154,6 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
 - Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
   frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
   that read's answer undrained (W10). Neither is repaired at b2028dc.
-- `doc/integration.rst` still carries shrink-2's figures (insertion, IR drop, port timing); the views of the
-  shrunk block of b2028dc are to be built and tried once it signs off, and the document written from them.
 - Setup at the slow corner has little margin (+0.136 ns on route-19, +0.133 ns on shrink-7). Sign-off times the
   standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
   which the flow, our checks and the hand-off views read, is about 2% slower there, and with it the block's worst path
