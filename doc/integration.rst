@@ -7,18 +7,12 @@ with the views of the shrunk block, which gives a full-height strip of its east 
 decoder. The shrunk block is placed, given its clock tree, repaired and routed again from the base's frozen
 synthesized netlist, with the base's scripts (*Bleak-SSP specification*, section "Outline change").
 
-The figures below describe the block of the RTL of 1d3873c. The current RTL repairs defects at the block's ports,
-and its shrunk block has not been built yet, so its netlist, chains and figures will differ from them.
-
-The figures below come from run shrink-2, ``make signoff-variant FLOW_VARIANT=shrink`` on commit 1d3873c,
-whose sign-off reads SIGNOFF PASS at the specification's limits, and from ``make handoff`` and ``make
-integration-trial`` on its final database. Figures of the base outline are quoted with their run's name and
-belong to the base.
-
-The shrunk block was built again as shrink-4 (flow of 3116a13, with the split fine clock gates), which also reads
-SIGNOFF PASS, and ``make handoff``, ``make integration-trial`` and ``make check-pins`` (against route-16) passed
-on it. Only its clock insertion figures are written in below so far; every other figure is still shrink-2's,
-and the delivered views are those that ``make handoff`` builds from the newest final database.
+The figures below describe the shrunk block of the RTL of b2028dc, run shrink-7: ECO rounds with the flow of
+7510786 and the final stage with that of 66b9c64, ``make signoff-record``, ``make handoff``, ``make
+integration-trial`` and ``make check-pins`` (against route-19) on its final database. Its sign-off reads SIGNOFF
+PASS, 29 checks; its routed clock tree and its utilization miss our own limits (below, and the README). Figures of
+the base outline are quoted with their run's name and belong to the base. Where a section still quotes shrink-2
+(RTL of 1d3873c), it says so.
 
 Outline
 -------
@@ -38,8 +32,8 @@ utilization target               50%                              56%
 
 The origin is the die's south-west corner. The strip is 196.80 um wide. It was derived from route-12's routed
 cell area plus the cells that only the shrink carries (spares and extra repair, measured on shrink-trial-1) with
-``make shrink-outline``. Route-14, the base on the same RTL, has 5,500 um2 less cell area than route-12, so
-the shrunk block ends at 55.60% instead of 56% (our check allows half a point). The chip's floorplan should take
+``make shrink-outline``. The RTL of b2028dc has more cell area than route-12's, so shrink-7 ends at 56.52%,
+0.02 points over the half point that our check allows; a strip derived from route-19 would be 174 to 180 um. The chip's floorplan should take
 the width from the views' abstract. The eleven macros stand in one column 300 um from the core's west edge
 and block Metal1 to Metal4. The block's signals use Metal1 to Metal5, its grid uses Metal5 and TopMetal1, and
 TopMetal2 is left to the chip. The abstract covers every layer the block uses over its whole area, so the chip
@@ -68,9 +62,9 @@ south  ``clk_ring``, ``rst_ring_n``, ``ring_*``                69    Metal4 x = 
 That is 695 signal pins, as listed in *Bleak-SSP interface*, section "Ports". No pin lies in the east fifth of
 the north and south edges, which begins at x = 1,414 um on the shrunk die. The full table, with every bus's
 first and last bit and its spacing and the supply straps, is written by ``scripts/pin_table.tcl`` from the final
-database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. On shrink-2's final layout ``make
+database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. On shrink-7's final layout ``make
 check-pins`` found every west, north and south pin at the base's place and layer and the east pins in the
-base's order and spacing on the new edge (276 west, 176 north, 111 south and 132 east pins, against route-14).
+base's order and spacing on the new edge (276 west, 176 north, 111 south and 132 east pins, against route-19).
 
 Supplies and IR drop
 --------------------
@@ -93,10 +87,10 @@ the crossings adds to it, so the chip budgets the sum and can count the block's 
 3% limit. A chip grid that feeds the block more sparsely than this is not covered by the figure.
 
 ============================== ============================== ===========================================
-figure                         shrunk block (shrink-2)        base
+figure                         shrunk block (shrink-7)        base
 ============================== ============================== ===========================================
-static drop, worst rail         0.286% (3.4 mV)               0.301% (route-14)
-power, workload run            70.0 mW                        69.4 mW (route-14)
+static drop, worst rail         0.296% (3.5 mV)               0.274% (route-19)
+power, workload run            70.7 mW                        72.0 mW (route-19)
 ============================== ============================== ===========================================
 
 Both figures come from the ``power`` and ``ir`` checks of the sign-off runs, at the typical corner, with the
@@ -121,17 +115,15 @@ clock pins left out).
 run                                          ``clk_core``            ``clk_ring``
                                              mean, max, skew (ns)    mean, max, skew (ns)
 ============================================ ======================= =======================
-shrink-2, routed                             2.597, 3.089, 0.720     1.002, 1.085, 0.131
-route-14, base, routed                       2.584, 3.148, 0.852     0.991, 1.081, 0.217
-shrink-4, routed                             2.583, 3.223, 0.837     1.004, 1.095, 0.133
-route-16, base, routed                       2.612, 2.939, 0.592     0.987, 1.076, 0.215
+shrink-7, routed                             2.643, 3.150, 0.766     0.997, 1.046, 0.098
+route-19, base, routed                       2.555, 2.981, 0.579     1.013, 1.088, 0.150
 ============================================ ======================= =======================
 
-The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Route-16 meets them; the
-three other runs miss them, the shrunk block included, and this stays open in the block's pending list. Sign-off's own clock checks (clock slew at the registers and
-the port registers' skew against the mean, 0.182 ns on shrink-2) pass. The clocks files of shrink-2 give, for
-``clk_core``, a mean late arrival of 2.537 ns at the slow corner, 1.642 ns at the typical and 1.136 ns at the
-fast one, and a latest one of 3.029, 2.042 and 1.459 ns. For each corner,
+The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Route-19 meets them; the
+shrunk block misses them, and this stays open in the block's pending list. Sign-off's own clock checks (clock slew
+at the registers and the port registers' skew against the mean, 0.219 ns on shrink-7) pass. The clocks files of
+shrink-7 give, for ``clk_core``, a mean late arrival of 2.582 ns at the slow corner, 1.672 ns at the typical and
+1.160 ns at the fast one, and a latest one of 3.089, 1.952 and 1.394 ns, without the derate. For each corner,
 ``make handoff`` writes a clocks file with the mean and maximum late arrival over all flops and the early and
 late arrival of the reference register that the port delays count from. The chip balances its registers that
 talk to the block against that reference. The timing models contain the block's clock tree in their arcs, so
@@ -156,20 +148,20 @@ ports                                        clock        input delay      outpu
 ``scan_in[19]``, ``scan_out[19]``            clk_ring     18 ns            18 ns
 ============================================ ============ ================ ================
 
-``make integration-trial`` timed the ports through the Liberty models of shrink-2 against these budgets:
+``make integration-trial`` timed the ports through the Liberty models of shrink-7 against these budgets:
 
 =============== ============================ ============================
 ports           slow corner, setup / hold    fast corner, setup / hold
 =============== ============================ ============================
-``phy*``        0.675 / 0.270 ns             2.681 / 0.018 ns
-``axis_*``      0.574 / 0.448 ns             2.143 / 0.089 ns
-``cmdq_*``      1.310 / 0.352 ns             2.552 / 0.143 ns
-``stsq_*``      0.559 / 0.493 ns             2.270 / 0.147 ns
-``ring_*``      20.083 / 0.312 ns            21.183 / 0.092 ns
+``phy*``        0.653 / 0.393 ns             2.577 / 0.029 ns
+``axis_*``      0.611 / 0.491 ns             2.112 / 0.127 ns
+``cmdq_*``      0.890 / 0.432 ns             2.374 / 0.189 ns
+``stsq_*``      0.822 / 0.375 ns             2.288 / 0.074 ns
+``ring_*``      20.150 / 0.295 ns            21.174 / 0.083 ns
 =============== ============================ ============================
 
-The fast corner's hold slack at the ``phy`` ports is small (18 ps), so the chip's own clock skew to the PHY
-wrappers must stay well inside that. Sign-off's slack check of shrink-2 passes every port item.
+The fast corner's hold slack at the ``phy`` ports is small (29 ps), so the chip's own clock skew to the PHY
+wrappers must stay well inside that. Sign-off's slack check of shrink-7 passes every port item.
 
 Resets and modes
 ----------------
@@ -208,9 +200,8 @@ chains     ports                       clock          flops
 ========== =========================== ============== ================================
 
 No chain may exceed 800 flops. The spare flops (names beginning with ``spare_``) are on no chain and no clock.
-The scan shift simulation passed through all 20 chains of shrink-2's placed database (longest 631). It was not
-run on a final database, whose chains the tree stage, the hold repair and the ECO rounds edit, so the delivered
-netlist's chains have not been shifted.
+The scan shift simulation passed through all 20 chains of shrink-7's final database (longest 642), the database
+that the delivered netlist is written from.
 
 Views
 -----
@@ -250,19 +241,19 @@ Every SRAM has slow, typical and fast Liberty from the kit, and timing uses slow
 on a typical-only model. Power and the static drop are computed at the typical corner, as sign-off does, so the
 macros' part of them rests on the typical file, which the specification counts as an estimate.
 
-- Shrink-2 is signed off (SIGNOFF PASS, 29 checks). Its routed clock tree misses the specification's insertion
-  and skew limits (3.089 ns and 0.720 ns against 3.0 ns and 0.6 ns), as every base run has.
-- ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-2 and passed. Each was seen to
+- Shrink-7 reads SIGNOFF PASS, 29 checks. Its routed clock tree misses the specification's insertion and skew
+  limits (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), and its utilization is 56.52% against 56% +- 0.5.
+- ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-7 and passed. Each was seen to
   fail on a bad input made for it when it was written (on route-9's third ECO round).
-- The functional constraints, read back on the delivered netlist of shrink-2 with the slow parasitics alone, give a
-  worst setup of -0.109 ns, where sign-off reads +0.068 ns on the same database. The difference is the cell
-  library. The read-back and the timing models read the kit's standard-cell Liberty (revision 0.1.4), and
-  sign-off reads the flow platform's older copy (revision 0.1.3), whose cells are about 2% faster at the slow
-  corner. The worst path is the same in both (the enable of the fine clock gate ``_184013_``, 8.73 ns against
-  8.55 ns of arrival), and the read-back with the platform's copy gives +0.068 ns exactly. So the delivered
-  models are about 0.17 ns more pessimistic than the signed-off figures, and with the kit's newer library the
-  block misses setup at the slow corner by up to 0.11 ns.
-- ``make check-pins`` passed on shrink-2 against route-14.
+- The functional constraints, read back on the delivered netlist of shrink-7 with the slow parasitics alone, give a
+  worst setup of +0.031 ns, where sign-off reads +0.132 ns on the same database. On shrink-2 (RTL of 1d3873c)
+  the read-back gave -0.109 ns where sign-off read +0.068 ns. The difference is the cell library. The read-back
+  and the timing models read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow
+  platform's older copy (revision 0.1.3), whose cells are about 2% faster at the slow corner. On shrink-2 the
+  worst path was the same in both (the enable of a fine clock gate), and the read-back with the platform's copy
+  gave sign-off's figure exactly. So the delivered models are about 0.1 ns more pessimistic than the signed-off
+  figures; on shrink-7 the kit's newer library still leaves +0.031 ns.
+- ``make check-pins`` passed on shrink-7 against route-19.
 - The models, the read-back and the integration trial read the kit's standard-cell and SRAM Liberty, as the
   flow does. Sign-off times the standard cells with the flow platform's older copy (see above). The views tried
   on route-9 were made from that copy too.

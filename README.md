@@ -136,8 +136,8 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
 
 ### Open
 
-- `doc/integration.rst` still carries shrink-2's figures in places; the views of shrink-7 were built and tried
-  (table above), and their figures are written in only where the document names shrink-7.
+- `doc/integration.rst` now quotes shrink-7 and route-19; its note that the models are about 0.1 ns more
+  pessimistic than sign-off rests on shrink-2's comparison, which was not repeated on shrink-7.
 - Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). The third ECO round put
   delay cells ahead of six fine gates whose enables missed setup, after its late-clock step had brought the
   latest register to 2.904 ns in its own view, and the latest register now sits below two of them. Refusing
@@ -156,8 +156,8 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
   that read's answer undrained (W10). Neither is repaired at b2028dc.
 - Setup at the slow corner has little margin (+0.136 ns on route-19, +0.133 ns on shrink-7). Sign-off times the
   standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
-  which the flow, our checks and the hand-off views read, is about 2% slower there, and with it the block's worst path
-  missed by about 0.1 ns on shrink-2's delivered netlist (-0.109 ns). Sign-off could be pointed at the kit's files
+  which the flow, our checks and the hand-off views read, is about 2% slower there; with it the delivered netlist
+  of shrink-7 reads +0.031 ns (shrink-2's missed by 0.109 ns). Sign-off could be pointed at the kit's files
   with `[[corner]] lib`; that was not done, and closing it needs a further ECO margin.
 - Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
