@@ -154,11 +154,11 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
 - Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
   frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
   that read's answer undrained (W10). Neither is repaired at b2028dc.
-- Setup at the slow corner has little margin (+0.136 ns on route-19, +0.133 ns on shrink-7). Sign-off times the
+- Setup at the slow corner has little margin (+0.136 ns on route-19, +0.132 ns on shrink-7). Sign-off times the
   standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
   which the flow, our checks and the hand-off views read, is about 2% slower there; with it the delivered netlist
   of shrink-7 reads +0.031 ns (shrink-2's missed by 0.109 ns). Sign-off could be pointed at the kit's files
-  with `[[corner]] lib`; that was not done, and closing it needs a further ECO margin.
+  with `[[corner]] lib`; that was not done.
 - Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
   timing of a payload request, which the interface leaves open, and control mutant 107 leaves the function the
