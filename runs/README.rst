@@ -356,12 +356,12 @@ variant from shrink-trial-2 on.
      - none (sign-off DRC pass)
      - 2.511 mm2 (50.52%)
    * - `shrink-7 <shrink-7.rst>`_
-     - variant ``shrink`` from route-19's netlist (RTL of b2028dc), ``make final`` at 7 threads beside route-19; SIGNOFF FAIL, 28 passed, drc failed on one NW.b1 marker (a fine clock gate beside a macro); routed clock tree over (3.150 ns, skew 0.766 ns); scan shift (20 chains, longest 642) passes on the final database; utilization 56.52% is over by 0.02 points
-     - +0.133 in sign-off (-1.056 on the global routes, -0.992 before the ECO rounds)
+     - variant ``shrink`` from route-19's netlist (RTL of b2028dc), ``make final`` at 7 threads beside route-19; first SIGNOFF FAIL, 28 passed, drc failed on one NW.b1 marker (a fine clock gate beside a macro), then the final stage again with the well-spacing step of 66b9c64: SIGNOFF PASS, 29 checks; routed clock tree over (3.150 ns, skew 0.766 ns); scan shift (20 chains, longest 642), hand-off views, integration trial and pins pass; utilization 56.52% is over by 0.02 points
+     - +0.132 in sign-off (-1.056 on the global routes, -0.992 before the ECO rounds)
      - 0 in sign-off (-231.8 on the global routes)
      - +0.060 in sign-off (-0.142 on the global routes)
      - none
-     - 1 in sign-off (NW.b1), none from the router
+     - none (one NW.b1 marker before the well-spacing step)
      - 2.527 mm2 (56.52%)
    * - `scan-order-1 <scan-order-1.rst>`_
      - base with the scan chains ordered by clock gate (``SCAN_ORDER = gate``), from route-19's floorplan to global routing at 4 threads; 1,005 hold cells against route-19's 2,147, shift links with hold cells 89 against 1,236
