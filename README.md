@@ -130,9 +130,10 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
   handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of 66b9c64 (the final stage's well-spacing step) with an empty HOME at 4
-  threads in 32.6 minutes, beside sign-off and flow runs on the other cores ("2 passed, 0 failed", the tag-count
-  check included); later commits change only documents and run records.
+- CI: `.ci/run` passed on a clean clone of 89e7dbf (the well-spacing step and the scan-order setting) with an
+  empty HOME at 4 threads in 30.2 minutes, beside sign-off runs on the other cores ("2 passed, 0 failed", the
+  tag-count check included), and before it on 66b9c64 in 32.6 minutes; later commits change only documents and
+  run records.
 
 ### Open
 
