@@ -1097,11 +1097,13 @@ module ssp_link #(
       close_sent <= 1'b0;
       close_received <= 1'b0;
     end else if (!connected) begin
+      // DONE or CLOSE that arrives with the OPEN_ACCEPT (one word, or primitives held behind an address frame)
+      // is recorded in the cycle the connection opens.
       done_request <= 1'b0;
       done_sent <= 1'b0;
-      done_received <= 1'b0;
+      done_received <= open_success & got_done;
       close_sent <= 1'b0;
-      close_received <= 1'b0;
+      close_received <= open_success & got_close;
     end else begin
       if (sc_done) begin
         done_request <= 1'b1;
