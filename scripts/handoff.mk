@@ -68,8 +68,9 @@ pin-table:
 	HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_OPENROAD) scripts/pin_table.tcl
 
 # Shrunk outline from the signed-off base
-# Shrink-trial-1 carried 24,063 um2 more cells than its base at global routing, 7,512 um2 of them spares.
-SHRINK_ADDED_AREA ?= 24063
+# Shrink-7's final database carried 15,297 um2 more cells than route-19's, its base: spares and the narrower
+# outline's repair.
+SHRINK_ADDED_AREA ?= 15297
 shrink-outline:
 	SHRINK_DB=$(SHRINK_BASE)/6_final.odb SHRINK_ADDED_AREA=$(SHRINK_ADDED_AREA) $(HANDOFF_OPENROAD) \
 	  scripts/shrink_outline.tcl

@@ -31,12 +31,12 @@ start = "build/flow/results/ihp-sg13g2/bleak_ssp/base/1_2_yosys.v"
 keep = ["ports"]
 
 # Outline
-# Die 1,767.92 x 2,560 um, core (5.28, 7.56) to (1,762.56, 2,551.5) um, for 56% with route-12's routed
-# cell area and the shrink's own spares and repair. The figure is derived again from the base that signs off
+# Die 1,784.24 x 2,560 um, core (5.28, 7.56) to (1,778.88, 2,551.5) um, for 56% with route-19's routed
+# cell area and the shrink's own spares and repair as shrink-7 measured them. The figure is derived again from the base that signs off
 # (make shrink-outline).
 [[goal]]
 figure = "die_area_um2"
-max = 4525876
+max = 4567655
 
 # Modes
 [[mode]]
