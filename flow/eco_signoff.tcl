@@ -640,8 +640,13 @@ set gate_delay_room 0.6
 # that launch its enable. A gate whose enable still misses setup after sizing gets a delay cell ahead of
 # its clock pin, so that the gate and its registers are clocked later, where the paths from those
 # registers leave room for it. Hold into them is repaired below.
+# A delay cell that takes one of the gate's registers over the insertion target is taken out again and the
+# next shorter one is tried. Shrink-7's third round put delay cells ahead of six gates after the late-clock
+# step, and its routed tree ended at 3.150 ns against the 3.0 ns limit.
 set_case_analysis 0 $test_controls
 set gate_delays 0
+set gate_refused 0
+set gate_serial 0
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name==sg13g2_slgcp_1"] {
   set name [get_full_name $gate]
   set gate_slack [get_property [get_pins $name/GATE] slack_max]
@@ -659,16 +664,55 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name==sg13g2_slgcp_1"]
     utl::info FLW 749 "Clock gate $name: its registers launch with [format %.3f $out_slack] ns of slack, no delay added"
     continue
   }
-  set box [[sta::sta_to_db_inst $gate] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
+
+  set db_gate [sta::sta_to_db_inst $gate]
+  set clock_pin [$db_gate findITerm CLK]
+  set above [$clock_pin getNet]
+  set registers [::eco_clock_flop_pins [[$db_gate findITerm GCLK] getNet]]
+  lassign [$db_gate getLocation] x y
+
+  # About 0.7, 0.4 and 0.3 ns at the slow corner, the longest only where the enable misses by more than a quarter
+  set delay_cells {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  if { $gate_slack < -0.25 } {
+    set delay_cells [linsert $delay_cells 0 sg13g2_dlygate4sd3_1]
+  }
+  set placed ""
+  foreach delay_cell $delay_cells {
+    while { [$block findInst "eco_gatedelay_$gate_serial"] ne "NULL" ||
+            [$block findNet "eco_gateclk_$gate_serial"] ne "NULL" } {
+      incr gate_serial
+    }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] "eco_gatedelay_$gate_serial"]
+    set net [odb::dbNet_create $block "eco_gateclk_$gate_serial"]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $above
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$delay findITerm X] connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set latest 0.0
+    foreach pin $registers {
+      set latest [expr { max($latest, [::eco_arrival $pin]) }]
+    }
+    if { $latest <= $insertion_target } {
+      set placed $delay_cell
+      break
+    }
+    $clock_pin disconnect
+    $clock_pin connect $above
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+  }
+  if { $placed eq "" } {
+    incr gate_refused
+    utl::info FLW 766 [format "Clock gate %s: enable slack %.3f ns, every delay cell takes a register over %.3f ns" \
+      $name $gate_slack $insertion_target]
+    continue
+  }
   incr gate_delays
-  # About 0.3 ns at the slow corner, or 0.6 ns where the enable misses by more than a quarter
-  set delay_cell [expr { $gate_slack < -0.25 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd2_1" }]
-  insert_buffer -buffer_cell $delay_cell -load_pins [list $name/CLK] \
-    -location [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }]] \
-    -buffer_name eco_gatedelay_$gate_delays -net_name eco_gateclk_$gate_delays
 }
-utl::info FLW 750 "Clock gates with a delay ahead of their clock pin: $gate_delays"
+utl::info FLW 750 "Clock gates with a delay ahead of their clock pin: $gate_delays, refused at the insertion target: $gate_refused"
 unset_case_analysis $test_controls
 
 # Slew and capacitance again, after the sizing
