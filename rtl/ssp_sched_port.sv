@@ -1038,7 +1038,7 @@ module ssp_sched_port #(
 
       if (conn_end_q) begin
         for (int e = 0; e < 8; e++) begin
-          if (3'(e - int'(fifo_ack[2:0])) < 3'(fifo_unacked)) begin
+          if (4'(3'(e - int'(fifo_ack[2:0]))) < fifo_unacked) begin
             fifo_cause[e] <= end_cause;
           end
         end
