@@ -14,6 +14,10 @@ PASS, 29 checks; its routed clock tree and its utilization miss our own limits (
 the base outline are quoted with their run's name and belong to the base. Where a section still quotes shrink-2
 (RTL of 1d3873c), it says so.
 
+The outline in the next section is the one the flow builds now, with a strip of 180.48 um. Shrink-7 was built
+with a strip of 196.80 um (die 1,767.92 x 2,560 um, east pins at x = 1,767.92 um), so its figures below belong to
+that narrower die until a layout of the new outline is signed off.
+
 Outline
 -------
 
@@ -23,18 +27,17 @@ the macro column stay where they are in the base.
 ================================ ================================ ================================
 item                             base                             shrunk block
 ================================ ================================ ================================
-die                              1,964.72 x 2,560 um              1,767.92 x 2,560 um (4,525,875 um2)
+die                              1,964.72 x 2,560 um              1,784.24 x 2,560 um (4,567,654 um2)
 core                             (5.28, 7.56) to                  (5.28, 7.56) to
-                                 (1,959.36, 2,551.5) um           (1,762.56, 2,551.5) um
-core size                        1,954.08 x 2,543.94 um           1,757.28 x 2,543.94 um
+                                 (1,959.36, 2,551.5) um           (1,778.88, 2,551.5) um
+core size                        1,954.08 x 2,543.94 um           1,773.60 x 2,543.94 um
 utilization target               50%                              56%
 ================================ ================================ ================================
 
-The origin is the die's south-west corner. The strip is 196.80 um wide. It was derived from route-12's routed
-cell area plus the cells that only the shrink carries (spares and extra repair, measured on shrink-trial-1) with
-``make shrink-outline``. The RTL of b2028dc has more cell area than route-12's, so shrink-7 ends at 56.52%,
-0.02 points over the half point that our check allows; a strip derived from route-19 would be 174 to 180 um. The chip's floorplan should take
-the width from the views' abstract. The eleven macros stand in one column 300 um from the core's west edge
+The origin is the die's south-west corner. The strip is 180.48 um wide. It was derived with ``make
+shrink-outline`` from route-19's routed cell area plus the 15,297 um2 of cells that only the shrink carried on
+shrink-7 (spares and the extra repair of a narrower outline). The chip's floorplan should take the width from
+the views' abstract. The eleven macros stand in one column 300 um from the core's west edge
 and block Metal1 to Metal4. The block's signals use Metal1 to Metal5, its grid uses Metal5 and TopMetal1, and
 TopMetal2 is left to the chip. The abstract covers every layer the block uses over its whole area, so the chip
 can route over the block on TopMetal2 only.
@@ -44,7 +47,7 @@ Pins
 
 Every signal pin is a 0.6 x 0.6 um square on the die edge. West, north and south pins sit at fixed coordinates
 that do not follow the die width, so they have exactly the base's positions. The east pins keep their heights,
-order and spacing, and move 196.80 um west with the edge. Each group is spread evenly over its window at a
+order and spacing, and move 180.48 um west with the edge. Each group is spread evenly over its window at a
 whole number of routing tracks (0.42 um on the west and east edges, 0.48 um on the north and south edges).
 
 ====== ======================================================= ===== ====== ======================================
@@ -54,7 +57,7 @@ west   ``phy0_*``, transmit pins lowest                        137   Metal3 y = 
 west   ``clk_core``, ``rst_core_n``                            2     Metal3 y = 1,275 to 1,285
 west   ``phy1_*``, transmit pins highest                       137   Metal3 y = 1,320 to 2,500
 north  ``axis_rx_*``, ``axis_tx_*``                            176   Metal4 x = 20 to 1,028, 5.76 um apart
-east   ``stsq_*``, ``cmdq_*``                                  132   Metal3 y = 880 to 1,680, edge at x = 1,767.92
+east   ``stsq_*``, ``cmdq_*``                                  132   Metal3 y = 880 to 1,680, edge at x = 1,784.24
 south  ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   42    Metal4 x = 20 to 400, scan ports end at 366
 south  ``clk_ring``, ``rst_ring_n``, ``ring_*``                69    Metal4 x = 440 to 1,093
 ====== ======================================================= ===== ====== ======================================

@@ -374,8 +374,12 @@ reset pin straight through, so shifting through a synchronizer's flops cannot re
 Scan
 ====
 
-Every flop is a scan flop. Twenty chains are stitched by placement order and run from ``scan_in[i]`` to
-``scan_out[i]``, with the scan ports on the south edge west of x = 1,180 um. Chains 0 to 18 share the ``clk_core``
+Every flop is a scan flop. Twenty chains are stitched after the first global placement and run from
+``scan_in[i]`` to ``scan_out[i]``, with the scan ports on the south edge west of x = 1,180 um. On the base the
+flops below one clock gate follow each other, the gates' groups in serpentine order over the die, because a
+shift link between two branches of the tree needs hold cells, and ordered by place alone route-19 carried them
+on 1,441 scan-data pins. The shrunk block keeps the order by place, since its strip was derived from route-19's
+area. Chains 0 to 18 share the ``clk_core``
 flops, about 640 each, and chain 19 holds the ring node's ``clk_ring`` flops, so no chain mixes the two clocks. No
 chain may exceed 800 flops, and no chain ends on a synchronizer's first stage. The first full pass had sixteen
 chains, and its 15 core chains held up to 795 flops, which left no room for the coarse clock enables, the link
@@ -919,39 +923,35 @@ change only the outline and add the spare cells, so the base is still built exac
 The strip is taken in whole sites of 0.48 um from the base's measured cell and macro area, keeping the core
 height of 2,543.94 um, and ``scripts/shrink_outline.tcl`` (``make shrink-outline``) derives it from a routed
 base database. The shrink also carries cells of its own that the base does not have: the spare cells, and
-the extra repair that a narrower outline needs. Shrink-trial-1 measured 24,063 um2 of them at global routing
-(7,512 um2 of spares), which is about half a point of the shrunk core, so the derivation adds that figure to
-the base's area. The newest routed base is route-12's final database, which gives:
+the extra repair that a narrower outline needs. Shrink-7 carried 15,297 um2 of them over its base, route-19,
+on the final database (shrink-trial-1 had measured 24,063 um2 at global routing), so the derivation adds that
+figure to the base's area. Route-19's final database gives:
 
 ============================================ ===================== ==========================================
 item                                         figure                derivation
 ============================================ ===================== ==========================================
-standard cells, routed                       1.517 mm2             route-12, final database
+standard cells, routed                       1.549 mm2             route-19, final database
 macros                                       0.962 mm2             as in the base outline
-shrink's own cells                           0.024 mm2             shrink-trial-1 at global routing
-cells and macros                             2.503 mm2
-core at 56%                                  4.470 mm2             2.503 / 0.56
-core width                                   1,757.28 um           4.470 mm2 / 2,543.94 um, rounded up to
-                                                                   3,661 sites
-strip                                        196.80 um             1,954.08 - 1,757.28
-core                                         (5.28, 7.56) to       55.46% with the base's cells, 56.00% with
-                                             (1,762.56, 2,551.5)   the shrink's own
-die                                          1,767.92 x 2,560 um   4,525,875 um2, the shrink's die-area goal
+shrink's own cells                           0.015 mm2             shrink-7 against route-19, final databases
+cells and macros                             2.527 mm2
+core at 56%                                  4.512 mm2             2.527 / 0.56
+core width                                   1,773.60 um           4.512 mm2 / 2,543.94 um, rounded up to
+                                                                   3,695 sites
+strip                                        180.48 um             1,954.08 - 1,773.60
+core                                         (5.28, 7.56) to       56.00% with the shrink's own cells
+                                             (1,778.88, 2,551.5)
+die                                          1,784.24 x 2,560 um   4,567,654 um2, the shrink's die-area goal
 ============================================ ===================== ==========================================
 
 The plan's figure of about 210 um came from route-9's smaller cell area (1.523 mm2) without the shrink's own
-cells, and route-12's area alone would give 213.60 um. Route-14, the base on the RTL of the transmit link fix,
-has 5,500 um2 less cell area than route-12, and ``make shrink-outline`` on its final database gives a strip of
-200.16 um. Route-16, the base with the split clock gates (flow of 3116a13), has 1.519 mm2 of standard cells,
-and ``make shrink-outline`` on its final database gives 195.36 um (55.99% with the shrink's own cells), three
-sites less than the 196.80 um the shrunk block is built with. The shrunk block keeps 196.80 um: the difference
-is 0.04 points of utilization, and a new strip would also move the die-area goal and the feed points. The shrunk core is 1.45 times taller
-than wide, the east region beside the macro column narrows from 870 to 673 um, and the east fifth of the
-north and south edges begins at x = 1,414 um.
+cells. Up to shrink-7 the shrunk block was built with a strip of 196.80 um, derived from route-12's area and
+shrink-trial-1's figure; on the RTL of b2028dc, whose cells are larger, shrink-7 ended at 56.52%. The shrunk core
+is 1.43 times taller than wide, the east region beside the macro column narrows from 870 to 690 um, and the east
+fifth of the north and south edges begins at x = 1,427 um.
 
 The macros, the west strip and every west, north and south pin keep their exact places and layers, because
 ``flow/pins.tcl`` places those pins at fixed coordinates that do not follow the die width. The east pins are
-placed on the die's east edge at fixed heights, so they keep their order and spacing and move 196.80 um west
+placed on the die's east edge at fixed heights, so they keep their order and spacing and move 180.48 um west
 with the edge. North and south pins end at x = 1,093 um, well west of the east fifth. ``make check-pins``
 compares a shrunk database with the base pin by pin.
 
@@ -961,9 +961,9 @@ Placement
 The strip removes the room in the east region that the base placed and routed with. The units keep their
 places: the scheduler and the context store at the height of the context channel, the parsers beside the
 receive channels, the stream interface in the north band, the ring node in the south band and the queues along
-the new east edge, which the east pins pull 196.80 um west. No unit is fenced, so global placement finds the
+the new east edge, which the east pins pull 180.48 um west. No unit is fenced, so global placement finds the
 same arrangement in less room. Route-10's detailed placement put 0.759 mm2 of cells into the east region's
-2.213 mm2 of free rows (34.3%). Over the 1.712 mm2 that remain after the 196.80 um strip, the same cells place at 44.3%,
+2.213 mm2 of free rows (34.3%). Over the 1.753 mm2 that remain after the 180.48 um strip, the same cells place at 43.3%,
 still below the placement density of 0.55, while the west strip (32.4%) and the column (48.4%) do not change.
 The loss that matters is north-south routing next to the queues and the scheduler, because the column blocks
 Metal1 to Metal4 and the east region is the only north-south path east of it. The plan is judged at placement

@@ -82,8 +82,10 @@ export FLOORPLAN_UTILIZATION_LIMIT = 50
 # both figures from here.
 export SCAN_CHAINS = 20
 export SCAN_MAX_LENGTH = 800
-# Chain order: place (a serpentine over the die) or gate (grouped by clock gate, runs/scan-order-1.rst)
-export SCAN_ORDER = place
+# Chain order: place (a serpentine over the die) or gate (the flops below one clock gate in a row). The base
+# orders by gate: ordered by place, route-19 carried hold cells on 1,441 scan-data pins and ended 0.02 points
+# over its utilization range, and the gate order took a full point out at global routing (run scan-order-1).
+export SCAN_ORDER = gate
 
 # Clock tree
 # The builder puts its root buffer at every level below a fine gate on nets this small, so the root buffer

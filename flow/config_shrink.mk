@@ -16,3 +16,7 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/spare_cells.tcl
 
 # Floorplan check
 export FLOORPLAN_UTILIZATION_LIMIT = 56
+
+# Scan chains
+# The strip is derived from route-19's area, whose chains were ordered by place, so the shrink keeps that order.
+export SCAN_ORDER = place
