@@ -4655,6 +4655,58 @@ module bleak_ssp_tb;
     `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 2000, "ABORT_DONE after the BREAK")
   endtask
 
+  // From tests/cases/sched_eight_unacked_lost.txt: a received BREAK with both transmit slots in unanswered frames
+  task automatic scenario_eight_unacked_lost(int c);
+    logic [31:0] value;
+    int breaks_before;
+    int frames_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before the unanswered READ")
+    ring_write(REG_ACK_TIMEOUT, 32'd4000);
+    credit_initial[0] = 8;
+    credit_gap[0] = 4;
+    rrdy_delay_min[0] = NEVER / 2;
+    rrdy_delay_max[0] = NEVER / 2;
+    manual_ack[0] = 1'b1;
+    frames_before = dut_frame_total[0];
+    post_read(c, 0, 0, 8192);
+    `WAIT_UNTIL(ctx_sent[c] == 2048 && !dut_in_frame[0], 4000, "the second DATA frame of the unanswered READ")
+
+    // Room for a third frame's payload request, answer and release
+    wait_cycles(600);
+    if (dut_frame_total[0] - frames_before != 2 || ctx_sent[c] != 2048)
+      fail($sformatf("eight_unacked_lost: %0d frames up to offset %0d sent unanswered, expected 2 up to 2048",
+                     dut_frame_total[0] - frames_before, ctx_sent[c]));
+    ring_read(REG_PORT_BASE + 14'h10, value);
+    if (value[1] != 1'b1 || value[15:8] != 8'd6)
+      fail($sformatf("eight_unacked_lost: PORT0_STATE %08h, expected the connection open with 6 credits", value));
+
+    // BREAK from the initiator
+    breaks_before = dut_break_total[0];
+    out_priority[0].push_back(primitive_out(PRIM_BREAK));
+    `WAIT_UNTIL(dut_break_total[0] == breaks_before + 1 && break_owed[0] == 0, 400, "the BREAK reply")
+    `WAIT_UNTIL(ctx_failed_seen[c] >= 2, 400, "FRAME_FAILED for both unanswered frames")
+    wait_cycles(100);
+    expect_failures(c, 2, 3, "eight_unacked_lost");
+    if (ctx_done_count[c] != 0) fail("eight_unacked_lost: READ_DONE for frames never acknowledged");
+
+    // Credit and answers as before
+    manual_ack[0] = 1'b0;
+    rrdy_delay_min[0] = 2;
+    rrdy_delay_max[0] = 8;
+    credit_initial[0] = 4;
+    credit_gap[0] = 0;
+    ring_write(REG_ACK_TIMEOUT, 32'd140000);
+
+    // The rest resumes at the first failed offset
+    post_read(c, 0, 0, 8192);
+    `WAIT_UNTIL(ctx_state[c] == CTX_DONE, 20000, "the READ of the rest after the BREAK")
+    if (ctx_read_base[c] != 0 || ctx_sent[c] != 8192 || ctx_done_count[c] != 1)
+      fail($sformatf("eight_unacked_lost: the READ of the rest covered %0d to %0d with %0d READ_DONE, expected 0 to 8192 with 1",
+                     ctx_read_base[c], ctx_sent[c], ctx_done_count[c]));
+    post_abort(c, 0);
+    `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 2000, "ABORT_DONE after the READ of the rest")
+  endtask
+
   // From tests/cases/link_open_after_close.txt: the initiator's SOAF one cycle after its CLOSE, which follows ours
   task automatic scenario_open_after_close();
     int received_before;
@@ -5256,6 +5308,7 @@ module bleak_ssp_tb;
     scenario_ack_never_left();
 
     scenario_break_unanswered(8'h44);
+    scenario_eight_unacked_lost(8'h43);
     scenario_code_error_beside_eof();
     scenario_break_at_release(8'h45);
     scenario_control_disable(8'h46, 8'h4E);
