@@ -391,6 +391,15 @@ module bleak_ssp_tb;
   logic eof_code_error [2];
   // The next answer to our OPEN goes in lane 1 beside the EOAF of an address frame, cleared once it is placed
   logic answer_beside_eoaf [2];
+  // The initiator's DONE goes after this many dwords of its answer to our OPEN (0: none), cleared once queued
+  int   done_at_accept [2];
+  int   model_accept_pin [2];
+  int   model_accept_lane [2];
+  int   model_done_pin [2];
+  int   model_done_lane [2];
+  int   model_eoaf_lane [2];
+  int   dut_rrdy_total [2];
+  int   dut_rrdy_last [2];
   logic close_after_dut [2];
   int   model_close_pin [2];
   int   model_soaf_pin [2];
@@ -727,10 +736,17 @@ module bleak_ssp_tb;
   endfunction
 
   function automatic void accept_dut_open(int p, int b);
+    int answer_start;
+    answer_start = out_main[p].size();
     out_main[p].push_back(primitive_out(PRIM_OPEN_ACCEPT));
     for (int i = 0; i < credit_gap[p]; i++) out_main[p].push_back(primitive_out(PRIM_IDLE));
     begin_connection(p, b);
     grant_initial_credit(p, 1'b1);
+    if (done_at_accept[p] > 0) begin
+      out_main[p].insert(answer_start + done_at_accept[p], primitive_out(PRIM_DONE));
+      model_done[p] = 1'b1;
+      done_at_accept[p] = 0;
+    end
     accept_count[p]++;
     dut_break_sent[p] = 1'b0;
   endfunction
@@ -965,6 +981,21 @@ module bleak_ssp_tb;
     end
   endfunction
 
+  function automatic void note_answer_lane(int p, logic [31:0] data, int lane);
+    case (data)
+      PRIM_OPEN_ACCEPT: begin
+        model_accept_pin[p] = cyc;
+        model_accept_lane[p] = lane;
+      end
+      PRIM_DONE: begin
+        model_done_pin[p] = cyc;
+        model_done_lane[p] = lane;
+      end
+      PRIM_EOAF: model_eoaf_lane[p] = lane;
+      default: ;
+    endcase
+  endfunction
+
   function automatic out_dword_t next_receive_dword(int p);
     out_dword_t d;
     if (out_priority[p].size() > 0 && (priority_inside_frames[p] || !model_in_frame[p])) begin
@@ -1014,6 +1045,7 @@ module bleak_ssp_tb;
         out_main[p].push_front(primitive_out(PRIM_IDLE));
       d[lane] = next_receive_dword(p);
       note_receive_pin(p, d[lane], cyc);
+      if (d[lane].lane.prim) note_answer_lane(p, d[lane].lane.data, lane);
     end
     if (answer_beside_eoaf[p] && d[0].lane.prim && d[0].lane.data == PRIM_EOAF && d[1].lane.prim
         && (d[1].lane.data == PRIM_OPEN_ACCEPT || d[1].lane.data[15:0] == PRIM_OPEN_REJECT[15:0]))
@@ -1160,6 +1192,8 @@ module bleak_ssp_tb;
     logic expected_nak;
     case (data[15:8])
       8'h20: begin
+        dut_rrdy_total[p]++;
+        dut_rrdy_last[p] = t;
         if (conn_state[p] == CONN_OPEN) dut_credit[p]++;
         else if (!crossing_break(p, t)) fail($sformatf("port %0d: RRDY outside a connection", p));
       end
@@ -2789,6 +2823,14 @@ module bleak_ssp_tb;
       close_seen_cycle[p] = -1;
       eof_code_error[p] = 1'b0;
       answer_beside_eoaf[p] = 1'b0;
+      done_at_accept[p] = 0;
+      model_accept_pin[p] = -1;
+      model_accept_lane[p] = -1;
+      model_done_pin[p] = -1;
+      model_done_lane[p] = -1;
+      model_eoaf_lane[p] = -1;
+      dut_rrdy_total[p] = 0;
+      dut_rrdy_last[p] = -1;
       close_after_dut[p] = 1'b0;
       model_close_pin[p] = -1;
       model_soaf_pin[p] = -1;
@@ -4622,6 +4664,7 @@ module bleak_ssp_tb;
     scenario_losing_open_crossed(8'h4A, 1);
     scenario_winning_open_at_send(8'h48);
     scenario_accept_at_open_timeout(8'h49);
+    scenario_done_with_accept(8'h01);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -5055,6 +5098,104 @@ module bleak_ssp_tb;
     ring_write(REG_OPEN_TIMEOUT, 32'd140000);
     tx_always_ready[0] = 1'b0;
     rx_always_valid[0] = 1'b0;
+  endtask
+
+  // From tests/cases/link_done_with_accept.txt: the initiator's DONE in the word of its OPEN_ACCEPT, and held with
+  // its OPEN_ACCEPT behind a losing OPEN
+  task automatic scenario_done_with_accept(int c);
+    int conn_before;
+    int credit_before;
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && backlog[0].size() == 0, 4000, "port 0 idle before DONE with OPEN_ACCEPT")
+    ring_write(REG_IDLE_TIMEOUT, 32'd1000);
+    rx_always_valid[0] = 1'b1;
+    priority_inside_frames[0] = 1'b0;
+    credit_before = credit_initial[0];
+    credit_initial[0] = 2;
+    done_with_accept_case(c, 1'b0);
+    done_with_accept_case(c, 1'b1);
+    credit_initial[0] = credit_before;
+    ring_write(REG_IDLE_TIMEOUT, 32'd64);
+    priority_inside_frames[0] = 1'b1;
+    rx_always_valid[0] = 1'b0;
+
+    // Next connection on the port
+    conn_before = conn_number[0];
+    post_response(c, 0, 0, 0, 0, 0);
+    `WAIT_UNTIL(ctx_state[c] == CTX_FREE && conn_state[0] == CONN_CLOSED && conn_number[0] > conn_before, 4000,
+                "the RESPONSE after DONE with OPEN_ACCEPT")
+  endtask
+
+  task automatic done_with_accept_case(int c, logic held);
+    string name;
+    int conn_before;
+    int rrdy_before;
+    int ack_cycle;
+    int deadline;
+    int breaks_before;
+    logic [31:0] state;
+    name = held ? "done_with_accept (held behind an OPEN)" : "done_with_accept (one word)";
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED, 4000, "port 0 idle before DONE with OPEN_ACCEPT")
+    conn_before = conn_number[0];
+    rrdy_before = dut_rrdy_total[0];
+    model_accept_pin[0] = -1;
+    model_done_pin[0] = -1;
+    model_close_pin[0] = -1;
+    close_seen_cycle[0] = -1;
+    if (held) begin
+      open_policy[0][0] = POLICY_COLLIDE_LOSE;
+      collide_initiator[0] = 0;
+      done_at_accept[0] = 3;
+    end else begin
+      done_at_accept[0] = 1;
+    end
+    post_response(c, 0, 0, 0, 0, 0);
+    `WAIT_UNTIL(ctx_state[c] == CTX_FREE, 4000, {name, ": RESPONSE_DONE"})
+    done_at_accept[0] = 0;
+
+    // Answer words on the receive pins
+    if (held) begin
+      if (model_eoaf_lane[0] != 1 || model_accept_pin[0] != model_eoaf_pin[0] + 1 || model_accept_lane[0] != 0
+          || model_done_pin[0] != model_eoaf_pin[0] + 2 || model_done_lane[0] != 1)
+        fail($sformatf("%s: EOAF at %0d lane %0d, OPEN_ACCEPT at %0d lane %0d, DONE at %0d lane %0d", name,
+                       model_eoaf_pin[0], model_eoaf_lane[0], model_accept_pin[0], model_accept_lane[0],
+                       model_done_pin[0], model_done_lane[0]));
+    end else if (model_accept_pin[0] < 0 || model_done_pin[0] != model_accept_pin[0] || model_accept_lane[0] != 0
+                 || model_done_lane[0] != 1) begin
+      fail($sformatf("%s: OPEN_ACCEPT at %0d lane %0d, DONE at %0d lane %0d", name, model_accept_pin[0],
+                     model_accept_lane[0], model_done_pin[0], model_done_lane[0]));
+    end
+
+    // DONE at once, well inside IDLE_TIMEOUT
+    deadline = cyc + 2000;
+    while (!(dut_done[0] || conn_number[0] > conn_before) && cyc < deadline) @(tick_done);
+    ack_cycle = (ack_pin[0].size() > 0) ? ack_pin[0][0] : -1;
+    if (!dut_done[0] || ack_cycle < 0)
+      fail($sformatf("%s: no DONE from the block (ACK at %0d)", name, ack_cycle));
+    else if (dut_done_cycle[0] <= ack_cycle)
+      fail($sformatf("%s: the block's DONE at %0d, before the ACK of its RESPONSE at %0d", name, dut_done_cycle[0],
+                     ack_cycle));
+    else if (dut_done_cycle[0] - ack_cycle > 100)
+      fail($sformatf("%s: the block's DONE %0d cycles after the ACK of its RESPONSE, IDLE_TIMEOUT is 1000", name,
+                     dut_done_cycle[0] - ack_cycle));
+
+    // CLOSE, then no connection open
+    deadline = dut_done[0] ? dut_done_cycle[0] + 100 : cyc + 100;
+    while (conn_number[0] == conn_before && cyc < deadline) @(tick_done);
+    if (close_seen_cycle[0] < 0)
+      fail($sformatf("%s: no CLOSE from the block within 100 cycles of its DONE (initiator's CLOSE at %0d)", name,
+                     model_close_pin[0]));
+    ring_read(REG_PORT_BASE + 14'h10, state);
+    if (state[1]) fail($sformatf("%s: PORT0_STATE %08h shows the connection open", name, state));
+    if (dut_rrdy_total[0] != rrdy_before)
+      fail($sformatf("%s: %0d RRDY from the block after the initiator's DONE, the last %0d cycles after it", name,
+                     dut_rrdy_total[0] - rrdy_before, dut_rrdy_last[0] - model_done_pin[0]));
+
+    // A connection left open is ended with BREAK, so that the scenarios after this one start from an idle port.
+    if (conn_number[0] == conn_before) begin
+      breaks_before = dut_break_total[0];
+      out_priority[0].push_back(primitive_out(PRIM_BREAK));
+      `WAIT_UNTIL(dut_break_total[0] == breaks_before + 1 && break_owed[0] == 0, 400, {name, ": the BREAK reply"})
+    end
   endtask
 
   task automatic test_credit_hold();
