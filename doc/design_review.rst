@@ -7,8 +7,8 @@ worked through the plan step by step, and the plan was fixed before the RTL was 
 that followed went through the same review, and its cases are S1 to S6. The revised clock gating after the first
 full pass was reviewed in the same way (G1 to G6), and the specification's changed sections once more against
 the requirements alone (V1 to V8). The fixes are part of *Bleak-SSP
-specification* and *Bleak-SSP interface*. Findings W1 to W14 are weaknesses of the RTL or its bench. W4, W5, W6, W7, W11, W12, W13 and W14 are fixed, W1 and
-W8 are settled in the specification, and W2, W3, W9 and W10 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
+specification* and *Bleak-SSP interface*. Findings W1 to W15 are weaknesses of the RTL or its bench. W4, W5, W6, W7, W9, W11, W12, W13, W14 and W15 are
+fixed, W1 and W8 are settled in the specification, and W2, W3 and W10 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -368,16 +368,17 @@ W8 are settled in the specification, and W2, W3, W9 and W10 are open, each with 
        not of the design.
      - latency, release_hold (the release counts of the sweep stay above their minimums)
    * - W9
-     - A lost connection with eight frames unacknowledged retires them as ACKed
-     - high
-     - A port has sent eight frames that are all unacknowledged, which the release rule allows, and the connection
-       is lost (BREAK, timeout or port down). The scheduler marks every entry of the outstanding FIFO whose
-       distance from the oldest one is below ``3'(fifo_unacked)``, which is 0 for eight entries, so no entry gets
-       the connection's cause and all eight retire as if ACKed. READ_DONE or RESPONSE_DONE can then follow for
-       frames the initiator never acknowledged.
-     - Open. Found by reading the scheduler's port section (``ssp_sched_port``, connection-end marking); no bench
-       run has eight frames unacknowledged when a connection ends, and the RTL was not changed for it.
-     - none
+     - A lost connection with eight frames unacknowledged retired them as ACKed
+     - low
+     - When the connection was lost with eight entries of the outstanding FIFO unacknowledged, the scheduler
+       compared each entry's distance from the oldest one with ``3'(fifo_unacked)``, which is 0 for eight, so no
+       entry got the connection's cause. Eight cannot be reached: only DATA frames of the tag sent last may
+       follow an unacknowledged frame, and each holds one of the port's two transmit slots until its ACK or NAK,
+       so a port has at most two frames unacknowledged (a probe in all twelve bench runs saw two at most).
+     - Fixed by reading. The distance is compared at four bits. The bench scenario breaks a connection with both
+       slots unanswered and passes before and after the change; it fails on a scratch copy that withholds the
+       end cause at two entries.
+     - errors (eight_unacked_lost)
    * - W10
      - An incoming OPEN during our address-table read leaves the read in flight
      - medium
@@ -436,6 +437,20 @@ W8 are settled in the specification, and W2, W3, W9 and W10 are open, each with 
      - Fixed. Elaboration stops with an error for any ``NUM_TAGS`` other than 128 (*Bleak-SSP specification*,
        Tag count).
      - ``make check-tags`` (the bench built at 256 tags)
+   * - W15
+     - The initiator's DONE that arrived with its OPEN_ACCEPT was lost
+     - high
+     - The link cleared its DONE and CLOSE flags in every cycle while ``connected`` was low, and ``connected`` rises
+       one cycle after OPEN_ACCEPT moves the state to ``ST_CONN``. A DONE in the OPEN_ACCEPT word, or released with
+       it after an address frame, was cleared instead of recorded. The block then granted RRDY after the
+       initiator's DONE, sent its own DONE only after ``IDLE_TIMEOUT`` and never sent CLOSE, so the connection
+       stayed open until the initiator's BREAK.
+     - Fixed. DONE and CLOSE that arrive in the cycle the connection opens are recorded (RRDY and CREDIT_BLOCKED
+       in that cycle already were). Seen to fail on the RTL of b2028dc, both cases, and to pass now. With
+       OPEN_ACCEPT alone and DONE one word later, the block's two opening RRDYs still leave about five cycles
+       after the DONE reaches the pins, because they are chosen before the receive pipeline decodes it; the
+       interface gives no latency for "no RRDY after the initiator's DONE", and no change was made for it.
+     - connection (done_with_accept)
 
 Each reset is also tested alone, in mid-traffic and with an access in the first cycle after it ends, by the
 core_reset and ring runs (the ring run starts with the ring reset). The idle run measures the idle power ratio and the ring run the register protocol,
