@@ -459,13 +459,13 @@ which answer requirements rather than findings.
 Surviving mutants
 =================
 
-The RTL of b2028dc draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 and
-18 of the 20, against bars of 26 and 14 (``make function`` in CI on commit 7510786), with the same six survivors as
-the RTL of 18a9855. Without the port-1 scenario ``losing_open_lane1`` it caught 25 of
+The RTL of 9e191e4 draws 30 mutants over all modules and 20 in control logic. The bench catches 26 of the 30 and
+18 of the 20, against bars of 26 and 14 (``make function`` in CI on commit 3c813dd), with the same six survivors as
+the RTL of b2028dc and 18a9855. Without the port-1 scenario ``losing_open_lane1`` it caught 25 of
 the 30: mutant 7 inverts ``hold1`` in port 1's link, so that a primitive in lane 1 beside an EOAF is acted on
 before the OPEN, and only an answer placed in lane 1 on port 1 shows it. Earlier draws of the two-level gating
 left the same survivors 5, 10, 24 and 93, and the payload FIFO flag below was drawn as 29 there. The proofs of 5 and 24 below
-were run again on the RTL of b2028dc and pass (``holds.sh`` took 71 s there).
+were run again on the RTL of 9e191e4 and pass (``prove.sh`` took 20 s and ``holds.sh`` 55 s there).
 
 The errors run also sends DATA frames longer than 256 payload dwords (scenario ``overlong_frames``). The
 first has one dword too many, the second 512 payload dwords, which runs the receive link's dword count past 511.
