@@ -1,0 +1,68 @@
+route-20: the RTL of 9e191e4 on the base outline, chains ordered by clock gate
+==============================================================================
+
+This run (flow variant ``base``) builds the RTL of 9e191e4, which adds two mends to that of b2028dc: the link
+records a DONE or CLOSE that arrives with the OPEN_ACCEPT, and the scheduler's connection-end marking compares at
+four bits (W9). It is the first base with the scan chains ordered by clock gate (``SCAN_ORDER = gate``). It ran
+as ``make final FLOW_VARIANT=base FLOW_CORES=7`` in a clean clone, beside shrink-8 at 7 threads, from the
+synthesis of 9e191e4 (12:51 to 12:56). The placed stage and every later one were started again at 13:06 in the
+same clone brought forward to 775adc9, which sets the gate order, since the first start still had the order by
+place. The ECO rounds run with the gate-delay guard of 85cd80b.
+
+Timeline: floorplan to 12:57, placement to 13:22, tree stage to 13:32, global routing to 13:48, detailed routing
+with its antenna rounds to 15:57 (2 hours 9 minutes at 7 threads), then the first ECO round.
+
+Synthesis
+---------
+
+Synthesis gives 108,362 cells with its buffers and 2,431,923 um2 with the macros, against 107,333 cells and
+2,426,268 um2 for the RTL of b2028dc (route-19). The two mends add a few gates; the rest of the 5,655 um2 is ABC's
+different mapping of a changed netlist, about 0.11 points of the base's utilization.
+
+Tree and global routing
+-----------------------
+
+.. code-block:: text
+
+   stage                          route-20 (gate order)          route-19 (place order)   scan-order-1 (gate order)
+   tree, clk_core                 latest 2.757 ns, skew 0.319    latest 2.723, skew 0.350  not recorded
+   hold cells at the tree stage   930                            1,621                     689
+   tree stage after repair        setup -0.262 ns (tns -30.3),   setup -0.205 (tns -29.7), setup -0.413 (tns -57.6),
+                                  hold +0.021 ns                 hold +0.017               hold +0.030
+   global routing after repair    clk_core -0.038 ns,            -0.118 (tns -5.2),        -0.264 (tns -27.4),
+                                  hold +0.031 ns, no overflow    hold -0.040               hold +0.030
+   utilization after global       49.48%                         50.29%                    49.29%
+   routing
+   detailed routing               no violation, 6,651,676 um,    no violation, 7,129,899   not routed
+                                  579,973 vias, one antenna      um, 599,792 vias, no
+                                  net left                       antenna left
+
+The tree figures are from ``make check-clock CHECK_STAGE=4_cts`` (limits 2.8 ns and 0.5 ns at that stage, pass):
+clk_core 2.757 ns latest with a mean of 2.662 ns and 0.319 ns of skew, clk_ring 1.097 ns and 0.211 ns. Global
+routing inserted 264 antenna diodes. The utilization is from ``make check-utilization CHECK_STAGE=5_1_grt`` (cells
+1,497,555 um2, macros 962,322 um2, core 4,971,062 um2); it reads FAIL there, 0.02 points under the lower end,
+because the range is meant for the routed database, and route-19's ECO rounds added 0.23 points after global
+routing.
+
+The flow's own report after global routing reads -0.748 ns (tns -139.7 ns). That worst path is ``scan_en`` into the
+SCE pins of the ring node's registers under the 7 ns bound between the clocks, behind a 0.7 ns hold cell at the
+port: the flow times ``scan_en`` as free, and sign-off and the ECO rounds hold it by case analysis, so it is no
+path there. The worst ``clk_core`` path, -0.038 ns, is the enable of fine gate ``_190469_`` from
+``u_sched.u_write.queue_issue[2]_reg`` (scratch report of ``5_1_grt.odb`` with global-routing parasitics).
+
+Checks on the routed database
+-----------------------------
+
+``make check-scan check-utilization FLOW_VARIANT=base CHECK_STAGE=5_3_fillcell FLOW_CORES=1`` on the database
+after detailed routing, before any ECO round:
+
+.. code-block:: text
+
+   SHIFT PASS 20 chains, longest 642
+   CHECK PASS scan shift: 20 chains, longest 642
+   CHECK PASS utilization: 49.51% (cells 1498867 um2, macros 962322 um2, core 4971062 um2, target 50% +- 0.5)
+
+Route-19 grew 0.21 points from here to its final database, which would end this run near 49.7%. The gate order
+shortens the wire by 7% against route-19. The last antenna round of detailed routing left one net over the rule;
+each ECO round repairs antennas again until the check finds none. These are not the figures of the final
+database, which the ECO rounds still edit.

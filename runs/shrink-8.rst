@@ -1,0 +1,42 @@
+shrink-8: the RTL of 9e191e4 on the shrunk outline derived from route-19
+========================================================================
+
+This run (flow variant ``shrink``) builds the shrunk block from route-20's synthesized netlist (RTL of 9e191e4) on
+the outline derived again from route-19 (``make shrink-outline`` with the 15,297 um2 that shrink-7 added over
+route-19): a strip of 180.48 um, die 1,784.24 x 2,560 um, against 196.80 um and 1,767.92 um for shrink-1 to
+shrink-7. Its chains keep the order by place. It ran as ``make final FLOW_VARIANT=shrink FLOW_CORES=7`` in
+route-20's clone, beside it at 7 threads; the placed stage and the later ones were started again at 13:06 with the
+flow of 775adc9, as for route-20 (the shrink's order did not change, but its placed stage now keys its own scan
+section). The ECO rounds run with the gate-delay guard of 85cd80b.
+
+Timeline: floorplan 12:57, placement to 13:23 with the spare-cell step, tree stage to 13:32, global routing to
+14:10, then detailed routing.
+
+Tree and global routing
+-----------------------
+
+.. code-block:: text
+
+   stage                          shrink-8 (strip 180.48 um)     shrink-7 (strip 196.80 um)
+   tree, clk_core                 latest 2.748 ns, skew 0.338    latest 2.825 ns, skew 0.318
+   hold cells at the tree stage   1,435                          not recorded
+   tree stage after repair        setup -0.674 ns (tns -36.7),   setup -0.508 ns (tns -266.4),
+                                  hold +0.010 ns                 hold +0.005 ns
+   global routing after repair    clk_core -0.77 ns, hold        setup -1.056 ns (tns -231.8),
+                                  -0.25 ns, no overflow          hold -0.142 ns, no overflow
+   utilization after global       55.98%                         56.27%
+   routing
+
+``make check-clock CHECK_STAGE=4_cts`` passes at the tree stage (limits 2.8 ns and 0.5 ns there): clk_core
+2.748 ns latest with a mean of 2.642 ns and 0.338 ns of skew, clk_ring 1.116 ns and 0.111 ns. Shrink-7 failed
+that stage's insertion limit at 2.825 ns. Global routing inserted 478 antenna diodes. The utilization is from
+``make check-utilization CHECK_STAGE=5_1_grt`` (cells 1,563,507 um2, macros 962,322 um2, core 4,511,932 um2, PASS);
+shrink-7 grew 0.25 points from there to its final database, which would end this run near 56.2%.
+
+After global routing the worst ``clk_core`` paths are the enable of fine gate ``_190469_`` (-0.77 ns) and port 1's
+transmit pin registers (``phy1_tx_data``, -0.63 ns), and the worst hold is at the address table's SRAM data inputs
+(``u_addr.u_ram.u_macro/A_DIN[58]``, -0.25 ns at the fast corner), from a scratch report of ``5_1_grt.odb`` with
+global-routing parasitics. The flow's own figure, -0.785 ns, is ``test_mode`` through the ring node's reset
+multiplexer under the 7 ns bound between the clocks, behind a 0.65 ns hold cell at the port: the flow times the
+test controls as free, and sign-off and the ECO rounds hold them by case analysis. Shrink-7 started its first ECO round at -0.992 ns
+and closed setup.

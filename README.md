@@ -36,23 +36,30 @@ gates for port 0, port 1, the engine and the register file stop their groups 16 
 condition, behind an always-on branch that holds each link's front end, the pin registers of `cmdq` and `axis_tx`,
 the enables, the reset synchronizers and the ring handshake.
 
-RTL freeze is declared again at commit b2028dc. Its RTL repairs seventeen defects at the ports of the RTL of
+RTL freeze is declared again at commit 9e191e4. Its RTL repairs seventeen defects at the ports of the RTL of
 1d3873c, all with legal inputs: data lost, sent twice or sent to the wrong command after a reject, a collision or a
 payload error (the scheduler's transmit slots, outstanding-frame FIFO and failure reporting), commands that never
 complete, and link corner cases (lost OPENs, protocol errors, frames outside a connection, a CONTROL disable that
-did not act as a link drop). On top of those repairs (18a9855) it mends three more: a READ's frame that fails after
-a WRITE was taken on its context now moves the READ's parked resume point (W13), elaboration stops for any
-`NUM_TAGS` other than 128, whose upper context-macro words hold the parked offsets (W14), and `ssp_link.sv`
-declares `connected_tx` before its use, so Icarus compiles it (W12). Each repair has a bench scenario that fails on
-the RTL before it and passes now (cases `tests/cases/sched_*.txt` and `tests/cases/link_*.txt`; for W14, `make
-check-tags` builds the bench at 256 tags), and *Bleak-SSP interface* states the rules at the ports that they set.
-The winning-OPEN sweep that failed sign-off's gate-level runs from a random start (W11) measured its delay once;
-it now measures until two steps agree. Any later RTL change needs a reason from a report, a review or a failing
-test.
+did not act as a link drop). On top of those repairs (18a9855) it mends three more (b2028dc): a READ's frame that
+fails after a WRITE was taken on its context now moves the READ's parked resume point (W13), elaboration stops for
+any `NUM_TAGS` other than 128, whose upper context-macro words hold the parked offsets (W14), and `ssp_link.sv`
+declares `connected_tx` before its use, so Icarus compiles it (W12). The RTL of 9e191e4 then records an
+initiator's DONE or CLOSE that arrives with its OPEN_ACCEPT, which was lost and left the connection open until the
+initiator's BREAK (W15), and compares the connection-end marking of the outstanding FIFO at four bits (W9, not
+reachable by legal inputs, since a port holds at most two unacknowledged frames). Each repair has a bench scenario
+that fails on the RTL before it and passes now (cases `tests/cases/sched_*.txt` and `tests/cases/link_*.txt`; for
+W14, `make check-tags` builds the bench at 256 tags), except W9's, which passes before and after and was seen to
+fail on a scratch copy that withholds the end cause at two entries. *Bleak-SSP interface* states the rules at the
+ports that they set. The winning-OPEN sweep that failed sign-off's gate-level runs from a random start (W11)
+measured its delay once; it now measures until two steps agree. Any later RTL change needs a reason from a report,
+a review or a failing test.
 
-**The RTL of b2028dc is not signed off.** Both variants read SIGNOFF PASS, but both miss our utilization target
-by 0.02 points and the shrunk block's routed clock tree is over its limits. Both variants were laid out in a clean clone of 7d3951d
-(the same RTL), brought forward to 7510786 for the ECO rounds:
+**The RTL of 9e191e4 is not signed off.** Its layouts, route-20 (base, chains ordered by clock gate) and shrink-8
+(the shrunk block on a strip of 180.48 um derived from route-19), are under way: route-20 has passed detailed routing (49.51%, scan shift passes) and is in its ECO rounds, and shrink-8 is in detailed routing (55.98% after global routing). Until they sign off,
+the table below gives the layouts of the RTL of b2028dc, route-19 and shrink-7, whose RTL lacks the two mends of
+9e191e4 and whose shrunk block has the former strip of 196.80 um. Both of those read SIGNOFF PASS, but both miss
+our utilization target by 0.02 points and the shrunk block's routed clock tree is over its limits. Both were laid
+out in a clean clone of 7d3951d (the same RTL), brought forward to 7510786 for the ECO rounds:
 
 - **Base (route-19)**: SIGNOFF PASS from `make final` and `make signoff-record`, 28 checks. Of our own checks on
   its final database, scan shift, four-state, tag count, gated share, the routed clock tree (2.981 ns and
@@ -63,9 +70,10 @@ by 0.02 points and the shrunk block's routed clock tree is over its limits. Both
   66b9c64 and `make signoff-record`. Its first final database failed `drc` on one NW.b1 marker: a fine clock gate
   (`sg13g2_slgcp_1`, whose NWell reaches 0.30 um past its side) stood in the first site beside a macro, so its
   well was 1.78 um from the macro's against 1.8 um. Since 66b9c64 the final stage moves such cells away from the
-  macros (`flow/eco_wells.tcl`); here it moved the gate and one neighbour and routed five nets again. Its routed clock tree is over (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), because the
-  third ECO round put six delay cells ahead of fine gates after its late-clock step, and utilization misses by
-  0.02 points (56.52%). Scan shift, four-state, gated share and idle power pass.
+  macros (`flow/eco_wells.tcl`); here it moved the gate and one neighbour and routed five nets again. Its routed
+  clock tree is over (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), because the third ECO round put six delay
+  cells ahead of fine gates after its late-clock step, and utilization misses by 0.02 points (56.52%). Scan shift,
+  four-state, gated share and idle power pass.
 - The earlier layouts are of superseded RTL. On the RTL of 1d3873c, route-16 (base) and shrink-4 (shrunk block)
   passed sign-off (`runs/route-16.rst`, `runs/shrink-4.rst`); release 1.0 was declared for the shrunk block of
   shrink-2 by the commit whose message begins "Release 1.0". That RTL has the port defects, so release 1.0 is
@@ -93,7 +101,7 @@ ECO rounds with the flow of 7510786 and the final stage with that of 66b9c64), b
 | electrical, antennas, LVS | no violation | pass | pass | sign-off |
 | DRC | no violation | pass (one NW.b1 marker before the well-spacing step) | pass | sign-off `drc` |
 | static IR drop | at most 3% per rail | 0.296% (3.5 mV) | 0.274% (3.3 mV) | sign-off `ir` |
-| die area | 4,525,876 um2 (shrink), 5,030,000 um2 (base) | 4,525,875 um2 | 5,029,683 um2 | sign-off `goals` |
+| die area | 4,567,655 um2 (shrink, since 8f9028c; 4,525,876 um2 before), 5,030,000 um2 (base) | 4,525,875 um2, against the former goal | 5,029,683 um2 | sign-off `goals` |
 | utilization | 56% or 50%, +- 0.5 (routed) | **56.52%, over** | **50.52%, over** | `check-utilization` |
 | idle power ratio | at most 15% | 11.8%, idle 6.915 mW against 58.749 mW | 11.1%, idle 6.730 mW against 60.404 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
@@ -103,17 +111,18 @@ ECO rounds with the flow of 7510786 and the final stage with that of 66b9c64), b
 | pins against the base | same place and layer, east pins in order on the new edge | pass against route-19 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
 | hand-off views and integration trial | build and pass | pass, both corners (695 pins reachable, nothing on TopMetal2); functional constraints read back on the delivered netlist with the kit's Liberty: setup +0.031 ns, hold +0.144 ns | | `make handoff`, `make integration-trial` |
 
-Figures come from runs route-19 and shrink-7 (`runs/`). The shrink's strip of 196.80 um was derived from
-route-12's area; `make shrink-outline` on route-19's final database gives 174.24 um with the shrink's own
-24,063 um2, or 180.48 um with the 15,297 um2 that shrink-7 measures over route-19.
+Figures come from runs route-19 and shrink-7 (`runs/`). Shrink-7's strip of 196.80 um was derived from
+route-12's area; since 8f9028c the strip is 180.48 um, which `make shrink-outline` gives on route-19's final
+database with the 15,297 um2 that shrink-7 measures over route-19.
 
 ### Closed
 
 - Specification, interface and review documents; the two Murphi models and their findings as tests; the revised
   sections reviewed once against the requirements (rows G1 to G6, V1 to V8), each row with its run.
 - The RTL at full size with two levels of clock gating, the transmit link fix (W7), the repairs of the
-  seventeen port defects and W12 to W14, RTL freeze at b2028dc; the bench with the release sweep and a scenario
-  for each repair, each seen to fail on the RTL before it (1d3873c, or 18a9855 for W13 and W14); the four-state
+  seventeen port defects, W9 and W12 to W15, RTL freeze at 9e191e4; the bench with the release sweep and a
+  scenario for each repair, each seen to fail on the RTL before it (1d3873c, 18a9855 for W13 and W14, b2028dc for
+  W15) but W9's, whose case cannot be reached; the four-state
   check compiles and passes on this RTL; the bench's twelve runs pass from random and all-ones start states
   (W11), whose later first OPEN was traced to the scheduler's owner store, which has no reset (up to 8 cycles, timing
   only); command intake order settled in the specification (W8).
@@ -130,31 +139,38 @@ route-12's area; `make shrink-outline` on route-19's final database gives 174.24
   handoff` and tried by `make integration-trial`.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds by make.
-- CI: `.ci/run` passed on a clean clone of 89e7dbf (the well-spacing step and the scan-order setting) with an
-  empty HOME at 4 threads in 30.2 minutes, beside sign-off runs on the other cores ("2 passed, 0 failed", the
-  tag-count check included), and before it on 66b9c64 in 32.6 minutes; later commits change only documents and
-  run records.
+- CI: `.ci/run` passed on a clean clone of 3c813dd (the RTL of 9e191e4, its bench scenarios, the chains ordered
+  by clock gate on the base) with an empty HOME at 4 threads in 23 minutes, beside two flow runs at 7 threads
+  ("2 passed, 0 failed": bench 16 of 16, coverage 97.8% and 96.0%, mutants 26 of 30 and 18 of 20, the tag-count
+  check, placement, early sign-off and the floorplan and scan check); later commits change only documents and run
+  records.
 
 ### Open
 
 - `doc/integration.rst` now quotes shrink-7 and route-19; its note that the models are about 0.1 ns more
   pessimistic than sign-off rests on shrink-2's comparison, which was not repeated on shrink-7.
-- Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). The third ECO round put
+- Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). Its third ECO round put
   delay cells ahead of six fine gates whose enables missed setup, after its late-clock step had brought the
-  latest register to 2.904 ns in its own view, and the latest register now sits below two of them. Refusing
-  those delays leaves setup at -0.129 ns (a dry run of that round), so the enables of that gate, or the depth of
-  the engine's branch above it, must change first; either means the ECO rounds run again.
-- Utilization is over its range by 0.02 points on both variants (50.52% and 56.52%, limits 50% and 56% +- 0.5).
-  The ECO rounds add about 0.2 points (hold cells and early-clock buffers). Chains ordered by clock gate
-  (`SCAN_ORDER = gate`, committed as `place`) take a full point out at global routing on the base (49.29%
-  against 50.29%, hold cells on the chains from 1,236 links to 89, 559 tree cells fewer; `runs/scan-order-1.rst`),
-  which would leave the base near the lower end of its range. For the shrunk block, the strip could also be
-  derived again from the base (`make shrink-outline`, above). Each choice means the layouts run again.
+  latest register to 2.904 ns in its own view. Since 85cd80b the ECO rounds take out a gate delay that puts a
+  gated register over the 2.92 ns aim and try a shorter one; a gate with none that fits is listed (FLW-0766) and
+  its enable is left to the setup repair. A dry run of shrink-7's third round that only refused such delays left
+  setup at -0.129 ns in the round's own view, so this may trade the tree's miss for a setup miss; shrink-8 and
+  route-20 are the first runs with it.
+- Utilization is over its range by 0.02 points on both variants of b2028dc (50.52% and 56.52%, limits 50% and
+  56% +- 0.5); the ECO rounds add about 0.2 points. Since 775adc9 the base orders its chains by clock gate, which
+  took a full point out at global routing in run scan-order-1 and reads 49.48% on route-20 there, and since
+  8f9028c the shrunk block's strip is derived from route-19 (180.48 um, 55.98% on shrink-8 at global routing).
+  Neither has a final database yet.
 - The scenario `flush_after_write` (W13's flush path) passes on 18a9855 too, so it has never been seen to fail:
   no legal sequence was found in which a WRITE is taken between a payload error's two flushes.
-- Open findings of the RTL, both from reading it and neither reached by a bench run: a connection lost with eight
-  frames unacknowledged retires them as ACKed (W9, high), and an incoming OPEN during our address-table read leaves
-  that read's answer undrained (W10). Neither is repaired at b2028dc.
+- Open finding of the RTL, from reading it and not reached by a bench run: an incoming OPEN during our
+  address-table read leaves that read's answer undrained (W10). It is not repaired at 9e191e4.
+- With OPEN_ACCEPT alone and the initiator's DONE one word later, the block's two opening RRDYs leave about five
+  cycles after that DONE reaches the pins, since they are chosen before the receive pipeline decodes it. *Bleak-SSP
+  interface* gives no latency for "No RRDY is sent after the initiator's DONE"; neither the RTL nor the document
+  was changed for it, and no bench scenario covers that placement.
+- By the documents a port could hold three unacknowledged frames (a RESPONSE without data, then, after an ABORT,
+  two DATA frames of a new READ on the same tag); the RTL reaches two, and no scenario tries three.
 - Setup at the slow corner has little margin (+0.136 ns on route-19, +0.132 ns on shrink-7). Sign-off times the
   standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
   which the flow, our checks and the hand-off views read, is about 2% slower there; with it the delivered netlist
