@@ -6,7 +6,7 @@ running number. Times are at the slow corner, and hold at the fast corner. The f
 ``signoff run --record`` and holds the figures of the recorded runs. Area is the standard cells
 and macros, with utilization over the core: 1,690 x 2,200 um for place-1 and place-2, 1,960 x 2,550 um
 from place-3 to route-9 and 1,954.08 x 2,543.94 um from route-10 on, and 1,757.28 x 2,543.94 um for the shrink
-variant from shrink-trial-2 on.
+variant from shrink-trial-2 to shrink-7 and 1,773.60 x 2,543.94 um from shrink-8 on.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +371,19 @@ variant from shrink-trial-2 on.
      - none
      - not routed
      - 2.450 mm2 after global routing (49.29%)
+   * - `route-20 <route-20.rst>`_
+     - the RTL of 9e191e4 (W9 and W15 mended) on the 50% outline with the chains ordered by clock gate, ``make final`` at 7 threads in a clean clone; detailed routing clean, scan shift (20 chains, longest 642) passes on the routed database; ECO rounds under way, not signed off
+     - -0.038 (clk_core) on the global routes, -0.902 before the ECO rounds
+     - -43.6 before the ECO rounds
+     - +0.031 on the global routes, -0.048 before the ECO rounds
+     - none
+     - none after detailed routing (one antenna net left for the ECO rounds)
+     - 2.461 mm2 after detailed routing (49.51%)
+   * - `shrink-8 <shrink-8.rst>`_
+     - variant ``shrink`` from route-20's netlist (RTL of 9e191e4) on the strip of 180.48 um derived from route-19, chains by place, ``make final`` at 7 threads beside route-20; detailed routing clean, scan shift (20 chains, longest 642) passes on the routed database; ECO rounds under way, not signed off
+     - -0.77 (clk_core) on the global routes
+     - not recorded
+     - -0.25 on the global routes
+     - none
+     - none after detailed routing
+     - 2.528 mm2 after detailed routing (56.02%)

@@ -66,3 +66,24 @@ Route-19 grew 0.21 points from here to its final database, which would end this 
 shortens the wire by 7% against route-19. The last antenna round of detailed routing left one net over the rule;
 each ECO round repairs antennas again until the check finds none. These are not the figures of the final
 database, which the ECO rounds still edit.
+
+ECO rounds
+----------
+
+The first round ran from 15:57 to 17:07, the second started then.
+
+.. code-block:: text
+
+   round 1   before: setup -0.902 ns (tns -43.6), hold -0.048 ns, both modes
+             late clock: none over 2.920 ns, latest 2.794 ns
+             early clock: none
+             clock-gate delays: none needed, none refused
+             after (the round's own view, changed nets without wire): setup +0.140 ns, hold +0.050 ns
+             95 cells added, 145 changed or moved, 569 nets touched; detailed routing clean, no antenna left
+   utilization after round 1: 49.55% (cells 1,501,006 um2)
+
+Route-19's first round added 287 cells and 50 early-clock buffers. Here the latest register is 2.794 ns before the
+round and the early-clock step finds no branch to delay. The round's count of touched nets with a wire reads 0,
+where route-19's read 752 of 1,039; the database it wrote has a wire on every signal net with two or more pins
+(81,191 nets, scratch count) and detailed routing ended with no violation, so every touched net was routed again.
+Why their wires were already gone at that point was not traced.

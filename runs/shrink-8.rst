@@ -10,7 +10,8 @@ flow of 775adc9, as for route-20 (the shrink's order did not change, but its pla
 section). The ECO rounds run with the gate-delay guard of 85cd80b.
 
 Timeline: floorplan 12:57, placement to 13:23 with the spare-cell step, tree stage to 13:32, global routing to
-14:10, then detailed routing.
+14:10, detailed routing with its antenna rounds to 16:28 (2 hours 17 minutes at 7 threads), then the first ECO
+round.
 
 Tree and global routing
 -----------------------
@@ -26,6 +27,8 @@ Tree and global routing
                                   -0.25 ns, no overflow          hold -0.142 ns, no overflow
    utilization after global       55.98%                         56.27%
    routing
+   detailed routing               no violation, 7,427,427 um,    no violation, 7,432,927 um,
+                                  613,270 vias, no antenna left  608,560 vias
 
 ``make check-clock CHECK_STAGE=4_cts`` passes at the tree stage (limits 2.8 ns and 0.5 ns there): clk_core
 2.748 ns latest with a mean of 2.642 ns and 0.338 ns of skew, clk_ring 1.116 ns and 0.111 ns. Shrink-7 failed
@@ -40,3 +43,18 @@ global-routing parasitics. The flow's own figure, -0.785 ns, is ``test_mode`` th
 multiplexer under the 7 ns bound between the clocks, behind a 0.65 ns hold cell at the port: the flow times the
 test controls as free, and sign-off and the ECO rounds hold them by case analysis. Shrink-7 started its first ECO round at -0.992 ns
 and closed setup.
+
+Checks on the routed database
+-----------------------------
+
+``make check-scan check-utilization FLOW_VARIANT=shrink CHECK_STAGE=5_3_fillcell FLOW_CORES=1`` on the database
+after detailed routing, before any ECO round:
+
+.. code-block:: text
+
+   SHIFT PASS 20 chains, longest 642
+   CHECK PASS scan shift: 20 chains, longest 642
+   CHECK PASS utilization: 56.02% (cells 1565227 um2, macros 962322 um2, core 4511932 um2, target 56% +- 0.5)
+
+Shrink-7 grew 0.21 points from here to its final database, which would end this run near 56.2%. These are not
+the figures of the final database, which the ECO rounds still edit.

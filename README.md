@@ -55,7 +55,9 @@ measured its delay once; it now measures until two steps agree. Any later RTL ch
 a review or a failing test.
 
 **The RTL of 9e191e4 is not signed off.** Its layouts, route-20 (base, chains ordered by clock gate) and shrink-8
-(the shrunk block on a strip of 180.48 um derived from route-19), are under way: route-20 has passed detailed routing (49.51%, scan shift passes) and is in its ECO rounds, and shrink-8 is in detailed routing (55.98% after global routing). Until they sign off,
+(the shrunk block on a strip of 180.48 um derived from route-19), were in their ECO rounds at this commit: both
+routed clean with scan shift passing on the routed databases (49.51% and 56.02%), route-20 through its first
+round (setup +0.140 ns in the round's own view, 49.55%), shrink-8 in its first. Until they sign off,
 the table below gives the layouts of the RTL of b2028dc, route-19 and shrink-7, whose RTL lacks the two mends of
 9e191e4 and whose shrunk block has the former strip of 196.80 um. Both of those read SIGNOFF PASS, but both miss
 our utilization target by 0.02 points and the shrunk block's routed clock tree is over its limits. Both were laid
