@@ -30,8 +30,8 @@ grey, SRAM macros light grey.
 ## Status
 
 The RTL is complete at full size and passes its self-checking bench. Its twelve runs pass from zeros, from
-three random start states and from ones (RTL runs of 7d3951d's bench with sign-off's Verilator options, the C++
-compiled at -O0 to save time). It has two levels of clock gating: coarse
+three random start states and from ones (RTL runs of 7d3951d's bench on the RTL of b2028dc with sign-off's
+Verilator options, the C++ compiled at -O0 to save time; not repeated on the RTL of 9e191e4). It has two levels of clock gating: coarse
 gates for port 0, port 1, the engine and the register file stop their groups 16 cycles after the last wake
 condition, behind an always-on branch that holds each link's front end, the pin registers of `cmdq` and `axis_tx`,
 the enables, the reset synchronizers and the ring handshake.
@@ -84,7 +84,9 @@ out in a clean clone of 7d3951d (the same RTL), brought forward to 7510786 for t
 The function rows of the table (bench, coverage, mutants, tag count, four-state) are of the RTL of b2028dc, from
 sign-off's runs on route-19 and shrink-7 and our checks on their final databases. The layout columns are route-19
 (base, flow of 7510786, whose final database the flow of 66b9c64 gives again unchanged) and shrink-7 (shrunk block,
-ECO rounds with the flow of 7510786 and the final stage with that of 66b9c64), both with the RTL of b2028dc.
+ECO rounds with the flow of 7510786 and the final stage with that of 66b9c64), both with the RTL of b2028dc. On
+the RTL of 9e191e4, CI on 3c813dd reads the same function figures: bench 16 of 16, coverage 97.8% and 96.0%,
+mutants 26 of 30 and 18 of 20 with the same survivors.
 
 | target | limit | shrunk block (shrink-7) | base (route-19) | source |
 |---|---|---|---|---|
