@@ -87,3 +87,7 @@ round and the early-clock step finds no branch to delay. The round's count of to
 where route-19's read 752 of 1,039; the database it wrote has a wire on every signal net with two or more pins
 (81,191 nets, scratch count) and detailed routing ended with no violation, so every touched net was routed again.
 Why their wires were already gone at that point was not traced.
+
+The second round began at -0.084 ns (tns -0.084 ns) and hold +0.045 ns on sign-off's parasitics of round 1's
+database; its own view ended at +0.164 ns with 2 cells added and 137 changed or moved, its setup repair with
+buffers stopping on RSZ-0074 (caught), and its touched nets again read no wire. It was rerouting at landing.

@@ -58,3 +58,24 @@ after detailed routing, before any ECO round:
 
 Shrink-7 grew 0.21 points from here to its final database, which would end this run near 56.2%. These are not
 the figures of the final database, which the ECO rounds still edit.
+
+ECO rounds
+----------
+
+The first round ran from 16:28 to 17:45, the second started then.
+
+.. code-block:: text
+
+   round 1   before: setup -1.432 ns (tns -206.3), hold -0.042 ns, both modes
+             clock pins over 0.170 ns: 8, one buffer added
+             late clock: 1 pin over 2.920 ns (latest 3.051 ns), 1 element removed, then none (2.883 ns)
+             early clock: 11 buffers
+             clock-gate delays: 1 placed, none refused at the insertion target
+             after (the round's own view, changed nets without wire): setup 0.000 ns, hold +0.050 ns
+             330 cells added, 320 changed or moved, 1,491 nets touched, 1,161 of them routed again;
+             detailed routing clean, no antenna left
+   utilization after round 1: 56.17% (cells 1,572,205 um2)
+
+The round starts 0.44 ns worse than shrink-7's first (-0.992 ns, tns -49.2) and closes only to zero in its own
+view, against a margin of 0.15 ns. Its gate-delay step, new in 85cd80b, placed one delay cell whose registers
+stayed under the 2.92 ns aim.

@@ -57,7 +57,8 @@ a review or a failing test.
 **The RTL of 9e191e4 is not signed off.** Its layouts, route-20 (base, chains ordered by clock gate) and shrink-8
 (the shrunk block on a strip of 180.48 um derived from route-19), were in their ECO rounds at this commit: both
 routed clean with scan shift passing on the routed databases (49.51% and 56.02%), route-20 through its first
-round (setup +0.140 ns in the round's own view, 49.55%), shrink-8 in its first. Until they sign off,
+round (setup +0.140 ns in the round's own view, 49.55%) and in its second, shrink-8 through its first (0.000 ns
+in its own view, from -1.432 ns, 56.17%) and in its second. Until they sign off,
 the table below gives the layouts of the RTL of b2028dc, route-19 and shrink-7, whose RTL lacks the two mends of
 9e191e4 and whose shrunk block has the former strip of 196.80 um. Both of those read SIGNOFF PASS, but both miss
 our utilization target by 0.02 points and the shrunk block's routed clock tree is over its limits. Both were laid
