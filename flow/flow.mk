@@ -18,7 +18,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_SETTINGS)) WORK_HO
 # ECO_ROUNDS (1 to 3) sets how many timing ECO rounds run before the final stage.
 ECO_ROUNDS ?= 3
 ECO_LAST = eco$(ECO_ROUNDS)
-FLOW_STAGES = synth floorplan placed place cts grt route $(wordlist 1,$(ECO_ROUNDS),eco1 eco2 eco3) final
+FLOW_STAGES = synth floorplan placed place cts grt route $(wordlist 1,$(ECO_ROUNDS),eco1 eco2 eco3) paths final
 FLOW_RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.sv)))
 
 synth.result = 1_synth.odb
@@ -72,6 +72,13 @@ eco3.result = 5_route_eco3.odb
 eco3.outputs = 5_route_eco3.* 5_route_pre_eco3.*
 eco3.inputs = flow/eco_signoff.tcl
 eco3.values = setup_margin=$(ECO_MARGIN_3)
+
+# Path repair after the last round (flow/eco_paths.tcl), at its own setup margin
+ECO_PATHS_MARGIN ?= 0.1
+paths.result = 5_route_paths.odb
+paths.outputs = 5_route_paths.*
+paths.inputs = flow/eco_paths.tcl
+paths.values = setup_margin=$(ECO_PATHS_MARGIN)
 
 final.result = 6_final.gds
 final.outputs = 6_*
@@ -237,11 +244,27 @@ $(eval $(call eco_round,1,route,5_3_fillcell,5_1_grt))
 $(eval $(call eco_round,2,eco1,5_route_eco1,5_route_eco1))
 $(eval $(call eco_round,3,eco2,5_route_eco2,5_route_eco2))
 
-# Final report and GDS of the last round, after the well spacing beside the macros (flow/eco_wells.tcl)
-$(call key_file,final): | $(call key_file,$(ECO_LAST))
-	$(call stage_start,final)
+# Path repair on sign-off's parasitics of the last round's database, in the same way as a round
+$(call key_file,paths): | $(call key_file,$(ECO_LAST))
+	$(call stage_start,paths)
+	@test $(FLOW_WORK) -ef build/flow || { echo "flow: the path repair needs FLOW_WORK = build/flow"; exit 1; }
 	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_route_$(ECO_LAST).sdc $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) do-finish
+	signoff run $(FLOW_SIGNOFF) -j $(FLOW_CORES) -D variant=$(FLOW_VARIANT) --only parasitics \
+	  --out $(abspath build/so_$(FLOW_VARIANT)_paths)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_paths.tcl) RUN_LOG_NAME_STEM=5_5_paths \
+	  BLEAK_ECO_PARASITICS=$(abspath build/so_$(FLOW_VARIANT)_paths)/parasitics BLEAK_ECO_OUT=5_route_paths \
+	  BLEAK_ECO_SETUP_MARGIN=$(ECO_PATHS_MARGIN)
+	cp $(FLOW_RESULTS)/5_route_paths.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route_paths.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(call stage_done,paths)
+
+# Final report and GDS after the path repair, with the well spacing beside the macros (flow/eco_wells.tcl)
+$(call key_file,final): | $(call key_file,paths)
+	$(call stage_start,final)
+	cp $(FLOW_RESULTS)/5_route_paths.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_route_paths.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_wells.tcl) RUN_LOG_NAME_STEM=5_6_wells
 	$(ORFS) do-finish do-gds
 	$(call stage_done,final)
