@@ -70,7 +70,8 @@ database, which the ECO rounds still edit.
 ECO rounds
 ----------
 
-The first round ran from 15:57 to 17:07, the second started then.
+Round 1 ran from 15:57 to 17:07 and round 2 from 17:07; the session stopped during round 2's rerouting, and
+``make final`` in the same clone ran round 2 again from its start (18:20 to 19:13) and then round 3 (to 20:04).
 
 .. code-block:: text
 
@@ -80,14 +81,24 @@ The first round ran from 15:57 to 17:07, the second started then.
              clock-gate delays: none needed, none refused
              after (the round's own view, changed nets without wire): setup +0.140 ns, hold +0.050 ns
              95 cells added, 145 changed or moved, 569 nets touched; detailed routing clean, no antenna left
+   round 2   before: setup -0.084 ns (tns -0.084), hold +0.045 ns
+             late clock: none over 2.920 ns, latest 2.796 ns; early clock: none; gate delays: none
+             setup repair with buffers stopped on RSZ-0074 (caught)
+             after (own view): setup +0.164 ns, hold +0.050 ns
+             2 cells added, 137 changed or moved, 351 nets touched; detailed routing clean after one antenna repair
+   round 3   before: setup -0.053 ns (tns -0.055), hold +0.045 ns
+             late clock: none over 2.920 ns, latest 2.795 ns; early clock: none; gate delays: none
+             after (own view): setup +0.117 ns, hold +0.051 ns
+             2 cells added, none changed, 4 nets touched; detailed routing clean after one antenna repair
    utilization after round 1: 49.55% (cells 1,501,006 um2)
 
 Route-19's first round added 287 cells and 50 early-clock buffers. Here the latest register is 2.794 ns before the
-round and the early-clock step finds no branch to delay. The round's count of touched nets with a wire reads 0,
-where route-19's read 752 of 1,039; the database it wrote has a wire on every signal net with two or more pins
-(81,191 nets, scratch count) and detailed routing ended with no violation, so every touched net was routed again.
-Why their wires were already gone at that point was not traced.
+round and the early-clock step finds no branch to delay. The rounds' count of touched nets with a wire reads 0
+in every round, where route-19's read 752 of 1,039; the database that round 1 wrote has a wire on every signal
+net with two or more pins (81,191 nets, scratch count) and detailed routing ended with no violation, so every
+touched net was routed again. Why their wires were already gone at that point was not traced.
 
-The second round began at -0.084 ns (tns -0.084 ns) and hold +0.045 ns on sign-off's parasitics of round 1's
-database; its own view ended at +0.164 ns with 2 cells added and 137 changed or moved, its setup repair with
-buffers stopping on RSZ-0074 (caught), and its touched nets again read no wire. It was rerouting at landing.
+Each round's own view reads 0.14 to 0.22 ns better than sign-off's parasitics of its rerouted database (+0.164
+against -0.053 ns for round 2). The rounds repair by sizing and pin swaps and time every changed net without its
+wire, so each pin swap is counted without the wire that it keeps. After round 3 the new path repair stage
+(``flow/eco_paths.tcl``, 6d316bf) runs on sign-off's parasitics of round 3's database before the final stage.

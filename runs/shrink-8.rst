@@ -62,7 +62,8 @@ the figures of the final database, which the ECO rounds still edit.
 ECO rounds
 ----------
 
-The first round ran from 16:28 to 17:45, the second started then.
+Round 1 ran from 16:28 to 17:45 and round 2 from 17:45; the session stopped during round 2, and ``make final``
+in the same clone ran round 2 again from its start (18:20 to 19:22) and then round 3 (to 19:54).
 
 .. code-block:: text
 
@@ -74,8 +75,50 @@ The first round ran from 16:28 to 17:45, the second started then.
              after (the round's own view, changed nets without wire): setup 0.000 ns, hold +0.050 ns
              330 cells added, 320 changed or moved, 1,491 nets touched, 1,161 of them routed again;
              detailed routing clean, no antenna left
+   round 2   before: setup -0.456 ns (tns -6.592), hold -0.039 ns
+             late clock: 163 pins over 2.920 ns (latest 3.341 ns), 7 elements removed, then 2 over (3.307 ns)
+             early clock: 42 buffers; gate delays: none
+             after (own view): setup -0.017 ns (tns -0.027), hold +0.050 ns
+             85 cells added, 155 changed or moved, 513 nets touched, 425 routed again;
+             detailed routing clean after one antenna repair
+   round 3   before: setup -0.351 ns (tns -3.663), hold -0.021 ns
+             late clock: 196 pins over 2.920 ns (latest 3.375 ns), 12 elements removed, then 19 over (3.359 ns)
+             early clock: 10 buffers; gate delays: none
+             after (own view): setup -0.023 ns (tns -0.038), hold +0.050 ns
+             14 cells added, 11 changed or moved, 43 nets touched, 19 routed again; detailed routing clean
    utilization after round 1: 56.17% (cells 1,572,205 um2)
 
-The round starts 0.44 ns worse than shrink-7's first (-0.992 ns, tns -49.2) and closes only to zero in its own
-view, against a margin of 0.15 ns. Its gate-delay step, new in 85cd80b, placed one delay cell whose registers
-stayed under the 2.92 ns aim.
+The first round starts 0.44 ns worse than shrink-7's first (-0.992 ns, tns -49.2) and closes only to zero in its
+own view, against a margin of 0.15 ns. Its gate-delay step, new in 85cd80b, placed one delay cell whose
+registers stayed under the 2.92 ns aim.
+
+The rounds do not converge. Each own view reads about 0.35 to 0.45 ns better than sign-off's parasitics of the
+rerouted database: the rounds repair by sizing and pin swaps and time each changed net without its wire, and their
+buffering stops on RSZ-0075 (no global route for the net). The worst paths before round 3 (scratch report of round
+2's database on sign-off's slow-corner parasitics) are port 1's transmit CRC: ``u_port1.u_link.u_tx.crc[6]_reg``
+at -0.351 ns from ``frame_queue[0][10]_reg``, whose path runs through an a22oi_1 driving 0.090 pF (slew 1.19 ns,
+1.44 ns) and a nand3_1, xnor2_1 cells at 0.4 to 0.7 ns each; its launch clock is 2.773 ns against 2.345 ns at the
+capture register, 0.43 ns of it from one tree pad buffer (``clkbuf_pad_401``) at the end of a long wire. None of
+those cells has a larger size in the library. After round 3 the new path repair stage (``flow/eco_paths.tcl``,
+6d316bf) buffers such drivers on sign-off's parasitics of round 3's database before the final stage.
+
+Clock tree on the rounds' databases
+-----------------------------------
+
+``scripts/clock_tree.tcl`` (routed stage, limits 3.0 ns and 0.6 ns) on each round's database with sign-off's
+slow-corner parasitics of the next round's start (scratch runs):
+
+.. code-block:: text
+
+   database                    clk_core latest   mean    skew    verdict
+   routed (before round 1)     3.068 ns          2.610   0.774   FAIL
+   round 1                     3.341 ns          2.615   0.969   FAIL
+   round 2                     3.375 ns          2.616   0.973   FAIL
+
+The latest register in all three is ``u_port0.u_link.u_tx.frame_itag[7]_reg``, below fine gate
+``_190575__split2`` and two tree buffers whose last stage took 0.309 ns on the routed database. Round 1 gave its
+clock pin a buffer of its own for slew (``eco_clkbuf_147068``, sg13g2_buf_8), which added 0.27 ns of input wire
+and 0.20 ns of its own delay; the round's late-clock step read 2.883 ns in its own view, where the buffer's new
+net had no wire, and on the rerouted database it reads 3.341 ns. The late-clock step removes only the tree's
+delay buffers, pads and early-clock buffers, none of which lies on that branch, so the rounds cannot bring it
+back under the limit.
