@@ -372,18 +372,18 @@ variant from shrink-trial-2 to shrink-7 and 1,773.60 x 2,543.94 um from shrink-8
      - not routed
      - 2.450 mm2 after global routing (49.29%)
    * - `route-20 <route-20.rst>`_
-     - the RTL of 9e191e4 (W9 and W15 mended) on the 50% outline with the chains ordered by clock gate, ``make final`` at 7 threads in a clean clone; detailed routing clean, scan shift (20 chains, longest 642) passes on the routed database; first ECO round to +0.140 ns in its own view (49.55%), second under way, not signed off
-     - -0.038 (clk_core) on the global routes, -0.902 before the ECO rounds, -0.084 before the second
-     - -43.6 before the ECO rounds
-     - +0.031 on the global routes, -0.048 before the ECO rounds
+     - the RTL of 9e191e4 (W9 and W15 mended) on the 50% outline with the chains ordered by clock gate, ``make final`` at 7 threads in a clean clone, three ECO rounds and the path repair stage (6d316bf); first sign-off SIGNOFF FAIL on ``rtl`` alone (an optimizing read of the RTL under a loaded machine, see the record), second sign-off under way; utilization 49.57%
+     - +0.185 in the first sign-off (-0.038 on the global routes, -0.902 before the ECO rounds, -0.036 before the path repair)
+     - 0 in the first sign-off (-43.6 before the ECO rounds)
+     - +0.002 in the first sign-off (+0.031 on the global routes)
      - none
-     - none after detailed routing (one antenna net left) and after the first ECO round
-     - 2.463 mm2 after the first ECO round (49.55%)
+     - none
+     - 2.464 mm2 (49.57%)
    * - `shrink-8 <shrink-8.rst>`_
-     - variant ``shrink`` from route-20's netlist (RTL of 9e191e4) on the strip of 180.48 um derived from route-19, chains by place, ``make final`` at 7 threads beside route-20; detailed routing clean, scan shift (20 chains, longest 642) passes on the routed database; first ECO round to 0.000 ns in its own view (56.17%), later rounds under way, not signed off
-     - -0.77 (clk_core) on the global routes, -1.432 before the ECO rounds
-     - -206.3 before the ECO rounds
-     - -0.25 on the global routes, -0.042 before the ECO rounds
+     - variant ``shrink`` from route-20's netlist (RTL of 9e191e4) on the strip of 180.48 um derived from route-19, chains by place, ``make final`` at 7 threads beside route-20, three ECO rounds and the path repair stage (6d316bf); **SIGNOFF PASS**, 29 checks; own checks pass but the routed clock tree (3.329 ns and 0.927 ns, over); idle power 12.1%; hand-off views and integration trial pass
+     - +0.039 in sign-off (-0.77 on the global routes, -1.432 before the ECO rounds, -0.321 before the path repair)
+     - 0 in sign-off (-206.3 before the ECO rounds)
+     - +0.074 in sign-off (-0.25 on the global routes)
      - none
-     - none after detailed routing and after the first ECO round
-     - 2.535 mm2 after the first ECO round (56.17%)
+     - none
+     - 2.537 mm2 (56.23%)

@@ -102,3 +102,47 @@ Each round's own view reads 0.14 to 0.22 ns better than sign-off's parasitics of
 against -0.053 ns for round 2). The rounds repair by sizing and pin swaps and time every changed net without its
 wire, so each pin swap is counted without the wire that it keeps. After round 3 the new path repair stage
 (``flow/eco_paths.tcl``, 6d316bf) runs on sign-off's parasitics of round 3's database before the final stage.
+
+Path repair stage
+-----------------
+
+``flow/eco_paths.tcl`` (stage ``paths``, 6d316bf) ran from 20:17 to 21:05 in the same clone, after ``make final``
+of the flow before it had been stopped at the end of round 3 (a first start at 20:04 met a second ``make`` of
+the same variant in the report step; both stopped, and the stage was started again from its beginning). On
+sign-off's parasitics of round 3's database:
+
+.. code-block:: text
+
+   before: setup -0.036 ns (tns -0.036), hold +0.045 ns, both modes
+   pass 1: 8 paths under 0.100 ns, 2 drivers changed; pass 2: 12 paths, none changed
+   2 drivers buffered with sg13g2_buf_4: _115275_ (xor2_1, 0.061 pF, slew 0.638 ns, 0.804 ns) and
+   _115782_ (xnor2_1, 0.051 pF, slew 0.773 ns, 0.819 ns)
+   after (the stage's own view, see its header): setup -0.270 ns (tns -0.490), hold +0.051 ns
+   3 cells added, none changed, 6 nets touched; detailed routing clean, no antenna
+
+The final stage (21:05 to 21:17) moved 3 cells away from the macros' wells and routed 10 nets again, clean.
+
+Sign-off
+--------
+
+``make -k signoff-record check-floorplan checks FLOW_VARIANT=base FLOW_CORES=7`` ran from 21:17, beside
+shrink-8's own checks, hand-off views and integration trial, more than the machine's 15 cores at times.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bleak_ssp-base (not signed off): 27 passed; failed: rtl
+   FAIL  rtl   5 of 6 items passed, 3075 s
+         fail registers: 282 of 12617 registers' next states differ from the RTL: u_sched.g_port[0].u_port.hazard_a, ...
+         note: 2 registers of the RTL have no partner: u_sched.eng_ready_clear[1], u_sched.eng_ready_clear[0]
+   figures: setup_slack_ns=0.18526 hold_slack_ns=0.001792 power_mw=66.882 wire_length_um=6.6536e+06
+            cell_area_um2=1.5017e+06
+
+Every other check passed, among them slack (setup +0.185 ns, hold +0.002 ns), drc, lvs and gatesim. The ``rtl``
+check compares the final netlist with the RTL. Shrink-8's sign-off, which reads the same synthesized netlist
+(``cmp`` finds the two ``1_2_yosys.v`` equal) and the same RTL, passed it (7 of 7 items, 2,819 s) an hour earlier.
+Its working folder shows the difference: shrink-8's run read the RTL once (``read_slang-written``) and ran ABC at
+a conflict limit of 3,000; this run read it a second time 40 minutes later through Yosys's optimizing read
+(``read_slang-optimised``), whose register merging leaves the two ``eng_ready_clear`` registers without a partner,
+and ran ABC at a limit of 100. The check was not run again with the machine loaded the same way to see what chose
+the second read. A second sign-off of the same database started at 22:11, with only this variant's own checks
+beside it.

@@ -122,3 +122,68 @@ and 0.20 ns of its own delay; the round's late-clock step read 2.883 ns in its o
 net had no wire, and on the rerouted database it reads 3.341 ns. The late-clock step removes only the tree's
 delay buffers, pads and early-clock buffers, none of which lies on that branch, so the rounds cannot bring it
 back under the limit.
+
+Path repair stage
+-----------------
+
+``flow/eco_paths.tcl`` (stage ``paths``, 6d316bf) ran from 20:04 to 20:40 in the same clone, after ``make final``
+of the flow before it had been stopped in its final stage. On sign-off's parasitics of round 3's database:
+
+.. code-block:: text
+
+   before: setup -0.321 ns (tns -3.970), hold +0.050 ns, both modes
+   pass 1: 108 paths under 0.100 ns, 20 drivers changed; pass 2: 120 paths, none changed
+   18 drivers buffered (a22oi_1, nand3_1, nand4_1, nor2_2, o21ai_1, xnor2_1, xor2_1, a21oi_2 at 0.046 to
+   0.199 pF and slews of 0.51 to 1.29 ns; sg13g2_buf_4, or sg13g2_buf_8 over 0.1 pF), 2 buffers sized up,
+   1 hold buffer
+   after (the stage's own view): setup -0.615 ns (tns -13.3), hold +0.050 ns
+   19 cells added, 2 changed, 42 nets touched, 23 of them with a wire; detailed routing clean, no antenna
+
+The stage's own view reads worse after the edits, as its header says it must: ``insert_buffer`` leaves the old net,
+with its extracted wire, between the driver and the new buffer. Sign-off's parasitics of the rerouted database
+read +0.039 ns (below).
+
+Final database and sign-off
+---------------------------
+
+The final stage ran from 20:40 to 20:50 (its well-spacing step found no cell under 1.8 um from a macro's NWell),
+then ``make -k signoff-record check-floorplan checks FLOW_VARIANT=shrink FLOW_CORES=7`` from 20:51, beside
+route-20's final stages.
+
+.. code-block:: text
+
+   SIGNOFF PASS bleak_ssp-shrink: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   setup, slow corner        func +0.039 ns, shift +0.452 ns
+   hold, fast corner         func +0.074 ns, shift +0.074 ns
+   port registers' skew      0.210 ns from the mean (limit 0.5 ns)
+   clock slew at registers   92 ps (typical, limit 150 ps)
+   static IR drop            0.333% (4.0 mV)
+   die area                  4,567,654 um2 (goal 4,567,655 um2), 1,784.24 x 2,560 um
+   utilization               56.23% (cells 1,574,562 um2, macros 962,322 um2, core 4,511,932 um2)
+   wire                      7,438,348 um, 617,108 vias, no router violation, DRC clean (main rules)
+   power, workload run       72.6 mW (clock 38.1 mW, macros 14.6 mW)
+   gate-level runs           24 of 24
+
+``lock`` is not applicable in the clone, which has no copy of the locked limits beside it; ``signoff lock`` in the
+working tree compares them and passes.
+
+Own checks on the final database
+--------------------------------
+
+.. code-block:: text
+
+   CHECK PASS: floorplan and scan
+   CHECK PASS scan shift: 20 chains, longest 642
+   CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
+   CHECK PASS gated share: clk_core 99.6%, clk_ring 43.0%, all 98.6% (limit 90.0%)
+   CHECK PASS utilization: 56.23% (cells 1574562 um2, macros 962322 um2, core 4511932 um2, target 56% +- 0.5)
+   CHECK FAIL clock tree: clk_core insertion 3.329 ns (mean 2.614), skew 0.927 ns; clk_ring insertion 1.052 ns
+              (mean 1.009), skew 0.122 ns (stage routed, limits 3.0 ns, 0.6 ns), over: clk_core insertion,
+              clk_core skew
+
+The routed clock tree misses both limits. The latest register is ``u_port0.u_link.u_tx.frame_itag[7]_reg``
+(3.329 ns), below the clock-pin buffer ``eco_clkbuf_147068`` that round 1 added for slew (0.27 ns of input wire,
+0.20 ns of its own); without that branch the latest registers stand near 3.07 ns, the routed database's figure
+before any round. The skew of 0.927 ns is that register against the earliest at 2.402 ns; the early-clock step
+added 49 buffers in three rounds (0.133 to 0.224 ns each) and the earliest registers are still 0.2 ns ahead of the
+mean.
