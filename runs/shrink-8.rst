@@ -176,7 +176,9 @@ Own checks on the final database
    CHECK PASS scan shift: 20 chains, longest 642
    CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
    CHECK PASS gated share: clk_core 99.6%, clk_ring 43.0%, all 98.6% (limit 90.0%)
+   tag count check PASS: elaboration refused NUM_TAGS = 256
    CHECK PASS utilization: 56.23% (cells 1574562 um2, macros 962322 um2, core 4511932 um2, target 56% +- 0.5)
+   CHECK PASS idle power: 12.1% (idle 7.326 mW, workload 60.414 mW, limit 15%)
    CHECK FAIL clock tree: clk_core insertion 3.329 ns (mean 2.614), skew 0.927 ns; clk_ring insertion 1.052 ns
               (mean 1.009), skew 0.122 ns (stage routed, limits 3.0 ns, 0.6 ns), over: clk_core insertion,
               clk_core skew
@@ -187,3 +189,26 @@ The routed clock tree misses both limits. The latest register is ``u_port0.u_lin
 before any round. The skew of 0.927 ns is that register against the earliest at 2.402 ns; the early-clock step
 added 49 buffers in three rounds (0.133 to 0.224 ns each) and the earliest registers are still 0.2 ns ahead of the
 mean.
+
+Hand-off
+--------
+
+``make handoff integration-trial check-pins FLOW_CORES=2`` from 21:41 to 21:49, on this final database and the
+parasitics of its sign-off run, with route-20's final database for the pin check:
+
+.. code-block:: text
+
+   HANDOFF PASS views: bleak_ssp.lef, bleak_ssp.v and bleak_ssp.pg.v in build/handoff
+   HANDOFF PASS sdc func read back: worst setup -0.129 ns, hold 0.169 ns
+   HANDOFF PASS sdc shift read back: worst setup 0.390 ns, hold 0.169 ns
+   HANDOFF PASS liberty: slow, typical and fast models (540,757 to 540,768 bytes)
+   CHECK PASS integration slow_1p08V_125C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+              phy 0.712/0.308, axis 0.471/0.435, cmdq 1.095/0.612, stsq 0.721/0.502, ring 20.138/0.294 ns
+   CHECK PASS integration fast_1p32V_m40C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+              phy 2.690/0.036, axis 2.093/0.116, cmdq 2.463/0.172, stsq 2.273/0.153, ring 21.212/0.084 ns
+   CHECK PASS pins: 276 west, 176 north, 111 south, 132 east pins as in the base
+
+The read-back passes because the constraints read on the delivered netlist without a warning; its setup figure is
+the kit's standard-cell Liberty (revision 0.1.4) on sign-off's slow parasitics, 0.168 ns under sign-off's own
++0.039 ns, which reads the flow platform's copy (revision 0.1.3). Clocks files, slow corner: ``clk_core`` reference
+``rf_at_wdata[63]_reg/CLK`` early 2.246 ns, late 2.555 ns, 12,180 flops, mean late 2.554 ns, latest 3.268 ns.
