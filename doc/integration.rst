@@ -7,16 +7,12 @@ with the views of the shrunk block, which gives a full-height strip of its east 
 decoder. The shrunk block is placed, given its clock tree, repaired and routed again from the base's frozen
 synthesized netlist, with the base's scripts (*Bleak-SSP specification*, section "Outline change").
 
-The figures below describe the shrunk block of the RTL of b2028dc, run shrink-7: ECO rounds with the flow of
-7510786 and the final stage with that of 66b9c64, ``make signoff-record``, ``make handoff``, ``make
-integration-trial`` and ``make check-pins`` (against route-19) on its final database. Its sign-off reads SIGNOFF
-PASS, 29 checks; its routed clock tree and its utilization miss our own limits (below, and the README). Figures of
-the base outline are quoted with their run's name and belong to the base. Where a section still quotes shrink-2
-(RTL of 1d3873c), it says so.
-
-The outline in the next section is the one the flow builds now, with a strip of 180.48 um. Shrink-7 was built
-with a strip of 196.80 um (die 1,767.92 x 2,560 um, east pins at x = 1,767.92 um), so its figures below belong to
-that narrower die until a layout of the new outline is signed off.
+The figures below describe the shrunk block of the RTL of 9e191e4, run shrink-8, on the outline in the next
+section: ``make final`` with the flow of 6d316bf, ``make signoff-record``, ``make handoff``, ``make
+integration-trial`` and ``make check-pins`` (against route-20) on its final database. Its sign-off reads SIGNOFF
+PASS, 29 checks; its routed clock tree misses our own limits (below, and the README). Figures of the base outline
+are quoted with their run's name and belong to the base. Where a section still quotes shrink-2 (RTL of 1d3873c),
+it says so.
 
 Outline
 -------
@@ -36,7 +32,7 @@ utilization target               50%                              56%
 
 The origin is the die's south-west corner. The strip is 180.48 um wide. It was derived with ``make
 shrink-outline`` from route-19's routed cell area plus the 15,297 um2 of cells that only the shrink carried on
-shrink-7 (spares and the extra repair of a narrower outline). The chip's floorplan should take the width from
+shrink-7 (spares and the extra repair of a narrower outline); shrink-8 ends at 56.23% on it. The chip's floorplan should take the width from
 the views' abstract. The eleven macros stand in one column 300 um from the core's west edge
 and block Metal1 to Metal4. The block's signals use Metal1 to Metal5, its grid uses Metal5 and TopMetal1, and
 TopMetal2 is left to the chip. The abstract covers every layer the block uses over its whole area, so the chip
@@ -65,9 +61,9 @@ south  ``clk_ring``, ``rst_ring_n``, ``ring_*``                69    Metal4 x = 
 That is 695 signal pins, as listed in *Bleak-SSP interface*, section "Ports". No pin lies in the east fifth of
 the north and south edges, which begins at x = 1,414 um on the shrunk die. The full table, with every bus's
 first and last bit and its spacing and the supply straps, is written by ``scripts/pin_table.tcl`` from the final
-database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. On shrink-7's final layout ``make
+database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. On shrink-8's final layout ``make
 check-pins`` found every west, north and south pin at the base's place and layer and the east pins in the
-base's order and spacing on the new edge (276 west, 176 north, 111 south and 132 east pins, against route-19).
+base's order and spacing on the new edge (276 west, 176 north, 111 south and 132 east pins, against route-20).
 
 Supplies and IR drop
 --------------------
@@ -90,10 +86,10 @@ the crossings adds to it, so the chip budgets the sum and can count the block's 
 3% limit. A chip grid that feeds the block more sparsely than this is not covered by the figure.
 
 ============================== ============================== ===========================================
-figure                         shrunk block (shrink-7)        base
+figure                         shrunk block (shrink-8)        base
 ============================== ============================== ===========================================
-static drop, worst rail         0.296% (3.5 mV)               0.274% (route-19)
-power, workload run            70.7 mW                        72.0 mW (route-19)
+static drop, worst rail        0.333% (4.0 mV)                0.289% (3.5 mV) (route-20)
+power, workload run            72.6 mW                        66.9 mW (route-20)
 ============================== ============================== ===========================================
 
 Both figures come from the ``power`` and ``ir`` checks of the sign-off runs, at the typical corner, with the
@@ -118,15 +114,17 @@ clock pins left out).
 run                                          ``clk_core``            ``clk_ring``
                                              mean, max, skew (ns)    mean, max, skew (ns)
 ============================================ ======================= =======================
-shrink-7, routed                             2.643, 3.150, 0.766     0.997, 1.046, 0.098
-route-19, base, routed                       2.555, 2.981, 0.579     1.013, 1.088, 0.150
+shrink-8, routed                             2.614, 3.329, 0.927     1.009, 1.052, 0.122
+route-20, base, routed                       2.582, 2.795, 0.509     1.001, 1.043, 0.226
 ============================================ ======================= =======================
 
-The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Route-19 meets them; the
-shrunk block misses them, and this stays open in the block's pending list. Sign-off's own clock checks (clock slew
-at the registers and the port registers' skew against the mean, 0.219 ns on shrink-7) pass. The clocks files of
-shrink-7 give, for ``clk_core``, a mean late arrival of 2.582 ns at the slow corner, 1.672 ns at the typical and
-1.160 ns at the fast one, and a latest one of 3.089, 1.952 and 1.394 ns, without the derate. For each corner,
+The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Route-20 meets them; the
+shrunk block misses them, and this stays open in the block's pending list. Its latest register,
+``u_port0.u_link.u_tx.frame_itag[7]_reg``, sits behind a clock-pin buffer that an ECO round added for slew.
+Sign-off's own clock checks (clock slew at the registers, 92 ps, and the port registers' skew against the mean,
+0.210 ns on shrink-8) pass. The clocks files of shrink-8 give, for ``clk_core``, a mean late arrival of 2.554 ns
+at the slow corner, 1.651 ns at the typical and 1.140 ns at the fast one, and a latest one of 3.268, 2.258 and
+1.667 ns, without the derate. For each corner,
 ``make handoff`` writes a clocks file with the mean and maximum late arrival over all flops and the early and
 late arrival of the reference register that the port delays count from. The chip balances its registers that
 talk to the block against that reference. The timing models contain the block's clock tree in their arcs, so
@@ -151,20 +149,20 @@ ports                                        clock        input delay      outpu
 ``scan_in[19]``, ``scan_out[19]``            clk_ring     18 ns            18 ns
 ============================================ ============ ================ ================
 
-``make integration-trial`` timed the ports through the Liberty models of shrink-7 against these budgets:
+``make integration-trial`` timed the ports through the Liberty models of shrink-8 against these budgets:
 
 =============== ============================ ============================
 ports           slow corner, setup / hold    fast corner, setup / hold
 =============== ============================ ============================
-``phy*``        0.653 / 0.393 ns             2.577 / 0.029 ns
-``axis_*``      0.611 / 0.491 ns             2.112 / 0.127 ns
-``cmdq_*``      0.890 / 0.432 ns             2.374 / 0.189 ns
-``stsq_*``      0.822 / 0.375 ns             2.288 / 0.074 ns
-``ring_*``      20.150 / 0.295 ns            21.174 / 0.083 ns
+``phy*``        0.712 / 0.308 ns             2.690 / 0.036 ns
+``axis_*``      0.471 / 0.435 ns             2.093 / 0.116 ns
+``cmdq_*``      1.095 / 0.612 ns             2.463 / 0.172 ns
+``stsq_*``      0.721 / 0.502 ns             2.273 / 0.153 ns
+``ring_*``      20.138 / 0.294 ns            21.212 / 0.084 ns
 =============== ============================ ============================
 
-The fast corner's hold slack at the ``phy`` ports is small (29 ps), so the chip's own clock skew to the PHY
-wrappers must stay well inside that. Sign-off's slack check of shrink-7 passes every port item.
+The fast corner's hold slack at the ``phy`` ports is small (36 ps), so the chip's own clock skew to the PHY
+wrappers must stay well inside that. Sign-off's slack check of shrink-8 passes every port item.
 
 Resets and modes
 ----------------
@@ -196,14 +194,14 @@ delivered.
 ========== =========================== ============== ================================
 chains     ports                       clock          flops
 ========== =========================== ============== ================================
-0 to 18    ``scan_in[18:0]``,          ``clk_core``   at most 631 each, 11,985 in all
+0 to 18    ``scan_in[18:0]``,          ``clk_core``   641 each, 642 on chain 18, 12,180 in all
            ``scan_out[18:0]``
 19         ``scan_in[19]``,            ``clk_ring``   207
            ``scan_out[19]``
 ========== =========================== ============== ================================
 
 No chain may exceed 800 flops. The spare flops (names beginning with ``spare_``) are on no chain and no clock.
-The scan shift simulation passed through all 20 chains of shrink-7's final database (longest 642), the database
+The scan shift simulation passed through all 20 chains of shrink-8's final database (longest 642), the database
 that the delivered netlist is written from.
 
 Views
@@ -244,19 +242,21 @@ Every SRAM has slow, typical and fast Liberty from the kit, and timing uses slow
 on a typical-only model. Power and the static drop are computed at the typical corner, as sign-off does, so the
 macros' part of them rests on the typical file, which the specification counts as an estimate.
 
-- Shrink-7 reads SIGNOFF PASS, 29 checks. Its routed clock tree misses the specification's insertion and skew
-  limits (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), and its utilization is 56.52% against 56% +- 0.5.
-- ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-7 and passed. Each was seen to
+- Shrink-8 reads SIGNOFF PASS, 29 checks (setup +0.039 ns at the slow corner, hold +0.074 ns at the fast one). Its
+  routed clock tree misses the specification's insertion and skew limits (3.329 ns and 0.927 ns against 3.0 ns
+  and 0.6 ns); its utilization is 56.23% (56% +- 0.5).
+- ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-8 and passed. Each was seen to
   fail on a bad input made for it when it was written (on route-9's third ECO round).
-- The functional constraints, read back on the delivered netlist of shrink-7 with the slow parasitics alone, give a
-  worst setup of +0.031 ns, where sign-off reads +0.132 ns on the same database. On shrink-2 (RTL of 1d3873c)
-  the read-back gave -0.109 ns where sign-off read +0.068 ns. The difference is the cell library. The read-back
-  and the timing models read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow
-  platform's older copy (revision 0.1.3), whose cells are about 2% faster at the slow corner. On shrink-2 the
-  worst path was the same in both (the enable of a fine clock gate), and the read-back with the platform's copy
-  gave sign-off's figure exactly. So the delivered models are about 0.1 ns more pessimistic than the signed-off
-  figures; on shrink-7 the kit's newer library still leaves +0.031 ns.
-- ``make check-pins`` passed on shrink-7 against route-19.
+- The functional constraints, read back on the delivered netlist of shrink-8 with the slow parasitics alone, give a
+  worst setup of -0.129 ns, where sign-off reads +0.039 ns on the same database; the shift constraints give
+  +0.390 ns, and hold reads +0.169 ns in both. The read-back passes, since it judges that the constraints read
+  back without a warning, not their slack. The difference is the cell library. The read-back and the timing
+  models read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's older copy
+  (revision 0.1.3), whose cells are about 2% faster at the slow corner. On shrink-2 (RTL of 1d3873c) the
+  read-back gave -0.109 ns where sign-off read +0.068 ns, its worst path was the same in both, and the read-back
+  with the platform's copy gave sign-off's figure exactly; that comparison was not repeated on shrink-8. So with
+  the kit's newer library the delivered block misses setup at the slow corner by about 0.13 ns; this is open.
+- ``make check-pins`` passed on shrink-8 against route-20.
 - The models, the read-back and the integration trial read the kit's standard-cell and SRAM Liberty, as the
   flow does. Sign-off times the standard cells with the flow platform's older copy (see above). The views tried
   on route-9 were made from that copy too.

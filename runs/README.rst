@@ -372,10 +372,10 @@ variant from shrink-trial-2 to shrink-7 and 1,773.60 x 2,543.94 um from shrink-8
      - not routed
      - 2.450 mm2 after global routing (49.29%)
    * - `route-20 <route-20.rst>`_
-     - the RTL of 9e191e4 (W9 and W15 mended) on the 50% outline with the chains ordered by clock gate, ``make final`` at 7 threads in a clean clone, three ECO rounds and the path repair stage (6d316bf); first sign-off SIGNOFF FAIL on ``rtl`` alone (an optimizing read of the RTL under a loaded machine, see the record), second sign-off under way; utilization 49.57%
-     - +0.185 in the first sign-off (-0.038 on the global routes, -0.902 before the ECO rounds, -0.036 before the path repair)
-     - 0 in the first sign-off (-43.6 before the ECO rounds)
-     - +0.002 in the first sign-off (+0.031 on the global routes)
+     - the RTL of 9e191e4 (W9 and W15 mended) on the 50% outline with the chains ordered by clock gate, ``make final`` at 7 threads in a clean clone, three ECO rounds and the path repair stage (6d316bf); **SIGNOFF PASS**, 28 checks, from the second sign-off run (the first failed ``rtl`` alone through an optimizing RTL read under a loaded machine); every own check passes: routed clock 2.795 ns and 0.509 ns, idle power 10.4%, utilization 49.57%
+     - +0.185 in sign-off (-0.038 on the global routes, -0.902 before the ECO rounds, -0.036 before the path repair)
+     - 0 in sign-off (-43.6 before the ECO rounds)
+     - +0.002 in sign-off (+0.031 on the global routes)
      - none
      - none
      - 2.464 mm2 (49.57%)

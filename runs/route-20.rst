@@ -144,5 +144,46 @@ Its working folder shows the difference: shrink-8's run read the RTL once (``rea
 a conflict limit of 3,000; this run read it a second time 40 minutes later through Yosys's optimizing read
 (``read_slang-optimised``), whose register merging leaves the two ``eng_ready_clear`` registers without a partner,
 and ran ABC at a limit of 100. The check was not run again with the machine loaded the same way to see what chose
-the second read. A second sign-off of the same database started at 22:11, with only this variant's own checks
-beside it.
+the second read. A second sign-off of the same database, ``make signoff-record FLOW_VARIANT=base FLOW_CORES=7``, ran from 22:11
+to 23:05, with only this variant's own checks beside it. It read the RTL once, ran ABC at a conflict limit of
+3,000 and passed ``rtl``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bleak_ssp-base: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  rtl          7 of 7 items passed, 3207 s
+   setup, slow corner        func +0.185 ns, shift +0.362 ns
+   hold, fast corner         func +0.002 ns, shift +0.002 ns
+   port registers' skew      0.190 ns from the mean (limit 0.5 ns)
+   clock slew at registers   97 ps (typical, limit 150 ps)
+   static IR drop            0.289% (3.5 mV)
+   die area                  5,029,683 um2 (goal 5,030,000 um2)
+   utilization               49.57% (cells 1,501,666 um2)
+   wire                      6,653,613 um, 580,910 vias, no router violation, DRC clean (main rules)
+   power, workload run       66.9 mW (clock 32.7 mW, macros 14.6 mW)
+   gate-level runs           24 of 24
+
+Hold at the fast corner has 2 ps of margin: the rounds and the path repair aim at 0.05 ns in their own view,
+which reads better than sign-off's parasitics. ``lock`` is not applicable in the clone, which has no copy of the
+locked limits beside it; ``signoff lock`` in the working tree passes.
+
+Own checks on the final database
+--------------------------------
+
+From the first ``make -k ... checks`` run (21:17 to 22:31) and ``make check-clock FLOW_VARIANT=base`` after the
+second sign-off, whose start had emptied the parasitics that the first run's clock check needed (that check
+failed with "CLOCK_SPEF is not set or names no file" and was run again):
+
+.. code-block:: text
+
+   CHECK PASS: floorplan and scan
+   CHECK PASS scan shift: 20 chains, longest 642
+   CHECK PASS xprop: 13 control outputs known in all 400 core cycles after release
+   tag count check PASS: elaboration refused NUM_TAGS = 256
+   CHECK PASS gated share: clk_core 99.6%, clk_ring 43.0%, all 98.6% (limit 90.0%)
+   CHECK PASS utilization: 49.57% (cells 1501666 um2, macros 962322 um2, core 4971062 um2, target 50% +- 0.5)
+   CHECK PASS idle power: 10.4% (idle 5.756 mW, workload 55.272 mW, limit 15%)
+   CHECK PASS clock tree: clk_core insertion 2.795 ns (mean 2.582), skew 0.509 ns; clk_ring insertion 1.043 ns
+              (mean 1.001), skew 0.226 ns (stage routed, limits 3.0 ns, 0.6 ns)
+
+Route-19's utilization of 50.52% is down to 49.57% with the chains ordered by clock gate, inside the range.

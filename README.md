@@ -12,7 +12,7 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run route-19's final database (the base, RTL of b2028dc, flow of 7510786), drawn by
+The picture shows run route-20's final database (the base, RTL of 9e191e4, flow of 6d316bf), drawn by
 `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table purple,
 buffer interface green, ring node brown), other cells (top-level registers, repair, clock and spare cells) dark
@@ -54,71 +54,55 @@ ports that they set. The winning-OPEN sweep that failed sign-off's gate-level ru
 measured its delay once; it now measures until two steps agree. Any later RTL change needs a reason from a report,
 a review or a failing test.
 
-**The RTL of 9e191e4 is not signed off.** Its layouts, route-20 (base, chains ordered by clock gate) and shrink-8
-(the shrunk block on a strip of 180.48 um derived from route-19), were in their ECO rounds at this commit: both
-routed clean with scan shift passing on the routed databases (49.51% and 56.02%), route-20 through its first
-round (setup +0.140 ns in the round's own view, 49.55%) and in its second, shrink-8 through its first (0.000 ns
-in its own view, from -1.432 ns, 56.17%) and in its second. Until they sign off,
-the table below gives the layouts of the RTL of b2028dc, route-19 and shrink-7, whose RTL lacks the two mends of
-9e191e4 and whose shrunk block has the former strip of 196.80 um. Both of those read SIGNOFF PASS, but both miss
-our utilization target by 0.02 points and the shrunk block's routed clock tree is over its limits. Both were laid
-out in a clean clone of 7d3951d (the same RTL), brought forward to 7510786 for the ECO rounds:
+**The RTL of 9e191e4 is laid out and signed off on both variants, with one own check missed.** Its layouts are
+route-20 (base, chains ordered by clock gate) and shrink-8 (the shrunk block on the strip of 180.48 um derived
+from route-19), both from one clean clone by `make final` with the flow of 6d316bf: three ECO rounds, then the
+path repair stage new in that commit, which buffers the weak drivers on the paths that the rounds could not close
+(shrink-8's rounds read -0.456 and -0.351 ns before their second and third round, route-20's -0.053 ns before its
+path repair). Then `make -k signoff-record check-floorplan checks` on each and, on the shrunk block, `make handoff
+integration-trial check-pins`:
 
-- **Base (route-19)**: SIGNOFF PASS from `make final` and `make signoff-record`, 28 checks. Of our own checks on
-  its final database, scan shift, four-state, tag count, gated share, the routed clock tree (2.981 ns and
-  0.579 ns) and idle power pass, and utilization misses by 0.02 points (50.52% against 50% +- 0.5). The final
-  stage's well-spacing step of 66b9c64 finds nothing to move on it, and the final stage run again with it gives
-  the same database, byte for byte.
-- **Shrunk block (shrink-7)**: SIGNOFF PASS, 29 checks, from its final stage run again with the flow of
-  66b9c64 and `make signoff-record`. Its first final database failed `drc` on one NW.b1 marker: a fine clock gate
-  (`sg13g2_slgcp_1`, whose NWell reaches 0.30 um past its side) stood in the first site beside a macro, so its
-  well was 1.78 um from the macro's against 1.8 um. Since 66b9c64 the final stage moves such cells away from the
-  macros (`flow/eco_wells.tcl`); here it moved the gate and one neighbour and routed five nets again. Its routed
-  clock tree is over (3.150 ns and 0.766 ns against 3.0 ns and 0.6 ns), because the third ECO round put six delay
-  cells ahead of fine gates after its late-clock step, and utilization misses by 0.02 points (56.52%). Scan shift,
-  four-state, gated share and idle power pass.
-- The earlier layouts are of superseded RTL. On the RTL of 1d3873c, route-16 (base) and shrink-4 (shrunk block)
-  passed sign-off (`runs/route-16.rst`, `runs/shrink-4.rst`); release 1.0 was declared for the shrunk block of
-  shrink-2 by the commit whose message begins "Release 1.0". That RTL has the port defects, so release 1.0 is
-  superseded; the repaired RTL has no release, and `signoff run --release` was not run.
+- **Shrunk block (shrink-8)**: SIGNOFF PASS, 29 checks. Of our own checks on its final database, scan shift,
+  four-state, tag count, gated share, utilization (56.23%) and idle power pass; **the routed clock tree misses its
+  limits (3.329 ns and 0.927 ns against 3.0 ns and 0.6 ns)**: its latest register sits behind a clock-pin buffer
+  that the first ECO round added for slew, and the rounds' late-clock step cannot take that buffer out. The
+  hand-off views build, the pins match the base, and the integration trial passes at both corners.
+- **Base (route-20)**: SIGNOFF PASS, 28 checks, from its second sign-off run; the first failed `rtl` alone (below and `runs/route-20.rst`). Every own check on its final database passes: scan shift, four-state, tag count, gated share, utilization (49.57%), the routed clock tree (2.795 ns and 0.509 ns) and idle power (10.4%). Its hold margin at the fast corner is +0.002 ns.
+- The earlier layouts are of superseded RTL: route-19 and shrink-7 (RTL of b2028dc, both SIGNOFF PASS, both
+  0.02 points over the utilization range, shrink-7's clock tree over), and on the RTL of 1d3873c route-16 and
+  shrink-4 (`runs/`). Release 1.0 was declared for the shrunk block of shrink-2 by the commit whose message begins
+  "Release 1.0"; that RTL has the port defects, so release 1.0 is superseded; the repaired RTL has no release, and
+  `signoff run --release` was not run.
 
-The function rows of the table (bench, coverage, mutants, tag count, four-state) are of the RTL of b2028dc, from
-sign-off's runs on route-19 and shrink-7 and our checks on their final databases. The layout columns are route-19
-(base, flow of 7510786, whose final database the flow of 66b9c64 gives again unchanged) and shrink-7 (shrunk block,
-ECO rounds with the flow of 7510786 and the final stage with that of 66b9c64), both with the RTL of b2028dc. On
-the RTL of 9e191e4, CI on 3c813dd reads the same function figures: bench 16 of 16, coverage 97.8% and 96.0%,
-mutants 26 of 30 and 18 of 20 with the same survivors.
-
-| target | limit | shrunk block (shrink-7) | base (route-19) | source |
+| target | limit | shrunk block (shrink-8) | base (route-20) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks | `make signoff-record` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (second run) | `make signoff-record` |
 | gate-level bench runs | every run passes from any start state | pass, 24 of 24 | pass, 24 of 24 | sign-off `gatesim` |
-| bench | every run ends in BENCH PASS | pass, 16 of 16 | pass, 16 of 16 items, release sweep and the port-defect scenarios included; RTL runs from three random start states and from ones pass too | sign-off `bench` |
+| bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep and the port-defect scenarios included | pass, 16 of 16 | sign-off `bench` |
 | tag count | any count but 128 refused | refused at elaboration (256 tags) | refused at elaboration (256 tags) | `make check-tags` |
 | frame cycles (workload) | at most 256 | 251 | 251 | sign-off `bench` |
-| RRDY to header latency | at most 9 cycles | 7 | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | sign-off `bench` |
+| RRDY to header latency | at most 9 cycles | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | 7 | sign-off `bench` |
 | line and branch coverage | at least 90% | 97.8% and 96.0% | 97.8% and 96.0% | sign-off `coverage` |
-| mutants, all and control | 85% and 70% | 86.7% and 90% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | sign-off `mutants`; `doc/design_review.rst` |
-| setup, every corner and mode | no violation | +0.132 ns func, +0.357 ns shift (slow) | +0.136 ns func, +0.414 ns shift (slow) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.060 ns (fast) | +0.063 ns (fast) | sign-off `slack` |
-| port registers' clock skew | at most 0.5 ns from the mean | 0.219 ns | 0.284 ns | sign-off `clocks` |
-| clock slew at registers | at most 150 ps (typical) | 68 ps | 113 ps | sign-off `clocks` |
+| mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | 86.7% and 90%, the same survivors | sign-off `mutants`; `doc/design_review.rst` |
+| setup, every corner and mode | no violation | +0.039 ns func, +0.452 ns shift (slow) | +0.185 ns func, +0.362 ns shift (slow) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.074 ns (fast) | +0.002 ns (fast) | sign-off `slack` |
+| port registers' clock skew | at most 0.5 ns from the mean | 0.210 ns | 0.190 ns | sign-off `clocks` |
+| clock slew at registers | at most 150 ps (typical) | 92 ps | 97 ps | sign-off `clocks` |
 | electrical, antennas, LVS | no violation | pass | pass | sign-off |
-| DRC | no violation | pass (one NW.b1 marker before the well-spacing step) | pass | sign-off `drc` |
-| static IR drop | at most 3% per rail | 0.296% (3.5 mV) | 0.274% (3.3 mV) | sign-off `ir` |
-| die area | 4,567,655 um2 (shrink, since 8f9028c; 4,525,876 um2 before), 5,030,000 um2 (base) | 4,525,875 um2, against the former goal | 5,029,683 um2 | sign-off `goals` |
-| utilization | 56% or 50%, +- 0.5 (routed) | **56.52%, over** | **50.52%, over** | `check-utilization` |
-| idle power ratio | at most 15% | 11.8%, idle 6.915 mW against 58.749 mW | 11.1%, idle 6.730 mW against 60.404 mW | `check-idle-power` |
+| DRC | no violation | pass | pass | sign-off `drc` |
+| static IR drop | at most 3% per rail | 0.333% (4.0 mV) | 0.289% (3.5 mV) | sign-off `ir` |
+| die area | 4,567,655 um2 (shrink), 5,030,000 um2 (base) | 4,567,654 um2 | 5,029,683 um2 | sign-off `goals` |
+| utilization | 56% or 50%, +- 0.5 (routed) | 56.23% | 49.57% | `check-utilization` |
+| idle power ratio | at most 15% | 12.1%, idle 7.326 mW against 60.414 mW | 10.4%, idle 5.756 mW against 55.272 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
 | scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 642, on the final database | 20 chains, none wrong, longest 642, on the final database | `check-scan` |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.150 ns and 0.766 ns, over** | 2.981 ns and 0.579 ns | `check-clock` |
-| pins against the base | same place and layer, east pins in order on the new edge | pass against route-19 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
-| hand-off views and integration trial | build and pass | pass, both corners (695 pins reachable, nothing on TopMetal2); functional constraints read back on the delivered netlist with the kit's Liberty: setup +0.031 ns, hold +0.144 ns | | `make handoff`, `make integration-trial` |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.329 ns and 0.927 ns, over** | 2.795 ns and 0.509 ns | `check-clock` |
+| pins against the base | same place and layer, east pins in order on the new edge | pass against route-20 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
+| hand-off views and integration trial | build and pass | pass, both corners (695 pins reachable, nothing on TopMetal2); functional constraints read back on the delivered netlist with the kit's Liberty: setup **-0.129 ns**, hold +0.169 ns (shift +0.390 ns) | | `make handoff`, `make integration-trial` |
 
-Figures come from runs route-19 and shrink-7 (`runs/`). Shrink-7's strip of 196.80 um was derived from
-route-12's area; since 8f9028c the strip is 180.48 um, which `make shrink-outline` gives on route-19's final
-database with the 15,297 um2 that shrink-7 measures over route-19.
+Figures come from runs route-20 and shrink-8 (`runs/`), at commit 6d316bf of the flow; the function rows are of
+the RTL of 9e191e4, from their sign-off runs. CI on 62eb983 (the same flow, records only after it) passed.
 
 ### Closed
 
@@ -131,41 +115,45 @@ database with the 15,297 um2 that shrink-7 measures over route-19.
   check compiles and passes on this RTL; the bench's twelve runs pass from random and all-ones start states
   (W11), whose later first OPEN was traced to the scheduler's owner store, which has no reset (up to 8 cycles, timing
   only); command intake order settled in the specification (W8).
-- Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`), run again on the RTL of b2028dc.
-- On the RTL of b2028dc, the base on the 50% outline: SIGNOFF PASS from `make final` and `make signoff-record` on
-  a clean clone (route-19), gate-level runs from random and all-ones starts included; our checks on its final
-  database pass but utilization. The routed clock tree passes again (skew 0.579 ns), after the ECO rounds'
-  early-clock step buffered the stand-in buffers of registers without a fine gate (183 buffers in three rounds).
+- Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`), run again on the RTL of 9e191e4.
+- On the RTL of 9e191e4: the shrunk block SIGNOFF PASS (shrink-8), the base SIGNOFF PASS (route-20); utilization inside its range on
+  both (56.23% and 49.57%), which route-19 and shrink-7 missed; scan shift, four-state, tag count, gated
+  share and idle power pass on both final databases; the shrunk block's hand-off views, pin check and integration
+  trial pass.
+- The path repair stage (`flow/eco_paths.tcl`, `make paths`) after the ECO rounds: on shrink-8 it took sign-off's
+  setup from -0.321 ns (round 3's database) to +0.039 ns with 18 buffers and 2 resized buffers.
 - The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do, and
-  runs in `make signoff` through `make checks`; it passes on both final databases of b2028dc (20 chains, none
-  wrong, longest 642).
-- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist. On the RTL
-  of 1d3873c, SIGNOFF PASS (shrink-4), pins against route-16, and the hand-off views of shrink-4 built by `make
-  handoff` and tried by `make integration-trial`.
+  runs in `make signoff` through `make checks`.
+- The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
-  rounds by make.
-- CI: `.ci/run` passed on a clean clone of 3c813dd (the RTL of 9e191e4, its bench scenarios, the chains ordered
-  by clock gate on the base) with an empty HOME at 4 threads in 23 minutes, beside two flow runs at 7 threads
-  ("2 passed, 0 failed": bench 16 of 16, coverage 97.8% and 96.0%, mutants 26 of 30 and 18 of 20, the tag-count
-  check, placement, early sign-off and the floorplan and scan check); later commits change only documents and run
-  records.
+  rounds and path repair by make.
+- CI: `.ci/run` passed on a clean clone of 62eb983 (the flow of 6d316bf with its path repair stage, the RTL of
+  9e191e4) with an empty HOME at 2 threads in 29 minutes, beside two flow runs at 7 threads ("2 passed, 0 failed":
+  bench 16 of 16, coverage 97.8% and 96.0%, mutants 26 of 30 and 18 of 20, the tag-count check, placement, early
+  sign-off and the floorplan and scan check); later commits change only documents and run records.
 
 ### Open
 
-- `doc/integration.rst` now quotes shrink-7 and route-19; its note that the models are about 0.1 ns more
-  pessimistic than sign-off rests on shrink-2's comparison, which was not repeated on shrink-7.
-- Routed clock insertion and skew of the shrunk block: 3.150 ns and 0.766 ns (shrink-7). Its third ECO round put
-  delay cells ahead of six fine gates whose enables missed setup, after its late-clock step had brought the
-  latest register to 2.904 ns in its own view. Since 85cd80b the ECO rounds take out a gate delay that puts a
-  gated register over the 2.92 ns aim and try a shorter one; a gate with none that fits is listed (FLW-0766) and
-  its enable is left to the setup repair. A dry run of shrink-7's third round that only refused such delays left
-  setup at -0.129 ns in the round's own view, so this may trade the tree's miss for a setup miss; shrink-8 and
-  route-20 are the first runs with it.
-- Utilization is over its range by 0.02 points on both variants of b2028dc (50.52% and 56.52%, limits 50% and
-  56% +- 0.5); the ECO rounds add about 0.2 points. Since 775adc9 the base orders its chains by clock gate, which
-  took a full point out at global routing in run scan-order-1 and reads 49.48% on route-20 there, and since
-  8f9028c the shrunk block's strip is derived from route-19 (180.48 um, 55.98% on shrink-8 at global routing).
-  Neither has a final database yet.
+- Routed clock insertion and skew of the shrunk block: 3.329 ns and 0.927 ns on shrink-8 (3.150 ns and 0.766 ns
+  on shrink-7), against 3.0 ns and 0.6 ns. The tree stage passed its own limits (2.748 ns, 0.338 ns); the routed
+  database read 3.068 ns and 0.774 ns before any ECO round. The first round gave the clock pin of
+  `u_port0.u_link.u_tx.frame_itag[7]_reg` a buffer of its own for slew, which adds 0.47 ns with its input wire
+  and makes it the latest register; the rounds' late-clock step judged it in its own view without that wire
+  (2.883 ns) and takes out only the tree's delay buffers, pads and early-clock buffers. The earliest registers
+  (2.40 ns) stay 0.2 ns ahead of the mean after 49 early-clock buffers. Not repaired.
+- The ECO rounds' own view reads better than sign-off's parasitics of the rerouted result: by 0.14 to 0.22 ns on
+  route-20 and 0.35 to 0.45 ns on shrink-8, whose rounds did not converge (-1.432, -0.456, -0.351 ns before rounds
+  1 to 3). They repair by sizing and pin swaps and time each changed net without its wire; their buffering stops on
+  RSZ-0075. The path repair stage closed what was left; its own view reads worse than the result (it keeps the
+  old wire on the driver's side of each new buffer), so only sign-off tells what it gained.
+- Route-20's first sign-off run failed `rtl` alone, while the machine ran shrink-8's checks and hand-off beside it
+  (more than its 15 cores at times): that run read the RTL a second time through Yosys's optimizing read, in which
+  `u_sched.eng_ready_clear[1:0]` had no partner, and ran ABC at a conflict limit of 100. Shrink-8's run on the
+  identical netlist and RTL, and route-20's second run with less beside it, read the RTL once, ran ABC at 3,000
+  and passed (7 of 7 items). What made the first run take the second read was not traced; sign-off runs of a
+  variant are best started with nothing heavy beside them.
+- The integration notes' statement that the delivered models are more pessimistic than sign-off rests on
+  shrink-2's comparison, which was not repeated on shrink-8.
 - The scenario `flush_after_write` (W13's flush path) passes on 18a9855 too, so it has never been seen to fail:
   no legal sequence was found in which a WRITE is taken between a payload error's two flushes.
 - Open finding of the RTL, from reading it and not reached by a bench run: an incoming OPEN during our
@@ -176,17 +164,22 @@ database with the 15,297 um2 that shrink-7 measures over route-19.
   was changed for it, and no bench scenario covers that placement.
 - By the documents a port could hold three unacknowledged frames (a RESPONSE without data, then, after an ABORT,
   two DATA frames of a new READ on the same tag); the RTL reaches two, and no scenario tries three.
-- Setup at the slow corner has little margin (+0.136 ns on route-19, +0.132 ns on shrink-7). Sign-off times the
+- Setup at the slow corner has little margin (+0.039 ns on shrink-8, +0.185 ns on route-20). Sign-off times the
   standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
-  which the flow, our checks and the hand-off views read, is about 2% slower there; with it the delivered netlist
-  of shrink-7 reads +0.031 ns (shrink-2's missed by 0.109 ns). Sign-off could be pointed at the kit's files
-  with `[[corner]] lib`; that was not done.
+  which the flow, our checks and the hand-off views read, is about 2% slower there; with it the functional
+  constraints read back on the delivered netlist of shrink-8 give **-0.129 ns** (shrink-7's +0.031 ns, shrink-2's
+  -0.109 ns). Sign-off could be pointed at the kit's files with `[[corner]] lib`; that was not done.
+- Hold at the fast corner has almost no margin on the base: +0.002 ns on route-20 (+0.002 ns (fast)NOTE), against the
+  ECO rounds' hold target of 0.05 ns in their own view.
 - Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
   timing of a payload request, which the interface leaves open, and control mutant 107 leaves the function the
   same by a Boolean identity that no tool has checked.
-- In route-16's second and third ECO rounds and route-18's third the setup repair with buffers stopped on RSZ-0074 and was caught;
-  the rounds still met their targets.
+- In route-16's second and third ECO rounds, route-18's third and route-20's second the setup repair with buffers
+  stopped on RSZ-0074 and was caught.
+- Route-20's ECO rounds count none of their touched nets as having a wire when they destroy the touched wires
+  (route-19 counted 752 of 1,039); the written databases have a wire on every signal net and route clean. Not
+  traced.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked. The capture
   cycle (test_mode high, scan_en low) is timed by no mode.
 
