@@ -82,7 +82,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 770 "Cells whose NWell lies under 1.8 um from a macro's: [dict size $moves]"
-if { [dict size $moves] == 0 } {
+
+# Macro pins that the ECO rounds left without a diode beside them
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] macro_diodes.tcl]
+set targets [::macro_diode_targets]
+if { [dict size $moves] == 0 && [llength $targets] == 0 } {
   exit
 }
 
@@ -148,6 +152,14 @@ dict for { name net } $touched {
   }
 }
 utl::info FLW 772 "Wells: $shifted cells moved, [dict size $touched] nets routed again"
+
+foreach diode [::macro_diodes_insert $targets 1] {
+  set net [[$diode findITerm A] getNet]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 
 set left 0
 foreach inst [$block getInsts] {

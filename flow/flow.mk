@@ -49,7 +49,7 @@ cts.settings = Clock_tree
 
 grt.result = 5_1_grt.odb
 grt.outputs = 5_1_* route.guide
-grt.inputs = flow/global_route_pre.tcl flow/global_route.tcl
+grt.inputs = flow/global_route_pre.tcl flow/global_route.tcl flow/macro_diodes.tcl
 grt.settings = Routing
 
 route.result = 5_3_fillcell.odb
@@ -82,7 +82,7 @@ paths.values = setup_margin=$(ECO_PATHS_MARGIN)
 
 final.result = 6_final.gds
 final.outputs = 6_*
-final.inputs = flow/eco_wells.tcl
+final.inputs = flow/eco_wells.tcl flow/macro_diodes.tcl
 final.settings = Reports
 
 # Settings sections and files in flow/ that shape no result

@@ -17,9 +17,10 @@ POWER_WORKLOAD ?= $(CHECK_WORK)/power/workload.vcd
 
 CHECK_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
-.PHONY: checks check-scan check-xprop check-tags check-gating check-utilization check-clock power-activity check-idle-power
+.PHONY: checks check-scan check-xprop check-tags check-gating check-utilization check-clock power-activity \
+  check-idle-power check-antenna check-antenna-cases
 
-checks: check-scan check-xprop check-tags check-gating check-utilization check-clock check-idle-power
+checks: check-scan check-xprop check-tags check-gating check-utilization check-clock check-idle-power check-antenna
 
 check-scan:
 	SCAN_WORK=$(CHECK_WORK)/scan SCAN_THREADS=$(FLOW_CORES) scripts/scan_shift_sim $(CHECK_RESULTS)/$(CHECK_STAGE).odb
@@ -58,3 +59,23 @@ power-activity:
 check-idle-power: power-activity
 	POWER_DB=$(CHECK_RESULTS)/$(CHECK_STAGE).odb POWER_SDC=$(CHECK_RESULTS)/$(CHECK_STAGE).sdc POWER_IDLE=$(POWER_IDLE) \
 	  POWER_WORKLOAD=$(POWER_WORKLOAD) POWER_WORK=$(CHECK_WORK)/power $(CHECK_OPENROAD) scripts/idle_power.tcl
+
+# Antennas on the final GDS, macros' own metal and gates included (about half an hour at size)
+check-antenna:
+	ANTENNA_WORK=$(CHECK_WORK)/antenna ANTENNA_THREADS=$(FLOW_CORES) scripts/antenna_check \
+	  $(CHECK_RESULTS)/6_final.gds bleak_ssp
+
+# The antenna check on small cases of known verdict (tests/cases/antenna_cases.py)
+ANTENNA_CASES = over_230:fail over_210:pass diode_metal1:pass diode_metal3:fail
+check-antenna-cases:
+	@mkdir -p build/antenna_cases
+	klayout -b -r tests/cases/antenna_cases.py -rd output=$(abspath build/antenna_cases/cases.gds)
+	@status=0; for case in $(ANTENNA_CASES); do \
+	  name=$${case%%:*}; want=$${case#*:}; \
+	  if ANTENNA_WORK=build/antenna_cases/$$name ANTENNA_THREADS=1 scripts/antenna_check \
+	    build/antenna_cases/cases.gds $$name; then got=pass; else got=fail; fi; \
+	  if [ $$got = $$want ]; then echo "antenna case $$name: $$got as expected"; \
+	  else echo "antenna case $$name: $$got, expected $$want"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "CHECK PASS antenna cases"; else echo "CHECK FAIL antenna cases"; fi; \
+	exit $$status

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 log=build/ci
 
-{ make function; status=$?; make check-tags || status=1; exit $status; } > $log/function.log 2>&1 &
+{ make function; status=$?; make check-tags || status=1; make check-antenna-cases || status=1; exit $status; } \
+  > $log/function.log 2>&1 &
 function_job=$!
 { make place-ci && make early && make check-floorplan; } > $log/flow.log 2>&1 &
 flow_job=$!
