@@ -7,7 +7,7 @@ worked through the plan step by step, and the plan was fixed before the RTL was 
 that followed went through the same review, and its cases are S1 to S6. The revised clock gating after the first
 full pass was reviewed in the same way (G1 to G6), and the specification's changed sections once more against
 the requirements alone (V1 to V8). The fixes are part of *Bleak-SSP
-specification* and *Bleak-SSP interface*. Findings W1 to W15 are weaknesses of the RTL or its bench. W4, W5, W6, W7, W9, W11, W12, W13, W14 and W15 are
+specification* and *Bleak-SSP interface*. Findings W1 to W16 are weaknesses of the RTL or its bench. W4, W5, W6, W7, W9, W11, W12, W13, W14, W15 and W16 are
 fixed, W1 and W8 are settled in the specification, and W2, W3 and W10 are open, each with its reason. Bench runs are named as run with ``+test=NAME``.
 
 .. list-table::
@@ -451,6 +451,20 @@ fixed, W1 and W8 are settled in the specification, and W2, W3 and W10 are open, 
        after the DONE reaches the pins, because they are chosen before the receive pipeline decodes it; the
        interface gives no latency for "no RRDY after the initiator's DONE", and no change was made for it.
      - connection (done_with_accept)
+   * - W16
+     - The bench did not watch ``ring_irq`` through a core reset
+     - medium
+     - With the interrupt register's reset value taken out of ``ssp_regfile.sv`` (its asynchronous reset then
+       holds the register), ``ring_irq`` stayed high through a core reset that came while an enabled interrupt
+       was pending, and every bench run passed. The interface has ``ring_irq`` low once a core reset reaches the
+       ring side.
+     - Fixed in the bench. The core_reset run now raises ``ring_irq`` by a link change with IRQ_ENABLE bit 2 set,
+       resets the core in traffic with the ring side running, and requires ``ring_irq`` low within four
+       ``clk_ring`` cycles and for the rest of the reset, IRQ_STATUS and IRQ_ENABLE at 0 after it, and traffic
+       again (case ``tests/cases/reset_core_ring_irq.txt``). Seen to fail with that line taken out ("ring_irq
+       high through 24 clk_ring cycles of core reset") and to pass on the RTL of 9e191e4, where ``ring_irq``
+       falls at the second ``clk_ring`` edge. No RTL was changed.
+     - core_reset
 
 Each reset is also tested alone, in mid-traffic and with an access in the first cycle after it ends, by the
 core_reset and ring runs (the ring run starts with the ring reset). The idle run measures the idle power ratio and the ring run the register protocol,

@@ -5866,6 +5866,99 @@ module bleak_ssp_tb;
                 "traffic after the core reset")
     if (marker_count != 2) fail($sformatf("core_reset: %0d RESET_MARKER beats", marker_count));
     core_reset_asleep();
+    core_reset_interrupt();
+  endtask
+
+  // ring_irq follows a change within about three clk_ring cycles, which is no exact bound. The fall in a core reset
+  // is allowed four, as many as the ring side may take to see the release.
+  localparam int IRQ_FALL_RING_CYCLES = 4;
+  localparam int IRQ_RESET_RING_CYCLES = 24;
+
+  // From tests/cases/reset_core_ring_irq.txt: a core reset in mid-traffic with ring_irq high. The sample at a
+  // clk_ring edge holds what the edge before it registered, so a high sample at edge k means ring_irq was still
+  // high until edge k.
+  task automatic core_reset_interrupt();
+    int status;
+    int changes_before;
+    int markers_before;
+    int high_until;
+    logic fell;
+    logic rose_again;
+    logic irq_seen;
+    logic [31:0] data;
+
+    // Interrupt from a link change on port 1
+    `WAIT_UNTIL(conn_state[0] == CONN_CLOSED && conn_state[1] == CONN_CLOSED, 6000,
+                "both ports idle before the interrupt")
+    ring_write(REG_IRQ_STATUS, 32'hE);
+    ring_write(REG_IRQ_ENABLE, 32'h4);
+    changes_before = link_change_count;
+    link_up[1] = 1'b0;
+    wait_cycles(60);
+    link_up[1] = 1'b1;
+    `WAIT_UNTIL(link_change_count == changes_before + 2, 400, "LINK_CHANGE for the drop and return of port 1")
+    wait_cycles(100);
+    if (!ring_irq_seen) fail("core_reset: ring_irq low after a link change with IRQ_ENABLE bit 2 set");
+    ring_expect(REG_IRQ_STATUS, 32'h4, 32'h4);
+
+    // Traffic on both ports
+    post_read(8'h26, 0, 0, 8192);
+    post_write(8'h27, 1, 1, 8192);
+    `WAIT_UNTIL(ctx_sent[8'h26] >= 2048 && ctx_received[8'h27] >= 2048, 8000,
+                "traffic before the core reset with ring_irq high")
+    if (!ring_irq_seen) fail("core_reset: ring_irq low in traffic before the core reset");
+
+    // Core reset with the ring side running
+    markers_before = marker_count;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_in_reset = 1'b1;
+    clear_bench_state();
+    expect_marker = 1'b1;
+    junk_beat_pending = 1'b1;
+    high_until = 0;
+    fell = 1'b0;
+    rose_again = 1'b0;
+    for (int k = 1; k <= IRQ_RESET_RING_CYCLES; k++) begin
+      @(ring_tick_done);
+      if (ring_irq_seen) begin
+        high_until = k;
+        if (fell) rose_again = 1'b1;
+      end else begin
+        fell = 1'b1;
+      end
+    end
+    note($sformatf("core_reset: ring_irq high until clk_ring edge %0d of %0d in the core reset", high_until,
+                   IRQ_RESET_RING_CYCLES));
+    if (!fell)
+      fail($sformatf("core_reset: ring_irq high through %0d clk_ring cycles of core reset", IRQ_RESET_RING_CYCLES));
+    else if (high_until > IRQ_FALL_RING_CYCLES)
+      fail($sformatf("core_reset: ring_irq high until clk_ring edge %0d of the core reset, limit %0d", high_until,
+                     IRQ_FALL_RING_CYCLES));
+    if (rose_again) fail("core_reset: ring_irq rose again in the core reset");
+
+    // Release, then the reset values
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_in_reset = 1'b0;
+    watch_irq(200, irq_seen);
+    if (irq_seen) fail("core_reset: ring_irq high after the release of a core reset");
+    `WAIT_UNTIL(marker_count == markers_before + 1 && !junk_beat_pending && !tx_job_active && tx_jobs.size() == 0, 400,
+                "RESET_MARKER and its echo after the core reset with ring_irq high")
+    status = -1;
+    for (int i = 0; i < 8 && status != 0; i++) ring_access(RING_READ, REG_ID, 32'h0, status, data);
+    if (status != 0) fail($sformatf("core_reset: ring read of ID gave status %0d after the release", status));
+    ring_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    ring_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
+    watch_irq(60, irq_seen);
+    if (irq_seen) fail("core_reset: ring_irq high with IRQ_STATUS and IRQ_ENABLE at their reset values");
+
+    // Traffic after the reset
+    configure(2'b11);
+    post_read(8'h2A, 0, 0, 2048);
+    post_write(8'h2B, 1, 1, 2048);
+    `WAIT_UNTIL(ctx_state[8'h2A] == CTX_DONE && write_complete(8'h2B) && ctx_state[8'h2B] == CTX_DONE, 20000,
+                "traffic after the core reset with ring_irq high")
   endtask
 
   task automatic test_ring_reset();
