@@ -84,8 +84,22 @@ foreach inst [$block getInsts] {
 utl::info FLW 770 "Cells whose NWell lies under 1.8 um from a macro's: [dict size $moves]"
 
 # Macro pins that the ECO rounds left without a diode beside them
+# Gates driven by a macro output keep their nets as routed here: routed again this late, an SRAM output net
+# can detour past its pin's 64 fF limit, and no later step repairs that. The antenna check on the GDS judges
+# those gates.
 source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] macro_diodes.tcl]
-set targets [::macro_diode_targets]
+set targets {}
+set skipped 0
+foreach target [::macro_diode_targets] {
+  set inst [$block findInst [lindex [split [lindex $target 3] /] 0]]
+  if { [[$inst getMaster] isBlock] } {
+    lappend targets $target
+  } else {
+    incr skipped
+  }
+}
+utl::info FLW 783 "Macro input pins given a diode here: [llength $targets]; gates driven by a macro output\
+  left as routed: $skipped"
 if { [dict size $moves] == 0 && [llength $targets] == 0 } {
   exit
 }
