@@ -257,6 +257,13 @@ macros' part of them rests on the typical file, which the specification counts a
   with the platform's copy gave sign-off's figure exactly; that comparison was not repeated on shrink-8. So with
   the kit's newer library the delivered block misses setup at the slow corner by about 0.13 ns; this is open.
 - ``make check-pins`` passed on shrink-8 against route-20.
+- Shrink-8's GDS has no diodes at the macro pins and was not read by ``make check-antenna``, the antenna check that
+  counts the SRAMs' own metal and gates and each diode or driver only from the metal that joins it; route-20's
+  GDS, of the same flow, breaks that rule at one SRAM address pin (230 against 200 on Metal3). Shrink-9, laid
+  out again with diodes at the macro pins (flow of f9ee9aa, final stage of 9cc5d61), passes it and reads SIGNOFF
+  PASS, 30 checks (setup +0.196 ns, hold +0.066 ns, utilization 56.28%, routed clock tree 3.256 ns and 0.849 ns,
+  over). The views, the read-back, the integration trial and the pin check were not run on shrink-9, so the
+  figures in these notes are still shrink-8's.
 - The models, the read-back and the integration trial read the kit's standard-cell and SRAM Liberty, as the
   flow does. Sign-off times the standard cells with the flow platform's older copy (see above). The views tried
   on route-9 were made from that copy too.

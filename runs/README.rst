@@ -387,3 +387,19 @@ variant from shrink-trial-2 to shrink-7 and 1,773.60 x 2,543.94 um from shrink-8
      - none
      - none
      - 2.537 mm2 (56.23%)
+   * - `route-21 <route-21.rst>`_
+     - the RTL of 9e191e4 on the 50% outline with diodes at the macro pins (flow of f9ee9aa), ``make final`` at 7 threads from an empty build folder, final stage again with 9cc5d61; **SIGNOFF PASS**, 29 checks, from the second final stage (the first failed ``electrical`` on two SRAM output nets routed again by it); antenna check on the final GDS passes (none over 200, three inputs up to 203.3); own checks pass: scan shift, four-state, gated share, utilization 49.69%, idle power 10.4%, routed clock 2.855 ns and 0.484 ns
+     - +0.007 in sign-off (-0.921 before the ECO rounds, -0.146 before the path repair)
+     - 0 in sign-off (-65.4 before the ECO rounds)
+     - +0.036 in sign-off
+     - none
+     - none
+     - 2.470 mm2 (49.69%)
+   * - `shrink-9 <shrink-9.rst>`_
+     - variant ``shrink`` from route-21's netlist on shrink-8's strip of 180.48 um with diodes at the macro pins (flow of f9ee9aa, final stage of 9cc5d61); **SIGNOFF PASS**, 30 checks; antenna check on the final GDS passes (none over 200, three inputs up to 201.1); own checks pass but the routed clock tree (3.256 ns and 0.849 ns, over); idle power 12.1%; hand-off not run
+     - +0.196 in sign-off (-1.283 before the ECO rounds, -0.368 before the path repair)
+     - 0 in sign-off (-128.1 before the ECO rounds)
+     - +0.066 in sign-off (-0.249 on the global routes)
+     - none
+     - none
+     - 2.539 mm2 (56.28%)

@@ -12,8 +12,8 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run route-20's final database (the base, RTL of 9e191e4, flow of 6d316bf), drawn by
-`scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
+The picture shows run route-21's final database (the base, RTL of 9e191e4, flow of f9ee9aa with the final stage
+of 9cc5d61), drawn by `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table purple,
 buffer interface green, ring node brown), other cells (top-level registers, repair, clock and spare cells) dark
 grey, SRAM macros light grey.
@@ -51,96 +51,138 @@ that fails on the RTL before it and passes now (cases `tests/cases/sched_*.txt` 
 W14, `make check-tags` builds the bench at 256 tags), except W9's, which passes before and after and was seen to
 fail on a scratch copy that withholds the end cause at two entries. *Bleak-SSP interface* states the rules at the
 ports that they set. The winning-OPEN sweep that failed sign-off's gate-level runs from a random start (W11)
-measured its delay once; it now measures until two steps agree. Any later RTL change needs a reason from a report,
-a review or a failing test.
+measured its delay once; it now measures until two steps agree. The bench's core_reset run resets the core while
+an enabled interrupt is pending and requires `ring_irq` low within four `clk_ring` cycles and through the reset
+(W16); with the interrupt register's reset value taken out of `ssp_regfile.sv`, every run passed before, and that
+run fails now. Any later RTL change needs a reason from a report, a review or a failing test.
 
-**The RTL of 9e191e4 is laid out and signed off on both variants, with one own check missed.** Its layouts are
-route-20 (base, chains ordered by clock gate) and shrink-8 (the shrunk block on the strip of 180.48 um derived
-from route-19), both from one clean clone by `make final` with the flow of 6d316bf: three ECO rounds, then the
-path repair stage new in that commit, which buffers the weak drivers on the paths that the rounds could not close
-(shrink-8's rounds read -0.456 and -0.351 ns before their second and third round, route-20's -0.053 ns before its
-path repair). Then `make -k signoff-record check-floorplan checks` on each and, on the shrunk block, `make handoff
-integration-trial check-pins`:
+**Antennas at the macros.** Route-20's GDS broke the antenna rule at one SRAM address pin,
+`u_port0.u_rxbuf.u_odd.u_macro/B_ADDR[6]`: a cumulative ratio of 230 against 200 on Metal3, counted with the
+SRAM's own wire and gates and with each diode or driver counted only from the metal that joins it. Sign-off's
+antenna check and the router's `check_antennas` see neither the macros' own wire nor their gates, and the kit's
+antenna deck counts a driver or diode that only a higher metal joins, so all three passed it (the figure was measured with the deck of `scripts/antenna_check` on route-20's GDS;
+that database is gone, so it was not measured again). The flow now puts an
+`sg13g2_antennanp` within 30 um of every macro input pin without a tie cell beside it, and of every gate that a
+macro output drives, before global routing; the final stage gives the same to macro input pins that the ECO
+rounds left without one (`flow/macro_diodes.tcl`, 9cc5d61). `make check-antenna` runs the kit's deck, rewritten
+so that a diode or driver counts only from the metal that joins it, on the final GDS (`scripts/antenna_check`);
+it fails on any gate over the rule, and lets cumulative metal ratios up to 220 stand. Its four cases run in CI.
 
-- **Shrunk block (shrink-8)**: SIGNOFF PASS, 29 checks. Of our own checks on its final database, scan shift,
-  four-state, tag count, gated share, utilization (56.23%) and idle power pass; **the routed clock tree misses its
-  limits (3.329 ns and 0.927 ns against 3.0 ns and 0.6 ns)**: its latest register sits behind a clock-pin buffer
-  that the first ECO round added for slew, and the rounds' late-clock step cannot take that buffer out. The
-  hand-off views build, the pins match the base, and the integration trial passes at both corners.
-- **Base (route-20)**: SIGNOFF PASS, 28 checks, from its second sign-off run; the first failed `rtl` alone (below and `runs/route-20.rst`). Every own check on its final database passes: scan shift, four-state, tag count, gated share, utilization (49.57%), the routed clock tree (2.795 ns and 0.509 ns) and idle power (10.4%). Its hold margin at the fast corner is +0.002 ns.
-- The earlier layouts are of superseded RTL: route-19 and shrink-7 (RTL of b2028dc, both SIGNOFF PASS, both
-  0.02 points over the utilization range, shrink-7's clock tree over), and on the RTL of 1d3873c route-16 and
-  shrink-4 (`runs/`). Release 1.0 was declared for the shrunk block of shrink-2 by the commit whose message begins
-  "Release 1.0"; that RTL has the port defects, so release 1.0 is superseded; the repaired RTL has no release, and
-  `signoff run --release` was not run.
+**The RTL of 9e191e4 is laid out again with the diodes, as route-21 (base) and shrink-9 (shrunk block).** Both
+ran from an empty build folder by `make final` with the flow of f9ee9aa, and their final stage again with that of
+9cc5d61; then `make signoff-record`, `make check-antenna` and the other own checks on each final database
+(`runs/route-21.rst`, `runs/shrink-9.rst`):
 
-| target | limit | shrunk block (shrink-8) | base (route-20) | source |
+- **Shrunk block (shrink-9)**: SIGNOFF PASS, 30 checks (setup +0.196 ns, hold +0.066 ns). The antenna check on
+  its final GDS passes (no gate over the rule, three inputs between 200 and 201.1, none at a macro), as do scan shift,
+  four-state, gated share, utilization (56.28%) and idle power (12.1%); **the routed clock tree misses its limits
+  (3.256 ns and 0.849 ns against 3.0 ns and 0.6 ns)**, for the same cause as on shrink-8: its latest register
+  sits behind a clock-pin buffer that the first ECO round added for slew, which the rounds' late-clock step cannot
+  take out.
+- **Base (route-21)**: SIGNOFF PASS, 29 checks, with setup at **+0.007 ns** at the slow corner (worst path
+  `u_port1.sc_open_req_reg` to the enable of fine clock gate `_190469_`) and hold +0.036 ns. The antenna check on
+  its final GDS passes (no gate over the rule, three inputs between 200 and 203.3), and so does every other own
+  check: scan shift, four-state, gated share, utilization (49.69%), the routed clock tree (2.855 ns and 0.484 ns)
+  and idle power (10.4%).
+- The first final stage (f9ee9aa) also gave diodes to the repair buffers on SRAM output nets and routed those nets
+  again; two detoured, and route-21's sign-off then failed `electrical` on SRAM output pins (109.6 fF and 65.3 fF
+  against 64 fF). The final stage of 9cc5d61 leaves those nets as routed; their gates pass the antenna check.
+- `make handoff`, `make integration-trial` and `make check-pins` were not run on shrink-9; the hand-off figures
+  below are shrink-8's.
+- Route-20 and shrink-8 (flow of 6d316bf, no diodes at the macro pins) read SIGNOFF PASS and are superseded by
+  route-21 and shrink-9. The earlier layouts are of superseded RTL: route-19 and shrink-7 (RTL of b2028dc), and on
+  the RTL of 1d3873c route-16 and shrink-4 (`runs/`). Release 1.0 was declared for the shrunk block of shrink-2
+  by the commit whose message begins "Release 1.0"; that RTL has the port defects, so release 1.0 is superseded;
+  the repaired RTL has no release, and `signoff run --release` was not run.
+
+| target | limit | shrunk block (shrink-9) | base (route-21) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (second run) | `make signoff-record` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | `make signoff-record` |
 | gate-level bench runs | every run passes from any start state | pass, 24 of 24 | pass, 24 of 24 | sign-off `gatesim` |
-| bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep and the port-defect scenarios included | pass, 16 of 16 | sign-off `bench` |
-| tag count | any count but 128 refused | refused at elaboration (256 tags) | refused at elaboration (256 tags) | `make check-tags` |
+| bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep, port-defect scenarios and the core reset with `ring_irq` high included | pass, 16 of 16 | sign-off `bench` |
+| tag count | any count but 128 refused | refused at elaboration (256 tags), CI on 5308f0b | the same | `make check-tags` |
 | frame cycles (workload) | at most 256 | 251 | 251 | sign-off `bench` |
 | RRDY to header latency | at most 9 cycles | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | 7 | sign-off `bench` |
 | line and branch coverage | at least 90% | 97.8% and 96.0% | 97.8% and 96.0% | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | 86.7% and 90%, the same survivors | sign-off `mutants`; `doc/design_review.rst` |
-| setup, every corner and mode | no violation | +0.039 ns func, +0.452 ns shift (slow) | +0.185 ns func, +0.362 ns shift (slow) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.074 ns (fast) | +0.002 ns (fast) | sign-off `slack` |
-| port registers' clock skew | at most 0.5 ns from the mean | 0.210 ns | 0.190 ns | sign-off `clocks` |
-| clock slew at registers | at most 150 ps (typical) | 92 ps | 97 ps | sign-off `clocks` |
+| setup, every corner and mode | no violation | +0.196 ns func, +0.481 ns shift (slow) | **+0.007 ns** func, +0.342 ns shift (slow) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.066 ns (fast) | +0.036 ns (fast) | sign-off `slack` |
+| port registers' clock skew | at most 0.5 ns from the mean | 0.195 ns | 0.231 ns | sign-off `clocks` |
+| clock slew at registers | at most 150 ps (typical) | 108 ps | 96 ps | sign-off `clocks` |
 | electrical, antennas, LVS | no violation | pass | pass | sign-off |
 | DRC | no violation | pass | pass | sign-off `drc` |
-| static IR drop | at most 3% per rail | 0.333% (4.0 mV) | 0.289% (3.5 mV) | sign-off `ir` |
+| antennas on the GDS, macros' own metal and gates, each diode or driver from the metal that joins it | no gate over 200 (ratios up to 220 stand) | pass, none over, 6 gates (3 inputs) between 200 and 201.1, none at a macro | pass, none over, 6 gates (3 inputs) between 200 and 203.3, none at a macro | `check-antenna` |
+| static IR drop | at most 3% per rail | 0.328% (3.9 mV) | 0.290% (3.5 mV) | sign-off `ir` |
 | die area | 4,567,655 um2 (shrink), 5,030,000 um2 (base) | 4,567,654 um2 | 5,029,683 um2 | sign-off `goals` |
-| utilization | 56% or 50%, +- 0.5 (routed) | 56.23% | 49.57% | `check-utilization` |
-| idle power ratio | at most 15% | 12.1%, idle 7.326 mW against 60.414 mW | 10.4%, idle 5.756 mW against 55.272 mW | `check-idle-power` |
+| utilization | 56% or 50%, +- 0.5 (routed) | 56.28% | 49.69% | `check-utilization` |
+| idle power ratio | at most 15% | 12.1%, idle 7.281 mW against 60.399 mW | 10.4%, idle 5.765 mW against 55.342 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
 | scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 642, on the final database | 20 chains, none wrong, longest 642, on the final database | `check-scan` |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.329 ns and 0.927 ns, over** | 2.795 ns and 0.509 ns | `check-clock` |
-| pins against the base | same place and layer, east pins in order on the new edge | pass against route-20 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
-| hand-off views and integration trial | build and pass | pass, both corners (695 pins reachable, nothing on TopMetal2); functional constraints read back on the delivered netlist with the kit's Liberty: setup **-0.129 ns**, hold +0.169 ns (shift +0.390 ns) | | `make handoff`, `make integration-trial` |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.256 ns and 0.849 ns, over** | 2.855 ns and 0.484 ns | `check-clock` |
+| pins against the base | same place and layer, east pins in order on the new edge | not run on shrink-9; shrink-8 passed against route-20 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
+| hand-off views and integration trial | build and pass | not run on shrink-9; shrink-8 passed at both corners, and its functional constraints read back on the delivered netlist with the kit's Liberty gave setup **-0.129 ns** | | `make handoff`, `make integration-trial` |
 
-Figures come from runs route-20 and shrink-8 (`runs/`), at commit 6d316bf of the flow; the function rows are of
-the RTL of 9e191e4, from their sign-off runs. CI on 62eb983 (the same flow, records only after it) passed.
+Figures come from runs route-21 and shrink-9 (`runs/`), with the flow of f9ee9aa and the final stage of 9cc5d61;
+the function rows are of the RTL of 9e191e4 with the bench of 5308f0b, from their sign-off runs. CI on 5308f0b
+(the flow of f9ee9aa; 9cc5d61 changes only the final stage, which CI does not run) passed.
 
 ### Closed
 
 - Specification, interface and review documents; the two Murphi models and their findings as tests; the revised
   sections reviewed once against the requirements (rows G1 to G6, V1 to V8), each row with its run.
 - The RTL at full size with two levels of clock gating, the transmit link fix (W7), the repairs of the
-  seventeen port defects, W9 and W12 to W15, RTL freeze at 9e191e4; the bench with the release sweep and a
+  seventeen port defects, W9 and W12 to W15, RTL freeze at 9e191e4; the bench with the release sweep, the core
+  reset with `ring_irq` high (W16, seen to fail with the interrupt register's reset value taken out) and a
   scenario for each repair, each seen to fail on the RTL before it (1d3873c, 18a9855 for W13 and W14, b2028dc for
   W15) but W9's, whose case cannot be reached; the four-state
   check compiles and passes on this RTL; the bench's twelve runs pass from random and all-ones start states
   (W11), whose later first OPEN was traced to the scheduler's owner store, which has no reset (up to 8 cycles, timing
   only); command intake order settled in the specification (W8).
 - Mutants 5 and 24 proved the same function at the ports (`scripts/mutant_proof`), run again on the RTL of 9e191e4.
-- On the RTL of 9e191e4: the shrunk block SIGNOFF PASS (shrink-8), the base SIGNOFF PASS (route-20); utilization inside its range on
-  both (56.23% and 49.57%), which route-19 and shrink-7 missed; scan shift, four-state, tag count, gated
-  share and idle power pass on both final databases; the shrunk block's hand-off views, pin check and integration
-  trial pass.
+- Antennas at the macros: diodes at the macro pins by the flow (`flow/macro_diodes.tcl`), and `make check-antenna`
+  on the final GDS, which counts the macros' own metal and gates and each diode or driver only from the metal
+  that joins it; its four cases run in CI (a ratio of 230 fails, 210 stands, a diode joined at Metal1 passes, one
+  joined only through Metal3 fails, which the kit's own deck passes). Both final GDS of route-21 and shrink-9 pass.
+- On the RTL of 9e191e4 with the diodes: the shrunk block SIGNOFF PASS (shrink-9), the base SIGNOFF PASS (route-21); utilization
+  inside its range on both (56.28% and 49.69%); scan shift, four-state, gated share and idle power pass on both
+  final databases.
 - The path repair stage (`flow/eco_paths.tcl`, `make paths`) after the ECO rounds: on shrink-8 it took sign-off's
-  setup from -0.321 ns (round 3's database) to +0.039 ns with 18 buffers and 2 resized buffers.
+  setup from -0.321 ns (round 3's database) to +0.039 ns with 18 buffers and 2 resized buffers, and on shrink-9
+  from -0.368 ns to +0.196 ns with 19 buffers and 2 drivers sized up.
 - The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do, and
   runs in `make signoff` through `make checks`.
 - The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds and path repair by make.
-- CI: `.ci/run` passed on a clean clone of 62eb983 (the flow of 6d316bf with its path repair stage, the RTL of
-  9e191e4) with an empty HOME at 2 threads in 29 minutes, beside two flow runs at 7 threads ("2 passed, 0 failed":
-  bench 16 of 16, coverage 97.8% and 96.0%, mutants 26 of 30 and 18 of 20, the tag-count check, placement, early
-  sign-off and the floorplan and scan check); later commits change only documents and run records.
+- CI: `.ci/run` passed on a clean clone of 5308f0b (the flow of f9ee9aa with the diodes and the antenna check's
+  cases, the bench with W16's scenario) with an empty HOME at 2 threads in 20 minutes, beside two flow runs at 7
+  threads ("2 passed, 0 failed": bench 16 of 16, coverage 97.8% and 96.0%, mutants 26 of 30 and 18 of 20, the
+  tag-count check, the four antenna cases as expected, placement, early sign-off and the floorplan and scan
+  check). Later commits change the final stage, which CI does not run, documents and run records.
 
 ### Open
 
-- Routed clock insertion and skew of the shrunk block: 3.329 ns and 0.927 ns on shrink-8 (3.150 ns and 0.766 ns
-  on shrink-7), against 3.0 ns and 0.6 ns. The tree stage passed its own limits (2.748 ns, 0.338 ns); the routed
+- Routed clock insertion and skew of the shrunk block: 3.256 ns and 0.849 ns on shrink-9, where the same register
+  behind the same kind of buffer is the latest (3.329 ns and 0.927 ns on shrink-8, 3.150 ns and 0.766 ns on
+  shrink-7), against 3.0 ns and 0.6 ns. On shrink-8: The tree stage passed its own limits (2.748 ns, 0.338 ns); the routed
   database read 3.068 ns and 0.774 ns before any ECO round. The first round gave the clock pin of
   `u_port0.u_link.u_tx.frame_itag[7]_reg` a buffer of its own for slew, which adds 0.47 ns with its input wire
   and makes it the latest register; the rounds' late-clock step judged it in its own view without that wire
   (2.883 ns) and takes out only the tree's delay buffers, pads and early-clock buffers. The earliest registers
   (2.40 ns) stay 0.2 ns ahead of the mean after 49 early-clock buffers. Not repaired.
+- Gates driven by a macro output through a buffer that the global routing step's repair added after the diodes
+  have no diode beside them (46 on route-21, 33 on shrink-9): the final stage gave them one at first, and routing
+  their SRAM output nets again took two of route-21's past the pins' 64 fF (sign-off failed `electrical`), so it
+  now leaves them. The antenna check passes them on both final GDS, but nothing but that check guards them; the
+  diodes would have to go in after the global routing step's repairs, which means both layouts from global
+  routing again.
+- The antenna check lets cumulative metal ratios from 200 to 220 stand. Both final GDS have three inputs there
+  (six gates), two of them the base's input ports' hold cells, whose drivers lie outside the block. Before its ECO
+  rounds route-21's routed database had one input over the rule at 289.8 (the scan-data input of
+  `phy1_tx_data[29]_reg`, a standard-cell net with five diodes from the router's antenna rounds that join it only
+  above Metal2); the rounds' rerouting took it away. A new route can bring such a net back, and only the check on
+  the GDS shows it. It takes about half an hour a variant at 2 threads.
 - The ECO rounds' own view reads better than sign-off's parasitics of the rerouted result: by 0.14 to 0.22 ns on
   route-20 and 0.35 to 0.45 ns on shrink-8, whose rounds did not converge (-1.432, -0.456, -0.351 ns before rounds
   1 to 3). They repair by sizing and pin swaps and time each changed net without its wire; their buffering stops on
@@ -164,20 +206,21 @@ the RTL of 9e191e4, from their sign-off runs. CI on 62eb983 (the same flow, reco
   was changed for it, and no bench scenario covers that placement.
 - By the documents a port could hold three unacknowledged frames (a RESPONSE without data, then, after an ABORT,
   two DATA frames of a new READ on the same tag); the RTL reaches two, and no scenario tries three.
-- Setup at the slow corner has little margin (+0.039 ns on shrink-8, +0.185 ns on route-20). Sign-off times the
+- Setup at the slow corner has little margin (+0.196 ns on shrink-9, +0.007 ns on route-21). Sign-off times the
   standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
   which the flow, our checks and the hand-off views read, is about 2% slower there; with it the functional
   constraints read back on the delivered netlist of shrink-8 give **-0.129 ns** (shrink-7's +0.031 ns, shrink-2's
   -0.109 ns). Sign-off could be pointed at the kit's files with `[[corner]] lib`; that was not done.
-- Hold at the fast corner has almost no margin on the base: +0.002 ns on route-20 (+0.002 ns (fast)NOTE), against the
-  ECO rounds' hold target of 0.05 ns in their own view.
+- Setup at the slow corner has almost no margin on the base: +0.007 ns on route-21 (route-20 +0.185 ns), on the
+  enable of fine clock gate `_190469_`, which the path repair stage did not reach (its own view read -0.254 ns
+  after it). Hold is +0.036 ns on route-21 (route-20 +0.002 ns).
 - Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
   timing of a payload request, which the interface leaves open, and control mutant 107 leaves the function the
   same by a Boolean identity that no tool has checked.
 - In route-16's second and third ECO rounds, route-18's third and route-20's second the setup repair with buffers
   stopped on RSZ-0074 and was caught.
-- Route-20's ECO rounds count none of their touched nets as having a wire when they destroy the touched wires
+- Route-20's ECO rounds and route-21's second count none of their touched nets as having a wire when they destroy the touched wires
   (route-19 counted 752 of 1,039); the written databases have a wire on every signal net and route clean. Not
   traced.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked. The capture
@@ -194,8 +237,8 @@ and a MANIFEST with the SHA-256 of each. `make check-pins` and `make integration
 ## Running
 
 The test command is `make ci` (what `.ci/run` calls on a clean checkout). It runs the bench, coverage and mutants
-through the sign-off command and the tag-count check (`make check-tags`, the bench built at 256 tags, which the
-RTL must refuse) beside the flow through global placement, then the early sign-off on the placed database and the
+through the sign-off command, the tag-count check (`make check-tags`, the bench built at 256 tags, which the
+RTL must refuse) and the antenna check's cases (`make check-antenna-cases`) beside the flow through global placement, then the early sign-off on the placed database and the
 floorplan check, and prints how many of its two parts passed.
 
 | command | what it does |
@@ -205,7 +248,8 @@ floorplan check, and prints how many of its two parts passed.
 | `make place` | the flow to detailed placement with setup repair (`build/flow`) |
 | `make cts grt route eco1 eco2 eco3 paths final` | the later flow stages, each from the one before; a stage is redone when the hash of its inputs (files, settings, the stage before) differs from the one kept beside its result, and only one flow target may run on a variant at a time; `eco1` to `eco3` are rounds of timing repair on the routed database, each on the parasitics of sign-off's `parasitics` check of the round before, rerouting only the nets that they touch (`make eco` runs all three); `paths` then buffers or sizes up the slow stages of the paths under 0.1 ns on the parasitics of the last round (`flow/eco_paths.tcl`) |
 | `make signoff` | both variants, the shrink after the base, each through the flow to GDS, the whole sign-off and the project's own checks (about 3 hours a variant at 8 threads, outside CI); `FLOW_VARIANT=base` or `shrink` signs off one variant, and `ECO_ROUNDS=1` or `2` stops the ECO rounds early; the shrink's stages start from the base's synthesis result |
-| `make checks` | the project's own checks on the built databases (scan shift, four-state, tag count, gated share, utilization, clock tree, idle power with its activity runs); `CHECK_STAGE=4_cts` judges the tree's database, chains included |
+| `make checks` | the project's own checks on the built databases (scan shift, four-state, tag count, gated share, utilization, clock tree, idle power with its activity runs, and antennas on the final GDS); `CHECK_STAGE=4_cts` judges the tree's database, chains included |
+| `make check-antenna`, `make check-antenna-cases` | the antenna rules on the final GDS with the macros' own metal and gates, each diode or driver counted only from the metal that joins it (`scripts/antenna_check`, about half an hour at 2 threads), and the same check on four small cases of known verdict (`tests/cases/antenna_cases.py`, in CI) |
 | `make handoff`, `make check-pins`, `make integration-trial` | the hand-off views of a final database (`HANDOFF_VARIANT=shrink` by default) into `build/handoff`, the pin check of a shrunk database against the base, and the integration trial of the views (`scripts/handoff.mk`) |
 | `make model` | the two Murphi models (rumur), outside CI |
 
