@@ -5,8 +5,11 @@ set ::clock_serial 0
 set ::clock_coarse_pattern {^u_gate_(port0|port1|engine|regs)([./].*)?$}
 
 # Nearest point to (x, y) outside every macro and hard placement blockage, so that legalization moves a
-# clock cell only a few sites from where it is put. A point inside an obstacle moves just past its nearest
-# edge, again until it lies inside none.
+# clock cell only a few sites from where it is put. A point inside an obstacle may leave it just past any of
+# its four edges; a point that then lies inside another obstacle leaves that one in turn, and the nearest
+# point reached that lies inside none is taken. Macros and their gap blockages abut: shrink-9's escape past
+# the nearest edge alone went back and forth between the two for good, and left a fine gate on the
+# macro's edge, where legalization moved it 112 um.
 proc ::clock_free_spot { x y } {
   set block [ord::get_db_block]
   set margin [expr { 2 * [$block getDbUnitsPerMicron] }]
@@ -25,29 +28,37 @@ proc ::clock_free_spot { x y } {
       }
     }
   }
-  for { set round 0 } { $round < 8 } { incr round } {
-    set inside ""
-    foreach box $::clock_obstacles {
-      lassign $box x0 y0 x1 y1
-      if { $x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin } {
-        set inside $box
-        break
+  set open [list [list $x $y 0]]
+  set best ""
+  for { set round 0 } { $round < 6 && [llength $open] > 0 } { incr round } {
+    set next {}
+    foreach point $open {
+      lassign $point px py cost
+      if { $best ne "" && $cost >= [lindex $best 2] } {
+        continue
+      }
+      set inside ""
+      foreach box $::clock_obstacles {
+        lassign $box x0 y0 x1 y1
+        if { $px > $x0 - $margin && $px < $x1 + $margin && $py > $y0 - $margin && $py < $y1 + $margin } {
+          set inside $box
+          break
+        }
+      }
+      if { $inside eq "" } {
+        set best [list $px $py $cost]
+        continue
+      }
+      lassign $inside x0 y0 x1 y1
+      foreach move [list [list [expr { $x0 - $margin }] $py] [list [expr { $x1 + $margin }] $py] \
+                         [list $px [expr { $y0 - $margin }]] [list $px [expr { $y1 + $margin }]]] {
+        lassign $move mx my
+        lappend next [list $mx $my [expr { $cost + abs($mx - $px) + abs($my - $py) }]]
       }
     }
-    if { $inside eq "" } {
-      break
-    }
-    lassign $inside x0 y0 x1 y1
-    set moves [list [list [expr { $x0 - $margin }] $y] [list [expr { $x1 + $margin }] $y] \
-                    [list $x [expr { $y0 - $margin }]] [list $x [expr { $y1 + $margin }]]]
-    set best ""
-    foreach move $moves {
-      lassign $move mx my
-      set distance [expr { abs($mx - $x) + abs($my - $y) }]
-      if { $best eq "" || $distance < [lindex $best 2] } {
-        set best [list $mx $my $distance]
-      }
-    }
+    set open $next
+  }
+  if { $best ne "" } {
     lassign $best x y
   }
   return [list [expr { int($x) }] [expr { int($y) }]]
@@ -158,7 +169,13 @@ proc ::clock_parts { loads count } {
 
 # At most the given number of parts, each within the capacity. A part over the capacity is halved by count,
 # and otherwise the widest part is cut at its widest gap along its wider side, so that a clump stays whole
-# and a sparse corner gets a part of its own, until every part spreads over less than the span (x plus y).
+# and a sparse corner gets a part of its own, until every part spreads over less than the span (x plus y)
+# and no part's gate would stand off its loads' centroid by more than the shift limit. A part's gate stands
+# at the centroid moved out of the macros and their gap blockages: shrink-9's two registers 356 um apart, one
+# below the macro column's first macro and one above its second, had their centroid between them, and the
+# gate 290 um from the upper register, whose leaf wire then took its clock pin to 0.27 ns of slew and 3.02 ns
+# of insertion at the slow corner. Every other part of route-21's and shrink-9's placements stands within
+# 65 um of its centroid.
 proc ::clock_extent { loads } {
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
@@ -166,7 +183,15 @@ proc ::clock_extent { loads } {
                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
 }
 
+proc ::clock_shift { loads } {
+  set cx [expr { int([::tcl::mathop::+ 0.0 {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]) }]
+  set cy [expr { int([::tcl::mathop::+ 0.0 {*}[lmap load $loads { lindex $load 2 }]] / [llength $loads]) }]
+  lassign [::clock_free_spot $cx $cy] x y
+  return [expr { abs($x - $cx) + abs($y - $cy) }]
+}
+
 proc ::clock_gap_parts { loads most capacity span } {
+  set shift_limit [expr { $::clock_shift_limit_um * [[ord::get_db_block] getDbUnitsPerMicron] }]
   set parts [list $loads]
   while { [llength $parts] < $most } {
     set index -1
@@ -177,14 +202,17 @@ proc ::clock_gap_parts { loads most capacity span } {
       if { [llength $part] > $capacity } {
         set key [expr { $key + 1e12 }]
       }
-      if { [llength $part] > 1 && $key > $key_best } {
+      if { [llength $part] > 1 && ($key >= $span || [::clock_shift $part] > $shift_limit) && $key > $key_best } {
         set key_best $key
         set index $i
       }
       incr i
     }
-    if { $index < 0 || $key_best < $span } {
+    if { $index < 0 } {
       break
+    }
+    if { $key_best < $span } {
+      incr ::clock_shift_cuts
     }
     set part [lindex $parts $index]
     if { [llength $part] > $capacity } {
@@ -216,10 +244,11 @@ proc ::clock_gap_parts { loads most capacity span } {
   return $parts
 }
 
-# Groups for a fine gate or its stand-in: cut at gaps until each spreads over less than the span, then by
-# count down to the limit. A load cut off alone joins the group with the nearest centroid where that group
-# still spreads over less than the span, and otherwise keeps a group of its own (route-14 had leaf wires of
-# 350 um to such loads, whose clock-pin buffers then made them the latest registers of the tree).
+# Groups for a fine gate or its stand-in: cut at gaps until each spreads over less than the span and stands
+# within the shift limit, then by count down to the limit. A load cut off alone joins the group with the
+# nearest centroid where that group still spreads over less than the span and stands within the shift limit,
+# and otherwise keeps a group of its own (route-14 had leaf wires of 350 um to such loads, whose clock-pin
+# buffers then made them the latest registers of the tree).
 proc ::clock_leaf_groups { loads span most limit } {
   set groups [::clock_gap_parts $loads $most [llength $loads] $span]
   set singles {}
@@ -236,7 +265,9 @@ proc ::clock_leaf_groups { loads span most limit } {
     set best_distance -1
     set i 0
     foreach group $kept {
-      if { [::clock_extent [concat $group [list $load]]] >= $span } {
+      set joined [concat $group [list $load]]
+      if { [::clock_extent $joined] >= $span ||
+           [::clock_shift $joined] > $::clock_shift_limit_um * [[ord::get_db_block] getDbUnitsPerMicron] } {
         incr i
         continue
       }
@@ -352,6 +383,8 @@ proc ::clock_gate_split { span_um most } {
 }
 
 set ::clock_gate_most_flops 48
+set ::clock_shift_limit_um 100
+set ::clock_shift_cuts 0
 ::clock_gate_split 400 16
 
 set single_gates 0
@@ -433,6 +466,7 @@ dict for {group entry} $regions {
   dict set regions $group [list $gate $others]
 }
 utl::info FLW 742 "Flops without a fine gate: [llength $leaf_nets] groups, each behind a stand-in buffer"
+utl::info FLW 705 "Groups of fine gates and stand-ins cut since their cell would stand over $::clock_shift_limit_um um off their centroid: $::clock_shift_cuts"
 
 # Region trees
 # The builder's H-tree over a region that spans the macro column gave four to six binary levels, a different
