@@ -128,3 +128,26 @@ the same reason as on shrink-8: the latest register is again ``u_port0.u_link.u_
 ``eco_clkbuf_146825``, the clock-pin buffer that the first ECO round added for slew (2.799 ns at its input, 3.256 ns
 at the register). ``make check-tags`` was not run on this database (it reads only the RTL; CI ran it on
 5308f0b). ``make handoff``, ``make integration-trial`` and ``make check-pins`` were not run on shrink-9.
+
+Hand-off
+--------
+
+``make handoff integration-trial check-pins FLOW_CORES=2`` from 05:52 to 05:58 on 27 December, on this final
+database and the parasitics of its sign-off run, with route-21's final database as the base for the pin check:
+
+.. code-block:: text
+
+   HANDOFF PASS views: bleak_ssp.lef, bleak_ssp.v and bleak_ssp.pg.v in build/handoff
+   HANDOFF PASS sdc func read back: worst setup -0.032 ns, hold 0.173 ns
+   HANDOFF PASS sdc shift read back: worst setup 0.417 ns, hold 0.173 ns
+   HANDOFF PASS liberty: slow, typical and fast models (540,761 to 540,765 bytes)
+   CHECK PASS integration slow_1p08V_125C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+              phy 0.593/0.298, axis 0.550/0.496, cmdq 1.218/0.491, stsq 0.572/0.509, ring 20.100/0.291 ns
+   CHECK PASS integration fast_1p32V_m40C: 695 pins reachable, nothing on TopMetal2, port slack setup/hold
+              phy 2.666/0.063, axis 2.115/0.147, cmdq 2.579/0.082, stsq 2.276/0.192, ring 21.186/0.085 ns
+   CHECK PASS pins: 276 west, 176 north, 111 south, 132 east pins as in the base
+
+The read-back's setup figure is the kit's standard-cell Liberty (revision 0.1.4) on sign-off's slow parasitics,
+0.228 ns under sign-off's own +0.196 ns, which reads the flow platform's copy (revision 0.1.3). Clocks files, slow
+corner: ``clk_core`` reference ``u_port0.rx_hdr[2]_reg/CLK`` early 2.242 ns, late 2.550 ns, 12,180 flops, mean
+late 2.550 ns, latest 3.195 ns; ``clk_ring`` late 0.963 ns, latest 1.010 ns.

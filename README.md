@@ -73,6 +73,8 @@ ran from an empty build folder by `make final` with the flow of f9ee9aa, and the
 9cc5d61; then `make signoff-record`, `make check-antenna` and the other own checks on each final database
 (`runs/route-21.rst`, `runs/shrink-9.rst`):
 
+- **The shrunk block is not signed off: its routed clock tree misses 3.0 ns and 0.6 ns (3.256 ns and 0.849 ns on
+  shrink-9).**
 - **Shrunk block (shrink-9)**: SIGNOFF PASS, 30 checks (setup +0.196 ns, hold +0.066 ns). The antenna check on
   its final GDS passes (no gate over the rule, three inputs between 200 and 201.1, none at a macro), as do scan shift,
   four-state, gated share, utilization (56.28%) and idle power (12.1%); **the routed clock tree misses its limits
@@ -87,8 +89,9 @@ ran from an empty build folder by `make final` with the flow of f9ee9aa, and the
 - The first final stage (f9ee9aa) also gave diodes to the repair buffers on SRAM output nets and routed those nets
   again; two detoured, and route-21's sign-off then failed `electrical` on SRAM output pins (109.6 fF and 65.3 fF
   against 64 fF). The final stage of 9cc5d61 leaves those nets as routed; their gates pass the antenna check.
-- `make handoff`, `make integration-trial` and `make check-pins` were not run on shrink-9; the hand-off figures
-  below are shrink-8's.
+- `make handoff`, `make integration-trial` and `make check-pins` (against route-21) pass on shrink-9
+  (`runs/shrink-9.rst`); its functional constraints read back on the delivered netlist with the kit's Liberty give
+  setup -0.032 ns. *Bleak-SSP integration notes* still quote shrink-8's figures.
 - Route-20 and shrink-8 (flow of 6d316bf, no diodes at the macro pins) read SIGNOFF PASS and are superseded by
   route-21 and shrink-9. The earlier layouts are of superseded RTL: route-19 and shrink-7 (RTL of b2028dc), and on
   the RTL of 1d3873c route-16 and shrink-4 (`runs/`). Release 1.0 was declared for the shrunk block of shrink-2
@@ -120,8 +123,8 @@ ran from an empty build folder by `make final` with the flow of f9ee9aa, and the
 | scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 642, on the final database | 20 chains, none wrong, longest 642, on the final database | `check-scan` |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
 | clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.256 ns and 0.849 ns, over** | 2.855 ns and 0.484 ns | `check-clock` |
-| pins against the base | same place and layer, east pins in order on the new edge | not run on shrink-9; shrink-8 passed against route-20 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
-| hand-off views and integration trial | build and pass | not run on shrink-9; shrink-8 passed at both corners, and its functional constraints read back on the delivered netlist with the kit's Liberty gave setup **-0.129 ns** | | `make handoff`, `make integration-trial` |
+| pins against the base | same place and layer, east pins in order on the new edge | pass against route-21 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
+| hand-off views and integration trial | build and pass | pass at both corners; the functional constraints read back on the delivered netlist with the kit's Liberty give setup **-0.032 ns** | | `make handoff`, `make integration-trial` |
 
 Figures come from runs route-21 and shrink-9 (`runs/`), with the flow of f9ee9aa and the final stage of 9cc5d61;
 the function rows are of the RTL of 9e191e4 with the bench of 5308f0b, from their sign-off runs. CI on 5308f0b
