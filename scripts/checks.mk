@@ -18,7 +18,7 @@ POWER_WORKLOAD ?= $(CHECK_WORK)/power/workload.vcd
 CHECK_OPENROAD = openroad -exit -no_init -threads $(FLOW_CORES)
 
 .PHONY: checks check-scan check-xprop check-tags check-gating check-utilization check-clock power-activity \
-  check-idle-power check-antenna check-antenna-cases
+  check-idle-power check-antenna check-antenna-cases check-net-trace
 
 checks: check-scan check-xprop check-tags check-gating check-utilization check-clock check-idle-power check-antenna
 
@@ -64,6 +64,17 @@ check-idle-power: power-activity
 check-antenna:
 	ANTENNA_WORK=$(CHECK_WORK)/antenna ANTENNA_THREADS=$(FLOW_CORES) scripts/antenna_check \
 	  $(CHECK_RESULTS)/6_final.gds bleak_ssp
+
+# Two points of the final GDS on separate conductors, traced through its own layers (scripts/net_trace.py). It
+# stands in for sign-off's layout-versus-schematic check where that check's extraction reports a short that the
+# drawn shapes do not have; the defaults are the shrunk block's short (pending row bleak_ssp-shrink:lvs:shorts):
+# the output of _151474_ (net _070073_) and input C of _151476_ (net33884), whose Via1 cuts stand 0.22 um apart.
+NET_TRACE_WINDOW ?= 1400 360 1430 432
+NET_TRACE_A ?= 1414.08 372.33
+NET_TRACE_B ?= 1412.64 372.1
+check-net-trace:
+	klayout -b -r scripts/net_trace.py -rd gds=$(CHECK_RESULTS)/6_final.gds -rd window="$(NET_TRACE_WINDOW)" \
+	  -rd a="$(NET_TRACE_A)" -rd b="$(NET_TRACE_B)"
 
 # The antenna check on small cases of known verdict (tests/cases/antenna_cases.py)
 ANTENNA_CASES = over_230:fail over_210:pass diode_metal1:pass diode_metal3:fail
