@@ -7,12 +7,13 @@ with the views of the shrunk block, which gives a full-height strip of its east 
 decoder. The shrunk block is placed, given its clock tree, repaired and routed again from the base's frozen
 synthesized netlist, with the base's scripts (*Bleak-SSP specification*, section "Outline change").
 
-The figures below describe the shrunk block of the RTL of 9e191e4, run shrink-8, on the outline in the next
-section: ``make final`` with the flow of 6d316bf, ``make signoff-record``, ``make handoff``, ``make
-integration-trial`` and ``make check-pins`` (against route-20) on its final database. Its sign-off reads SIGNOFF
-PASS, 29 checks; its routed clock tree misses our own limits (below, and the README). Figures of the base outline
-are quoted with their run's name and belong to the base. Where a section still quotes shrink-2 (RTL of 1d3873c),
-it says so.
+The figures below describe the shrunk block of the RTL of 9e191e4, run shrink-10, on the outline in the next
+section: ``make final`` with the flow of 914e232, ``make signoff-record``, ``make handoff``, ``make
+integration-trial`` and ``make check-pins`` (against route-22) on its final database. The shrunk block is not
+signed off: its sign-off reads SIGNOFF FAIL, 29 checks passed, because the layout-versus-schematic check reports
+one short that the drawn shapes do not have (section "Checked and not checked"). Figures of the base outline are
+quoted with their run's name and belong to the base. Where a section still quotes shrink-2 (RTL of 1d3873c), it
+says so.
 
 Outline
 -------
@@ -32,7 +33,7 @@ utilization target               50%                              56%
 
 The origin is the die's south-west corner. The strip is 180.48 um wide. It was derived with ``make
 shrink-outline`` from route-19's routed cell area plus the 15,297 um2 of cells that only the shrink carried on
-shrink-7 (spares and the extra repair of a narrower outline); shrink-8 ends at 56.23% on it. The chip's floorplan should take the width from
+shrink-7 (spares and the extra repair of a narrower outline); shrink-10 ends at 56.32% on it. The chip's floorplan should take the width from
 the views' abstract. The eleven macros stand in one column 300 um from the core's west edge
 and block Metal1 to Metal4. The block's signals use Metal1 to Metal5, its grid uses Metal5 and TopMetal1, and
 TopMetal2 is left to the chip. The abstract covers every layer the block uses over its whole area, so the chip
@@ -61,9 +62,9 @@ south  ``clk_ring``, ``rst_ring_n``, ``ring_*``                69    Metal4 x = 
 That is 695 signal pins, as listed in *Bleak-SSP interface*, section "Ports". No pin lies in the east fifth of
 the north and south edges, which begins at x = 1,414 um on the shrunk die. The full table, with every bus's
 first and last bit and its spacing and the supply straps, is written by ``scripts/pin_table.tcl`` from the final
-database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. On shrink-8's final layout ``make
+database into ``build/handoff/bleak_ssp_pins.rst`` by ``make handoff``. On shrink-10's final layout ``make
 check-pins`` found every west, north and south pin at the base's place and layer and the east pins in the
-base's order and spacing on the new edge (276 west, 176 north, 111 south and 132 east pins, against route-20).
+base's order and spacing on the new edge (276 west, 176 north, 111 south and 132 east pins, against route-22).
 
 Supplies and IR drop
 --------------------
@@ -86,10 +87,10 @@ the crossings adds to it, so the chip budgets the sum and can count the block's 
 3% limit. A chip grid that feeds the block more sparsely than this is not covered by the figure.
 
 ============================== ============================== ===========================================
-figure                         shrunk block (shrink-8)        base
+figure                         shrunk block (shrink-10)       base
 ============================== ============================== ===========================================
-static drop, worst rail        0.333% (4.0 mV)                0.289% (3.5 mV) (route-20)
-power, workload run            72.6 mW                        66.9 mW (route-20)
+static drop, worst rail        0.323% (3.9 mV)                0.296% (3.5 mV) (route-22)
+power, workload run            72.5 mW                        66.4 mW (route-22)
 ============================== ============================== ===========================================
 
 Both figures come from the ``power`` and ``ir`` checks of the sign-off runs, at the typical corner, with the
@@ -114,17 +115,16 @@ clock pins left out).
 run                                          ``clk_core``            ``clk_ring``
                                              mean, max, skew (ns)    mean, max, skew (ns)
 ============================================ ======================= =======================
-shrink-8, routed                             2.614, 3.329, 0.927     1.009, 1.052, 0.122
-route-20, base, routed                       2.582, 2.795, 0.509     1.001, 1.043, 0.226
+shrink-10, routed                            2.619, 2.997, 0.593     1.005, 1.044, 0.119
+route-22, base, routed                       2.537, 2.822, 0.516     1.008, 1.070, 0.252
 ============================================ ======================= =======================
 
-The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Route-20 meets them; the
-shrunk block misses them, and this stays open in the block's pending list. Its latest register,
-``u_port0.u_link.u_tx.frame_itag[7]_reg``, sits behind a clock-pin buffer that an ECO round added for slew.
-Sign-off's own clock checks (clock slew at the registers, 92 ps, and the port registers' skew against the mean,
-0.210 ns on shrink-8) pass. The clocks files of shrink-8 give, for ``clk_core``, a mean late arrival of 2.554 ns
-at the slow corner, 1.651 ns at the typical and 1.140 ns at the fast one, and a latest one of 3.268, 2.258 and
-1.667 ns, without the derate. For each corner,
+The specification's limits for ``clk_core`` are 3.0 ns of insertion and 0.6 ns of skew. Both outlines meet them;
+the shrunk block by 3 ps and 7 ps, with the address registers of ``u_addr.g_request[1]`` the latest. Sign-off's
+own clock checks (clock slew at the registers, 115 ps, and the port registers' skew against the mean, 0.299 ns on
+shrink-10) pass. The clocks files of shrink-10 give, for ``clk_core``, a mean late arrival of 2.559 ns at the slow
+corner, 1.655 ns at the typical and 1.144 ns at the fast one, and a latest one of 2.937, 1.968 and 1.395 ns,
+without the derate. For each corner,
 ``make handoff`` writes a clocks file with the mean and maximum late arrival over all flops and the early and
 late arrival of the reference register that the port delays count from. The chip balances its registers that
 talk to the block against that reference. The timing models contain the block's clock tree in their arcs, so
@@ -149,20 +149,20 @@ ports                                        clock        input delay      outpu
 ``scan_in[19]``, ``scan_out[19]``            clk_ring     18 ns            18 ns
 ============================================ ============ ================ ================
 
-``make integration-trial`` timed the ports through the Liberty models of shrink-8 against these budgets:
+``make integration-trial`` timed the ports through the Liberty models of shrink-10 against these budgets:
 
 =============== ============================ ============================
 ports           slow corner, setup / hold    fast corner, setup / hold
 =============== ============================ ============================
-``phy*``        0.712 / 0.308 ns             2.690 / 0.036 ns
-``axis_*``      0.471 / 0.435 ns             2.093 / 0.116 ns
-``cmdq_*``      1.095 / 0.612 ns             2.463 / 0.172 ns
-``stsq_*``      0.721 / 0.502 ns             2.273 / 0.153 ns
-``ring_*``      20.138 / 0.294 ns            21.212 / 0.084 ns
+``phy*``        0.803 / 0.320 ns             2.666 / 0.002 ns
+``axis_*``      0.389 / 0.469 ns             2.087 / 0.101 ns
+``cmdq_*``      1.082 / 0.746 ns             2.455 / 0.220 ns
+``stsq_*``      0.731 / 0.416 ns             2.247 / 0.099 ns
+``ring_*``      20.142 / 0.298 ns            21.214 / 0.086 ns
 =============== ============================ ============================
 
-The fast corner's hold slack at the ``phy`` ports is small (36 ps), so the chip's own clock skew to the PHY
-wrappers must stay well inside that. Sign-off's slack check of shrink-8 passes every port item.
+The fast corner's hold slack at the ``phy`` ports is 2 ps through the models (shrink-9: 63 ps), so the chip's
+own clock skew to the PHY wrappers has no room there and must be timed in the chip with these models. Sign-off's slack check of shrink-10 passes every port item.
 
 Resets and modes
 ----------------
@@ -201,8 +201,8 @@ chains     ports                       clock          flops
 ========== =========================== ============== ================================
 
 No chain may exceed 800 flops. The spare flops (names beginning with ``spare_``) are on no chain and no clock.
-The scan shift simulation passed through all 20 chains of shrink-8's final database (longest 642), the database
-that the delivered netlist is written from.
+The scan shift simulation passed through all 20 chains of shrink-10's final database (longest 642), the
+database that the delivered netlist is written from.
 
 Views
 -----
@@ -242,28 +242,28 @@ Every SRAM has slow, typical and fast Liberty from the kit, and timing uses slow
 on a typical-only model. Power and the static drop are computed at the typical corner, as sign-off does, so the
 macros' part of them rests on the typical file, which the specification counts as an estimate.
 
-- Shrink-8 reads SIGNOFF PASS, 29 checks (setup +0.039 ns at the slow corner, hold +0.074 ns at the fast one). Its
-  routed clock tree misses the specification's insertion and skew limits (3.329 ns and 0.927 ns against 3.0 ns
-  and 0.6 ns); its utilization is 56.23% (56% +- 0.5).
-- ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-8 and passed. Each was seen to
+- Shrink-10 reads SIGNOFF FAIL: 29 checks pass (setup +0.215 ns at the slow corner, hold +0.074 ns at the fast
+  one, ``drc``, ``electrical`` and ``antenna`` among them), and the layout-versus-schematic check reports one short,
+  between ``net33884`` and ``_070073_`` at inputs C and B of ``nor3`` ``_151476_`` near (1,412.4, 372.1) um,
+  whose Via1 cuts stand 0.22 um apart, the Via1 spacing rule's minimum. The extraction that sign-off runs joins
+  them there, also in a clip of the GDS alone, and keeps them apart once one cut moves by 5 nm; a trace of the GDS
+  through metal, vias, contacts, poly and diffusion finds them separate. The block is not signed off while this
+  stands; it is open as a 'tool:' item. Its routed clock tree meets 3.0 ns and 0.6 ns (2.997 ns, 0.593 ns), and
+  its utilization is 56.32% (56% +- 0.5).
+- ``make handoff``, its read-back and ``make integration-trial`` ran on shrink-10 and passed. Each was seen to
   fail on a bad input made for it when it was written (on route-9's third ECO round).
-- The functional constraints, read back on the delivered netlist of shrink-8 with the slow parasitics alone, give a
-  worst setup of -0.129 ns, where sign-off reads +0.039 ns on the same database; the shift constraints give
-  +0.390 ns, and hold reads +0.169 ns in both. The read-back passes, since it judges that the constraints read
+- The functional constraints, read back on the delivered netlist of shrink-10 with the slow parasitics alone, give
+  a worst setup of -0.017 ns, where sign-off reads +0.215 ns on the same database; the shift constraints give
+  +0.265 ns, and hold reads +0.151 ns in both. The read-back passes, since it judges that the constraints read
   back without a warning, not their slack. The difference is the cell library. The read-back and the timing
   models read the kit's standard-cell Liberty (revision 0.1.4), and sign-off reads the flow platform's older copy
   (revision 0.1.3), whose cells are about 2% faster at the slow corner. On shrink-2 (RTL of 1d3873c) the
   read-back gave -0.109 ns where sign-off read +0.068 ns, its worst path was the same in both, and the read-back
-  with the platform's copy gave sign-off's figure exactly; that comparison was not repeated on shrink-8. So with
-  the kit's newer library the delivered block misses setup at the slow corner by about 0.13 ns; this is open.
-- ``make check-pins`` passed on shrink-8 against route-20.
-- Shrink-8's GDS has no diodes at the macro pins and was not read by ``make check-antenna``, the antenna check that
-  counts the SRAMs' own metal and gates and each diode or driver only from the metal that joins it; route-20's
-  GDS, of the same flow, breaks that rule at one SRAM address pin (230 against 200 on Metal3). Shrink-9, laid
-  out again with diodes at the macro pins (flow of f9ee9aa, final stage of 9cc5d61), passes it and reads SIGNOFF
-  PASS, 30 checks (setup +0.196 ns, hold +0.066 ns, utilization 56.28%, routed clock tree 3.256 ns and 0.849 ns,
-  over). The views, the read-back, the integration trial and the pin check were not run on shrink-9, so the
-  figures in these notes are still shrink-8's.
+  with the platform's copy gave sign-off's figure exactly; that comparison was not repeated since. So with the
+  kit's newer library the delivered block misses setup at the slow corner by about 0.02 ns; this is open.
+- ``make check-pins`` passed on shrink-10 against route-22.
+- ``make check-antenna``, which counts the SRAMs' own metal and gates and each diode or driver only from the metal
+  that joins it, passes on shrink-10's GDS: no gate over the rule, four inputs between 200 and 202.6, none at a macro.
 - The models, the read-back and the integration trial read the kit's standard-cell and SRAM Liberty, as the
   flow does. Sign-off times the standard cells with the flow platform's older copy (see above). The views tried
   on route-9 were made from that copy too.

@@ -396,10 +396,26 @@ variant from shrink-trial-2 to shrink-7 and 1,773.60 x 2,543.94 um from shrink-8
      - none
      - 2.470 mm2 (49.69%)
    * - `shrink-9 <shrink-9.rst>`_
-     - variant ``shrink`` from route-21's netlist on shrink-8's strip of 180.48 um with diodes at the macro pins (flow of f9ee9aa, final stage of 9cc5d61); **SIGNOFF PASS**, 30 checks; antenna check on the final GDS passes (none over 200, three inputs up to 201.1); own checks pass but the routed clock tree (3.256 ns and 0.849 ns, over); idle power 12.1%; hand-off not run
+     - variant ``shrink`` from route-21's netlist on shrink-8's strip of 180.48 um with diodes at the macro pins (flow of f9ee9aa, final stage of 9cc5d61); **SIGNOFF PASS**, 30 checks; antenna check on the final GDS passes (none over 200, three inputs up to 201.1); own checks pass but the routed clock tree (3.256 ns and 0.849 ns, over); idle power 12.1%; hand-off, integration trial and pin check (against route-21) pass
      - +0.196 in sign-off (-1.283 before the ECO rounds, -0.368 before the path repair)
      - 0 in sign-off (-128.1 before the ECO rounds)
      - +0.066 in sign-off (-0.249 on the global routes)
      - none
      - none
      - 2.539 mm2 (56.28%)
+   * - `route-22 <route-22.rst>`_
+     - the RTL of 9e191e4 on the 50% outline with the tree stage of 914e232 (free spots past abutting macros and gap blockages), ``make final`` at 7 threads from route-21's placement; **SIGNOFF PASS**, 29 checks; antenna check on the final GDS passes (none over 200, three inputs up to 202.3); own checks pass: scan shift, four-state, gated share, utilization 49.66%, idle power 10.6%, routed clock 2.822 ns and 0.516 ns
+     - +0.301 in sign-off (-1.268 before the ECO rounds, -0.150 before the path repair)
+     - 0 in sign-off (-57.5 before the ECO rounds)
+     - +0.064 in sign-off
+     - none
+     - none
+     - 2.469 mm2 (49.66%)
+   * - `shrink-10 <shrink-10.rst>`_
+     - variant ``shrink`` from route-21's netlist on shrink-8's strip with the tree stage of 914e232 (a fine gate's group cut where the gate would stand over 100 um off its centroid), from shrink-9's placement; **SIGNOFF FAIL**, 29 passed, ``lvs`` reports one short between two Via1 cuts at the minimum spacing that a trace of the GDS finds separate ('tool:' row); routed clock 2.997 ns and 0.593 ns, within its limits; antenna check on the final GDS passes (none over 200, four inputs up to 202.6); own checks pass: scan shift, four-state, gated share, utilization 56.32%, idle power 12.0%; hand-off, integration trial and pin check (against route-22) pass
+     - +0.215 in sign-off (-1.043 before the ECO rounds, -0.427 before the path repair)
+     - 0 in sign-off (-92.1 before the ECO rounds)
+     - +0.074 in sign-off (-0.183 on the global routes)
+     - none
+     - none
+     - 2.541 mm2 (56.32%)

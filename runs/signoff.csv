@@ -7,19 +7,19 @@ bleak_ssp-base,bench_release_hold_windows,281
 bleak_ssp-base,bench_rrdy_latency,7
 bleak_ssp-base,bench_window_end_ns,31828
 bleak_ssp-base,bench_window_start_ns,8603
-bleak_ssp-base,cell_area_um2,1.50775e+06
+bleak_ssp-base,cell_area_um2,1.50643e+06
 bleak_ssp-base,core_area_um2,4.97106e+06
 bleak_ssp-base,die_area_um2,5.02968e+06
-bleak_ssp-base,excepted_endpoints,9270
+bleak_ssp-base,excepted_endpoints,9278
 bleak_ssp-base,exceptions,10
-bleak_ssp-base,hold_slack_ns,0.03608
+bleak_ssp-base,hold_slack_ns,0.064284
 bleak_ssp-base,max_delays_ns,7
 bleak_ssp-base,period_ns,7.142
-bleak_ssp-base,power_mw,66.9649
-bleak_ssp-base,setup_slack_ns,0.007423
+bleak_ssp-base,power_mw,66.3987
+bleak_ssp-base,setup_slack_ns,0.301448
 bleak_ssp-base,synth_cells,108351
-bleak_ssp-base,timed_endpoints,59323
-bleak_ssp-base,wire_length_um,6.65817e+06
+bleak_ssp-base,timed_endpoints,59327
+bleak_ssp-base,wire_length_um,6.65505e+06
 bleak_ssp-e3,bench_cycles,4719
 bleak_ssp-e3,bench_frame_cycles,251
 bleak_ssp-e3,bench_idle_end_ns,36828
@@ -75,16 +75,16 @@ bleak_ssp-shrink,bench_release_hold_windows,281
 bleak_ssp-shrink,bench_rrdy_latency,7
 bleak_ssp-shrink,bench_window_end_ns,31828
 bleak_ssp-shrink,bench_window_start_ns,8603
-bleak_ssp-shrink,cell_area_um2,1.57695e+06
+bleak_ssp-shrink,cell_area_um2,1.57871e+06
 bleak_ssp-shrink,core_area_um2,4.51193e+06
 bleak_ssp-shrink,die_area_um2,4.56765e+06
-bleak_ssp-shrink,excepted_endpoints,9276
+bleak_ssp-shrink,excepted_endpoints,9274
 bleak_ssp-shrink,exceptions,10
-bleak_ssp-shrink,hold_slack_ns,0.065881
+bleak_ssp-shrink,hold_slack_ns,0.074349
 bleak_ssp-shrink,max_delays_ns,7
 bleak_ssp-shrink,period_ns,7.142
-bleak_ssp-shrink,power_mw,72.57
-bleak_ssp-shrink,setup_slack_ns,0.196214
+bleak_ssp-shrink,power_mw,72.4573
+bleak_ssp-shrink,setup_slack_ns,0.214821
 bleak_ssp-shrink,synth_cells,108351
-bleak_ssp-shrink,timed_endpoints,59859
-bleak_ssp-shrink,wire_length_um,7.42198e+06
+bleak_ssp-shrink,timed_endpoints,59858
+bleak_ssp-shrink,wire_length_um,7.42573e+06

@@ -12,8 +12,7 @@ clock tree.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows run route-21's final database (the base, RTL of 9e191e4, flow of f9ee9aa with the final stage
-of 9cc5d61), drawn by `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
+The picture shows run route-22's final database (the base, RTL of 9e191e4, flow of 914e232), drawn by `scripts/layout_picture.py`: cells coloured by unit (port 0 link red, port 1 link orange, other port 0 units pink,
 the link front end among them, other port 1 units olive, scheduler blue, context store cyan, address table purple,
 buffer interface green, ring node brown), other cells (top-level registers, repair, clock and spare cells) dark
 grey, SRAM macros light grey.
@@ -56,79 +55,79 @@ an enabled interrupt is pending and requires `ring_irq` low within four `clk_rin
 (W16); with the interrupt register's reset value taken out of `ssp_regfile.sv`, every run passed before, and that
 run fails now. Any later RTL change needs a reason from a report, a review or a failing test.
 
-**Antennas at the macros.** Route-20's GDS broke the antenna rule at one SRAM address pin,
-`u_port0.u_rxbuf.u_odd.u_macro/B_ADDR[6]`: a cumulative ratio of 230 against 200 on Metal3, counted with the
-SRAM's own wire and gates and with each diode or driver counted only from the metal that joins it. Sign-off's
-antenna check and the router's `check_antennas` see neither the macros' own wire nor their gates, and the kit's
-antenna deck counts a driver or diode that only a higher metal joins, so all three passed it (the figure was measured with the deck of `scripts/antenna_check` on route-20's GDS;
-that database is gone, so it was not measured again). The flow now puts an
-`sg13g2_antennanp` within 30 um of every macro input pin without a tie cell beside it, and of every gate that a
-macro output drives, before global routing; the final stage gives the same to macro input pins that the ECO
-rounds left without one (`flow/macro_diodes.tcl`, 9cc5d61). `make check-antenna` runs the kit's deck, rewritten
-so that a diode or driver counts only from the metal that joins it, on the final GDS (`scripts/antenna_check`);
-it fails on any gate over the rule, and lets cumulative metal ratios up to 220 stand. Its four cases run in CI.
+**Antennas at the macros.** Sign-off's antenna check and the router's `check_antennas` see neither the SRAMs'
+own wire nor their gates, and the kit's antenna deck counts a driver or diode that only a higher metal joins. The
+flow puts an `sg13g2_antennanp` within 30 um of every macro input pin without a tie cell beside it, and of every
+gate that a macro output drives, before global routing; the final stage gives the same to macro input pins that
+the ECO rounds left without one (`flow/macro_diodes.tcl`). `make check-antenna` runs the kit's deck, rewritten so
+that a diode or driver counts only from the metal that joins it, on the final GDS (`scripts/antenna_check`); it
+fails on any gate over the rule, and lets cumulative metal ratios up to 220 stand. Its four cases run in CI.
 
-**The RTL of 9e191e4 is laid out again with the diodes, as route-21 (base) and shrink-9 (shrunk block).** Both
-ran from an empty build folder by `make final` with the flow of f9ee9aa, and their final stage again with that of
-9cc5d61; then `make signoff-record`, `make check-antenna` and the other own checks on each final database
-(`runs/route-21.rst`, `runs/shrink-9.rst`):
+**Fine clock gates and the macro column.** The tree stage stands each fine clock gate at its loads' centroid,
+moved to the nearest point outside the macros and their gap blockages, and cuts a gate's loads again where the
+gate would stand more than 100 um off their centroid (`flow/cts_pre.tcl`, 914e232).
 
-- **The shrunk block is not signed off: its routed clock tree misses 3.0 ns and 0.6 ns (3.256 ns and 0.849 ns on
-  shrink-9).**
-- **Shrunk block (shrink-9)**: SIGNOFF PASS, 30 checks (setup +0.196 ns, hold +0.066 ns). The antenna check on
-  its final GDS passes (no gate over the rule, three inputs between 200 and 201.1, none at a macro), as do scan shift,
-  four-state, gated share, utilization (56.28%) and idle power (12.1%); **the routed clock tree misses its limits
-  (3.256 ns and 0.849 ns against 3.0 ns and 0.6 ns)**, for the same cause as on shrink-8: its latest register
-  sits behind a clock-pin buffer that the first ECO round added for slew, which the rounds' late-clock step cannot
-  take out.
-- **Base (route-21)**: SIGNOFF PASS, 29 checks, with setup at **+0.007 ns** at the slow corner (worst path
-  `u_port1.sc_open_req_reg` to the enable of fine clock gate `_190469_`) and hold +0.036 ns. The antenna check on
-  its final GDS passes (no gate over the rule, three inputs between 200 and 203.3), and so does every other own
-  check: scan shift, four-state, gated share, utilization (49.69%), the routed clock tree (2.855 ns and 0.484 ns)
-  and idle power (10.4%).
-- The first final stage (f9ee9aa) also gave diodes to the repair buffers on SRAM output nets and routed those nets
-  again; two detoured, and route-21's sign-off then failed `electrical` on SRAM output pins (109.6 fF and 65.3 fF
-  against 64 fF). The final stage of 9cc5d61 leaves those nets as routed; their gates pass the antenna check.
-- `make handoff`, `make integration-trial` and `make check-pins` (against route-21) pass on shrink-9
-  (`runs/shrink-9.rst`); its functional constraints read back on the delivered netlist with the kit's Liberty give
-  setup -0.032 ns. *Bleak-SSP integration notes* still quote shrink-8's figures.
-- Route-20 and shrink-8 (flow of 6d316bf, no diodes at the macro pins) read SIGNOFF PASS and are superseded by
-  route-21 and shrink-9. The earlier layouts are of superseded RTL: route-19 and shrink-7 (RTL of b2028dc), and on
-  the RTL of 1d3873c route-16 and shrink-4 (`runs/`). Release 1.0 was declared for the shrunk block of shrink-2
-  by the commit whose message begins "Release 1.0"; that RTL has the port defects, so release 1.0 is superseded;
-  the repaired RTL has no release, and `signoff run --release` was not run.
+**Layouts: route-22 (base) and shrink-10 (shrunk block)**, the RTL of 9e191e4 with the flow of 914e232, each by
+`make final` from its placement, then `make signoff-record`, `make check-antenna` and the other own checks on the
+final database, and for the shrunk block `make handoff`, `make integration-trial` and `make check-pins`
+(`runs/route-22.rst`, `runs/shrink-10.rst`):
 
-| target | limit | shrunk block (shrink-9) | base (route-21) | source |
+- **The shrunk block is not signed off: sign-off reads SIGNOFF FAIL on shrink-10, because its
+  layout-versus-schematic check reports one short, which the drawn shapes do not have.** The short is between
+  `net33884` and `_070073_`, inputs C and B of the `nor3` cell `_151476_`, whose Via1 cuts stand 0.22 um apart,
+  the Via1 spacing rule's minimum (`drc` passes). Sign-off's extraction joins the two in a clip of sign-off's own
+  GDS as well, and keeps them apart once one cut is moved by 5 nm; a trace of the GDS through metal, vias,
+  contacts, poly and diffusion finds them separate (`make check-net-trace FLOW_VARIANT=shrink`). The item is a
+  'tool:' row in `signoff/pending`, and that trace is the own check in its place; `signoff run --only lvs` with
+  the row reports the same short and reads the item as open.
+- **Shrunk block (shrink-10)**: the other 29 checks of sign-off pass (setup +0.215 ns, hold +0.074 ns), and the
+  routed clock tree meets its limits, at 2.997 ns and 0.593 ns against 3.0 ns and 0.6 ns. The antenna check on its final GDS passes (no gate over the rule, four inputs between 200 and 202.6, none at a
+  macro), as do scan shift, four-state, gated share, utilization (56.32%) and idle power (12.0%). `make handoff`,
+  `make integration-trial` and `make check-pins` (against route-22) pass; through the models the fast corner's hold
+  at the `phy` ports is +0.002 ns, and the functional constraints read back with the kit's Liberty give setup
+  -0.017 ns.
+- **Base (route-22)**: SIGNOFF PASS, 29 checks (setup +0.301 ns, hold +0.064 ns). The antenna check on its final
+  GDS passes (no gate over the rule, three inputs between 200 and 202.3), and so does every other own check: scan
+  shift, four-state, gated share, utilization (49.66%), the routed clock tree (2.822 ns and 0.516 ns) and idle
+  power (10.6%).
+- Route-21 and shrink-9 (flow of f9ee9aa, final stage of 9cc5d61) are superseded; shrink-9 read SIGNOFF PASS,
+  but its routed clock tree missed the limits (3.256 ns and 0.849 ns). The earlier layouts are of superseded RTL:
+  route-19 and shrink-7 (RTL of b2028dc), and on the RTL of 1d3873c route-16 and shrink-4 (`runs/`). Release 1.0
+  was declared for the shrunk block of shrink-2 by the commit whose message begins "Release 1.0"; that RTL has the
+  port defects, so release 1.0 is superseded; the repaired RTL has no release, and `signoff run --release` was not
+  run.
+
+| target | limit | shrunk block (shrink-10) | base (route-22) | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | `make signoff-record` |
+| whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, 29 passed, `lvs` failed on one short that the drawn shapes do not have ('tool:' row) | SIGNOFF PASS, 29 checks | `make signoff-record` |
+| layout versus schematic | no short, open or mismatch | **1 short** (`net33884` with `_070073_`); the trace of the GDS finds them separate | pass | sign-off `lvs`; `check-net-trace` |
 | gate-level bench runs | every run passes from any start state | pass, 24 of 24 | pass, 24 of 24 | sign-off `gatesim` |
 | bench | every run ends in BENCH PASS | pass, 16 of 16 items, release sweep, port-defect scenarios and the core reset with `ring_irq` high included | pass, 16 of 16 | sign-off `bench` |
-| tag count | any count but 128 refused | refused at elaboration (256 tags), CI on 5308f0b | the same | `make check-tags` |
+| tag count | any count but 128 refused | refused at elaboration (256 tags), in CI | the same | `make check-tags` |
 | frame cycles (workload) | at most 256 | 251 | 251 | sign-off `bench` |
 | RRDY to header latency | at most 9 cycles | 7, also in the release sweep (281 releases inside a hold with the next frame ready) | 7 | sign-off `bench` |
 | line and branch coverage | at least 90% | 97.8% and 96.0% | 97.8% and 96.0% | sign-off `coverage` |
 | mutants, all and control | 85% and 70% | 86.7% (26 of 30) and 90% (18 of 20); survivors 5 and 24 proved the same function, 10 and 30 undecided; control 93 (timing only) and 107 (same function by a Boolean identity, not run through a tool) | 86.7% and 90%, the same survivors | sign-off `mutants`; `doc/design_review.rst` |
-| setup, every corner and mode | no violation | +0.196 ns func, +0.481 ns shift (slow) | **+0.007 ns** func, +0.342 ns shift (slow) | sign-off `slack` |
-| hold, every corner and mode | no violation | +0.066 ns (fast) | +0.036 ns (fast) | sign-off `slack` |
-| port registers' clock skew | at most 0.5 ns from the mean | 0.195 ns | 0.231 ns | sign-off `clocks` |
-| clock slew at registers | at most 150 ps (typical) | 108 ps | 96 ps | sign-off `clocks` |
-| electrical, antennas, LVS | no violation | pass | pass | sign-off |
+| setup, every corner and mode | no violation | +0.215 ns func, +0.386 ns shift (slow) | +0.301 ns func, +0.350 ns shift (slow) | sign-off `slack` |
+| hold, every corner and mode | no violation | +0.074 ns (fast) | +0.064 ns (fast) | sign-off `slack` |
+| port registers' clock skew | at most 0.5 ns from the mean | 0.299 ns | 0.262 ns | sign-off `clocks` |
+| clock slew at registers | at most 150 ps (typical) | 115 ps | 91 ps | sign-off `clocks` |
+| electrical, antennas | no violation | pass | pass | sign-off |
 | DRC | no violation | pass | pass | sign-off `drc` |
-| antennas on the GDS, macros' own metal and gates, each diode or driver from the metal that joins it | no gate over 200 (ratios up to 220 stand) | pass, none over, 6 gates (3 inputs) between 200 and 201.1, none at a macro | pass, none over, 6 gates (3 inputs) between 200 and 203.3, none at a macro | `check-antenna` |
-| static IR drop | at most 3% per rail | 0.328% (3.9 mV) | 0.290% (3.5 mV) | sign-off `ir` |
+| antennas on the GDS, macros' own metal and gates, each diode or driver from the metal that joins it | no gate over 200 (ratios up to 220 stand) | pass, none over, 8 gates (4 inputs) between 200 and 202.6, none at a macro | pass, none over, 6 gates (3 inputs) between 200 and 202.3, none at a macro | `check-antenna` |
+| static IR drop | at most 3% per rail | 0.323% (3.9 mV) | 0.296% (3.5 mV) | sign-off `ir` |
 | die area | 4,567,655 um2 (shrink), 5,030,000 um2 (base) | 4,567,654 um2 | 5,029,683 um2 | sign-off `goals` |
-| utilization | 56% or 50%, +- 0.5 (routed) | 56.28% | 49.69% | `check-utilization` |
-| idle power ratio | at most 15% | 12.1%, idle 7.281 mW against 60.399 mW | 10.4%, idle 5.765 mW against 55.342 mW | `check-idle-power` |
+| utilization | 56% or 50%, +- 0.5 (routed) | 56.32% | 49.66% | `check-utilization` |
+| idle power ratio | at most 15% | 12.0%, idle 7.271 mW against 60.344 mW | 10.6%, idle 5.813 mW against 54.724 mW | `check-idle-power` |
 | flops behind clock gates | at least 90% | 98.6% | 98.6% | `check-gating` |
 | scan shift through every chain | no wrong bit, chains of at most 800 | 20 chains, none wrong, longest 642, on the final database | 20 chains, none wrong, longest 642, on the final database | `check-scan` |
 | control outputs after reset | never unknown | 13 known in all 400 cycles | 13 known in all 400 cycles | `check-xprop` |
-| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | **3.256 ns and 0.849 ns, over** | 2.855 ns and 0.484 ns | `check-clock` |
-| pins against the base | same place and layer, east pins in order on the new edge | pass against route-21 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
-| hand-off views and integration trial | build and pass | pass at both corners; the functional constraints read back on the delivered netlist with the kit's Liberty give setup **-0.032 ns** | | `make handoff`, `make integration-trial` |
+| clock insertion and skew, routed | at most 3.0 ns and 0.6 ns | 2.997 ns and 0.593 ns | 2.822 ns and 0.516 ns | `check-clock` |
+| pins against the base | same place and layer, east pins in order on the new edge | pass against route-22 (276 west, 176 north, 111 south, 132 east) | | `make check-pins` |
+| hand-off views and integration trial | build and pass | pass at both corners (fast-corner hold at the `phy` ports +0.002 ns through the models); the functional constraints read back on the delivered netlist with the kit's Liberty give setup **-0.017 ns** | | `make handoff`, `make integration-trial` |
 
-Figures come from runs route-21 and shrink-9 (`runs/`), with the flow of f9ee9aa and the final stage of 9cc5d61;
-the function rows are of the RTL of 9e191e4 with the bench of 5308f0b, from their sign-off runs. CI on 5308f0b
-(the flow of f9ee9aa; 9cc5d61 changes only the final stage, which CI does not run) passed.
+Figures come from runs route-22 and shrink-10 (`runs/`), with the flow of 914e232; the function rows are of the
+RTL of 9e191e4 with the bench of 5308f0b, from their sign-off runs. CI on a7035c3 (the flow of 914e232 and the net trace; later commits change documents and run records only) passed.
 
 ### Closed
 
@@ -146,59 +145,56 @@ the function rows are of the RTL of 9e191e4 with the bench of 5308f0b, from thei
 - Antennas at the macros: diodes at the macro pins by the flow (`flow/macro_diodes.tcl`), and `make check-antenna`
   on the final GDS, which counts the macros' own metal and gates and each diode or driver only from the metal
   that joins it; its four cases run in CI (a ratio of 230 fails, 210 stands, a diode joined at Metal1 passes, one
-  joined only through Metal3 fails, which the kit's own deck passes). Both final GDS of route-21 and shrink-9 pass.
-- On the RTL of 9e191e4 with the diodes: the shrunk block SIGNOFF PASS (shrink-9), the base SIGNOFF PASS (route-21); utilization
-  inside its range on both (56.28% and 49.69%); scan shift, four-state, gated share and idle power pass on both
-  final databases.
-- The path repair stage (`flow/eco_paths.tcl`, `make paths`) after the ECO rounds: on shrink-8 it took sign-off's
-  setup from -0.321 ns (round 3's database) to +0.039 ns with 18 buffers and 2 resized buffers, and on shrink-9
-  from -0.368 ns to +0.196 ns with 19 buffers and 2 drivers sized up.
+  joined only through Metal3 fails, which the kit's own deck passes). Both final GDS of route-22 and shrink-10 pass.
+- The routed clock tree within its limits on both variants (shrink-10 2.997 ns and 0.593 ns, route-22 2.822 ns
+  and 0.516 ns), with the fine gates placed clear of the macro column (914e232).
+- The base SIGNOFF PASS on route-22; utilization inside its range on both variants; scan shift, four-state, gated
+  share and idle power pass on both final databases.
+- The path repair stage (`flow/eco_paths.tcl`, `make paths`) after the ECO rounds: on shrink-10 it took sign-off's
+  setup from -0.427 ns (round 3's database on sign-off's parasitics, as the stage read it) to +0.215 ns with 21
+  buffers and 7 drivers sized up.
 - The scan shift simulation (`check-scan`) reads the final database of each variant, as the other checks do, and
   runs in `make signoff` through `make checks`.
 - The shrunk block's outline, spare cells and its own sign-off configuration with the frozen netlist.
 - `make signoff` signs off both variants, the shrink after the base; stage keys by content, pinned threads, ECO
   rounds and path repair by make.
-- CI: `.ci/run` passed on a clean clone of 5308f0b (the flow of f9ee9aa with the diodes and the antenna check's
-  cases, the bench with W16's scenario) with an empty HOME at 2 threads in 20 minutes, beside two flow runs at 7
-  threads ("2 passed, 0 failed": bench 16 of 16, coverage 97.8% and 96.0%, mutants 26 of 30 and 18 of 20, the
-  tag-count check, the four antenna cases as expected, placement, early sign-off and the floorplan and scan
-  check). Later commits change the final stage, which CI does not run, documents and run records.
+- CI: `.ci/run` passed on a clean clone of a7035c3 with an empty HOME at 8 threads in 17 minutes, beside the
+  shrunk block's own checks and a sign-off run ("2 passed, 0 failed": bench 16 of 16, coverage and mutants pass,
+  the tag-count check, the four antenna cases as expected, placement, early sign-off and the floorplan and scan
+  check). Later commits change documents and run records only.
 
 ### Open
 
-- Routed clock insertion and skew of the shrunk block: 3.256 ns and 0.849 ns on shrink-9, where the same register
-  behind the same kind of buffer is the latest (3.329 ns and 0.927 ns on shrink-8, 3.150 ns and 0.766 ns on
-  shrink-7), against 3.0 ns and 0.6 ns. On shrink-8: The tree stage passed its own limits (2.748 ns, 0.338 ns); the routed
-  database read 3.068 ns and 0.774 ns before any ECO round. The first round gave the clock pin of
-  `u_port0.u_link.u_tx.frame_itag[7]_reg` a buffer of its own for slew, which adds 0.47 ns with its input wire
-  and makes it the latest register; the rounds' late-clock step judged it in its own view without that wire
-  (2.883 ns) and takes out only the tree's delay buffers, pads and early-clock buffers. The earliest registers
-  (2.40 ns) stay 0.2 ns ahead of the mean after 49 early-clock buffers. Not repaired.
+- The shrunk block's sign-off: `lvs` fails on shrink-10 on one short that the drawn shapes do not have (above;
+  'tool:' row in `signoff/pending`). Nothing was changed in the layout for it.
+- The shrunk block's routed clock tree meets its limits by 3 ps and 7 ps (2.997 ns, 0.593 ns). Its latest
+  registers are the 43 address registers of `u_addr.g_request[1]`, below the two copies of fine gate `_190644_`,
+  whose clock comes from a region buffer that stands in a channel of the macro column, 0.53 ns from that buffer's
+  input to the gate's clock pin; the earliest register arrives at 2.404 ns. The ECO rounds' late-clock step
+  found nothing on that branch that it could take out.
 - Gates driven by a macro output through a buffer that the global routing step's repair added after the diodes
-  have no diode beside them (46 on route-21, 33 on shrink-9): the final stage gave them one at first, and routing
-  their SRAM output nets again took two of route-21's past the pins' 64 fF (sign-off failed `electrical`), so it
-  now leaves them. The antenna check passes them on both final GDS, but nothing but that check guards them; the
-  diodes would have to go in after the global routing step's repairs, which means both layouts from global
-  routing again.
-- The antenna check lets cumulative metal ratios from 200 to 220 stand. Both final GDS have three inputs there
-  (six gates), two of them the base's input ports' hold cells, whose drivers lie outside the block. Before its ECO
-  rounds route-21's routed database had one input over the rule at 289.8 (the scan-data input of
-  `phy1_tx_data[29]_reg`, a standard-cell net with five diodes from the router's antenna rounds that join it only
-  above Metal2); the rounds' rerouting took it away. A new route can bring such a net back, and only the check on
-  the GDS shows it. It takes about half an hour a variant at 2 threads.
-- The ECO rounds' own view reads better than sign-off's parasitics of the rerouted result: by 0.14 to 0.22 ns on
-  route-20 and 0.35 to 0.45 ns on shrink-8, whose rounds did not converge (-1.432, -0.456, -0.351 ns before rounds
-  1 to 3). They repair by sizing and pin swaps and time each changed net without its wire; their buffering stops on
-  RSZ-0075. The path repair stage closed what was left; its own view reads worse than the result (it keeps the
-  old wire on the driver's side of each new buffer), so only sign-off tells what it gained.
-- Route-20's first sign-off run failed `rtl` alone, while the machine ran shrink-8's checks and hand-off beside it
-  (more than its 15 cores at times): that run read the RTL a second time through Yosys's optimizing read, in which
-  `u_sched.eng_ready_clear[1:0]` had no partner, and ran ABC at a conflict limit of 100. Shrink-8's run on the
-  identical netlist and RTL, and route-20's second run with less beside it, read the RTL once, ran ABC at 3,000
-  and passed (7 of 7 items). What made the first run take the second read was not traced; sign-off runs of a
-  variant are best started with nothing heavy beside them.
+  have no diode beside them (45 on route-22, 35 on shrink-10): the final stage leaves their SRAM output nets as
+  routed, since routing them again once took two past the pins' 64 fF. The antenna check passes them on both final
+  GDS, but nothing but that check guards them; the diodes would have to go in after the global routing step's
+  repairs.
+- The antenna check lets cumulative metal ratios from 200 to 220 stand; the final GDS have three inputs there
+  (route-22) and four (shrink-10). A new route can bring a standard-cell net over the rule, and only the check on the GDS shows it;
+  it takes about half an hour a variant at 3 threads.
+- The ECO rounds' own view reads better than sign-off's parasitics of the rerouted result (shrink-10: +0.079,
+  +0.046 and +0.051 ns after rounds 1 to 3 against -0.720, -0.391 and -0.427 ns before the next step). They repair
+  by sizing and pin swaps and time each changed net without its wire; their buffering stops on RSZ-0075, and the
+  setup repair with buffers stopped on RSZ-0074 in shrink-10's third round and was caught. The path repair stage
+  closed what was left; its own view reads worse than the result, so only sign-off tells what it gained. Shrink-10's
+  third round counts none of its 126 touched nets as having a wire when it destroys the touched wires; the written
+  databases have a wire on every signal net and route clean. Not traced.
+- A clock-pin buffer that an ECO round adds for slew is placed at its register, so its input wire is the whole
+  leaf wire; on shrink-10 two such buffers (round 2) made `u_bufif.tx_data_q[16]_reg` and `[17]` the latest
+  registers (3.051 ns) until round 3's late-clock step took other buffers out.
+- Through the delivered timing models the fast corner's hold at the `phy` ports is +0.002 ns on shrink-10
+  (`make integration-trial`; shrink-9 +0.063 ns), so the chip's own clock skew to the PHY wrappers has no room
+  there. Sign-off's slack check, which times the ports against their budgets, passes (hold +0.074 ns overall).
 - The integration notes' statement that the delivered models are more pessimistic than sign-off rests on
-  shrink-2's comparison, which was not repeated on shrink-8.
+  shrink-2's comparison, which was not repeated since.
 - The scenario `flush_after_write` (W13's flush path) passes on 18a9855 too, so it has never been seen to fail:
   no legal sequence was found in which a WRITE is taken between a payload error's two flushes.
 - Open finding of the RTL, from reading it and not reached by a bench run: an incoming OPEN during our
@@ -209,23 +205,16 @@ the function rows are of the RTL of 9e191e4 with the bench of 5308f0b, from thei
   was changed for it, and no bench scenario covers that placement.
 - By the documents a port could hold three unacknowledged frames (a RESPONSE without data, then, after an ABORT,
   two DATA frames of a new READ on the same tag); the RTL reaches two, and no scenario tries three.
-- Setup at the slow corner has little margin (+0.196 ns on shrink-9, +0.007 ns on route-21). Sign-off times the
-  standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer revision (0.1.4),
-  which the flow, our checks and the hand-off views read, is about 2% slower there; with it the functional
-  constraints read back on the delivered netlist of shrink-8 give **-0.129 ns** (shrink-7's +0.031 ns, shrink-2's
-  -0.109 ns). Sign-off could be pointed at the kit's files with `[[corner]] lib`; that was not done.
-- Setup at the slow corner has almost no margin on the base: +0.007 ns on route-21 (route-20 +0.185 ns), on the
-  enable of fine clock gate `_190469_`, which the path repair stage did not reach (its own view read -0.254 ns
-  after it). Hold is +0.036 ns on route-21 (route-20 +0.002 ns).
+- Sign-off times the standard cells with the flow platform's copy of the Liberty (revision 0.1.3); the kit's newer
+  revision (0.1.4), which the flow, our checks and the hand-off views read, is about 2% slower at the slow corner;
+  with it the functional constraints read back on the delivered netlist of shrink-10 give **-0.017 ns** against
+  sign-off's +0.215 ns. Sign-off could be pointed at the kit's files with `[[corner]] lib`; that was not done.
 - Mutants 10 (coarse gate held open, power only) and 30 (payload FIFO empty flag) have no proof; a proof of
   either needs the scheduler with the port, which is the whole block. Control mutant 93 changes only the
   timing of a payload request, which the interface leaves open, and control mutant 107 leaves the function the
   same by a Boolean identity that no tool has checked.
-- In route-16's second and third ECO rounds, route-18's third and route-20's second the setup repair with buffers
-  stopped on RSZ-0074 and was caught.
-- Route-20's ECO rounds and route-21's second count none of their touched nets as having a wire when they destroy the touched wires
-  (route-19 counted 752 of 1,039); the written databases have a wire on every signal net and route clean. Not
-  traced.
+- Sign-off runs of a variant are best started with nothing heavy beside them: route-20's first run failed `rtl`
+  alone beside other jobs (a second read of the RTL through Yosys's optimizing read, not traced) and passed alone.
 - DRC runs the kit's main rules only (extra rules left out at this size); density is not checked. The capture
   cycle (test_mode high, scan_en low) is timed by no mode.
 
@@ -253,6 +242,7 @@ floorplan check, and prints how many of its two parts passed.
 | `make signoff` | both variants, the shrink after the base, each through the flow to GDS, the whole sign-off and the project's own checks (about 3 hours a variant at 8 threads, outside CI); `FLOW_VARIANT=base` or `shrink` signs off one variant, and `ECO_ROUNDS=1` or `2` stops the ECO rounds early; the shrink's stages start from the base's synthesis result |
 | `make checks` | the project's own checks on the built databases (scan shift, four-state, tag count, gated share, utilization, clock tree, idle power with its activity runs, and antennas on the final GDS); `CHECK_STAGE=4_cts` judges the tree's database, chains included |
 | `make check-antenna`, `make check-antenna-cases` | the antenna rules on the final GDS with the macros' own metal and gates, each diode or driver counted only from the metal that joins it (`scripts/antenna_check`, about half an hour at 2 threads), and the same check on four small cases of known verdict (`tests/cases/antenna_cases.py`, in CI) |
+| `make check-net-trace` | whether two points of the final GDS lie on one conductor, traced in a window through metal, vias, contacts, poly and diffusion (`scripts/net_trace.py`); its defaults are the short that sign-off's extraction reports on the shrunk block (`FLOW_VARIANT=shrink`), where it stands in for sign-off's `lvs` |
 | `make handoff`, `make check-pins`, `make integration-trial` | the hand-off views of a final database (`HANDOFF_VARIANT=shrink` by default) into `build/handoff`, the pin check of a shrunk database against the base, and the integration trial of the views (`scripts/handoff.mk`) |
 | `make model` | the two Murphi models (rumur), outside CI |
 
